@@ -1,0 +1,26 @@
+# SPI CLOCK
+create_clock -name spi_clk -period 100.0 [get_ports spi_sclk]
+set_clock_uncertainty -setup 0.225 [get_clocks spi_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks spi_clk]
+
+# The test clock mux passes spi_sclk while test_mode is low, but case analysis does not stop core_clk
+# on its other input, so that arc is disabled.
+set_disable_timing -from A1 -to X [get_cells *u_spi_clk_mux.u_mux]
+
+# SPI PORTS
+# In mode 0 the master changes spi_mosi and spi_cs_n on the falling edge and the shifter samples
+# them on the next rising edge, so the budget counts from the falling edge.
+set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_clk -clock_fall -max 45.0 $spi_inputs
+set_input_delay -clock spi_clk -clock_fall -min 0.0 $spi_inputs
+set_output_delay -clock spi_clk -max 45.0 [get_ports spi_miso]
+set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
+
+# SPI CROSSINGS
+# The register word handshake is bounded by one destination period in each direction.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks spi_clk] -to [get_clocks core_clk]
+# Hold between unrelated clocks has no meaning; the handshake synchronizers take any arrival time.
+set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]
+set_max_delay 100.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_clk]
+# Hold between unrelated clocks has no meaning; read data is held for the turnaround.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]

@@ -1,0 +1,597 @@
+firebug-tbc plan
+================
+
+firebug-tbc composites 32x32-pixel tiles of transparent page objects for a
+colour laser printer. The main controller bins page objects into tiles and
+sends each bin as 128-bit span records over an 8-bit DDR link. We sort each
+chunk of a bin by paint key, clip and mask each span, blend its pixels into a
+tile held in SRAM, and stream the finished tile to the engine at one pixel every
+four core cycles. The chip is one flat core of about 31,000 cells and ten SRAMs
+in a 57-pad ring on IHP SG13G2, clocked at 133.3 MHz (7.5 ns).
+
+The ports, records, registers and arithmetic are specified in the firebug-tbc
+interface document. This plan gives the structure behind them, the floorplan,
+the clocking and the budgets. Figures marked as estimates rest on the typical
+SRAM power figures, on planned cell counts or on abstract models, and are
+replaced by measured figures cited by run name as the runs are made.
+
+Units
+-----
+
+Everything runs on core_clk except the link capture (link_clk), the SPI shifter
+(spi_clk) and the forwarded raster clock. LANES sets the number of blend lanes
+(2 planned, 1 allowed). Lane i owns the pixels with x mod LANES = i and bank b
+holds the pixels with x mod 4 = b, so a pixel always meets the same lane and its
+forwarding stays inside that lane.
+
+=================== ============================================================== ===============
+Module              Job                                                            Planned cells
+=================== ============================================================== ===============
+link_rx             DDR capture, byte FIFO (Gray pointers), record assembly,       1,800
+                    credit return
+sort_unit           Stable sort by key per chunk, slot free list, dispatch,        9,000
+                    tile, chunk, group and level sequencing, protocol errors
+mask_unit           Span to pixels, clip, f = coverage x mask, six 8x8 products    5,000
+                    a lane
+blender, blend_lane RMW scheduler, forwarding history, blend, group resolve        11,000
+bank_if             Port muxing of the eight level banks, registers at the macro   2,500
+                    pins, clear pass
+writeback           Read-and-clear drain, raster word registers, divider, ready    1,200
+                    synchronizer
+spi_regs            SPI shifter and register file                                  1,200
+mbist               March C- on all ten macros                                     1,500
+clock_reset         Reset synchronizers, soft reset sequencer, test clock muxes    800
+=================== ============================================================== ===============
+
+The planned total is about 34,000 cells against the estimate of 31,000 in the
+requirements. A lane with its mask products costs about 8,500 cells, so LANES=1
+would give about 25,000, and LANES=2 stays nearer. The first synthesis gives the
+measured count, and the core is sized from it.
+
+The link delivers a record every 160 ns (16 bytes at 100 MB/s), which is 21.3
+core cycles, so up to 192 records arrive in the 4,096 cycles that a tile takes
+to drain. Two lanes blend a fully covered layer of 1,024 pixels in 512 cycles,
+so a tile can hold eight such layers before blending, not the drain, sets the
+pace.
+
+Memories
+--------
+
+All ten memories are single-port kit macros with a BIST port. Sizes are from
+the kit's LEF views.
+
+================ ================================ ================================= ==================
+Instance         Macro                            Contents                          Size (um)
+================ ================================ ================================= ==================
+u_bin            RM_IHPSG13_1P_256x64_c2_bm_bist  128 records, two words each       784.48 x 118.78
+u_mask           RM_IHPSG13_1P_256x32_c2_bm_bist  Soft mask, four pixels a word     416.64 x 118.78
+u_lvl0_b0..b3    RM_IHPSG13_1P_256x48_c2_bm_bist  Level 0, bank b holds x mod 4 = b 596.48 x 118.78
+u_lvl1_b0..b3    RM_IHPSG13_1P_256x48_c2_bm_bist  Level 1, same layout              596.48 x 118.78
+================ ================================ ================================= ==================
+
+The macro area is 93,181 + 49,489 + 8 x 70,850 = 709,470 um2, or 0.71 mm2.
+
+Every macro sits behind a wrapper with A_DLY and the byte masks tied high. At
+the slow corner the read data leaves the macro 5.15 to 5.57 ns after its clock,
+over the load range of its tables (0.8 to 64 fF). A read therefore lands in a
+register placed at the macro pins, with nothing else between. The kit's inputs
+have hold times of 1.0 to 1.25 ns on A_DIN at the slow corner over the range of
+their tables, against a flop clock-to-output of about 0.3 ns. We clock the macros about 0.8 ns ahead of the
+register tree, which covers most of that and shortens the read path by the same
+amount, and we budget delay cells for the rest.
+
+Read-modify-write loop
+----------------------
+
+A pixel's bank read and its bank write are seven cycles apart. An 8x8 product
+fills most of a slow-corner cycle, and the three-operand sum, the divide by 255
+and the forwarding mux need about 3 ns more, so the blend takes two stages.
+The slow-corner synthesis of one lane (run record lane_slow_synth, ideal clock
+and no wires) met every stage, with E5 tightest at +1.36 ns, so the stage map
+below stands.
+
+===== ============================================= ===============================
+Stage Register                                      Placed
+===== ============================================= ===============================
+E1    Bank samples the read address                 Macro
+E2    Read register                                 At the macro pins
+E3    Operand register (transport, forwarding mux)  Lane
+E4    Product register (three products in parallel) Lane
+E5    Result register (sum, div255, clamp)          Lane, also loads the history
+E6    Transport register                            Lane
+E7    Write register                                At the macro pins
+E8    Bank samples the write                        Macro
+===== ============================================= ===============================
+
+The distance of seven is odd on purpose. At LANES=2 a lane steps x by two each
+cycle, so its bank alternates between two banks, and an even distance would put
+its read and its write in one bank on every cycle of a span. At LANES=1 the bank
+steps through all four, and seven is not a multiple of four.
+
+Each lane keeps a history of its results from E5 until their bank write has
+landed, tagged with level, row and x. A pixel takes its operand from the
+youngest matching entry and skips its bank read. The pipeline registers are
+never the source, because a bank's write register is reloaded by other pixels
+(finding O2).
+
+The loop has these stalls and no others.
+
+* Same pixel. The operand register (E3) can take the previous update of the
+  same pixel only from the history, which is loaded at E5. A pixel therefore
+  starts (E1) at least three cycles after its previous update's E1. It waits two
+  cycles at distance one and one cycle at distance two. At distance two its E3
+  load would fall on the same edge as the history load. Distances three to
+  seven forward from the history, and from eight on the bank holds the result.
+* Bank conflict. Within a span a lane's read and write fall in different banks.
+  Across span boundaries they can meet, and the write wins. The read waits while
+  its bank has a write at E8, rechecked each cycle, so a run of same-bank writes
+  can hold it for up to seven cycles (finding O4).
+* Group open and resolve. A group-opening span and the start of a resolve wait
+  until the loop is empty, at most seven cycles, so no result crosses between
+  levels through the history (finding O3). The resolve reads both levels and
+  writes the backdrop and the cleared group word in one pass.
+* Tile change. Level roles change, the drain starts and the next tile's first
+  bank read happens only after the loop is empty and every clear write of a
+  resolve has landed.
+
+Levels
+~~~~~~
+
+Two levels take three roles (backdrop, group and drain). When a tile's last chunk
+has been blended and any open group resolved, its level passes to the drain and
+the other level, cleared by its own drain, becomes the next tile's backdrop. The
+drain reads a word every four cycles and clears it two cycles later, so the
+drain leaves the level clear with no separate pass. A tile that opens a group
+needs the second level, so its group-opening span waits for the drain. The
+level clear pass (256 cycles, all eight banks in parallel) runs only after rst_n
+and in a soft reset.
+
+The peak that the requirements name, back-to-back multiply spans in a
+soft-masked group while the previous tile drains, cannot occur, because a group
+never overlaps a drain. We use a composed peak instead. The workload's peak
+window runs back-to-back multiply spans in a soft-masked group at full lane rate,
+and the drain's power from a drain-only window is added to it.
+
+Clocks
+------
+
+============ ============================ ====================== ====================================
+Clock        Source                       Period                 Reaches
+============ ============================ ====================== ====================================
+core_clk     Pad clk                      7.5 ns (func, bist),   Every flop in shift mode, all core
+                                          50 ns (shift)          logic, the macros 0.8 ns early
+link_clk     Pad link_clk                 20 ns, both edges      Capture stage, FIFO write side,
+                                                                 credit output
+spi_clk      Pad spi_sclk                 100 ns                 SPI shifter
+raster_clk   core_clk divided by 2        15 ns                  Pad raster_clk, generated clock on
+                                                                 the port
+============ ============================ ====================== ====================================
+
+The budgets below use the kit's slow-corner cell data. A flop's clock-to-output
+is 0.29 to 0.50 ns at light loads and its setup time about 0.2 ns. The input pad
+(sg13g2_IOPadIn) passes a rising edge in 0.13 to 0.16 ns and a falling edge in
+0.68 to 1.22 ns for board edges of 0.12 to 1.2 ns. The 30 mA output pad takes
+3.7 ns (fall) to 3.9 ns (rise) into 8 pF. Uncertainty is 225 ps for setup and
+50 ps for hold.
+
+Link capture
+~~~~~~~~~~~~
+
+Each byte is valid from 4.5 ns after its launching edge until 0.5 ns after the
+next edge, 10 ns later, and the chip captures it on that next edge. Let D be the
+delay from the data pin to the capture flop minus the insertion delay of
+link_clk to that flop.
+
+* Setup: 4.5 + D + 0.2 + 0.225 <= 10, so D <= 5.0 ns.
+* Hold: 0.5 + D >= 0.05 + hold, so D >= -0.4 ns for a hold time near zero.
+
+The window for D is -0.4 to 5.0 ns, at both corners and for both edges. Data and
+clock pass through the same pad type, but a falling edge is slower through it
+by up to 1.06 ns at the slow corner. A rising data bit captured by a falling
+clock edge therefore starts at D = -1.06 ns plus the data wire, so the capture
+flops sit beside the link pads and the data path gets hold delay until the
+window holds. The byte captured on a falling edge is written into the FIFO at
+the next rising edge, a half-cycle path of 10 ns inside the link domain.
+
+link_credit is launched on a rising link_clk edge and must change within 10 ns
+at the pin. The clock pad (0.16 ns), the local tree (about 0.5 ns), the flop
+(0.5 ns) and the output pad (3.9 ns) add to about 5.1 ns.
+
+Raster output
+~~~~~~~~~~~~~
+
+raster_d and raster_valid change on a rising core_clk edge at time T. The divider
+flop runs on the falling edge, and raster_clk rises at T + 11.25 ns. The engine
+needs data 6.75 ns before that edge and 1.0 ns after it, and the next word leaves
+at T + 15 ns. Let L be the lag of the data over the clock at the pins, each
+measured from its own flop's clock edge.
+
+* Setup: T + L + 6.75 <= T + 11.25, so L <= 4.5 ns.
+* Hold: T + 15 + L >= T + 11.25 + 1.0, so L >= -2.75 ns.
+
+The word registers and the divider sit beside the raster pads, and all 18
+outputs use sg13g2_IOPadOut30mA with the same 8 pF load, so their pad delays
+cancel to within 0.2 ns. A core_clk duty cycle of 45 to 55% moves the falling
+edge by 0.375 ns. We expect L within about 1 ns of zero, well inside -2.75 to
+4.5 ns less uncertainty, and the port check measures it.
+
+The pad's Liberty capacitance limit at the slow corner (2.63 pF) is below the
+board's 8 pF, while its delay tables run to 30 pF. The outside pins of the 18
+raster pads, link_credit and spi_miso are therefore held to the tables' range in
+the constraints, with that reason (finding B5).
+
+raster_ready passes through a two-flop synchronizer. After it falls, the first
+core edge samples it within 7.5 ns and the second stage within another 7.5 ns,
+with one more cycle for a metastable first stage, so the writeback sees it
+within 22.5 ns. A word launched up to that point reaches its raster_clk edge
+11.25 ns later, and words launched from 11.25 ns before the fall onward are
+still presented after it. That covers 33.75 ns, or at most three words at one
+word per 15 ns. The interface gives four, one word of margin.
+
+SPI
+~~~
+
+spi_mosi and spi_cs_n change up to 45 ns after a falling spi_sclk edge and are
+sampled on the next rising edge, 50 ns after it. That half-cycle path leaves
+about 5 ns for the input pad, the data wire and the tree difference, so the
+shifter sits beside its pads. The same 5 ns covers the recovery of the shifter's
+reset, released when spi_cs_n falls, against the first rising edge.
+
+spi_miso is launched on the rising edge just after the master has sampled the
+previous bit, and is sampled on the next rising edge. The path has 100 - 45 =
+55 ns for about 5.3 ns of clock pad, tree, flop and output pad into 8 pF. A
+launch on the falling edge would leave 50 - 45 - 0.225 = 4.8 ns for the same
+5.4 ns (finding B3).
+
+Crossings
+~~~~~~~~~
+
+Every bit that crosses between clocks goes through a sync_bit wrapper or is
+held stable by a handshake. A Gray-coded bus is bounded by one period of its
+source clock, with a matching skew bound, because its bits must arrive in the
+order of change. For the link domain we take the 10 ns between its edges as
+that period. A handshake is bounded by one period of its destination.
+
+========================= ================ ======================== ===============
+Crossing                  Direction        Kind                     Bound
+========================= ================ ======================== ===============
+FIFO write pointer        link to core     4-bit Gray, 2 stages     10 ns
+FIFO entries              link to core     Held until read          10 ns
+FIFO read pointer         core to link     4-bit Gray, 2 stages     7.5 ns
+Credit count              core to link     8-bit Gray, 2 stages     7.5 ns
+Soft reset hold           core to link     Level, 2 stages          20 ns
+Hold acknowledge          link to core     Level, 2 stages          7.5 ns
+SPI write request         spi to core      Toggle, data held        7.5 ns
+SPI read request          spi to core      Toggle                   7.5 ns
+SPI read data             core to spi      Held until bit 15        100 ns
+raster_ready              pin to core      Level, 2 stages          none
+rst_n release             pin to core,     sync_reset, 2 stages     none
+                          link
+spi_cs_n release          pin to spi       Asynchronous reset       Recovery, 5 ns
+========================= ================ ======================== ===============
+
+A Gray bus bounded by the destination period instead would let the credit count,
+which can change every 7.5 ns, be read out of order in the 20 ns link domain
+(finding L1).
+
+Resets
+------
+
+rst_n asserts every flop asynchronously and is released in the core and link
+domains by a sync_reset on the second rising edge of each clock. Entering reset
+needs no clock. The pulse must cross the input pad, which can shorten a low
+pulse by up to 2.5 ns for slow board edges, the reset tree (about 1 ns of skew)
+and the flops' minimum reset pulse of up to 0.85 ns, about 4.4 ns in all. The
+interface asks for 60 ns, so that a pulse at that length also spans two
+link_clk periods and one core period of phase while the clocks run. A link_clk
+that starts late only delays the link domain's release, and credits wait for
+it. The first credit after rst_n rises comes after the synchronizer release
+(15 ns), the clear pass (1,920 ns), the Gray count update and its two link
+stages (about 90 ns), about 2.03 us in all, within the 2.5 us of the interface.
+
+The soft resets run a sequence in clock_reset. It sets the hold, waits for the
+acknowledge, clears the pipeline for 16 cycles, waits for the draining tile's
+last word, resets the writeback, releases the hold, runs the clear pass and
+grants the credits. The 16 cycles (120 ns)
+cover the link domain's release from a link reset, at most three link_clk
+periods (60 ns), so the capture stage runs again before the hold falls. Without
+a draining tile, the timing counted from the 32nd rising spi_sclk edge of the
+CTRL write is as follows.
+
+=================================== ========================================= ============
+Step                                Arithmetic                                Worst case
+=================================== ========================================= ============
+Write reaches the core              Toggle, 2 sync stages, edge detect,       45 ns
+                                    register, 6 cycles
+hold set in the core                1 cycle                                   52.5 ns
+link_hold in the link domain        3 link periods                            112.5 ns
+Last credit seen by the controller  Pad and sampling edge                     120 ns
+Acknowledge back in the core        3 core cycles                             135 ns
+Pipeline clear                      16 cycles                                 255 ns
+Drain check and release             1 core cycle, 3 link periods, 3 cycles    345 ns
+Clear pass                          256 cycles and 2 to start                 2,280 ns
+First fresh credit at the pin       Count update, 3 link periods, 1 period    2,367.5 ns
+=================================== ========================================= ============
+
+The controller's guard of 200 ns covers the 120 ns. The first fresh credit comes
+no earlier than the 1,920 ns of the clear pass and no later than 2.5 us, with
+132.5 ns to spare. A draining tile inserts its remaining words between the
+pipeline clear and the release, and the same 2.5 us then count from its last
+word. The handshake holds link_hold for at least one link_clk rising edge, so
+both ends of every crossing are reset together (finding L2). The raster divider
+is reset only by rst_n, and the word strobe follows the divider, so the word
+cadence never loses its phase (finding L3).
+
+The SPI shifter is reset while rst_n is low or spi_cs_n is high, and released
+asynchronously when spi_cs_n falls with spi_sclk low. A synchronized release
+would need two spi_sclk edges that a stopped clock never gives, and would lose
+the first two bits of a frame (finding L4). The write holding register and its
+request toggle are reset only by rst_n, so a frame's write still reaches the
+core when spi_cs_n rises right after its 32nd edge.
+
+Pad ring and die
+----------------
+
+All pads are 80 x 180 um and the corner cells 180 x 180 um. Each pad row sits
+140 um inside the die edge (70 um of seal ring offset and the 70 um bond pad).
+
+============ ========================================================================
+Edge         Pads in order (west to east, south to north)
+============ ========================================================================
+South (36)   IOVDD, IOVSS, link_credit, link_valid, link_d[0..3], link_clk,
+             link_d[4..7], VDD, VSS, raster_ready, raster_valid, raster_d[0..7],
+             raster_clk, raster_d[8..15], IOVSS, IOVDD
+North (6)    VDD, VSS, clk, rst_n, VDD, VSS
+West (8)     spi_sclk, spi_cs_n, spi_mosi, spi_miso, IOVDD, IOVSS, VDD, VSS
+East (7)     test_mode, scan_en, bist_mode, IOVDD, IOVSS, VDD, VSS
+============ ========================================================================
+
+The south order is the previous part's, because the board is reused. The south
+row alone sets the die's minimum width.
+
+* Pads: 36 x 80 = 2,880 um. Corners: 2 x 180 = 360 um. Insets: 2 x 140 = 280 um.
+* Minimum die width: 2,880 + 360 + 280 = 3,520 um.
+
+The core lies 140 + 180 + 35 = 355 um inside each die edge. The 35 um hold the
+core ring (two 10 um rings 2 um apart, 4.5 um from the core, 26.5 um in all)
+and its clearance from the pads. The core is fixed by 53%
+utilization, counting standard cells and macros over the core area, measured
+after global placement with scan flops and spares in.
+
+* Cells: about 0.70 mm2 (34,000 cells at about 20.6 um2, an estimate until the
+  first synthesis). Macros: 0.71 mm2.
+* Core area: (0.70 + 0.71) / 0.53 = 2.66 mm2.
+* With a die of W x H at 2.5:1, (W - 0.71)(H - 0.71) = 2.66 mm2 gives H = 1.55
+  mm and W = 3.88 mm, and a core of 3.17 x 0.84 mm (2.663 mm2).
+
+The die of 3.88 mm leaves 360 um of filler in the south row. The west row needs
+8 x 80 = 640 um and the east row 560 um of the 1,550 - 2 x 320 = 910 um between
+the corner cells. We fix the die at RTL freeze from the measured cell area. A
+smaller die (3.5 x 1.45 mm) fails the south row and leaves a core below the
+planned area (finding B1).
+
+Floorplan
+---------
+
+Metal5 is horizontal and is the only signal layer over a macro, since the macros
+use Metal1 to Metal4. No signal crosses a macro row vertically, and the plan
+follows from that. The floorplan script snaps the core to the row and site grid
+at 3,169.44 x 839.16 um. Coordinates below are from the core's lower-left corner.
+
+=================== ==================== ==================== ===================================
+Object              x (um)               y (um)               Orientation and pins
+=================== ==================== ==================== ===================================
+u_lvl0_b0..b3       341.8 to 2,827.7     720.4 to 839.2       R0, pins down into the channel
+u_lvl1_b0..b3       as level 0           386.6 to 505.4       MX, pins up into the channel
+Channel             341.8 to 2,827.7     505.4 to 720.4       Blender lanes and bank_if, density
+                                                              capped at 60%
+u_bin               551.0 to 1,335.5     257.8 to 376.6       R0, pins down
+u_mask              2,017.9 to 2,434.5   257.8 to 376.6       R0, pins down
+Centre corridor     1,544.7 to 1,624.7   both macro rows      Repeaters only
+End corridors       191.8 to 341.8 and   both macro rows      Repeaters only
+                    2,827.7 to 2,977.7
+Central region      0 to 3,169.4         0 to 247.8           link_rx south-west, sort_unit
+                                                              west, mask_unit east, writeback
+                                                              south-east
+=================== ==================== ==================== ===================================
+
+* The eight level banks form a band along the north edge, 4 x 596.48 + 80 +
+  2 x 10 = 2,485.9 um wide, with 10 um gaps between b0 and b1 and between b2 and
+  b3. The band is centred on the core and the die, so the clk pad and the centre
+  corridor share the centre line. Level 0 is flush with the core's north edge.
+* u_bin and u_mask hang 10 um under the west and east halves of level 1. Their
+  top edges face level 1's pinless edge, and their pins face the sort and mask
+  units.
+* spi_regs sits at the west end by its pads and the test controls at the east
+  end. The end strips outside the corridors (192 um) take standard cells.
+* Corridors carry soft blockages (repeaters only), gaps between macros carry hard
+  blockages, and the channel carries a density cap, so that the placer cannot
+  fill them.
+
+Channel
+~~~~~~~
+
+The channel holds the blender (11,000 cells) and bank_if (2,500 cells), about
+13,500 x 20.6 = 0.278 mm2, plus about 1,100 hold delay cells (16.3 um2 each,
+0.018 mm2). Over the band's 2,486 um at a density of 55%, that needs 0.296 /
+0.55 / 2.486 = 217 um, so we plan 215 um and set it from the first placement's
+density within 200 to 230 um. Every bank's pins face the channel, so the bank
+buses leave the macros straight into it.
+
+Corridors
+~~~~~~~~~
+
+Metal2 and Metal4 run vertically at a pitch of 0.48 um. The centre corridor
+carries the lane input stream from the mask unit (about 130 nets), BIST (30),
+control and status (30), clk and rst_n, about 195 nets in all.
+
+* Centre corridor: 80 / 0.48 = 166.7 tracks per layer, 333 on Metal2 and
+  Metal4, so 195 nets use 59% of them.
+* End corridors: 150 / 0.48 = 312 tracks per layer, 625 on both. The east one
+  carries the drain to the writeback (about 60 nets, 10%).
+* Over a macro row Metal5 offers 118.78 / 0.42 = 282 horizontal tracks, less the
+  supply straps below.
+
+Power grid
+----------
+
+A core ring on TopMetal1 (vertical sides) and TopMetal2 (horizontal sides) joins
+all five VDD and VSS pads. TopMetal1 runs vertical straps and TopMetal2
+horizontal straps over the whole core. Metal5 straps cross each macro row to
+reach the macros' Metal4 supply pins (VDD!, VDDARRAY!, VSS!). Metal1 follows the
+standard cell rows and is stacked up to TopMetal1 at every strap crossing.
+signoff feeds the grid only at the pads. The design is flat, so the whole IR
+budget belongs to this one level.
+
+Peak current (estimate)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate below sizes the grid. The measured figure comes from the signoff
+power and IR checks on the workload's peak window.
+
+* Macros: the kit gives about 55 uW/MHz typical for a 256x48 macro, or 7.4 mW at
+  133.3 MHz when accessed every cycle. In the composed peak, the four banks of
+  the group level see about one access a cycle, the draining level about one
+  every two cycles across its four banks, and u_bin and u_mask little. That is
+  about 4 x 7.4 + 3.7 + 2 = 35 mW.
+* Logic: about 7,500 flops at about 4 fF of clock load each give 5.8 mW, and
+  27,000 gates at a quarter toggle per cycle and 6 fF give 7.8 mW, doubled for
+  glitches in the products. With the flops' data, about 25 mW.
+* Peak: about 60 mW, 75 mW at 1.25 times, or 63 mA at 1.2 V. We size the grid for
+  100 mA per rail, 1.6 times that.
+
+Current density
+~~~~~~~~~~~~~~~
+
+The technology LEF limits average DC current to 15 mA/um on TopMetal1, 16 mA/um
+on TopMetal2, 2 mA/um on Metal2 to Metal5, 1 mA/um on Metal1, and per cut 10 mA
+(TopVia2), 1.4 mA (TopVia1) and 0.4 mA (Via1 to Via4). We keep every element
+under 70% of its limit at 100 mA.
+
+============================ ===================================== =========== =========
+Element                      Current at 100 mA                     Size        Of limit
+============================ ===================================== =========== =========
+Core ring, each net          Half the total, 50 mA                 10 um       33%
+TopMetal1 strap              Column of 60 x 840 um at three times  4 um at     5%
+                             the mean density, 5.7 mA, fed from    60 um
+                             both ends, 2.9 mA
+TopMetal2 strap              Cross-feed between TopMetal1 straps   4 um at     under 5%
+                                                                   60 um
+Metal5 over a macro row      6.1 mA per 256x48 macro and net       2 um at     25%
+                                                                   20 um
+Via4 into macro pins         6.1 mA per macro and net              22 cuts     69% at 22
+Metal1 rail (0.44 um)        60 um segment fed at both ends,       Cell rail   3%
+                             0.013 mA
+============================ ===================================== =========== =========
+
+The Metal5 straps cross each macro row every 20 um for each net, 12 straps of
+2 um in all. With their spacing they take about 70 of the 282 horizontal tracks
+over a macro row, which leaves about 210 for signals.
+
+IR drop
+~~~~~~~
+
+signoff judges the drop in the peak window against 1.6% (2% divided by 1.25),
+or 19.2 mV at 1.2 V. Our own script applies the composed peak and the current
+density limit. We estimate the drop at 100 mA per rail as follows.
+
+* Along the core, half the core (L = 1,585 um) draws 50 mA between the centre
+  pads and an end pad, through TopMetal2 of total width W = 2 x 10 um of ring
+  plus 14 x 4 um of straps. A line fed at both ends drops
+  I L R / (8 W) = 0.05 x 1,585 x 0.0145 / (8 x 76) = 1.9 mV.
+* Across the core, TopMetal1 straps span 60 um between TopMetal2 feeds. At
+  three times the mean density (113 mA/mm2) and an effective sheet of 0.021 x
+  60 / 4 = 0.32 ohm, the drop is J R h^2 / 8 = 0.02 mV.
+* Metal1 rails between stacks 60 um apart drop 0.06 mV.
+
+That gives about 2 mV, or 0.17%, at 100 mA, which is 1.6 times the current at
+1.25 times the estimated peak. The vias and pads are still to add. TopMetal1
+and TopMetal2 need a density of 25% in every 200 um window, above what the
+straps cover (13%), and the flow's fill makes up the rest.
+
+Decap
+~~~~~
+
+Decap covers at least 4% of the row area, with no 100 um square of rows lacking
+it. The row area is the core less the macros and their halos, about 2.66 - 0.71
+- 0.05 = 1.90 mm2, so 4% is 0.076 mm2, about 6,000 sg13g2_decap_8 cells (12.7
+um2 each). We place one sg13g2_decap_8 every 80 um along each row (3.36 / 80 =
+4.2%), shifting the start by 20 um from one row to the next. A 100 um square
+then crosses 26 rows and holds about 30 of them, and rows lost to blockages
+stay above 4% overall. Our floorplan check measures both figures after
+placement.
+
+Spares and the ECO
+------------------
+
+Spare clusters total at least 1.5% of the cell area. A cluster holds six
+sg13g2_inv_2, four sg13g2_nand2_1, four sg13g2_nor2_1, two sg13g2_mux2_1, two
+sg13g2_sdfbbp_1 (scan flop with set and reset), a sg13g2_tiehi and a
+sg13g2_tielo, 279 um2 in all.
+
+* Grid: a flop at most 200 um from the nearest cluster needs a grid pitch g with
+  g / sqrt(2) <= 200 um, so g <= 282 um. Over 3,170 x 840 um that is 12 columns
+  at 264 um and 3 rows at 280 um, 36 clusters, with a worst distance of
+  sqrt(132^2 + 140^2) = 192 um. A cluster that falls on a macro moves to the
+  nearest free rows, into the channel or a corridor edge, and the check measures
+  the distance from every flop after placement.
+* Four more clusters sit in the channel ends, by the writeback and by the
+  RASTER_CTRL register.
+* Area: 40 x 279 = 11,160 um2, 1.6% of 0.70 mm2.
+
+The metal-only ECO changes the reset value of RASTER_CTRL.word_order from 0 to
+1. The flop keeps its place and its reset-to-0 cell, and stores the inverted bit
+through two spare inverters, one on its input and one on its output, so the
+register reads 1 after reset. The cluster beside the register holds them within
+50 um. The final GDS must be XOR clean against the frozen GDS on every layer
+below Metal1, so the front-end fill is generated once at freeze and kept.
+
+Scan
+----
+
+Full scan puts every flop on core_clk in test mode. link_clk and spi_clk are
+replaced by clk through clock_mux, the reset synchronizers pass rst_n through,
+the spi_cs_n reset is blocked, and scan_en enables every clock gate.
+
+* Eight chains, balanced to within one flop, stitched by placement. Chain i
+  enters on link_d[i] and leaves on raster_d[i].
+* A lockup latch (sg13g2_dllrq_1) follows the last flop of a clock branch
+  wherever a chain passes to another branch.
+* The raster divider, which runs on the falling edge, ends its chain, so only
+  one half-cycle path (25 ns at 50 ns) is added. No chain ends on a
+  synchronizer's first stage.
+* Shift runs at 20 MHz with scan_en free, so capture is timed as well. The
+  tester's 20 ns input and 5 ns output budgets leave the chip 30 ns for an
+  input and 20 ns for the divider's output, which leaves on the falling edge.
+
+With about 7,500 flops (an estimate), a chain holds about 940 flops and a load
+takes 47 us. The scan insertion run gives the lengths.
+
+Memory BIST
+-----------
+
+mbist runs March C- on all ten macros in parallel at 133.3 MHz, with a
+comparator beside each macro. The elements w0, up r0 w1, up r1 w0, down r0 w1,
+down r1 w0 and r0 give 10 operations a word, so 256 words take 2,560 cycles.
+The read data is compared two cycles after its read, and done rises after a
+short flush, 2,566 cycles or 19.2 us after the core leaves reset. The
+interface allows 2,600.
+
+Model checking
+--------------
+
+The link and tile protocol and the RMW loop are modelled in Murphi ahead of
+their RTL. make model runs both outside CI with rumur.
+
+* model/murphi/link_tile.m covers records, credits, chunks, tile residency and
+  level ownership, at two slots, chunks as large as the slots and three tiles, with a
+  reset of each domain. A message that a state does not expect is an error.
+* model/murphi/rmw_loop.m covers the loop cycle by cycle, from E1 to E8 with a
+  six-entry history, paint and resolve beats on two levels, group open, close
+  and resolve, the drain and the tile change, with only the stalls stated above.
+  It follows lane 0 as seen from one watched pixel, with one other pixel of the
+  same bank and pixels of the other bank. Lane 1 owns banks 1 and 3 and a
+  history of its own, so it behaves the same way.
+
+They check ownership, data, order and deadlock. Both models keep the plan's
+rules from before review as switches, each of which must make a check fail.

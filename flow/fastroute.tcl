@@ -1,0 +1,7 @@
+# Metal2 and Metal3 carry the pin access and most local wiring, so less of them is offered to the
+# global router. This halves detailed routing time at this size.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

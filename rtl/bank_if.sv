@@ -1,0 +1,194 @@
+// Level bank interface: request registers at the eight macro pins, drain port and clear pass.
+module bank_if #(
+  parameter LANES = 2
+) (
+  input clk,
+  input rst_n,
+  input pipe_clear,
+
+  // BLENDER
+  input [LANES-1:0] read_valid,
+  input [LANES-1:0] read_group,
+  input [LANES-1:0] read_level,
+  input [LANES*2-1:0] read_bank,
+  input [LANES*8-1:0] read_addr,
+  input [LANES-1:0] write_valid,
+  input [LANES-1:0] write_clear,
+  input [LANES-1:0] write_level,
+  input [LANES*2-1:0] write_bank,
+  input [LANES*8-1:0] write_addr,
+  input [LANES*48-1:0] write_data,
+  output [8*48-1:0] bank_rdata,
+
+  // DRAIN
+  input drain_rd_valid,
+  input drain_level,
+  input [1:0] drain_bank,
+  input [7:0] drain_addr,
+  output [47:0] drain_rdata,
+  output drain_rdata_valid,
+  input drain_busy,
+  input draining_level,
+  output drain_clearing,
+
+  // CLEAR PASS
+  output clear_done,
+
+  // LEVEL BANKS (index level*4 + bank)
+  output logic [7:0] lvl_mem_en,
+  output logic [7:0] lvl_write_en,
+  output logic [7:0] lvl_read_en,
+  output logic [8*8-1:0] lvl_addr,
+  output logic [8*48-1:0] lvl_wdata,
+  input [8*48-1:0] lvl_rdata
+);
+
+  assign bank_rdata = lvl_rdata;
+
+  // CLEAR PASS
+  logic clearing;
+  logic [7:0] clear_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      clear_addr <= 8'd0;
+    end else if (pipe_clear) begin
+      clearing <= 1'b1;
+      clear_addr <= 8'd0;
+    end else if (clearing) begin
+      clear_addr <= clear_addr + 8'd1;
+      clearing <= clear_addr != 8'd255;
+    end
+  end
+
+  assign clear_done = !clearing;
+
+  // DRAIN ZERO WRITE
+  // Each drain read is followed one cycle later by a write of zero to the same
+  // word. Drain requests come at most every second cycle, so one slot is enough.
+  logic zero_pending;
+  logic zero_level;
+  logic [1:0] zero_bank;
+  logic [7:0] zero_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_pending <= 1'b0;
+    end else begin
+      zero_pending <= drain_rd_valid;
+    end
+  end
+
+  assign drain_clearing = zero_pending;
+
+  always_ff @(posedge clk) begin
+    if (drain_rd_valid) begin
+      zero_level <= drain_level;
+      zero_bank <= drain_bank;
+      zero_addr <= drain_addr;
+    end
+  end
+
+  // BANK SELECT
+  logic [7:0] select_enable;
+  logic [7:0] select_write;
+  logic [7:0][7:0] select_addr;
+  logic [7:0][47:0] select_data;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      select_enable[k] = 1'b0;
+      select_write[k] = 1'b0;
+      select_addr[k] = 8'd0;
+      select_data[k] = 48'd0;
+
+      // Blender reads, lowest priority
+      for (int i = 0; i < LANES; i++) begin
+        if (read_bank[2*i +: 2] == 2'(k)) begin
+          if ((read_valid[i] && read_level[i] == k[2]) || (read_group[i] && read_level[i] != k[2])) begin
+            select_enable[k] = 1'b1;
+            select_addr[k] = read_addr[8*i +: 8];
+          end
+        end
+      end
+
+      // Blender writes
+      for (int i = 0; i < LANES; i++) begin
+        if (write_valid[i] && write_bank[2*i +: 2] == 2'(k) && (write_level[i] == k[2] || write_clear[i])) begin
+          select_enable[k] = 1'b1;
+          select_write[k] = 1'b1;
+          select_addr[k] = write_addr[8*i +: 8];
+          select_data[k] = (write_level[i] == k[2]) ? write_data[48*i +: 48] : 48'd0;
+        end
+      end
+
+      // Drain read and its zero write
+      if (zero_pending && zero_level == k[2] && zero_bank == 2'(k)) begin
+        select_enable[k] = 1'b1;
+        select_write[k] = 1'b1;
+        select_addr[k] = zero_addr;
+        select_data[k] = 48'd0;
+      end
+      if (drain_rd_valid && drain_level == k[2] && drain_bank == 2'(k)) begin
+        select_enable[k] = 1'b1;
+        select_write[k] = 1'b0;
+        select_addr[k] = drain_addr;
+      end
+
+      // Clear pass, leaving a level that is still draining
+      if (clearing && !(drain_busy && draining_level == k[2])) begin
+        select_enable[k] = 1'b1;
+        select_write[k] = 1'b1;
+        select_addr[k] = clear_addr;
+        select_data[k] = 48'd0;
+      end
+    end
+  end
+
+  // PIN REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lvl_mem_en <= 8'd0;
+      lvl_write_en <= 8'd0;
+      lvl_read_en <= 8'd0;
+    end else begin
+      lvl_mem_en <= select_enable;
+      lvl_write_en <= select_enable & select_write;
+      lvl_read_en <= select_enable & ~select_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (select_enable[k]) begin
+        lvl_addr[8*k +: 8] <= select_addr[k];
+      end
+      if (select_enable[k] && select_write[k]) begin
+        lvl_wdata[48*k +: 48] <= select_data[k];
+      end
+    end
+  end
+
+  // DRAIN READ DATA
+  // The pin register, the macro access and the wrapper's read register put the
+  // word on drain_rdata in the third cycle after the request.
+  logic [2:0] drain_stage_valid;
+  logic [2:0][2:0] drain_stage_bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_stage_valid <= 3'd0;
+    end else begin
+      drain_stage_valid <= {drain_stage_valid[1:0], drain_rd_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_stage_bank <= {drain_stage_bank[1:0], {drain_level, drain_bank}};
+  end
+
+  assign drain_rdata = lvl_rdata[48*drain_stage_bank[2] +: 48];
+  assign drain_rdata_valid = drain_stage_valid[2];
+
+endmodule

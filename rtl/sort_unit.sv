@@ -1,0 +1,982 @@
+// Bin slot allocation, stable sort of each chunk by paint key, and span dispatch.
+module sort_unit (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         pipe_clear,
+  input  logic         scan_en,
+
+  input  logic         rec_valid,
+  input  logic [127:0] rec_data,
+  output logic         rec_ready,
+  output logic         credit_return,
+  input  logic         clear_done,
+
+  output logic         bin_mem_en,
+  output logic         bin_write_en,
+  output logic         bin_read_en,
+  output logic [7:0]   bin_addr,
+  output logic [63:0]  bin_wdata,
+  input  logic [63:0]  bin_rdata,
+
+  output logic         mask_we,
+  output logic [7:0]   mask_waddr,
+  output logic [31:0]  mask_wdata,
+  input  logic         mask_unit_busy,
+
+  output logic         span_valid,
+  input  logic         span_ready,
+  output logic [1:0]   span_kind,
+  output logic [4:0]   span_row,
+  output logic [4:0]   span_x0,
+  output logic [4:0]   span_x1,
+  output logic [1:0]   span_mode,
+  output logic [7:0]   span_cov,
+  output logic [7:0]   span_c,
+  output logic [7:0]   span_m,
+  output logic [7:0]   span_y,
+  output logic [7:0]   span_k,
+  output logic [7:0]   span_a,
+  output logic         span_group,
+  output logic         span_soft,
+  output logic         span_open,
+  output logic [4:0]   span_clip_x0,
+  output logic [4:0]   span_clip_y0,
+  output logic [4:0]   span_clip_x1,
+  output logic [4:0]   span_clip_y1,
+
+  output logic [7:0]   err_set
+);
+
+  localparam int SLOTS = 128;
+
+  localparam logic [1:0] TYPE_SPAN = 2'd0;
+  localparam logic [1:0] TYPE_MASK = 2'd1;
+  localparam logic [1:0] TYPE_MARKER = 2'd2;
+  localparam logic [1:0] TYPE_RESERVED = 2'd3;
+
+  localparam logic [1:0] KIND_PAINT = 2'd0;
+  localparam logic [1:0] KIND_RESOLVE = 2'd1;
+  localparam logic [1:0] KIND_TILE_END = 2'd2;
+
+  localparam logic [19:0] FULL_TILE = {5'd31, 5'd31, 5'd0, 5'd0};
+
+  localparam logic [2:0] ARRIVE_IDLE = 3'd0;
+  localparam logic [2:0] ARRIVE_DECODE = 3'd1;
+  localparam logic [2:0] ARRIVE_WORD0 = 3'd2;
+  localparam logic [2:0] ARRIVE_COMPARE = 3'd3;
+  localparam logic [2:0] ARRIVE_COUNT = 3'd4;
+  localparam logic [2:0] ARRIVE_PLACE = 3'd5;
+  localparam logic [2:0] ARRIVE_INSERT = 3'd6;
+  localparam logic [2:0] ARRIVE_MARK = 3'd7;
+
+  // ORDER BOOKKEEPING
+  // The order array holds the resident records in dispatch order. Entries
+  // below complete_count belong to chunks whose chunk_end has arrived. The
+  // arriving chunk sits above them, its mask records first, then its spans
+  // sorted by key.
+
+  logic [7:0] entry_count;
+  logic [7:0] complete_count;
+  logic [7:0] mask_waiting;   // mask records of the arriving chunk still in the array
+  logic       tile_has_span;
+
+  logic [2:0] arrive_state;
+  logic       order_pop;
+  logic       order_insert;
+  logic       order_mark;
+  logic       chunk_close;
+
+  // FREE SLOT SEARCH
+
+  logic [SLOTS-1:0] resident;
+  logic [6:0]       alloc_slot;
+  logic             alloc_valid;
+  logic             free_any [1:2*SLOTS-1];
+  logic [6:0]       free_index [1:2*SLOTS-1];
+
+  always_comb begin
+    for (int n = SLOTS; n < 2 * SLOTS; n++) begin
+      free_any[n] = !resident[n-SLOTS];
+      free_index[n] = 7'(n - SLOTS);
+    end
+    for (int n = SLOTS - 1; n >= 1; n--) begin
+      free_any[n] = free_any[2*n] || free_any[2*n+1];
+      free_index[n] = free_any[2*n] ? free_index[2*n] : free_index[2*n+1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_slot <= '0;
+      alloc_valid <= 1'b0;
+    end else begin
+      alloc_slot <= free_index[1];
+      alloc_valid <= free_any[1];
+    end
+  end
+
+  // CREDITS
+
+  logic       credit_enable;
+  logic [7:0] credit_pending;   // free slots not yet offered to the controller
+  logic [7:0] credit_held;      // offered and not yet used by a record
+  logic       credit_issue;
+  logic       slot_free;
+  logic       record_refund;
+  logic       record_charge;
+
+  assign credit_issue = credit_enable && (credit_pending != 8'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_enable <= 1'b0;
+      credit_pending <= 8'd128;
+      credit_held <= '0;
+      credit_return <= 1'b0;
+    end else if (pipe_clear) begin
+      credit_enable <= 1'b0;
+      credit_pending <= 8'd128;
+      credit_held <= '0;
+      credit_return <= 1'b0;
+    end else begin
+      credit_enable <= credit_enable || clear_done;
+      credit_pending <= credit_pending + {7'd0, slot_free} + {7'd0, record_refund} -
+                        {7'd0, credit_issue};
+      credit_held <= credit_held + {7'd0, credit_issue} - {7'd0, record_charge};
+      credit_return <= credit_issue;
+    end
+  end
+
+  // RECORD DECODE
+
+  logic [1:0] record_type;
+  logic       record_span;
+  logic       record_mask;
+  logic       record_marker;
+  logic       record_chunk_end;
+  logic       record_tile_end;
+  logic       has_credit;
+  logic       chunk_open;
+  logic [5:0] record_errors;   // TYPE, MODE, EXTENT, MASK_LATE, MASK_COUNT, MARKER
+  logic       record_bad;
+  logic       record_accept;
+  logic       record_placeholder;
+  logic       record_store;
+  logic       arrive_start;
+
+  assign record_type = rec_data[1:0];
+  assign record_span = (record_type == TYPE_SPAN);
+  assign record_mask = (record_type == TYPE_MASK);
+  assign record_marker = (record_type == TYPE_MARKER);
+  assign record_tile_end = rec_data[3];
+  assign record_chunk_end = rec_data[2] || rec_data[3];
+  assign has_credit = (credit_held != 8'd0) && alloc_valid;
+  assign chunk_open = (entry_count != complete_count);
+
+  always_comb begin
+    record_errors[0] = (record_type == TYPE_RESERVED);
+    record_errors[1] = record_span && (rec_data[8:7] == 2'd3);
+    record_errors[2] = record_span && (rec_data[23:19] < rec_data[18:14]);
+    record_errors[3] = record_mask && tile_has_span;
+    record_errors[4] = record_mask && (rec_data[25:24] == 2'd0);
+    record_errors[5] = record_marker && !rec_data[2];
+  end
+
+  // A discarded record that ends an otherwise empty chunk keeps its slot as a
+  // marker, because the chunk and tile end need a place in the dispatch order.
+  assign record_bad = |record_errors;
+  assign record_accept = has_credit && !record_bad;
+  assign record_placeholder = has_credit && record_bad && record_chunk_end && !chunk_open;
+  assign record_store = record_accept || record_placeholder;
+  assign arrive_start = (arrive_state == ARRIVE_IDLE) && rec_valid && !pipe_clear;
+  assign record_charge = arrive_start && has_credit;
+  assign record_refund = arrive_start && has_credit && !record_store;
+
+  logic       decode_store;
+  logic       decode_span;
+  logic       decode_mask;
+  logic       decode_placeholder;
+  logic       decode_chunk_end;
+  logic       decode_tile_end;
+  logic       decode_mark_tile;
+  logic [6:0] decode_slot;
+  logic [15:0] arrive_key;
+  logic [6:0] arrive_errors;
+
+  always_ff @(posedge clk) begin
+    if (arrive_start) begin
+      decode_span <= record_span;
+      decode_mask <= record_mask;
+      decode_placeholder <= record_placeholder;
+      decode_chunk_end <= record_chunk_end;
+      decode_tile_end <= record_tile_end;
+      decode_mark_tile <= record_tile_end && (record_store || chunk_open);
+      decode_slot <= alloc_slot;
+      arrive_key <= rec_data[39:24];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decode_store <= 1'b0;
+    end else if (arrive_start) begin
+      decode_store <= record_store;
+    end
+  end
+
+  always_comb begin
+    arrive_errors = '0;
+    if (arrive_start) begin
+      arrive_errors[6] = !has_credit;
+      arrive_errors[5:0] = has_credit ? record_errors : 6'd0;
+    end
+  end
+
+  // ARRIVAL SEQUENCE
+
+  logic [2:0] arrive_step;
+  logic [7:0] rank_count;
+  logic [5:0] rank_part;
+  logic [6:0] place;
+  logic       arrive_write;
+
+  assign rec_ready = (arrive_state == ARRIVE_WORD0) && !pipe_clear;
+  assign arrive_write = decode_store &&
+                        ((arrive_state == ARRIVE_DECODE) || (arrive_state == ARRIVE_WORD0));
+  assign order_insert = (arrive_state == ARRIVE_INSERT);
+  assign order_mark = (arrive_state == ARRIVE_MARK) && decode_mark_tile;
+  assign chunk_close = (arrive_state == ARRIVE_MARK);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrive_state <= ARRIVE_IDLE;
+      arrive_step <= '0;
+    end else if (pipe_clear) begin
+      arrive_state <= ARRIVE_IDLE;
+      arrive_step <= '0;
+    end else begin
+      case (arrive_state)
+        ARRIVE_IDLE: begin
+          if (arrive_start) begin
+            arrive_state <= ARRIVE_DECODE;
+          end
+        end
+        ARRIVE_DECODE: begin
+          arrive_state <= ARRIVE_WORD0;
+        end
+        ARRIVE_WORD0: begin
+          arrive_step <= '0;
+          if (decode_store && decode_span && !decode_placeholder) begin
+            arrive_state <= ARRIVE_COMPARE;
+          end else if (decode_store) begin
+            arrive_state <= ARRIVE_PLACE;
+          end else if (decode_chunk_end) begin
+            arrive_state <= ARRIVE_MARK;
+          end else begin
+            arrive_state <= ARRIVE_IDLE;
+          end
+        end
+        ARRIVE_COMPARE: begin
+          if (arrive_step == 3'd3) begin
+            arrive_step <= '0;
+            arrive_state <= ARRIVE_COUNT;
+          end else begin
+            arrive_step <= arrive_step + 3'd1;
+          end
+        end
+        ARRIVE_COUNT: begin
+          if (arrive_step == 3'd5) begin
+            arrive_step <= '0;
+            arrive_state <= ARRIVE_PLACE;
+          end else begin
+            arrive_step <= arrive_step + 3'd1;
+          end
+        end
+        ARRIVE_PLACE: begin
+          arrive_state <= ARRIVE_INSERT;
+        end
+        ARRIVE_INSERT: begin
+          arrive_state <= decode_chunk_end ? ARRIVE_MARK : ARRIVE_IDLE;
+        end
+        default: begin
+          arrive_state <= ARRIVE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // KEY ARRAY
+  // Each slot key is written once per record, so every slot has its own clock
+  // gate instead of a hold multiplexer on all 16 bits.
+
+  logic [SLOTS-1:0] key_load;
+  logic [SLOTS-1:0] key_clk;
+  logic [SLOTS-1:0] decode_slot_hot;
+
+  always_comb begin
+    decode_slot_hot = '0;
+    decode_slot_hot[decode_slot] = 1'b1;
+  end
+
+  assign key_load = (arrive_state == ARRIVE_DECODE && decode_store) ? decode_slot_hot : '0;
+
+  // RANK BY COMPARE AND COUNT
+  // Nibbles are compared from the least significant one, four cycles a key.
+  // A member is a span of the arriving chunk, and it is counted when its key
+  // is not above the arriving key, so equal keys keep arrival order.
+
+  logic [SLOTS-1:0] member;
+  logic [SLOTS-1:0] key_above;
+  logic [SLOTS-1:0] counted;
+  logic [3:0]       arrive_nibble;
+  logic [31:0]      count_quarter;
+
+  assign arrive_nibble = arrive_key[4*arrive_step[1:0] +: 4];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic [15:0] slot_key;
+    logic [3:0]  slot_nibble;
+
+    clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (key_load[s]),
+      .test_enable (scan_en),
+      .gclk        (key_clk[s])
+    );
+
+    always_ff @(posedge key_clk[s]) begin
+      slot_key <= rec_data[39:24];
+    end
+
+    assign slot_nibble = slot_key[4*arrive_step[1:0] +: 4];
+
+    always_ff @(posedge clk) begin
+      if (arrive_state == ARRIVE_COMPARE) begin
+        key_above[s] <= (slot_nibble > arrive_nibble) ||
+                        ((slot_nibble == arrive_nibble) && key_above[s] && (arrive_step != 3'd0));
+      end
+    end
+  end
+
+  // The quarter is registered before its adder tree, because the step
+  // register already drives every nibble multiplexer of the array.
+  assign counted = member & ~key_above;
+
+  always_ff @(posedge clk) begin
+    if (arrive_state == ARRIVE_COUNT) begin
+      count_quarter <= counted[32*arrive_step[1:0] +: 32];
+    end
+  end
+
+  // Adder tree, five levels
+  logic [1:0] sum_pair [16];
+  logic [2:0] sum_four [8];
+  logic [3:0] sum_eight [4];
+  logic [4:0] sum_sixteen [2];
+  logic [5:0] quarter_sum;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      sum_pair[i] = {1'b0, count_quarter[2*i]} + {1'b0, count_quarter[2*i+1]};
+    end
+    for (int i = 0; i < 8; i++) begin
+      sum_four[i] = {1'b0, sum_pair[2*i]} + {1'b0, sum_pair[2*i+1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      sum_eight[i] = {1'b0, sum_four[2*i]} + {1'b0, sum_four[2*i+1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      sum_sixteen[i] = {1'b0, sum_eight[2*i]} + {1'b0, sum_eight[2*i+1]};
+    end
+    quarter_sum = {1'b0, sum_sixteen[0]} + {1'b0, sum_sixteen[1]};
+  end
+
+  // Step 0 registers quarter 0, steps 1 to 4 add quarters 0 to 3 into
+  // rank_part, and steps 2 to 5 accumulate it.
+  always_ff @(posedge clk) begin
+    if (arrive_state == ARRIVE_COMPARE) begin
+      rank_count <= '0;
+      rank_part <= '0;
+    end else if (arrive_state == ARRIVE_COUNT) begin
+      rank_part <= (arrive_step == 3'd0 || arrive_step == 3'd5) ? 6'd0 : quarter_sum;
+      rank_count <= rank_count + {2'd0, rank_part};
+    end
+  end
+
+  // PLACE
+  // Pops are held off while a record is decoded and placed, so the counts
+  // used for place and for the chunk decisions stay fixed.
+
+  always_ff @(posedge clk) begin
+    if (arrive_state == ARRIVE_WORD0) begin
+      place <= 7'(entry_count - 8'd1);
+    end else if (arrive_state == ARRIVE_PLACE) begin
+      if (decode_span && !decode_placeholder) begin
+        place <= 7'(complete_count + mask_waiting + rank_count);
+      end else begin
+        place <= entry_count[6:0];
+      end
+    end else if (arrive_state == ARRIVE_INSERT) begin
+      place <= entry_count[6:0];
+    end
+  end
+
+  // Two-level decode: groups of eight entries, then the entry in its group
+  logic [15:0]      group_above;
+  logic [15:0]      group_at;
+  logic [7:0]       low_at_or_above;
+  logic [7:0]       low_at;
+  logic [SLOTS-1:0] at_or_above;
+  logic [SLOTS-1:0] at_place;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_above[g] = (4'(g) > place[6:3]);
+      group_at[g] = (4'(g) == place[6:3]);
+    end
+    for (int k = 0; k < 8; k++) begin
+      low_at_or_above[k] = (3'(k) >= place[2:0]);
+      low_at[k] = (3'(k) == place[2:0]);
+    end
+    for (int g = 0; g < 16; g++) begin
+      for (int k = 0; k < 8; k++) begin
+        at_or_above[8*g+k] = group_above[g] || (group_at[g] && low_at_or_above[k]);
+        at_place[8*g+k] = group_at[g] && low_at[k];
+      end
+    end
+  end
+
+  // ORDER ARRAY
+  // Entry i holds the slot at dispatch position i. An insert moves the entries
+  // at and above place up by one, a pop moves every entry down. Each entry has
+  // its own clock gate, so the data input is a three-way select without hold.
+  // Tile-end bits live apart: an insert only moves entries of the arriving
+  // chunk, whose tile-end bits are still clear, so they never move up.
+
+  logic [6:0]       order_slot [SLOTS+1];
+  logic [SLOTS-1:0] order_tile;
+  logic [SLOTS-1:0] order_enable;
+  logic [SLOTS-1:0] order_clk;
+
+  assign order_slot[SLOTS] = '0;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_order
+    logic       take_new;
+    logic [6:0] below;
+    logic [6:0] entry_slot;
+
+    if (i == 0) begin : g_bottom
+      assign below = '0;
+    end else begin : g_upper
+      assign below = order_slot[i-1];
+    end
+
+    assign order_enable[i] = order_pop || (order_insert && at_or_above[i]);
+
+    assign take_new = !order_pop && at_place[i];
+
+    clock_gate u_order_gate (
+      .clk         (clk),
+      .enable      (order_enable[i]),
+      .test_enable (scan_en),
+      .gclk        (order_clk[i])
+    );
+
+    always_ff @(posedge order_clk[i]) begin
+      entry_slot <= ({7{order_pop}} & order_slot[i+1]) |
+                    ({7{take_new}} & decode_slot) |
+                    ({7{!order_pop && !at_place[i]}} & below);
+    end
+
+    assign order_slot[i] = entry_slot;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_tile <= '0;
+    end else if (pipe_clear) begin
+      order_tile <= '0;
+    end else if (order_pop) begin
+      order_tile <= order_tile >> 1;
+    end else if (order_mark) begin
+      order_tile <= order_tile | at_place;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_count <= '0;
+      complete_count <= '0;
+      mask_waiting <= '0;
+      tile_has_span <= 1'b0;
+    end else if (pipe_clear) begin
+      entry_count <= '0;
+      complete_count <= '0;
+      mask_waiting <= '0;
+      tile_has_span <= 1'b0;
+    end else if (order_pop) begin
+      entry_count <= entry_count - 8'd1;
+      if (complete_count != 8'd0) begin
+        complete_count <= complete_count - 8'd1;
+      end else begin
+        mask_waiting <= mask_waiting - 8'd1;
+      end
+    end else if (order_insert) begin
+      entry_count <= entry_count + 8'd1;
+      if (decode_mask && !decode_placeholder) begin
+        mask_waiting <= mask_waiting + 8'd1;
+      end
+      if (decode_span && !decode_placeholder) begin
+        tile_has_span <= 1'b1;
+      end
+    end else if (chunk_close) begin
+      complete_count <= entry_count;
+      mask_waiting <= '0;
+      if (decode_tile_end) begin
+        tile_has_span <= 1'b0;
+      end
+    end
+  end
+
+  // SLOT STATE
+
+  logic [6:0]       free_slot;
+  logic [SLOTS-1:0] free_slot_hot;
+
+  always_comb begin
+    free_slot_hot = '0;
+    free_slot_hot[free_slot] = slot_free;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resident <= '0;
+      member <= '0;
+    end else if (pipe_clear) begin
+      resident <= '0;
+      member <= '0;
+    end else begin
+      if (arrive_state == ARRIVE_DECODE && decode_store) begin
+        resident <= (resident | decode_slot_hot) & ~free_slot_hot;
+      end else begin
+        resident <= resident & ~free_slot_hot;
+      end
+      if (chunk_close) begin
+        member <= '0;
+      end else if (order_insert && decode_span && !decode_placeholder) begin
+        member <= member | decode_slot_hot;
+      end
+    end
+  end
+
+  // READ PIPELINE
+  // Two records may be in flight between the order array and the output
+  // register. The second is fetched only when the first is sure to land before
+  // the second's word 0 overwrites the read register, because the read
+  // register is the only store for word 1.
+
+  logic       head_ready;
+  logic       pop_block;
+  logic       read_room;
+  logic       send_word1;
+  logic       send_from_second;
+  logic       land;
+  logic       post_pending;
+  logic       out_valid;
+  logic       out_free;
+
+  logic       fetch0_valid;
+  logic       fetch0_word1_sent;
+  logic       fetch0_word0_in;
+  logic       fetch0_word1_in;
+  logic       fetch0_tile;
+  logic [6:0] fetch0_slot;
+  logic       fetch1_valid;
+  logic       fetch1_word1_sent;
+  logic       fetch1_tile;
+  logic [6:0] fetch1_slot;
+
+  logic       read_stage1;
+  logic       read_stage1_word;
+  logic       read_stage2;
+  logic       read_stage2_word;
+  logic       word0_arrives;
+  logic       word1_arrives;
+  logic       word1_present;
+
+  assign head_ready = (entry_count != 8'd0) && ((complete_count != 8'd0) || (mask_waiting != 8'd0));
+  assign pop_block = arrive_start || ((arrive_state != ARRIVE_IDLE) &&
+                                      (arrive_state != ARRIVE_COMPARE) &&
+                                      (arrive_state != ARRIVE_COUNT));
+  assign send_from_second = !(fetch0_valid && !fetch0_word1_sent);
+  assign send_word1 = !arrive_write &&
+                      ((fetch0_valid && !fetch0_word1_sent) || (fetch1_valid && !fetch1_word1_sent));
+  // Pop is decided from registered state only, because it drives the order
+  // array clock gates.
+  assign read_room = !fetch0_valid ||
+                     (!fetch1_valid && fetch0_word1_sent && !out_valid && !post_pending);
+  assign order_pop = head_ready && !pop_block && !arrive_write && read_room &&
+                     !(fetch0_valid && !fetch0_word1_sent) &&
+                     !(fetch1_valid && !fetch1_word1_sent);
+
+  assign slot_free = send_word1;
+  assign free_slot = send_from_second ? fetch1_slot : fetch0_slot;
+
+  assign word0_arrives = read_stage2 && !read_stage2_word;
+  assign word1_arrives = read_stage2 && read_stage2_word;
+  assign word1_present = fetch0_word1_in || word1_arrives;
+  assign land = fetch0_valid && fetch0_word0_in && word1_present && out_free && !post_pending;
+
+  // Bin port requests, arrival writes first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_mem_en <= 1'b0;
+      bin_write_en <= 1'b0;
+      bin_read_en <= 1'b0;
+      bin_addr <= '0;
+    end else if (pipe_clear) begin
+      bin_mem_en <= 1'b0;
+      bin_write_en <= 1'b0;
+      bin_read_en <= 1'b0;
+    end else if (arrive_write) begin
+      bin_mem_en <= 1'b1;
+      bin_write_en <= 1'b1;
+      bin_read_en <= 1'b0;
+      bin_addr <= {decode_slot, (arrive_state == ARRIVE_DECODE)};
+    end else if (order_pop) begin
+      bin_mem_en <= 1'b1;
+      bin_write_en <= 1'b0;
+      bin_read_en <= 1'b1;
+      bin_addr <= {order_slot[0], 1'b0};
+    end else if (send_word1) begin
+      bin_mem_en <= 1'b1;
+      bin_write_en <= 1'b0;
+      bin_read_en <= 1'b1;
+      bin_addr <= {free_slot, 1'b1};
+    end else begin
+      bin_mem_en <= 1'b0;
+      bin_write_en <= 1'b0;
+      bin_read_en <= 1'b0;
+    end
+  end
+
+  // Word 1 goes first, so word 0 can carry the marker type of a placeholder
+  always_ff @(posedge clk) begin
+    if (arrive_state == ARRIVE_DECODE) begin
+      bin_wdata <= rec_data[127:64];
+    end else if (arrive_state == ARRIVE_WORD0) begin
+      bin_wdata <= {rec_data[63:2], decode_placeholder ? TYPE_MARKER : rec_data[1:0]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_stage1 <= 1'b0;
+      read_stage1_word <= 1'b0;
+      read_stage2 <= 1'b0;
+      read_stage2_word <= 1'b0;
+    end else if (pipe_clear) begin
+      read_stage1 <= 1'b0;
+      read_stage2 <= 1'b0;
+    end else begin
+      read_stage1 <= bin_mem_en && bin_read_en;
+      read_stage1_word <= bin_addr[0];
+      read_stage2 <= read_stage1;
+      read_stage2_word <= read_stage1_word;
+    end
+  end
+
+  // Fetch queue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch0_valid <= 1'b0;
+      fetch0_word1_sent <= 1'b0;
+      fetch0_word0_in <= 1'b0;
+      fetch0_word1_in <= 1'b0;
+      fetch1_valid <= 1'b0;
+      fetch1_word1_sent <= 1'b0;
+    end else if (pipe_clear) begin
+      fetch0_valid <= 1'b0;
+      fetch0_word1_sent <= 1'b0;
+      fetch0_word0_in <= 1'b0;
+      fetch0_word1_in <= 1'b0;
+      fetch1_valid <= 1'b0;
+      fetch1_word1_sent <= 1'b0;
+    end else begin
+      if (land) begin
+        fetch0_valid <= fetch1_valid || order_pop;
+        fetch0_word1_sent <= fetch1_valid && (fetch1_word1_sent || (send_word1 && send_from_second));
+        fetch0_word0_in <= 1'b0;
+        fetch0_word1_in <= 1'b0;
+        fetch1_valid <= 1'b0;
+        fetch1_word1_sent <= 1'b0;
+      end else begin
+        if (order_pop && !fetch0_valid) begin
+          fetch0_valid <= 1'b1;
+          fetch0_word1_sent <= 1'b0;
+        end else if (send_word1 && !send_from_second) begin
+          fetch0_word1_sent <= 1'b1;
+        end
+        if (word0_arrives) begin
+          fetch0_word0_in <= 1'b1;
+        end
+        if (word1_arrives) begin
+          fetch0_word1_in <= 1'b1;
+        end
+        if (order_pop && fetch0_valid) begin
+          fetch1_valid <= 1'b1;
+          fetch1_word1_sent <= 1'b0;
+        end else if (send_word1 && send_from_second) begin
+          fetch1_word1_sent <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (land) begin
+      fetch0_slot <= order_pop ? order_slot[0] : fetch1_slot;
+      fetch0_tile <= order_pop ? order_tile[0] : fetch1_tile;
+    end else begin
+      if (order_pop && !fetch0_valid) begin
+        fetch0_slot <= order_slot[0];
+        fetch0_tile <= order_tile[0];
+      end
+      if (order_pop && fetch0_valid) begin
+        fetch1_slot <= order_slot[0];
+        fetch1_tile <= order_tile[0];
+      end
+    end
+  end
+
+  // Word 0 stage: record bits [63:32], [25:4] and [1:0]
+  logic [55:0] stage_word0;
+
+  always_ff @(posedge clk) begin
+    if (word0_arrives) begin
+      stage_word0 <= {bin_rdata[63:32], bin_rdata[25:4], bin_rdata[1:0]};
+    end
+  end
+
+  // LANDING AND GROUPS
+
+  logic [1:0]  stage_type;
+  logic        stage_open_flag;
+  logic        stage_close_flag;
+  logic        stage_soft_flag;
+  logic [19:0] stage_clip;
+  logic        land_span;
+  logic        land_mask;
+  logic        opening;
+  logic        in_group;
+  logic        closing;
+  logic        land_group_error;
+
+  logic        group_open;
+  logic        group_soft;
+  logic [19:0] group_clip;
+  logic        pending_resolve;
+  logic        pending_tile;
+  logic        post_resolve;
+  logic        post_tile_end;
+  logic        post_group_error;
+
+  assign stage_type = stage_word0[1:0];
+  assign stage_open_flag = stage_word0[2];
+  assign stage_close_flag = stage_word0[3];
+  assign stage_soft_flag = stage_word0[4];
+  assign stage_clip = bin_rdata[43:24];
+  assign land_span = land && (stage_type == TYPE_SPAN);
+  assign land_mask = land && (stage_type == TYPE_MASK);
+
+  assign opening = stage_open_flag && !group_open;
+  assign in_group = group_open || opening;
+  assign closing = stage_close_flag && in_group;
+  assign land_group_error = land_span && ((stage_open_flag && group_open) || (stage_close_flag && !in_group));
+
+  assign post_pending = pending_resolve || pending_tile;
+  assign post_resolve = out_free && (pending_resolve || (pending_tile && group_open));
+  assign post_tile_end = out_free && !pending_resolve && pending_tile && !group_open;
+  assign post_group_error = out_free && !pending_resolve && pending_tile && group_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_open <= 1'b0;
+      pending_resolve <= 1'b0;
+      pending_tile <= 1'b0;
+    end else if (pipe_clear) begin
+      group_open <= 1'b0;
+      pending_resolve <= 1'b0;
+      pending_tile <= 1'b0;
+    end else if (land) begin
+      pending_tile <= fetch0_tile;
+      if (land_span) begin
+        group_open <= in_group;
+        pending_resolve <= closing;
+      end
+    end else if (post_resolve) begin
+      group_open <= 1'b0;
+      pending_resolve <= 1'b0;
+    end else if (post_tile_end) begin
+      pending_tile <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (land_span && opening) begin
+      group_soft <= stage_soft_flag;
+      group_clip <= stage_clip;
+    end
+  end
+
+  // OUTPUT REGISTER
+
+  logic        out_mask;
+  logic [1:0]  out_kind;
+  logic        out_group;
+  logic        out_soft;
+  logic        out_open;
+  logic [55:5] out_word0;
+  logic [63:0] out_word1;
+  logic        out_done;
+  logic        copy_last;
+
+  assign span_valid = out_valid && !out_mask;
+  assign out_done = (span_valid && span_ready) || copy_last;
+  assign out_free = !out_valid || out_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_mask <= 1'b0;
+    end else if (pipe_clear) begin
+      out_valid <= 1'b0;
+      out_mask <= 1'b0;
+    end else if (land_span || land_mask || post_resolve || post_tile_end) begin
+      out_valid <= 1'b1;
+      out_mask <= land_mask;
+    end else if (out_done) begin
+      out_valid <= 1'b0;
+      out_mask <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_kind <= KIND_PAINT;
+      out_group <= 1'b0;
+      out_open <= 1'b0;
+      out_soft <= 1'b0;
+    end else if (land_span || land_mask) begin
+      out_kind <= KIND_PAINT;
+      out_group <= in_group;
+      out_open <= opening;
+      out_soft <= in_group && (opening ? stage_soft_flag : group_soft);
+    end else if (post_resolve) begin
+      out_kind <= KIND_RESOLVE;
+      out_group <= 1'b1;
+      out_open <= 1'b0;
+      out_soft <= 1'b0;
+    end else if (post_tile_end) begin
+      out_kind <= KIND_TILE_END;
+      out_group <= 1'b0;
+      out_open <= 1'b0;
+      out_soft <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (land_span || land_mask) begin
+      out_word0 <= stage_word0[55:5];
+      out_word1[23:0] <= bin_rdata[23:0];
+      out_word1[63:44] <= bin_rdata[63:44];
+      if (land_mask || opening) begin
+        out_word1[43:24] <= bin_rdata[43:24];
+      end else if (group_open) begin
+        out_word1[43:24] <= group_clip;
+      end else begin
+        out_word1[43:24] <= FULL_TILE;
+      end
+    end else if (post_resolve) begin
+      out_word1[43:24] <= group_clip;
+    end
+  end
+
+  assign span_kind = out_kind;
+  assign span_mode = out_word0[6:5];
+  assign span_row = out_word0[11:7];
+  assign span_x0 = out_word0[16:12];
+  assign span_x1 = out_word0[21:17];
+  assign span_cov = out_word0[39:32];
+  assign span_c = out_word0[47:40];
+  assign span_m = out_word0[55:48];
+  assign span_y = out_word1[7:0];
+  assign span_k = out_word1[15:8];
+  assign span_a = out_word1[23:16];
+  assign span_clip_x0 = out_word1[28:24];
+  assign span_clip_y0 = out_word1[33:29];
+  assign span_clip_x1 = out_word1[38:34];
+  assign span_clip_y1 = out_word1[43:39];
+  assign span_group = out_group;
+  assign span_soft = out_soft;
+  assign span_open = out_open;
+
+  // MASK COPY
+  // The copy waits for mask_unit_busy low and for one cycle after the last
+  // span hand-over, because busy rises only on the cycle after it.
+
+  logic       span_taken;
+  logic [1:0] copy_index;
+  logic       copy_step;
+  logic [8:0] copy_address;
+  logic [1:0] copy_count;
+
+  assign copy_count = out_word0[23:22];
+  assign copy_step = out_valid && out_mask &&
+                     ((copy_index != 2'd0) || (!mask_unit_busy && !span_taken));
+  assign copy_last = copy_step && (copy_index == copy_count - 2'd1);
+  assign copy_address = {1'b0, out_word0[21:14]} + {7'd0, copy_index};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      span_taken <= 1'b0;
+      copy_index <= '0;
+      mask_we <= 1'b0;
+    end else if (pipe_clear) begin
+      span_taken <= 1'b0;
+      copy_index <= '0;
+      mask_we <= 1'b0;
+    end else begin
+      span_taken <= span_valid && span_ready;
+      if (copy_last) begin
+        copy_index <= '0;
+      end else if (copy_step) begin
+        copy_index <= copy_index + 2'd1;
+      end
+      mask_we <= copy_step && !copy_address[8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_step) begin
+      mask_waddr <= copy_address[7:0];
+      case (copy_index)
+        2'd0: mask_wdata <= out_word0[55:24];
+        2'd1: mask_wdata <= out_word1[31:0];
+        default: mask_wdata <= out_word1[63:32];
+      endcase
+    end
+  end
+
+  // ERRORS
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      err_set <= '0;
+    end else begin
+      err_set[6:0] <= arrive_errors;
+      err_set[7] <= !pipe_clear && ((land && land_group_error) || post_group_error);
+    end
+  end
+
+endmodule
