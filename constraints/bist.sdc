@@ -1,7 +1,7 @@
 # MODE PINS
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 1 [get_ports bist_mode]
+set_case_analysis 0 [get_ports test_mode]  ;# functional clocks, resets and outputs
+set_case_analysis 0 [get_ports scan_en]  ;# no shift in this mode
+set_case_analysis 1 [get_ports bist_mode]  ;# memory BIST runs at speed
 
 # CLOCKS AND INTERFACES
 set core_period 7.5

@@ -27,11 +27,11 @@ set_output_delay -clock link_clk -min 0.0 [get_ports link_credit]
 # equal to the handshakes' destination period. Delays are never negative, so the bound also caps
 # the skew between the bits of a Gray bus.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
-# Hold between unrelated clocks has no meaning; the synchronizers take any arrival time.
+# The synchronizers take any arrival time, so hold is not checked across the crossing.
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
 
 # The credit Gray count changes every core cycle, so it is bounded by one core period (the source
 # period). The soft reset handshake into the link domain meets the same bound.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
-# Hold between unrelated clocks has no meaning; the synchronizers take any arrival time.
+# The synchronizers take any arrival time, so hold is not checked across the crossing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]

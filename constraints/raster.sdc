@@ -14,6 +14,8 @@ set_output_delay -clock raster_clk -min -1.0 $raster_outputs
 # The word registers load only in the core cycle that the divider state selects, 1.5 core periods
 # before raster_clk rises, and hold the word for two core periods. Setup is therefore checked from
 # the rising core_clk edge two edges before the capture, and hold against the next word's edge.
+# The bench's raster checker asserts that relation on every word (outputs change only while
+# raster_clk is high, at least 1.5 core periods before it rises).
 set_multicycle_path -setup 2 -start -from [get_clocks core_clk] -to [get_clocks raster_clk]
 set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to [get_clocks raster_clk]
 

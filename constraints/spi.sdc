@@ -19,8 +19,8 @@ set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
 # SPI CROSSINGS
 # The register word handshake is bounded by one destination period in each direction.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks spi_clk] -to [get_clocks core_clk]
-# Hold between unrelated clocks has no meaning; the handshake synchronizers take any arrival time.
+# The handshake synchronizers take any arrival time, so hold is not checked across the crossing.
 set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]
 set_max_delay 100.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_clk]
-# Hold between unrelated clocks has no meaning; read data is held for the turnaround.
+# Read data is held through the turnaround, so hold is not checked across the crossing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]

@@ -1,6 +1,6 @@
 # TESTER INPUTS
 # The tester drives every input between 5 and 20 ns after its rising clk edge. The chains enter
-# on link_d[7:0]; link_clk and spi_sclk are cut off by the test clock muxes.
+# on link_d[7:0]. The test clock muxes cut off link_clk and spi_sclk.
 set tester_inputs [get_ports {scan_en link_d[*] link_valid raster_ready spi_cs_n spi_mosi}]
 set_input_delay -clock core_clk -max 20.0 $tester_inputs
 set_input_delay -clock core_clk -min 5.0 $tester_inputs

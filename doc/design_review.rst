@@ -4,7 +4,7 @@ firebug-tbc design review
 Before design work the plan was reviewed against the requirements alone, with concrete
 cases and recomputed budgets. Fifteen faults in ordinary operation (O), limits and mode
 changes (L) and budgets (B) were shown and fixed in the plan. Bench runs are named by +test,
-with the bench's seed where it sets one. make model runs model/murphi/link_tile.m and rmw_loop.m.
+with the bench's seed where it sets one. make -C model/murphi runs link_tile.m and rmw_loop.m.
 
 .. list-table::
    :header-rows: 1

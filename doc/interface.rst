@@ -222,9 +222,11 @@ Raster output.
 Protocol errors
 ~~~~~~~~~~~~~~~
 
-Each error sets its sticky bit in ERR. A discarded record has its slot freed
-and its credit granted again, except under OVERFLOW, and its chunk_end and
-tile_end flags still take effect.
+Each error sets its sticky bit in ERR, and a record with several errors sets
+all of their bits at once. A discarded record has its slot freed and its credit
+granted again, and its chunk_end and tile_end flags still take effect. An
+OVERFLOW record sets only OVERFLOW and gets no credit back. Its flags take
+effect only if its chunk holds another record, because no slot can keep them.
 
 =========== ========= ============================================================
 Error       ERR bit   Case and action
@@ -234,9 +236,10 @@ MODE        1         Span with mode 3. Record discarded.
 EXTENT      2         Span with x1 < x0. Record discarded.
 MASK_LATE   3         Mask record after a span of its tile. Record discarded.
 MASK_COUNT  4         Mask record with count 0. Record discarded.
-MARKER      5         Marker without chunk_end. Record discarded.
+MARKER      5         Marker with bit 2 clear, even with tile_end. Record
+                      discarded.
 OVERFLOW    6         Record arriving while no granted credit is outstanding.
-                      Record discarded, and no credit is granted for it.
+                      Record discarded.
 GROUP       7         At dispatch, group_open while a group is open, or
                       group_close while none is open. The flag is ignored and
                       the span is painted. At tile_end with a group open, the
@@ -264,7 +267,8 @@ colour and alpha by it.
 
 ::
 
-   m  = mask byte of the pixel in a soft group, else 255
+   m  = mask byte of the pixel if the span paints a group opened with soft,
+        else 255
    f  = div255(coverage * m) inside the clip rectangle, else 0
    Cs = div255(C * f)    (Ms, Ys, Ks likewise)
    As = div255(alpha * f)

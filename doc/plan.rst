@@ -74,11 +74,12 @@ The macro area is 93,181 + 49,489 + 8 x 70,850 = 709,470 um2, or 0.71 mm2.
 Every macro sits behind a wrapper with A_DLY and the byte masks tied high. At
 the slow corner the read data leaves the macro 5.15 to 5.57 ns after its clock,
 over the load range of its tables (0.8 to 64 fF). A read therefore lands in a
-register placed at the macro pins, with nothing else between. The kit's inputs
+register placed at the macro pins, with nothing else between. The macro inputs
 have hold times of 1.0 to 1.25 ns on A_DIN at the slow corner over the range of
-their tables, against a flop clock-to-output of about 0.3 ns. We clock the macros about 0.8 ns ahead of the
-register tree, which covers most of that and shortens the read path by the same
-amount, and we budget delay cells for the rest.
+their tables, against a flop clock-to-output of about 0.3 ns. We clock the
+macros about 0.8 ns ahead of the register tree, which covers most of that and
+shortens the read path by the same amount, and we budget delay cells for the
+rest.
 
 Read-modify-write loop
 ----------------------
@@ -109,7 +110,8 @@ its read and its write in one bank on every cycle of a span. At LANES=1 the bank
 steps through all four, and seven is not a multiple of four.
 
 Each lane keeps a history of its results from E5 until their bank write has
-landed, tagged with level, row and x. A pixel takes its operand from the
+landed, tagged with level, row and x. Five entries cover distances three to
+seven, and at distance eight the bank already holds the write. A pixel takes its operand from the
 youngest matching entry and skips its bank read. The pipeline registers are
 never the source, because a bank's write register is reloaded by other pixels
 (finding O2).
@@ -140,8 +142,8 @@ Levels
 Two levels take three roles (backdrop, group and drain). When a tile's last chunk
 has been blended and any open group resolved, its level passes to the drain and
 the other level, cleared by its own drain, becomes the next tile's backdrop. The
-drain reads a word every four cycles and clears it two cycles later, so the
-drain leaves the level clear with no separate pass. A tile that opens a group
+drain reads a word every four cycles and writes it to zero once read, so it
+leaves the level clear with no separate pass. A tile that opens a group
 needs the second level, so its group-opening span waits for the drain. The
 level clear pass (256 cycles, all eight banks in parallel) runs only after rst_n
 and in a soft reset.
@@ -292,11 +294,10 @@ stages (about 90 ns), about 2.03 us in all, within the 2.5 us of the interface.
 The soft resets run a sequence in clock_reset. It sets the hold, waits for the
 acknowledge, clears the pipeline for 16 cycles, waits for the draining tile's
 last word, resets the writeback, releases the hold, runs the clear pass and
-grants the credits. The 16 cycles (120 ns)
-cover the link domain's release from a link reset, at most three link_clk
-periods (60 ns), so the capture stage runs again before the hold falls. Without
-a draining tile, the timing counted from the 32nd rising spi_sclk edge of the
-CTRL write is as follows.
+grants the credits. The 16 cycles (120 ns) cover the link domain's release from
+a link reset, at most three link_clk periods (60 ns), so the capture stage runs
+again before the hold falls. Without a draining tile, the timing counted from
+the 32nd rising spi_sclk edge of the CTRL write is as follows.
 
 =================================== ========================================= ============
 Step                                Arithmetic                                Worst case
@@ -354,9 +355,9 @@ row alone sets the die's minimum width.
 
 The core lies 140 + 180 + 35 = 355 um inside each die edge. The 35 um hold the
 core ring (two 10 um rings 2 um apart, 4.5 um from the core, 26.5 um in all)
-and its clearance from the pads. The core is fixed by 53%
-utilization, counting standard cells and macros over the core area, measured
-after global placement with scan flops and spares in.
+and its clearance from the pads. The core is fixed by 53% utilization, counting
+standard cells and macros over the core area, measured after global placement
+with scan flops and spares in.
 
 * Cells: about 0.70 mm2 (34,000 cells at about 20.6 um2, an estimate until the
   first synthesis). Macros: 0.71 mm2.
@@ -580,18 +581,118 @@ interface allows 2,600.
 Model checking
 --------------
 
-The link and tile protocol and the RMW loop are modelled in Murphi ahead of
-their RTL. make model runs both outside CI with rumur.
+The link and tile protocol and the RMW loop are modelled in Murphi ahead of the
+RTL of the sort unit and the blender. make -C model/murphi builds each model
+with rumur (4 threads, C compiled with -O2 -mcx16), runs it under a 300 s limit
+and fails on any error or on the limit. It then builds every variant, each of
+which restores one rule of the plan from before review, and fails unless that
+variant fails with its expected message. These runs are outside CI.
 
-* model/murphi/link_tile.m covers records, credits, chunks, tile residency and
-  level ownership, at two slots, chunks as large as the slots and three tiles, with a
-  reset of each domain. A message that a state does not expect is an error.
-* model/murphi/rmw_loop.m covers the loop cycle by cycle, from E1 to E8 with a
-  six-entry history, paint and resolve beats on two levels, group open, close
-  and resolve, the drain and the tile change, with only the stalls stated above.
-  It follows lane 0 as seen from one watched pixel, with one other pixel of the
-  same bank and pixels of the other bank. Lane 1 owns banks 1 and 3 and a
-  history of its own, so it behaves the same way.
+============== ========== ================== ==========
+Model          States     Time (4 threads)   Result
+============== ========== ================== ==========
+link_tile.m    3,548,788  48 s               No error
+rmw_loop.m     1,237,774  11 s               No error
+============== ========== ================== ==========
 
-They check ownership, data, order and deadlock. Both models keep the plan's
-rules from before review as switches, each of which must make a check fail.
+Link and tiles
+~~~~~~~~~~~~~~
+
+model/murphi/link_tile.m has a one-record capture stage, a byte FIFO of two
+records with its Gray pointers kept as counts modulo 4, a bin of two slots, the
+soft mask, ranking by key and dispatch by chunk, and the two levels in their
+three roles. The controller picks every legal record. A run has two tiles of one
+or two chunks, each chunk with zero to two spans, so a chunk can be as large as
+the bin and a blank chunk is a marker. A tile may start with a mask record and
+may hold a group within a chunk or across two. A run may also hold one late mask
+record and one reset (rst_n, link_reset or pipe_reset) at any point.
+
+* Ownership. No level is held in two roles, a level is clear when it is taken,
+  no slot is filled while in use or freed twice, and credits plus records in
+  flight plus used slots equal the slot count outside a reset.
+* Data. A tile's level holds exactly its spans at the drain, and every span of
+  a masked tile reads that tile's mask, never a late one.
+* Order. Chunks paint in order, spans in ascending key with equal keys in
+  arrival order, and tiles drain in order.
+* Deadlock. No state is stuck before the controller holds all its credits again
+  and every tile it sent in full has drained.
+
+A message that a state does not expect stops the check, such as a record with no
+free slot, a credit beyond the slot count, a resolve with no open group, or a
+tile end with the group still open.
+
+The model needed these decisions, which the interface states.
+
+* The core takes the hold first and clears the sort unit, mask unit and blender.
+  The link domain then clears the FIFO write pointer and its signalled credit
+  count, and only after its acknowledgement does the core clear the read pointer
+  and its granted count.
+* A credit granted before a reset write can still reach the controller after it
+  has zeroed its count, so the controller ignores link_credit until the hold is
+  in the link domain. The model proposed 8 link_clk periods (160 ns). The
+  interface sets 200 ns from the sequence timing under Resets.
+* A mask record is copied once dispatch has passed the previous tile's end and
+  the mask unit is empty. A tile's spans wait until none of its mask records is
+  left in the bin.
+* A slot's tile tag needs 8 bits, because 128 slots can hold 128 blank tiles.
+
+The model leaves out the bytes of a record, synchronizer latency (each crossing
+is one step), protocol errors other than MASK_LATE and GROUP, a mask record
+ending a chunk, more than one mask record per tile and more than one reset per
+run. The RMW loop and the drain are one step each. Deadlock is checked as a stuck
+state. Every step uses up a record, a credit or a tile, so the state graph has no
+cycle other than the final idle step, and a liveness run (44 s for 0.5 million
+states) was dropped.
+
+RMW loop
+~~~~~~~~
+
+model/murphi/rmw_loop.m steps one clock edge at a time through E1 to E8, with a
+six-entry history tagged with level and pixel. A resolve covers the tile in
+eight beats, each reading both levels and writing the backdrop result and the
+cleared group word at E8. Data is reduced to versions. The model follows lane 0
+from one watched pixel (row 0, x = 2, bank 2) on both levels, and every other
+pixel op of the lane is another pixel of bank 2 or a pixel of bank 0. Lane 1
+owns banks 1 and 3 and a history of its own, so it behaves the same way. Each
+cycle offers a pixel pair, an idle cycle, a group open, a resolve or a tile
+change. A run has five pairs and one each of open, resolve and tile change, and
+starts over from cleared levels.
+
+It checks that every operand equals the latest version of its pixel and level,
+that no bank sees two accesses on one edge, that no beat in flight uses the level
+under drain, that the drain and the end of a run find every level at its latest
+version, and that no state stutters forever. The model has only the stalls of
+this plan. Every pixel reads its bank even when the history supplies the
+operand, which is never less strict for conflicts. It leaves out rows and x other
+than their relation to the watched pixel, lane 1, the drain's own bank accesses
+(on the other level), pixel values, blend modes and clip rectangles.
+
+With the level-tagged history and the three-cycle rule, the model finds no data
+error even without the empty-loop wait for a group open and a resolve (2,287,234
+states, 22 s). We keep the wait, and finding O3 is covered by the checks passing
+with open, close and resolve in the run. The model's history has six entries
+and the RTL's five, so the RTL's bank read at distance eight, just after the
+write has landed, is not covered by the model.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Every variant fails as expected, and each trace is a bench case.
+
+================================================= ========= ==========================================
+Variant                                           Item      Failure
+================================================= ========= ==========================================
+Mask copy waits for a span of the previous tile   O5        Deadlock after a blank tile and a masked
+                                                            tile
+Chunk end as a record of its own                  L5        Deadlock, two spans fill both slots and
+                                                            the chunk end finds no credit
+Soft reset clears only the core end               L2        Three stale credits after the release
+link_reset keeps the bin and tile                 R1        Fresh credits while a slot holds a record
+Late mask record copied                           R3        A span reads the late mask
+Controller counts credits right after its write   Guard     A credit with no slot behind it
+Same-pixel follower kept only off distance one    R4        Operand misses the entry loaded on the
+                                                            same edge
+Bank wait of one cycle                            O4        Read meets a second same-bank write
+Tile change without waiting                       R2        The old tile's last write lands in the
+                                                            level under drain
+================================================= ========= ==========================================

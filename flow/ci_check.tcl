@@ -23,10 +23,32 @@ foreach net {VDD VSS} {
 # CONSTRAINTS
 puts "CHECK CONSTRAINTS $::env(CHECK_SDC)"
 read_sdc $::env(CHECK_SDC)
-# Asynchronous inputs carry a maximum delay in place of an input delay, so that check is left out.
-check_setup -verbose -no_clock -multiple_clock -unconstrained_endpoints -loops -generated_clocks
-report_checks -unconstrained -path_delay max -group_path_count 1 -format end
+
+# An asynchronous input keeps only its maximum delay, so an endpoint counts as constrained when a
+# setup or maximum delay check reaches it. A generated clock's own output port has no delay.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set problems 0
+foreach error [sta::check_timing_cmd 0 0 1 1 1 1 1] {
+  set objects [lrange $error 1 end]
+  if {[string match *unconstrained* [lindex $error 0]]} {
+    set objects [lmap name $objects {
+      if {$name in $clock_sources} continue
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && [llength [find_timing_paths -to $pin -path_delay max]]} continue
+      set name
+    }]
+  }
+  if {[llength $objects]} {
+    puts "CHECK FAIL [lindex $error 0] [lrange $objects 0 9]"
+    incr problems
+  }
+}
 puts "CHECK END"
-if {$unconnected} {
-  error "$unconnected supply pins are unconnected"
+if {$unconnected || $problems} {
+  error "$unconnected unconnected supply pins, $problems constraint problems"
 }

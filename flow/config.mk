@@ -21,7 +21,8 @@ export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-export ABC_AREA = 1
+# The speed script beat the area script on this design at 1.6% more cells (runs/flow_abc_script.rst).
+export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 export REMOVE_ABC_BUFFERS = 1
 export DONT_USE_CELLS = sg13g2_IOPad*
@@ -43,6 +44,8 @@ export PDN_TCL = flow/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = flow/connect.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/connect.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE

@@ -1,8 +1,8 @@
 # MODE PINS
 # scan_en is left free in the flow, so shift paths get hold repair and clock gates' test pins are
 # timed. The sign-off modes hold it by case analysis.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports bist_mode]
+set_case_analysis 0 [get_ports test_mode]  ;# functional clocks, resets and outputs
+set_case_analysis 0 [get_ports bist_mode]  ;# memory BIST stays idle
 
 # CLOCKS AND INTERFACES
 set core_period 7.5

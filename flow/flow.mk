@@ -1,19 +1,20 @@
 FLOW_WORK = build/flow
 FLOW_VARIANT ?= base
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/firebug/$(FLOW_VARIANT)
-FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/firebug/$(FLOW_VARIANT)
+FLOW_PLACED = $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+FLOW_CHECK_ODB ?= $(FLOW_PLACED)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT)
 
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.py flow/pdn.tcl flow/rows.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/scan_replace.tcl flow/firebug.sdc $(wildcard constraints/*.sdc)
-PLACE_INPUTS = flow/post_global_place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = flow/post_global_place.tcl flow/scan_stitch.tcl flow/connect.tcl
 SLOW_LIBS = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PLATFORM_DIR_IHP)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach size,256x64 256x32 256x48,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
 PLATFORM_DIR_IHP = $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: synth floorplan place flow-ci flow-check flow-picture
+.PHONY: synth floorplan place flow-ci flow-early flow-check flow-check-test flow-picture flow-timing
 
 $(FLOW_WORK)/floorplan/floorplan.mk: flow/floorplan.py
 	python3 flow/floorplan.py $(FLOW_WORK)/floorplan
@@ -34,27 +35,49 @@ $(FLOW_WORK)/place-$(FLOW_VARIANT).stamp: $(PLACE_INPUTS) $(FLOW_WORK)/floorplan
 floorplan: $(FLOW_WORK)/floorplan-$(FLOW_VARIANT).stamp
 	$(ORFS) floorplan
 
+# Placement ends with setup repair and legalization (3_6), since ORFS otherwise repairs only
+# after the clock tree. The clock tree step reads 3_place.odb, so the repaired database takes
+# its place.
 place: $(FLOW_WORK)/place-$(FLOW_VARIANT).stamp
 	$(ORFS) place
+	$(ORFS) 3_6_place_repair_timing
+	cp -p $(FLOW_PLACED) $(FLOW_RESULTS)/3_place.odb
 
 # CI: through global placement, then constraints, supplies and the floorplan targets.
 flow-ci: $(FLOW_WORK)/place-$(FLOW_VARIANT).stamp
 	$(ORFS) 3_3_place_gp
-	$(MAKE) --no-print-directory flow-check FLOW_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-check flow-check-test \
+	  FLOW_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_CHECK_STAGE=global
 
-FLOW_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
+flow-early: $(FLOW_PLACED)
+	signoff run signoff/firebug.toml --early $<
+
 flow-check:
 	set -e; for sdc in flow/firebug.sdc constraints/func.sdc constraints/shift.sdc constraints/bist.sdc; do \
 	  log=$(FLOW_WORK)/check-$$(basename $$sdc .sdc).log; \
 	  CHECK_ODB=$(FLOW_CHECK_ODB) CHECK_SDC=$$sdc SLOW_LIBS="$(SLOW_LIBS)" \
-	    openroad -no_splash -exit flow/ci_check.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	  if sed -n '/^CHECK CONSTRAINTS/,/^CHECK END/p' $$log | grep -E 'STA-[0-9]+|Warning|unconstrained endpoints|Startpoint'; then \
-	    echo "constraint check failed: $$sdc (see $$log)"; exit 1; fi; \
-	  if grep -E 'PSM-0069|unconnected supply|ERROR' $$log; then echo "supply check failed (see $$log)"; exit 1; fi; \
+	    openroad -no_splash -exit flow/ci_check.tcl > $$log 2>&1 || { grep -E 'CHECK FAIL|ERROR|unconnected' $$log; exit 1; }; \
+	  if sed -n '/^CHECK CONSTRAINTS/,/^CHECK END/p' $$log | grep -E 'STA-[0-9]+'; then \
+	    echo "$$sdc names objects that do not exist (see $$log)"; exit 1; fi; \
 	done
-	openroad -no_splash -python -exit flow/check_floorplan.py $(FLOW_CHECK_ODB) flow/config.mk
+	openroad -no_splash -python -exit flow/check_floorplan.py $(FLOW_CHECK_ODB) flow/config.mk $(FLOW_CHECK_STAGE)
 
-flow-picture: $(FLOW_RESULTS)/3_place.odb
-	printf 'read_db %s\nwrite_def %s\n' $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/3_place.def > $(FLOW_WORK)/write_def.tcl
-	openroad -no_splash -exit $(FLOW_WORK)/write_def.tcl
-	$(PYTHON_EXE) flow/picture.py $(FLOW_WORK)/3_place.def $(FLOW_WORK)/placed.png
+flow-picture: $(FLOW_PLACED)
+	openroad -no_splash -python -exit flow/picture.py $< $(FLOW_WORK)/placed-$(FLOW_VARIANT).png
+	$(PYTHON_EXE) flow/picture.py $(FLOW_WORK)/placed-$(FLOW_VARIANT).png
+
+# The floorplan check must fail on a wrong layer setting and on moved pads and macros.
+flow-check-test: $(FLOW_CHECK_ODB)
+	! openroad -no_splash -python -exit flow/check_floorplan.py $< tests/cases/floorplan_bad_layers.mk $(FLOW_CHECK_STAGE) \
+	  > $(FLOW_WORK)/check-bad-layers.log 2>&1
+	grep -q 'MAX_ROUTING_LAYER TopMetal1 lies above Metal5' $(FLOW_WORK)/check-bad-layers.log
+	openroad -no_splash -python -exit tests/cases/floorplan_faults.py $< $(FLOW_WORK)/faults.odb
+	! openroad -no_splash -python -exit flow/check_floorplan.py $(FLOW_WORK)/faults.odb flow/config.mk $(FLOW_CHECK_STAGE) \
+	  > $(FLOW_WORK)/check-faults.log 2>&1
+	grep -q 'south pads are out of the table' $(FLOW_WORK)/check-faults.log
+	grep -q 'u_lvl0_b2.u_macro is MX, not R0' $(FLOW_WORK)/check-faults.log
+
+flow-timing: $(FLOW_PLACED)
+	REPORT_ODB=$< REPORT_SDC=constraints/func.sdc SLOW_LIBS="$(SLOW_LIBS)" \
+	  openroad -no_splash -exit flow/report_timing.tcl > $(FLOW_WORK)/timing-$(FLOW_VARIANT).rpt 2>&1
+	grep -E '^(tns|wns|worst slack|Design area)' $(FLOW_WORK)/timing-$(FLOW_VARIANT).rpt

@@ -25,8 +25,8 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM GRID
 # The macros' supply pins run upright on Metal4, so Metal5 straps cross each macro and meet the
-# TopMetal1 straps above it. VDD! lies in the lower third and VDDARRAY! above it, and every strap
-# pitch of 20 um reaches both.
+# TopMetal1 straps above it. VDD! lies in the lower third and VDDARRAY! above it, and straps at a
+# 20 um pitch reach both.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -1,62 +1,80 @@
 #!/usr/bin/env python3
-import argparse
-import glob
-import os
+# Under openroad -python: picture.py DB.odb OUT.png writes OUT.png.boxes.
+# Under a Python with klayout: picture.py OUT.png draws them.
+import sys
 
-import klayout.db as db
-import klayout.lay as lay
-
-PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2")
-SRAM_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
-
-# Cells show by outline only, so the picture reads as a floorplan: pads, macros, grid and placement.
-SHOWN = {"Metal5": 0x3080ff, "TopMetal1": 0xff8020, "TopMetal2": 0xd02080}
+KINDS = {"cell": 0x9cc49c, "flop": 0x4a8f4a, "macro": 0x6a7fb0, "pad": 0xc08040, "blockage": 0xe0e0e0}
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Draw a placed DEF as a small PNG.")
-    parser.add_argument("def_file")
-    parser.add_argument("png")
-    parser.add_argument("--width", type=int, default=1600)
-    args = parser.parse_args()
+def dump(odb_path, png):
+    import odb
 
-    options = db.LoadLayoutOptions()
-    config = options.lefdef_config
-    config.lef_files = [os.path.join(PLATFORM, "lef", name) for name in
-                        ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
-    config.lef_files += sorted(glob.glob(os.path.join(SRAM_LEF, "RM_IHPSG13_1P_256x*_c2_bm_bist.lef")))
-    config.produce_cell_outlines = True
-    config.cell_outline_layer = "OUTLINE"
-    config.read_lef_with_def = False
+    db = odb.dbDatabase.create()
+    odb.read_db(db, odb_path)
+    block = db.getChip().getBlock()
+    with open(png + ".boxes", "w") as out:
+        die = block.getDieArea()
+        out.write("die %d %d %d %d\n" % (die.xMin(), die.yMin(), die.xMax(), die.yMax()))
+        for blockage in block.getBlockages():
+            b = blockage.getBBox()
+            out.write("blockage %d %d %d %d\n" % (b.xMin(), b.yMin(), b.xMax(), b.yMax()))
+        for inst in block.getInsts():
+            master = inst.getMaster()
+            if master.isFiller():
+                continue
+            if master.isBlock():
+                kind = "macro"
+            elif master.getName().startswith("sg13g2_IOPad"):
+                kind = "pad"
+            elif master.isCore():
+                kind = "flop" if inst.findITerm("SCD") is not None else "cell"
+            else:
+                continue
+            b = inst.getBBox()
+            out.write("%s %d %d %d %d\n" % (kind, b.xMin(), b.yMin(), b.xMax(), b.yMax()))
+
+
+def draw(png, width=1600):
+    import klayout.db as kdb
+    import klayout.lay as lay
+
+    layout = kdb.Layout()
+    top = layout.create_cell("chip")
+    layers = {kind: layout.layer(number, 0) for number, kind in enumerate(KINDS, 1)}
+    frame = layout.layer(len(KINDS) + 1, 0)
+    for line in open(png + ".boxes"):
+        kind, *coords = line.split()
+        box = kdb.Box(*map(int, coords))
+        if kind == "die":
+            top.shapes(frame).insert(box)
+            die = box
+        else:
+            top.shapes(layers[kind]).insert(box)
 
     view = lay.LayoutView()
-    view.load_layout(args.def_file, options, True)
-    view.max_hier()
-    layout = view.active_cellview().layout()
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        name = info.name or ""
+    view.show_layout(layout, False)
+    view.clear_layers()
+    for kind in ("blockage", "cell", "flop", "macro", "pad"):
         node = lay.LayerPropertiesNode()
-        node.source = "%d/%d@1" % (info.layer, info.datatype) if not name else "%s@1" % name
-        if name == "OUTLINE":
-            node.frame_color = 0x808080
-            node.fill_color = 0x404040
-            node.dither_pattern = 1
-        elif name.split(".")[0] in SHOWN and ".PIN" not in name:
-            color = SHOWN[name.split(".")[0]]
-            node.frame_color = color
-            node.fill_color = color
-            node.dither_pattern = 2
-        else:
-            continue
+        node.source = "%d/0" % (list(KINDS).index(kind) + 1)
+        node.fill_color = KINDS[kind]
+        node.frame_color = KINDS[kind] if kind in ("cell", "flop", "blockage") else 0x303030
+        node.dither_pattern = 0
         view.insert_layer(view.end_layers(), node)
-    for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"),
-                       ("text-visible", "false"), ("cell-box-visible", "false"), ("ghost-cells-visible", "false")):
+    node = lay.LayerPropertiesNode()
+    node.source = "%d/0" % (len(KINDS) + 1)
+    node.frame_color = 0x000000
+    node.dither_pattern = 1
+    view.insert_layer(view.end_layers(), node)
+    for key, value in (("background-color", "#ffffff"), ("grid-visible", "false")):
         view.set_config(key, value)
-    box = layout.top_cell().dbbox()
-    view.zoom_box(box)
-    view.save_image(args.png, args.width, int(args.width * box.height() / box.width()))
+    view.max_hier()
+    view.zoom_box(kdb.DBox(die.left, die.bottom, die.right, die.top) * layout.dbu)
+    view.save_image(png, width, int(width * die.height() / die.width()))
 
 
 if __name__ == "__main__":
-    main()
+    if len(sys.argv) == 3:
+        dump(sys.argv[1], sys.argv[2])
+    else:
+        draw(sys.argv[1])

@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set db [ord::get_db]
 set chain_count 8
 
 proc pad_net {pad pin} {

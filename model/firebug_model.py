@@ -193,6 +193,7 @@ class FirebugModel:
     def __init__(self):
         self.words = []
         self.tiles = []
+        self.tile_starts = []
         self.hard_reset()
 
     def hard_reset(self):
@@ -205,6 +206,7 @@ class FirebugModel:
     def discard_tile(self):
         self.chunks = []
         self.chunk = []
+        self.chunk_records = 0
         self.tile_masks = []
         self.tile_has_span = False
 
@@ -219,11 +221,16 @@ class FirebugModel:
 
     # REGISTERS
 
-    def write_register(self, address, data):
+    def write_register(self, address, data, first_undrained=None):
+        """first_undrained is the first tile whose drain had not started when the write landed."""
         if address == REG_ERR:
             self.err &= ~data & 0xFF
         elif address == REG_RASTER_CTRL:
             self.word_order = data & 1
+            if first_undrained is not None:
+                for tile in range(first_undrained, len(self.tiles)):
+                    start = self.tile_starts[tile]
+                    self.words[start:start + WORDS_PER_TILE] = self.render(self.tiles[tile])
         elif address == REG_CTRL:
             if data & 1:
                 self.reset("link_reset")
@@ -256,14 +263,14 @@ class FirebugModel:
             error = ERR_TYPE
         elif fields["type"] == SPAN:
             if fields["mode"] == 3:
-                error = ERR_MODE
-            elif fields["x1"] < fields["x0"]:
-                error = ERR_EXTENT
+                error |= ERR_MODE
+            if fields["x1"] < fields["x0"]:
+                error |= ERR_EXTENT
         elif fields["type"] == MASK:
             if self.tile_has_span:
-                error = ERR_MASK_LATE
-            elif fields["count"] == 0:
-                error = ERR_MASK_COUNT
+                error |= ERR_MASK_LATE
+            if fields["count"] == 0:
+                error |= ERR_MASK_COUNT
         elif fields["type"] == MARKER:
             if not fields["chunk_end"]:
                 error = ERR_MARKER
@@ -276,11 +283,18 @@ class FirebugModel:
             elif fields["type"] == MASK:
                 self.tile_masks.append(fields)
 
-        if fields["chunk_end"] or fields["tile_end"]:
+        # An OVERFLOW record has no slot, so its flags count only where its chunk holds a record.
+        ends = fields["chunk_end"] or fields["tile_end"]
+        if not credited and not self.chunk_records:
+            ends = False
+        if credited:
+            self.chunk_records += 1
+        if ends:
             self.chunks.append(sorted(self.chunk, key=lambda span: span["key"]))
             self.chunk = []
-        if fields["tile_end"]:
-            self.finish_tile()
+            self.chunk_records = 0
+            if fields["tile_end"]:
+                self.finish_tile()
 
     # TILE
 
@@ -348,12 +362,16 @@ class FirebugModel:
             self.err |= ERR_GROUP
             resolve()
 
+        self.tiles.append(backdrop)
+        self.tile_starts.append(len(self.words))
+        self.words.extend(self.render(backdrop))
+        self.tile_count += 1
+
+    def render(self, backdrop):
         tile_words = []
         for pixel in backdrop:
             tile_words.extend(pixel_words(pixel, self.word_order))
-        self.tiles.append(backdrop)
-        self.words.extend(tile_words)
-        self.tile_count += 1
+        return tile_words
 
 
 # SELF TEST

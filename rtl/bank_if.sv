@@ -67,16 +67,24 @@ module bank_if #(
   // DRAIN ZERO WRITE
   // Each drain read is followed one cycle later by a write of zero to the same
   // word. Drain requests come at most every second cycle, so one slot is enough.
+  logic [7:0] drain_hit;
+  logic [7:0] zero_select;
   logic zero_pending;
-  logic zero_level;
-  logic [1:0] zero_bank;
   logic [7:0] zero_addr;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      drain_hit[k] = drain_rd_valid && {drain_level, drain_bank} == 3'(k);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       zero_pending <= 1'b0;
+      zero_select <= 8'd0;
     end else begin
       zero_pending <= drain_rd_valid;
+      zero_select <= drain_hit;
     end
   end
 
@@ -84,64 +92,51 @@ module bank_if #(
 
   always_ff @(posedge clk) begin
     if (drain_rd_valid) begin
-      zero_level <= drain_level;
-      zero_bank <= drain_bank;
       zero_addr <= drain_addr;
     end
   end
 
   // BANK SELECT
-  logic [7:0] select_enable;
-  logic [7:0] select_write;
-  logic [7:0][7:0] select_addr;
-  logic [7:0][47:0] select_data;
+  // Priority per bank, highest first: clear pass, drain read, drain zero write,
+  // blender write, blender read. A bank with none of the first four takes the
+  // read address of its column whether or not the read issues, because the
+  // address is ignored while mem_en is low. The late issue decision then
+  // reaches only the enables.
+  logic [7:0] clear_hit;
+  logic [7:0] write_hit;
+  logic [7:0] write_keep;                   // write carries data, not the zero of a resolve
+  logic [7:0] read_column;
+  logic [7:0] read_hit;
+  logic [7:0][7:0] write_word_addr;
+  logic [7:0][47:0] write_word;
+  logic [7:0][7:0] read_word_addr;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      select_enable[k] = 1'b0;
-      select_write[k] = 1'b0;
-      select_addr[k] = 8'd0;
-      select_data[k] = 48'd0;
-
-      // Blender reads, lowest priority
+      clear_hit[k] = clearing && !(drain_busy && draining_level == k[2]);
+      write_hit[k] = 1'b0;
+      write_keep[k] = 1'b0;
+      read_column[k] = 1'b0;
+      read_hit[k] = 1'b0;
+      write_word_addr[k] = write_addr[7:0];
+      write_word[k] = write_data[47:0];
+      read_word_addr[k] = read_addr[7:0];
       for (int i = 0; i < LANES; i++) begin
         if (read_bank[2*i +: 2] == 2'(k)) begin
+          read_column[k] = 1'b1;
+          read_word_addr[k] = read_addr[8*i +: 8];
           if ((read_valid[i] && read_level[i] == k[2]) || (read_group[i] && read_level[i] != k[2])) begin
-            select_enable[k] = 1'b1;
-            select_addr[k] = read_addr[8*i +: 8];
+            read_hit[k] = 1'b1;
           end
         end
       end
-
-      // Blender writes
       for (int i = 0; i < LANES; i++) begin
         if (write_valid[i] && write_bank[2*i +: 2] == 2'(k) && (write_level[i] == k[2] || write_clear[i])) begin
-          select_enable[k] = 1'b1;
-          select_write[k] = 1'b1;
-          select_addr[k] = write_addr[8*i +: 8];
-          select_data[k] = (write_level[i] == k[2]) ? write_data[48*i +: 48] : 48'd0;
+          write_hit[k] = 1'b1;
+          write_keep[k] = write_level[i] == k[2];
+          write_word_addr[k] = write_addr[8*i +: 8];
+          write_word[k] = write_data[48*i +: 48];
         end
-      end
-
-      // Drain read and its zero write
-      if (zero_pending && zero_level == k[2] && zero_bank == 2'(k)) begin
-        select_enable[k] = 1'b1;
-        select_write[k] = 1'b1;
-        select_addr[k] = zero_addr;
-        select_data[k] = 48'd0;
-      end
-      if (drain_rd_valid && drain_level == k[2] && drain_bank == 2'(k)) begin
-        select_enable[k] = 1'b1;
-        select_write[k] = 1'b0;
-        select_addr[k] = drain_addr;
-      end
-
-      // Clear pass, leaving a level that is still draining
-      if (clearing && !(drain_busy && draining_level == k[2])) begin
-        select_enable[k] = 1'b1;
-        select_write[k] = 1'b1;
-        select_addr[k] = clear_addr;
-        select_data[k] = 48'd0;
       end
     end
   end
@@ -153,19 +148,27 @@ module bank_if #(
       lvl_write_en <= 8'd0;
       lvl_read_en <= 8'd0;
     end else begin
-      lvl_mem_en <= select_enable;
-      lvl_write_en <= select_enable & select_write;
-      lvl_read_en <= select_enable & ~select_write;
+      lvl_mem_en <= clear_hit | drain_hit | zero_select | write_hit | read_hit;
+      lvl_write_en <= clear_hit | (~drain_hit & (zero_select | write_hit));
+      lvl_read_en <= ~clear_hit & (drain_hit | (~zero_select & ~write_hit & read_hit));
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      if (select_enable[k]) begin
-        lvl_addr[8*k +: 8] <= select_addr[k];
+      if (clear_hit[k]) begin
+        lvl_addr[8*k +: 8] <= clear_addr;
+      end else if (drain_hit[k]) begin
+        lvl_addr[8*k +: 8] <= drain_addr;
+      end else if (zero_select[k]) begin
+        lvl_addr[8*k +: 8] <= zero_addr;
+      end else if (write_hit[k]) begin
+        lvl_addr[8*k +: 8] <= write_word_addr[k];
+      end else if (read_column[k]) begin
+        lvl_addr[8*k +: 8] <= read_word_addr[k];
       end
-      if (select_enable[k] && select_write[k]) begin
-        lvl_wdata[48*k +: 48] <= select_data[k];
+      if (clear_hit[k] || (!drain_hit[k] && (zero_select[k] || write_hit[k]))) begin
+        lvl_wdata[48*k +: 48] <= (clear_hit[k] || zero_select[k] || !write_keep[k]) ? 48'd0 : write_word[k];
       end
     end
   end

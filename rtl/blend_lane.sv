@@ -36,12 +36,14 @@ module blend_lane #(
   localparam MODE_MULTIPLY = 2'd1;
   localparam MODE_SCREEN = 2'd2;
 
-  function automatic [7:0] div255(input [17:0] p);
-    logic [17:0] t;
-    logic [9:0] q;
-    t = p + 18'd128;
-    q = 10'((t + (t >> 8)) >> 8);
-    div255 = (q[9:8] != 2'd0) ? 8'd255 : q[7:0];
+  // The caller adds the 128. With t = 256*h + l the quotient is h plus the carry
+  // of l + h, and every h of 255 or more clamps, so no carry runs into h.
+  function automatic [7:0] div255(input [17:0] t);
+    logic [9:0] high;
+    logic carry;
+    high = t[17:8];
+    carry = {1'b0, t[7:0]} + {1'b0, high[7:0]} > 9'd255;
+    div255 = (high >= 10'd255) ? 8'd255 : high[7:0] + 8'(carry);
   endfunction
 
   // ADDRESS STAGES E0 TO E2
@@ -68,75 +70,98 @@ module blend_lane #(
     stage_source <= {stage_source[1:0], issue_source};
   end
 
-  // The bank select for E3 is decoded one stage early into its own one-hot
-  // register. The level and bank bits of the tag then drive only the hazard
-  // compares, and the 96 select loads sit on flops of their own.
-  logic [7:0] e2_select;
-
-  always_ff @(posedge clk) begin
-    e2_select <= 8'd1 << {stage_tag[1][10], stage_tag[1][1:0]};
-  end
-
   // RESULT HISTORY
   // Entry 0 is the E5 result register and entry 1 the E6 transport register. Both
   // belong to this lane alone, unlike the write registers at the bank pins, so they
   // can forward. Entries 2 to 4 cover distances 5 to 7; at distance 8 the bank
-  // already holds the write.
-  logic [HISTORY-1:0] history_valid;
-  logic [HISTORY-1:0][10:0] history_tag;
+  // already holds the write. The oldest entry needs no tag, because the match is
+  // taken one cycle before the select.
+  logic [HISTORY-2:0] history_valid;
+  logic [HISTORY-2:0][10:0] history_tag;
   logic [HISTORY-1:0][47:0] history_data;
   logic [1:0] history_resolve;
 
-  // E3 DESTINATION SELECT
-  logic [47:0] destination_read;
-  logic [47:0] group_read;
-  logic [47:0] destination;
-  logic [47:0] source;
+  logic e3_valid;
+  logic e3_resolve;
+  logic [10:0] e3_tag;
+  logic e4_valid;
+  logic e4_resolve;
+  logic [10:0] e4_tag;
+
+  // E2 FORWARDING MATCH
+  // The history is compared one cycle ahead, against the entries as they will
+  // stand when the pixel reaches the operand select. Every source of the E3 mux
+  // then has its own registered one-hot select, the youngest match first and the
+  // bank read only when nothing matches.
+  logic [HISTORY-1:0] upcoming_valid;
+  logic [HISTORY-1:0][10:0] upcoming_tag;
+  logic [HISTORY-1:0] forward_match;
+  logic [HISTORY-1:0] forward_first;
+  logic [HISTORY-1:0] forward_select;
+  logic [7:0] bank_select;
+  logic [7:0] group_select;
+  logic source_from_group;
+  logic e3_multiply;
+
+  assign upcoming_valid = {history_valid, e4_valid};
+  assign upcoming_tag = {history_tag, e4_tag};
 
   always_comb begin
-    destination_read = 48'd0;
-    group_read = 48'd0;
-    for (int k = 0; k < 8; k++) begin
-      destination_read = destination_read | ({48{e2_select[k]}} & bank_rdata[48*k +: 48]);
-      group_read = group_read | ({48{e2_select[k ^ 4]}} & bank_rdata[48*k +: 48]);
+    for (int k = 0; k < HISTORY; k++) begin
+      forward_match[k] = upcoming_valid[k] && upcoming_tag[k] == stage_tag[1];
     end
-  end
-
-  assign source = stage_resolve[2] ? group_read : stage_source[2];
-
-  always_comb begin
-    destination = destination_read;
+    forward_first = '0;
     for (int k = HISTORY - 1; k >= 0; k--) begin
-      if (history_valid[k] && history_tag[k] == stage_tag[2]) begin
-        destination = history_data[k];
+      if (forward_match[k]) begin
+        forward_first = '0;
+        forward_first[k] = 1'b1;
       end
     end
   end
 
-  // E3 OPERANDS
-  // The three products of multiply mode fold into two: Cs*(255-Ab) + Cs*Cb is
-  // Cs*(255-Ab+Cb), and screen is Cs*(255-Cb) + 255*Cb. Every channel then takes
-  // Cs*u + Cb*v, with the 9-bit u formed here.
-  logic [3:0][8:0] colour_u;
+  always_ff @(posedge clk) begin
+    forward_select <= forward_first;
+    bank_select <= (|forward_match) ? 8'd0 : 8'd1 << {stage_tag[1][10], stage_tag[1][1:0]};
+    group_select <= stage_resolve[1] ? 8'd1 << {!stage_tag[1][10], stage_tag[1][1:0]} : 8'd0;
+    source_from_group <= stage_resolve[1];
+  end
+
+  // E3 OPERAND SELECT
+  logic [47:0] destination;
+  logic [47:0] source;
+
+  always_comb begin
+    destination = 48'd0;
+    source = source_from_group ? 48'd0 : stage_source[2];
+    for (int k = 0; k < 8; k++) begin
+      destination = destination | ({48{bank_select[k]}} & bank_rdata[48*k +: 48]);
+      source = source | ({48{group_select[k]}} & bank_rdata[48*k +: 48]);
+    end
+    for (int k = 0; k < HISTORY; k++) begin
+      destination = destination | ({48{forward_select[k]}} & history_data[k]);
+    end
+  end
+
+  // Every colour channel is Cs*u + Cb*v + Cs*Cb, with the third product used in
+  // multiply mode only. Screen takes Cs*(255-Cb) + 255*Cb. The factors u and v
+  // are picked here, so the products start from flops.
+  logic [3:0][7:0] colour_u;
   logic [7:0] colour_v;
 
   always_comb begin
     for (int ch = 0; ch < 4; ch++) begin
       case (stage_mode[2])
-        MODE_MULTIPLY: colour_u[ch] = {1'b0, ~destination[39:32]} + {1'b0, destination[8*ch +: 8]};
-        MODE_SCREEN: colour_u[ch] = {1'b0, ~destination[8*ch +: 8]};
-        default: colour_u[ch] = 9'd255;
+        MODE_MULTIPLY: colour_u[ch] = ~destination[39:32];
+        MODE_SCREEN: colour_u[ch] = ~destination[8*ch +: 8];
+        default: colour_u[ch] = 8'd255;
       endcase
     end
     colour_v = (stage_mode[2] == MODE_SCREEN) ? 8'd255 : ~source[39:32];
   end
 
-  logic e3_valid;
-  logic e3_resolve;
-  logic [10:0] e3_tag;
   logic [47:0] e3_source;
   logic [47:0] e3_destination;
-  logic [3:0][8:0] e3_colour_u;
+  logic [3:0][7:0] e3_colour_u;
   logic [7:0] e3_colour_v;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -152,6 +177,7 @@ module blend_lane #(
   always_ff @(posedge clk) begin
     e3_resolve <= stage_resolve[2];
     e3_tag <= stage_tag[2];
+    e3_multiply <= stage_mode[2] == MODE_MULTIPLY;
     e3_source <= source;
     e3_destination <= destination;
     e3_colour_u <= colour_u;
@@ -159,17 +185,21 @@ module blend_lane #(
   end
 
   // E4 PRODUCTS
-  logic e4_valid;
-  logic e4_resolve;
-  logic [10:0] e4_tag;
-  logic [3:0][16:0] e4_colour_source;
+  logic [3:0][15:0] e4_colour_source;
   logic [3:0][15:0] e4_colour_backdrop;
+  logic [3:0][15:0] e4_colour_both;
   logic [1:0][15:0] e4_union_source;        // alpha and shape
   logic [1:0][15:0] e4_union_backdrop;
+  logic [3:0][7:0] colour_w;
   logic [1:0][7:0] union_u;
 
-  assign union_u[0] = ~e3_destination[39:32];
-  assign union_u[1] = ~e3_destination[47:40];
+  always_comb begin
+    for (int ch = 0; ch < 4; ch++) begin
+      colour_w[ch] = e3_multiply ? e3_destination[8*ch +: 8] : 8'd0;
+    end
+    union_u[0] = ~e3_destination[39:32];
+    union_u[1] = ~e3_destination[47:40];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,6 +217,7 @@ module blend_lane #(
     for (int ch = 0; ch < 4; ch++) begin
       e4_colour_source[ch] <= e3_source[8*ch +: 8] * e3_colour_u[ch];
       e4_colour_backdrop[ch] <= e3_destination[8*ch +: 8] * e3_colour_v;
+      e4_colour_both[ch] <= e3_source[8*ch +: 8] * colour_w[ch];
     end
     for (int ch = 0; ch < 2; ch++) begin
       e4_union_source[ch] <= e3_source[32 + 8*ch +: 8] * union_u[ch];
@@ -199,10 +230,10 @@ module blend_lane #(
 
   always_comb begin
     for (int ch = 0; ch < 4; ch++) begin
-      result[8*ch +: 8] = div255({1'b0, e4_colour_source[ch]} + {2'd0, e4_colour_backdrop[ch]});
+      result[8*ch +: 8] = div255({2'd0, e4_colour_source[ch]} + {2'd0, e4_colour_backdrop[ch]} + {2'd0, e4_colour_both[ch]} + 18'd128);
     end
     for (int ch = 0; ch < 2; ch++) begin
-      result[32 + 8*ch +: 8] = div255({2'd0, e4_union_source[ch]} + {2'd0, e4_union_backdrop[ch]});
+      result[32 + 8*ch +: 8] = div255({2'd0, e4_union_source[ch]} + {2'd0, e4_union_backdrop[ch]} + 18'd128);
     end
   end
 
@@ -212,12 +243,12 @@ module blend_lane #(
     end else if (pipe_clear) begin
       history_valid <= '0;
     end else begin
-      history_valid <= {history_valid[HISTORY-2:0], e4_valid};
+      history_valid <= {history_valid[HISTORY-3:0], e4_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    history_tag <= {history_tag[HISTORY-2:0], e4_tag};
+    history_tag <= {history_tag[HISTORY-3:0], e4_tag};
     history_data <= {history_data[HISTORY-2:0], result};
     history_resolve <= {history_resolve[0], e4_resolve};
   end

@@ -71,10 +71,14 @@ module blender #(
 
   // INPUT BUFFER
   // Two entries, so that px_ready leaves a flop and the mask unit sees no path
-  // through the hazard logic.
+  // through the hazard logic. The entries stay in place and only the pointers
+  // move, so the late pop decision reaches a few flops instead of every bit.
   logic [ITEM_WIDTH-1:0] incoming;
+  logic [1:0][ITEM_WIDTH-1:0] entry;
   logic [ITEM_WIDTH-1:0] head;
-  logic [ITEM_WIDTH-1:0] spare;
+  logic read_pointer;
+  logic read_first;                         // inverted copy of read_pointer for the control fields
+  logic write_pointer;
   logic head_valid;
   logic spare_valid;
   logic head_valid_next;
@@ -99,6 +103,12 @@ module blender #(
 
   assign take = px_valid && px_ready;
 
+  // The hazard logic reads the control fields below AT_SOURCE on a path that is
+  // already long, so they take their select from a separate flop instead of the
+  // one that also drives the wide payload mux.
+  assign head[ITEM_WIDTH-1:AT_SOURCE] = entry[read_pointer][ITEM_WIDTH-1:AT_SOURCE];
+  assign head[AT_SOURCE-1:0] = read_first ? entry[0][AT_SOURCE-1:0] : entry[1][AT_SOURCE-1:0];
+
   always_comb begin
     if (!head_valid || pop) begin
       head_valid_next = spare_valid || take;
@@ -113,24 +123,30 @@ module blender #(
     if (!rst_n) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
+      read_pointer <= 1'b0;
+      read_first <= 1'b1;
+      write_pointer <= 1'b0;
       px_ready <= 1'b0;
     end else if (pipe_clear) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
+      read_pointer <= 1'b0;
+      read_first <= 1'b1;
+      write_pointer <= 1'b0;
       px_ready <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
+      read_pointer <= read_pointer ^ (head_valid && pop);
+      read_first <= read_first ^ (head_valid && pop);
+      write_pointer <= write_pointer ^ take;
       px_ready <= clear_done && !spare_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!head_valid || pop) begin
-      head <= spare_valid ? spare : incoming;
-    end
-    if (take && head_valid && !pop) begin
-      spare <= incoming;
+    if (take) begin
+      entry[write_pointer] <= incoming;
     end
   end
 
@@ -270,12 +286,15 @@ module blender #(
 
   assign stall = |(candidate_valid & probe_near) || |conflict;
   assign open_wait = head_open && !group_open_status && !(loop_empty && !(drain_active && drain_level != backdrop));
-  assign pixel_go = active && (resolving || (paint_item && !open_wait)) && !stall;
+  // pipe_clear stays out of the issue decision. The flops loaded from it are
+  // cleared by pipe_clear on the same edge or are read only while resolving, so
+  // only the issue and the tile end are gated.
+  assign pixel_go = clear_done && (resolving || (paint_item && !open_wait)) && !stall;
 
   // ISSUE AND READ REQUESTS
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      issue_valid[i] = pixel_go && candidate_valid[i];
+      issue_valid[i] = pixel_go && candidate_valid[i] && !pipe_clear;
       read_valid[i] = issue_valid[i] && !probe_far[i];
       read_group[i] = issue_valid[i] && resolving;
       read_level[i] = candidate_level;
@@ -302,9 +321,9 @@ module blender #(
   logic tile_go;
 
   assign resolve_empty = head_clip_x1 < head_clip_x0 || head_clip_y1 < head_clip_y0;
-  assign resolve_go = active && resolve_item && loop_empty;
+  assign resolve_go = clear_done && resolve_item && loop_empty;
   assign tile_go = active && tile_end_item && loop_empty && !drain_active;
-  assign pop = (pixel_go && !resolving) || resolve_go || tile_go || (active && unknown_item);
+  assign pop = (pixel_go && !resolving) || resolve_go || tile_go || (clear_done && unknown_item);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -17,7 +17,11 @@ module clock_reset (
   input  logic tile_boundary,
   output logic hold,
   output logic link_hold,
-  output logic pipe_clear,
+  output logic pipe_clear_sort,
+  output logic pipe_clear_mask,
+  output logic pipe_clear_blend,
+  output logic pipe_clear_bank,
+  output logic writeback_clear,
   output logic link_reset_busy,
   output logic pipe_reset_busy
 );
@@ -44,6 +48,8 @@ module clock_reset (
   logic        link_por_rst_n;
   logic        credits_started;
   logic        writeback_cleared;
+  logic        clearing;
+  logic        clear_next;
 
   // TEST CLOCKS
   clock_mux u_link_clk_mux (
@@ -105,6 +111,78 @@ module clock_reset (
     .q     (hold_ack)
   );
 
+  // CLEAR COPIES
+  // Each unit gets its own flop, so no single net reaches thousands of flops. The
+  // copies are kept because synthesis merges flops that share their inputs.
+  assign clear_next = ((state == HOLD) && hold_ack) ||
+                      (clearing && !((state == RELEASE) && !hold_ack));
+
+  (* keep *)
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      clearing <= 1'b0;
+    end else begin
+      clearing <= clear_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= clear_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pipe_clear_sort <= 1'b0;
+    end else begin
+      pipe_clear_sort <= clear_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pipe_clear_mask <= 1'b0;
+    end else begin
+      pipe_clear_mask <= clear_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pipe_clear_blend <= 1'b0;
+    end else begin
+      pipe_clear_blend <= clear_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pipe_clear_bank <= 1'b0;
+    end else begin
+      pipe_clear_bank <= clear_next;
+    end
+  end
+
+  // WRITEBACK CLEAR
+  // One cycle behind the other clears, so that a drain_start launched by the blender just
+  // before its clear is still taken by the writeback, which the blender expects of every
+  // drain_start.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      writeback_clear <= 1'b0;
+    end else begin
+      writeback_clear <= clearing;
+    end
+  end
+
   // SOFT RESET SEQUENCER
   // A start while busy is ignored. Both sequences show pipe_reset busy, a link_reset
   // shows link_reset busy as well.
@@ -115,10 +193,8 @@ module clock_reset (
     if (!core_rst_n) begin
       state <= IDLE;
       clear_count <= 4'd0;
-      hold <= 1'b0;
       hold_request <= 1'b0;
       capture_reset <= 1'b0;
-      pipe_clear <= 1'b0;
       link_reset_busy <= 1'b0;
       credits_started <= 1'b0;
       writeback_cleared <= 1'b0;
@@ -127,19 +203,20 @@ module clock_reset (
         IDLE: begin
           if (start) begin
             state <= HOLD;
-            hold <= 1'b1;
             hold_request <= 1'b1;
             capture_reset <= link_reset_start;
             link_reset_busy <= link_reset_start;
           end
         end
 
+        // The core end of each crossing is cleared only once the link end holds, so the
+        // credit count never jumps while the link side still reads it. Hold and the clears
+        // rise as this state is left and fall as RELEASE is left.
         HOLD: begin
           if (hold_ack) begin
             state <= CLEAR;
             clear_count <= 4'd0;
             capture_reset <= 1'b0;
-            pipe_clear <= 1'b1;
           end
         end
 
@@ -154,14 +231,12 @@ module clock_reset (
         RELEASE: begin
           if (!hold_ack) begin
             state <= PASS;
-            hold <= 1'b0;
-            pipe_clear <= 1'b0;
             credits_started <= 1'b0;
             writeback_cleared <= 1'b0;
           end
         end
 
-        // The clear pass runs again as pipe_clear falls, and the fresh credits follow it.
+        // The clear pass runs again as the clears fall, and the fresh credits follow it.
         // Writeback holds its own clear back until the last word of a draining tile.
         PASS: begin
           if (credit_return) begin

@@ -1,6 +1,6 @@
 // Compositor core with its units, the ten SRAMs and the test controls.
 module firebug_core #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -35,7 +35,11 @@ module firebug_core #(
   logic        spi_rst_n;
   logic        hold;
   logic        link_hold;
-  logic        pipe_clear;
+  logic        pipe_clear_sort;
+  logic        pipe_clear_mask;
+  logic        pipe_clear_blend;
+  logic        pipe_clear_bank;
+  logic        writeback_clear;
   logic        link_reset_start;
   logic        pipe_reset_start;
   logic        link_reset_busy;
@@ -138,6 +142,7 @@ module firebug_core #(
   logic         drain_level;
   logic         drain_busy;
   logic         tile_boundary;
+  logic         drain_clearing;
   logic         drain_rd_valid;
   logic         drain_rd_level;
   logic [1:0]   drain_bank;
@@ -149,11 +154,11 @@ module firebug_core #(
 
   // BIST
   logic         bist_en;
-  logic         bist_mem_en;
-  logic         bist_write_en;
-  logic         bist_read_en;
-  logic [7:0]   bist_addr;
-  logic         bist_data;
+  logic [9:0]   bist_mem_en;      // per macro, bin, mask, then level*4 + bank
+  logic [9:0]   bist_write_en;
+  logic [9:0]   bist_read_en;
+  logic [79:0]  bist_addr;
+  logic [9:0]   bist_data;
 
   // Chains are stitched after synthesis, so the RTL leaves the outputs low.
   assign scan_out = 8'd0;
@@ -179,7 +184,11 @@ module firebug_core #(
     .tile_boundary       (tile_boundary),
     .hold                (hold),
     .link_hold           (link_hold),
-    .pipe_clear          (pipe_clear),
+    .pipe_clear_sort     (pipe_clear_sort),
+    .pipe_clear_mask     (pipe_clear_mask),
+    .pipe_clear_blend    (pipe_clear_blend),
+    .pipe_clear_bank     (pipe_clear_bank),
+    .writeback_clear     (writeback_clear),
     .link_reset_busy     (link_reset_busy),
     .pipe_reset_busy     (pipe_reset_busy)
   );
@@ -205,7 +214,7 @@ module firebug_core #(
   sort_unit u_sort_unit (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .pipe_clear     (pipe_clear),
+    .pipe_clear     (pipe_clear_sort),
     .scan_en        (scan_en),
     .rec_valid      (rec_valid),
     .rec_data       (rec_data),
@@ -251,7 +260,7 @@ module firebug_core #(
   ) u_mask_unit (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .pipe_clear      (pipe_clear),
+    .pipe_clear      (pipe_clear_mask),
     .test_enable     (scan_en),
     .span_valid      (span_valid),
     .span_ready      (span_ready),
@@ -309,7 +318,7 @@ module firebug_core #(
   ) u_blender (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .pipe_clear        (pipe_clear),
+    .pipe_clear        (pipe_clear_blend),
     .px_valid          (px_valid),
     .px_ready          (px_ready),
     .px_kind           (px_kind),
@@ -344,6 +353,7 @@ module firebug_core #(
     .drain_start       (drain_start),
     .drain_level       (drain_level),
     .drain_busy        (drain_busy),
+    .drain_clearing    (drain_clearing),
     .drain_active      (drain_active),
     .clear_done        (clear_done),
     .loop_empty        (),
@@ -355,7 +365,7 @@ module firebug_core #(
   ) u_bank_if (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .pipe_clear        (pipe_clear),
+    .pipe_clear        (pipe_clear_bank),
     .read_valid        (read_valid),
     .read_group        (read_group),
     .read_level        (read_level),
@@ -374,7 +384,8 @@ module firebug_core #(
     .drain_addr        (drain_addr),
     .drain_rdata       (drain_rdata),
     .drain_rdata_valid (drain_rdata_valid),
-    .drain_busy        (drain_busy),
+    .drain_clearing    (drain_clearing),
+    .drain_busy        (drain_active),
     .draining_level    (drain_level),
     .clear_done        (clear_done),
     .lvl_mem_en        (level_mem_en),
@@ -390,7 +401,7 @@ module firebug_core #(
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .div_rst_n           (core_rst_n),
-    .pipe_clear          (pipe_clear),
+    .pipe_clear          (writeback_clear),
     .drain_start         (drain_start),
     .drain_level         (drain_level),
     .drain_busy          (drain_busy),
@@ -455,11 +466,11 @@ module firebug_core #(
     .wdata         (bin_wdata),
     .rdata         (bin_rdata),
     .bist_en       (bist_en),
-    .bist_mem_en   (bist_mem_en),
-    .bist_write_en (bist_write_en),
-    .bist_read_en  (bist_read_en),
-    .bist_addr     (bist_addr),
-    .bist_wdata    ({64{bist_data}})
+    .bist_mem_en   (bist_mem_en[0]),
+    .bist_write_en (bist_write_en[0]),
+    .bist_read_en  (bist_read_en[0]),
+    .bist_addr     (bist_addr[0*8 +: 8]),
+    .bist_wdata    ({64{bist_data[0]}})
   );
 
   sram_256x32 u_mask (
@@ -472,11 +483,11 @@ module firebug_core #(
     .wdata         (mask_sram_wdata),
     .rdata         (mask_rdata),
     .bist_en       (bist_en),
-    .bist_mem_en   (bist_mem_en),
-    .bist_write_en (bist_write_en),
-    .bist_read_en  (bist_read_en),
-    .bist_addr     (bist_addr),
-    .bist_wdata    ({32{bist_data}})
+    .bist_mem_en   (bist_mem_en[1]),
+    .bist_write_en (bist_write_en[1]),
+    .bist_read_en  (bist_read_en[1]),
+    .bist_addr     (bist_addr[1*8 +: 8]),
+    .bist_wdata    ({32{bist_data[1]}})
   );
 
   sram_256x48 u_lvl0_b0 (
@@ -489,11 +500,11 @@ module firebug_core #(
     .wdata         (level_wdata[0*48 +: 48]),
     .rdata         (level_rdata[0*48 +: 48]),
     .bist_en       (bist_en),
-    .bist_mem_en   (bist_mem_en),
-    .bist_write_en (bist_write_en),
-    .bist_read_en  (bist_read_en),
-    .bist_addr     (bist_addr),
-    .bist_wdata    ({48{bist_data}})
+    .bist_mem_en   (bist_mem_en[2]),
+    .bist_write_en (bist_write_en[2]),
+    .bist_read_en  (bist_read_en[2]),
+    .bist_addr     (bist_addr[2*8 +: 8]),
+    .bist_wdata    ({48{bist_data[2]}})
   );
 
   sram_256x48 u_lvl0_b1 (
@@ -506,11 +517,11 @@ module firebug_core #(
     .wdata         (level_wdata[1*48 +: 48]),
     .rdata         (level_rdata[1*48 +: 48]),
     .bist_en       (bist_en),
-    .bist_mem_en   (bist_mem_en),
-    .bist_write_en (bist_write_en),
-    .bist_read_en  (bist_read_en),
-    .bist_addr     (bist_addr),
-    .bist_wdata    ({48{bist_data}})
+    .bist_mem_en   (bist_mem_en[3]),
+    .bist_write_en (bist_write_en[3]),
+    .bist_read_en  (bist_read_en[3]),
+    .bist_addr     (bist_addr[3*8 +: 8]),
+    .bist_wdata    ({48{bist_data[3]}})
   );
 
   sram_256x48 u_lvl0_b2 (
@@ -523,11 +534,11 @@ module firebug_core #(
     .wdata         (level_wdata[2*48 +: 48]),
     .rdata         (level_rdata[2*48 +: 48]),
     .bist_en       (bist_en),
-    .bist_mem_en   (bist_mem_en),
-    .bist_write_en (bist_write_en),
-    .bist_read_en  (bist_read_en),
-    .bist_addr     (bist_addr),
-    .bist_wdata    ({48{bist_data}})
+    .bist_mem_en   (bist_mem_en[4]),
+    .bist_write_en (bist_write_en[4]),
+    .bist_read_en  (bist_read_en[4]),
+    .bist_addr     (bist_addr[4*8 +: 8]),
+    .bist_wdata    ({48{bist_data[4]}})
   );
 
   sram_256x48 u_lvl0_b3 (
@@ -540,11 +551,11 @@ module firebug_core #(
     .wdata         (level_wdata[3*48 +: 48]),
     .rdata         (level_rdata[3*48 +: 48]),
     .bist_en       (bist_en),
-    .bist_mem_en   (bist_mem_en),
-    .bist_write_en (bist_write_en),
-    .bist_read_en  (bist_read_en),
-    .bist_addr     (bist_addr),
-    .bist_wdata    ({48{bist_data}})
+    .bist_mem_en   (bist_mem_en[5]),
+    .bist_write_en (bist_write_en[5]),
+    .bist_read_en  (bist_read_en[5]),
+    .bist_addr     (bist_addr[5*8 +: 8]),
+    .bist_wdata    ({48{bist_data[5]}})
   );
 
   sram_256x48 u_lvl1_b0 (
@@ -557,11 +568,11 @@ module firebug_core #(
     .wdata         (level_wdata[4*48 +: 48]),
     .rdata         (level_rdata[4*48 +: 48]),
     .bist_en       (bist_en),
-    .bist_mem_en   (bist_mem_en),
-    .bist_write_en (bist_write_en),
-    .bist_read_en  (bist_read_en),
-    .bist_addr     (bist_addr),
-    .bist_wdata    ({48{bist_data}})
+    .bist_mem_en   (bist_mem_en[6]),
+    .bist_write_en (bist_write_en[6]),
+    .bist_read_en  (bist_read_en[6]),
+    .bist_addr     (bist_addr[6*8 +: 8]),
+    .bist_wdata    ({48{bist_data[6]}})
   );
 
   sram_256x48 u_lvl1_b1 (
@@ -574,11 +585,11 @@ module firebug_core #(
     .wdata         (level_wdata[5*48 +: 48]),
     .rdata         (level_rdata[5*48 +: 48]),
     .bist_en       (bist_en),
-    .bist_mem_en   (bist_mem_en),
-    .bist_write_en (bist_write_en),
-    .bist_read_en  (bist_read_en),
-    .bist_addr     (bist_addr),
-    .bist_wdata    ({48{bist_data}})
+    .bist_mem_en   (bist_mem_en[7]),
+    .bist_write_en (bist_write_en[7]),
+    .bist_read_en  (bist_read_en[7]),
+    .bist_addr     (bist_addr[7*8 +: 8]),
+    .bist_wdata    ({48{bist_data[7]}})
   );
 
   sram_256x48 u_lvl1_b2 (
@@ -591,11 +602,11 @@ module firebug_core #(
     .wdata         (level_wdata[6*48 +: 48]),
     .rdata         (level_rdata[6*48 +: 48]),
     .bist_en       (bist_en),
-    .bist_mem_en   (bist_mem_en),
-    .bist_write_en (bist_write_en),
-    .bist_read_en  (bist_read_en),
-    .bist_addr     (bist_addr),
-    .bist_wdata    ({48{bist_data}})
+    .bist_mem_en   (bist_mem_en[8]),
+    .bist_write_en (bist_write_en[8]),
+    .bist_read_en  (bist_read_en[8]),
+    .bist_addr     (bist_addr[8*8 +: 8]),
+    .bist_wdata    ({48{bist_data[8]}})
   );
 
   sram_256x48 u_lvl1_b3 (
@@ -608,11 +619,11 @@ module firebug_core #(
     .wdata         (level_wdata[7*48 +: 48]),
     .rdata         (level_rdata[7*48 +: 48]),
     .bist_en       (bist_en),
-    .bist_mem_en   (bist_mem_en),
-    .bist_write_en (bist_write_en),
-    .bist_read_en  (bist_read_en),
-    .bist_addr     (bist_addr),
-    .bist_wdata    ({48{bist_data}})
+    .bist_mem_en   (bist_mem_en[9]),
+    .bist_write_en (bist_write_en[9]),
+    .bist_read_en  (bist_read_en[9]),
+    .bist_addr     (bist_addr[9*8 +: 8]),
+    .bist_wdata    ({48{bist_data[9]}})
   );
 
 endmodule

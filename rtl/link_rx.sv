@@ -108,6 +108,7 @@ module link_rx (
   logic [3:0]  read_pointer_next;
   logic [3:0]  write_gray_seen;
   logic [3:0]  write_pointer_seen;
+  logic [7:0]  read_select;  // one-hot copy of read_pointer[2:0]
   logic [17:0] head_entry;
   logic        fifo_empty;
 
@@ -127,7 +128,14 @@ module link_rx (
   end
 
   assign fifo_empty = (read_pointer == write_pointer_seen);
-  assign head_entry = fifo_entry[read_pointer[2:0]];
+  // The head is an AND-OR over the entries with a one-hot select from its own
+  // register, so no pointer bit fans out to a mux tree.
+  always_comb begin
+    head_entry = '0;
+    for (int i = 0; i < 8; i++) begin
+      head_entry = head_entry | (fifo_entry[i] & {18{read_select[i]}});
+    end
+  end
   assign read_pointer_next = read_pointer + 4'd1;
 
   // RECORD ASSEMBLY
@@ -139,13 +147,15 @@ module link_rx (
   logic       take_low;
   logic       take_both;
   logic       byte_present;
+  logic       data_step;
   logic       entry_step;
   logic       entry_done;
   logic [7:0] next_byte;
   logic [3:0] byte_count;
   logic [4:0] byte_count_next;
 
-  assign entry_step = !fifo_empty && !rec_valid && !hold;
+  assign data_step = !fifo_empty && !rec_valid;
+  assign entry_step = data_step && !hold;
   assign take_low = !high_next && head_entry[8];
   assign take_both = take_low && head_entry[17] && (byte_count != 4'd15);
   assign next_byte = take_low ? head_entry[7:0] : head_entry[16:9];
@@ -156,19 +166,23 @@ module link_rx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
+      read_select <= 8'd1;
       read_gray <= '0;
       high_next <= 1'b0;
       byte_count <= '0;
       rec_valid <= 1'b0;
     end else if (hold) begin
       read_pointer <= '0;
+      read_select <= 8'd1;
       read_gray <= '0;
       high_next <= 1'b0;
       byte_count <= '0;
       rec_valid <= 1'b0;
     end else begin
+      read_select_matches: assert (read_select == (8'd1 << read_pointer[2:0]));
       if (entry_done) begin
         read_pointer <= read_pointer_next;
+        read_select <= {read_select[6:0], read_select[7]};
         read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
       end
       if (entry_step) begin
@@ -185,11 +199,13 @@ module link_rx (
     end
   end
 
-  // Byte 0 enters at the top and reaches bits [7:0] after sixteen bytes
+  // Byte 0 enters at the top and reaches bits [7:0] after sixteen bytes. Hold is
+  // left out of this enable to keep it off 128 flops, since every record rewrites
+  // all of rec_data before rec_valid rises.
   always_ff @(posedge clk) begin
-    if (entry_step && take_both) begin
+    if (data_step && take_both) begin
       rec_data <= {head_entry[16:9], head_entry[7:0], rec_data[127:16]};
-    end else if (entry_step && byte_present) begin
+    end else if (data_step && byte_present) begin
       rec_data <= {next_byte, rec_data[127:8]};
     end
   end

@@ -121,7 +121,9 @@ module mask_unit #(
   logic       span_visible;
   logic       span_is_paint;
   logic       span_masked;
+  logic       slot_free;
   logic       take_span;
+  logic       fill_span;
   logic       load_span;
 
   always_comb begin
@@ -137,8 +139,11 @@ module mask_unit #(
   end
 
   // A clipped-out span is dropped, except a group opener, which still sends one
-  // beat without valid lanes so the blender sees the group open.
+  // beat without valid lanes so the blender sees the group open. The span fields
+  // load whenever a span is offered to a free slot, also while it is dropped or
+  // cleared, so neither the clip compare nor the clear reaches their enables.
   assign take_span = span_valid && span_ready;
+  assign fill_span = span_valid && slot_free;
   assign load_span = take_span && (!span_is_paint || span_visible || span_open);
 
   // SPAN REGISTER AND BEAT COUNTER
@@ -164,7 +169,8 @@ module mask_unit #(
   assign issue_last = !issue_valid || (issue_kind != KIND_PAINT) || issue_empty ||
                       (issue_xbase == (issue_last_x & ~LANE_MASK));
   assign issue_step = issue_valid && advance && !issue_last;
-  assign span_ready = !pipe_clear && (!issue_valid || (advance && issue_last));
+  assign slot_free = !issue_valid || (advance && issue_last);
+  assign span_ready = !pipe_clear && slot_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,7 +200,7 @@ module mask_unit #(
       issue_row <= 5'd0;
       issue_xbase <= 5'd0;
       issue_colour <= '0;
-    end else if (load_span) begin
+    end else if (fill_span) begin
       issue_soft <= span_masked;
       issue_empty <= !span_visible;
       issue_first_x <= first_x;
@@ -235,9 +241,9 @@ module mask_unit #(
   logic       copy_write;
 
   always_comb begin
-    beat_row = load_span ? span_row : issue_row;
-    beat_xbase = load_span ? (first_x & ~LANE_MASK) : (issue_xbase + 5'(LANES));
-    beat_read = !pipe_clear && (load_span ? span_masked : (issue_step && issue_soft));
+    beat_row = fill_span ? span_row : issue_row;
+    beat_xbase = fill_span ? (first_x & ~LANE_MASK) : (issue_xbase + 5'(LANES));
+    beat_read = !pipe_clear && (take_span ? span_masked : (issue_step && issue_soft));
     copy_write = mask_we && !pipe_clear;
   end
 
@@ -397,25 +403,38 @@ module mask_unit #(
 
   // FACTOR
 
-  logic       factor_valid;
-  place_t     factor_place;
-  colour_t    factor_colour;
-  logic [7:0] factor [LANES];
+  logic            factor_valid;
+  place_t          factor_place;
+  colour_t         factor_colour;
+  logic [4:0][7:0] factor [LANES];  // one copy per channel, C M Y K alpha
 
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       factor_valid <= 1'b0;
       factor_place <= '0;
       factor_colour <= '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        factor[lane] <= 8'd0;
-      end
     end else begin
       factor_valid <= cover_valid && !pipe_clear;
       factor_place <= cover_place;
       factor_colour <= cover_colour;
+    end
+  end
+
+  // Each multiplier gets its own copy of the factor, because one register
+  // driving all five needs a buffer tree that takes a large part of the
+  // cycle. The copies are kept, since synthesis merges flops that share
+  // their inputs.
+  (* keep *)
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        factor[lane] <= div255(cover_product[lane]);
+        factor[lane] <= '0;
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int channel = 0; channel < 5; channel++) begin
+          factor[lane][channel] <= div255(cover_product[lane]);
+        end
       end
     end
   end
@@ -447,12 +466,12 @@ module mask_unit #(
       scale_valid <= factor_valid && !pipe_clear;
       scale_place <= factor_place;
       for (int lane = 0; lane < LANES; lane++) begin
-        scale_factor[lane] <= factor[lane];
-        scale_c[lane] <= product_rounded(factor_colour.c, factor[lane]);
-        scale_m[lane] <= product_rounded(factor_colour.m, factor[lane]);
-        scale_y[lane] <= product_rounded(factor_colour.y, factor[lane]);
-        scale_k[lane] <= product_rounded(factor_colour.k, factor[lane]);
-        scale_a[lane] <= product_rounded(factor_colour.a, factor[lane]);
+        scale_factor[lane] <= factor[lane][4];
+        scale_c[lane] <= product_rounded(factor_colour.c, factor[lane][0]);
+        scale_m[lane] <= product_rounded(factor_colour.m, factor[lane][1]);
+        scale_y[lane] <= product_rounded(factor_colour.y, factor[lane][2]);
+        scale_k[lane] <= product_rounded(factor_colour.k, factor[lane][3]);
+        scale_a[lane] <= product_rounded(factor_colour.a, factor[lane][4]);
       end
     end
   end
@@ -502,10 +521,13 @@ module mask_unit #(
 
   // CHECKS
 
-  copy_apart_from_reads: assert property (@(posedge clk) disable iff (pipe_clear)
+  copy_apart_from_reads: assert property (@(posedge clk) disable iff (pipe_clear || !rst_n)
     !(mask_we && beat_read));
 
-  mask_byte_ready: assert property (@(posedge clk) disable iff (pipe_clear)
+  mask_byte_ready: assert property (@(posedge clk) disable iff (pipe_clear || !rst_n)
     !(held_pop && (held_count == 3'd0)));
+
+  held_bytes_fit: assert property (@(posedge clk) disable iff (pipe_clear || !rst_n)
+    !(returned_fresh && !held_pop && (held_count == 3'(HELD_DEPTH))));
 
 endmodule

@@ -4,11 +4,11 @@ module mbist (
   input  logic            rst_n,
   input  logic            bist_mode,
   output logic            bist_en,
-  output logic            bist_mem_en,
-  output logic            bist_write_en,
-  output logic            bist_read_en,
-  output logic [7:0]      bist_addr,
-  output logic            bist_data,      // background bit, repeated across every word
+  output logic [9:0]      bist_mem_en,    // one port register set per macro, same order as fail
+  output logic [9:0]      bist_write_en,
+  output logic [9:0]      bist_read_en,
+  output logic [10*8-1:0] bist_addr,
+  output logic [9:0]      bist_data,      // background bit, repeated across every word
   input  logic [63:0]     bin_rdata,
   input  logic [31:0]     mask_rdata,
   input  logic [8*48-1:0] level_rdata,    // index level*4 + bank
@@ -32,11 +32,18 @@ module mbist (
   logic        op_read;
   logic        op_data;
   logic        last_op;
-  logic        compare_stage1;
-  logic        compare_stage2;
-  logic        expect_stage1;
-  logic        expect_stage2;
+  logic        request_mem_en;
+  logic        request_write_en;
+  logic        request_read_en;
+  logic [7:0]  request_addr;
+  logic        request_data;
+  logic [3:0]  read_tail;
+  logic [9:0]  compare_stage1;
+  logic [9:0]  compare_stage2;
+  logic [9:0]  expect_stage1;
+  logic [9:0]  expect_stage2;
   logic [9:0]  mismatch;
+  logic [9:0]  mismatch_seen;
 
   // The select is left combinational so that the bist mode constant reaches the macros.
   assign bist_en = bist_mode;
@@ -88,7 +95,7 @@ module mbist (
         end
 
         FLUSH: begin
-          if (!bist_read_en && !compare_stage1 && !compare_stage2) begin
+          if (!request_read_en && (read_tail == 4'd0)) begin
             state <= FINISHED;
           end
         end
@@ -102,52 +109,86 @@ module mbist (
 
   assign done = (state == FINISHED);
 
-  // PORT REGISTERS
+  // REQUEST REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_mem_en <= 1'b0;
-      bist_write_en <= 1'b0;
-      bist_read_en <= 1'b0;
-      bist_addr <= 8'd0;
-      bist_data <= 1'b0;
+      request_mem_en <= 1'b0;
+      request_write_en <= 1'b0;
+      request_read_en <= 1'b0;
+      request_addr <= 8'd0;
+      request_data <= 1'b0;
     end else begin
-      bist_mem_en <= (state == RUN);
-      bist_write_en <= (state == RUN) && !op_read;
-      bist_read_en <= (state == RUN) && op_read;
-      bist_addr <= descending ? ~step : step;
-      bist_data <= op_data;
+      request_mem_en <= (state == RUN);
+      request_write_en <= (state == RUN) && !op_read;
+      request_read_en <= (state == RUN) && op_read;
+      request_addr <= descending ? ~step : step;
+      request_data <= op_data;
     end
   end
 
-  // COMPARE ALIGNMENT
-  // A read at the port registers is in the wrapper's rdata two edges later.
+  // Follows a read from the request registers to the fail flags, for the flush
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      compare_stage1 <= 1'b0;
-      compare_stage2 <= 1'b0;
-      expect_stage1 <= 1'b0;
-      expect_stage2 <= 1'b0;
+      read_tail <= 4'd0;
     end else begin
-      compare_stage1 <= bist_read_en;
-      compare_stage2 <= compare_stage1;
-      expect_stage1 <= bist_data;
-      expect_stage2 <= expect_stage1;
+      read_tail <= {read_tail[2:0], request_read_en};
     end
   end
 
-  // COMPARATORS
-  assign mismatch[0] = |(bin_rdata ^ {64{expect_stage2}});
-  assign mismatch[1] = |(mask_rdata ^ {32{expect_stage2}});
+  // PER MACRO PORTS AND COMPARE
+  // The request registers reach every macro across the die in a cycle of their own. Each
+  // macro then has its own port registers, expect bit and comparator placed beside it.
+  // The copies are kept because synthesis merges flops that share their inputs.
+  for (genvar m = 0; m < 10; m++) begin : g_macro
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bist_mem_en[m] <= 1'b0;
+        bist_write_en[m] <= 1'b0;
+        bist_read_en[m] <= 1'b0;
+        bist_addr[m*8 +: 8] <= 8'd0;
+        bist_data[m] <= 1'b0;
+      end else begin
+        bist_mem_en[m] <= request_mem_en;
+        bist_write_en[m] <= request_write_en;
+        bist_read_en[m] <= request_read_en;
+        bist_addr[m*8 +: 8] <= request_addr;
+        bist_data[m] <= request_data;
+      end
+    end
 
-  for (genvar b = 0; b < 8; b++) begin : g_level_compare
-    assign mismatch[2+b] = |(level_rdata[b*48 +: 48] ^ {48{expect_stage2}});
-  end
+    // A read at the port registers is in the wrapper's rdata two edges later
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        compare_stage1[m] <= 1'b0;
+        compare_stage2[m] <= 1'b0;
+        expect_stage1[m] <= 1'b0;
+        expect_stage2[m] <= 1'b0;
+      end else begin
+        compare_stage1[m] <= bist_read_en[m];
+        compare_stage2[m] <= compare_stage1[m];
+        expect_stage1[m] <= bist_data[m];
+        expect_stage2[m] <= expect_stage1[m];
+      end
+    end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fail <= 10'd0;
-    end else if (compare_stage2) begin
-      fail <= fail | mismatch;
+    if (m == 0) begin : g_bin
+      assign mismatch[m] = |(bin_rdata ^ {64{expect_stage2[m]}});
+    end else if (m == 1) begin : g_mask
+      assign mismatch[m] = |(mask_rdata ^ {32{expect_stage2[m]}});
+    end else begin : g_level
+      assign mismatch[m] = |(level_rdata[(m-2)*48 +: 48] ^ {48{expect_stage2[m]}});
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mismatch_seen[m] <= 1'b0;
+        fail[m] <= 1'b0;
+      end else begin
+        mismatch_seen[m] <= compare_stage2[m] && mismatch[m];
+        fail[m] <= fail[m] || mismatch_seen[m];
+      end
     end
   end
 

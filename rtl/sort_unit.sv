@@ -48,6 +48,8 @@ module sort_unit (
 );
 
   localparam int SLOTS = 128;
+  localparam int GROUPS = 16;
+  localparam int COMPARE_GROUPS = 8;
 
   localparam logic [1:0] TYPE_SPAN = 2'd0;
   localparam logic [1:0] TYPE_MASK = 2'd1;
@@ -83,7 +85,6 @@ module sort_unit (
   logic [2:0] arrive_state;
   logic       order_pop;
   logic       order_insert;
-  logic       order_mark;
   logic       chunk_close;
 
   // FREE SLOT SEARCH
@@ -192,16 +193,18 @@ module sort_unit (
   assign record_charge = arrive_start && has_credit;
   assign record_refund = arrive_start && has_credit && !record_store;
 
-  logic       decode_store;
-  logic       decode_span;
-  logic       decode_mask;
-  logic       decode_placeholder;
-  logic       decode_chunk_end;
-  logic       decode_tile_end;
-  logic       decode_mark_tile;
-  logic [6:0] decode_slot;
+  logic        decode_store;
+  logic        decode_span;
+  logic        decode_mask;
+  logic        decode_placeholder;
+  logic        decode_chunk_end;
+  logic        decode_tile_end;
+  logic        decode_mark_tile;
+  logic        decode_orphan;   // tile end of a record that has neither slot nor chunk
+  logic [6:0]  decode_slot;
+  logic [7:0]  decode_low;      // decode_slot[2:0], one-hot
   logic [15:0] arrive_key;
-  logic [6:0] arrive_errors;
+  logic [6:0]  arrive_errors;
 
   always_ff @(posedge clk) begin
     if (arrive_start) begin
@@ -211,8 +214,12 @@ module sort_unit (
       decode_chunk_end <= record_chunk_end;
       decode_tile_end <= record_tile_end;
       decode_mark_tile <= record_tile_end && (record_store || chunk_open);
+      decode_orphan <= record_tile_end && !record_store && !chunk_open;
       decode_slot <= alloc_slot;
       arrive_key <= rec_data[39:24];
+      for (int k = 0; k < 8; k++) begin
+        decode_low[k] <= (alloc_slot[2:0] == 3'(k));
+      end
     end
   end
 
@@ -237,15 +244,16 @@ module sort_unit (
   logic [2:0] arrive_step;
   logic [7:0] rank_count;
   logic [5:0] rank_part;
-  logic [6:0] place;
   logic       arrive_write;
+  logic       start_compare;
 
   assign rec_ready = (arrive_state == ARRIVE_WORD0) && !pipe_clear;
   assign arrive_write = decode_store &&
                         ((arrive_state == ARRIVE_DECODE) || (arrive_state == ARRIVE_WORD0));
   assign order_insert = (arrive_state == ARRIVE_INSERT);
-  assign order_mark = (arrive_state == ARRIVE_MARK) && decode_mark_tile;
   assign chunk_close = (arrive_state == ARRIVE_MARK);
+  assign start_compare = (arrive_state == ARRIVE_WORD0) && decode_store && decode_span &&
+                         !decode_placeholder;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -266,7 +274,7 @@ module sort_unit (
         end
         ARRIVE_WORD0: begin
           arrive_step <= '0;
-          if (decode_store && decode_span && !decode_placeholder) begin
+          if (start_compare) begin
             arrive_state <= ARRIVE_COMPARE;
           end else if (decode_store) begin
             arrive_state <= ARRIVE_PLACE;
@@ -285,7 +293,7 @@ module sort_unit (
           end
         end
         ARRIVE_COUNT: begin
-          if (arrive_step == 3'd5) begin
+          if (arrive_step == 3'd4) begin
             arrive_step <= '0;
             arrive_state <= ARRIVE_PLACE;
           end else begin
@@ -305,35 +313,133 @@ module sort_unit (
     end
   end
 
+  // Registered copy of the states that hold off pops, because order_pop
+  // reaches the count registers and every group of the order array.
+  logic arrive_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrive_busy <= 1'b0;
+    end else begin
+      arrive_busy <= !pipe_clear &&
+                     (arrive_start ||
+                      (arrive_state == ARRIVE_DECODE) ||
+                      (arrive_state == ARRIVE_WORD0 && !start_compare && (decode_store || decode_chunk_end)) ||
+                      (arrive_state == ARRIVE_COUNT && arrive_step == 3'd4) ||
+                      (arrive_state == ARRIVE_PLACE) ||
+                      (arrive_state == ARRIVE_INSERT && decode_chunk_end));
+    end
+  end
+
+  // SLOT WRITE DECODE
+  // Every per-slot write is decoded from registered group and low selects, so
+  // no combinational net reaches all 128 slots. The group selects of key load
+  // and member set are loaded the cycle before they act.
+
+  logic [SLOTS-1:0]  member;
+  logic [GROUPS-1:0] load_group;     // key and resident load, acts in ARRIVE_DECODE
+  logic [GROUPS-1:0] member_group;   // member set, acts in ARRIVE_INSERT
+  logic [GROUPS-1:0] member_clear;
+  logic [GROUPS-1:0] member_any;
+  logic [GROUPS-1:0] free_group;
+  logic [7:0]        free_low;
+  logic [6:0]        free_slot;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      member_any[g] = |member[8*g +: 8];
+    end
+  end
+
+  // Group selects
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_group <= '0;
+      member_group <= '0;
+      member_clear <= '0;
+      free_group <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        load_group[g] <= arrive_start && record_store && (alloc_slot[6:3] == 4'(g));
+        member_group[g] <= (arrive_state == ARRIVE_PLACE) && !pipe_clear && decode_span &&
+                           !decode_placeholder && (decode_slot[6:3] == 4'(g));
+        member_clear[g] <= (chunk_close || pipe_clear) && (member_any[g] || member_group[g]);
+        free_group[g] <= slot_free && !pipe_clear && (free_slot[6:3] == 4'(g));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      free_low[k] <= (free_slot[2:0] == 3'(k));
+    end
+  end
+
   // KEY ARRAY
   // Each slot key is written once per record, so every slot has its own clock
   // gate instead of a hold multiplexer on all 16 bits.
 
   logic [SLOTS-1:0] key_load;
   logic [SLOTS-1:0] key_clk;
-  logic [SLOTS-1:0] decode_slot_hot;
+  logic [SLOTS-1:0] key_above;
+  logic [SLOTS-1:0] above_next;
+  logic [SLOTS-1:0] counted;
 
-  always_comb begin
-    decode_slot_hot = '0;
-    decode_slot_hot[decode_slot] = 1'b1;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_load
+    assign key_load[8*g +: 8] = {8{load_group[g]}} & decode_low;
   end
-
-  assign key_load = (arrive_state == ARRIVE_DECODE && decode_store) ? decode_slot_hot : '0;
 
   // RANK BY COMPARE AND COUNT
   // Nibbles are compared from the least significant one, four cycles a key.
   // A member is a span of the arriving chunk, and it is counted when its key
-  // is not above the arriving key, so equal keys keep arrival order.
+  // is not above the arriving key, so equal keys keep arrival order. Each
+  // group of sixteen slots has registered copies of the nibble select and of
+  // the arriving nibble, cleared when the group holds no member. The clear
+  // keeps synthesis from merging the copies. A cleared select compares zero
+  // with zero, so key_above holds without an enable.
 
-  logic [SLOTS-1:0] member;
-  logic [SLOTS-1:0] key_above;
-  logic [SLOTS-1:0] counted;
-  logic [3:0]       arrive_nibble;
-  logic [31:0]      count_quarter;
+  logic [3:0] select_next;
+  logic [3:0] nibble_next;
+  logic       first_next;
+  logic [3:0] compare_select [COMPARE_GROUPS];
+  logic [3:0] compare_nibble [COMPARE_GROUPS];
+  logic       compare_first [COMPARE_GROUPS];
 
-  assign arrive_nibble = arrive_key[4*arrive_step[1:0] +: 4];
+  always_comb begin
+    select_next = '0;
+    first_next = 1'b0;
+    if (start_compare) begin
+      select_next = 4'b0001;
+      first_next = 1'b1;
+    end else if (arrive_state == ARRIVE_COMPARE && arrive_step != 3'd3) begin
+      select_next = 4'b0010 << arrive_step[1:0];
+    end
+    nibble_next = '0;
+    for (int n = 0; n < 4; n++) begin
+      nibble_next = nibble_next | ({4{select_next[n]}} & arrive_key[4*n +: 4]);
+    end
+  end
+
+  for (genvar c = 0; c < COMPARE_GROUPS; c++) begin : g_compare
+    logic active;
+
+    assign active = member_any[2*c] || member_any[2*c+1];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        compare_select[c] <= '0;
+        compare_nibble[c] <= '0;
+        compare_first[c] <= 1'b0;
+      end else begin
+        compare_select[c] <= active ? select_next : 4'd0;
+        compare_nibble[c] <= active ? nibble_next : 4'd0;
+        compare_first[c] <= active && first_next;
+      end
+    end
+  end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    localparam int C = s / 16;
     logic [15:0] slot_key;
     logic [3:0]  slot_nibble;
 
@@ -348,23 +454,41 @@ module sort_unit (
       slot_key <= rec_data[39:24];
     end
 
-    assign slot_nibble = slot_key[4*arrive_step[1:0] +: 4];
-
-    always_ff @(posedge clk) begin
-      if (arrive_state == ARRIVE_COMPARE) begin
-        key_above[s] <= (slot_nibble > arrive_nibble) ||
-                        ((slot_nibble == arrive_nibble) && key_above[s] && (arrive_step != 3'd0));
+    always_comb begin
+      slot_nibble = '0;
+      for (int n = 0; n < 4; n++) begin
+        slot_nibble = slot_nibble | ({4{compare_select[C][n]}} & slot_key[4*n +: 4]);
       end
+    end
+
+    assign above_next[s] = (slot_nibble > compare_nibble[C]) ||
+                           ((slot_nibble == compare_nibble[C]) && key_above[s] && !compare_first[C]);
+  end
+
+  always_ff @(posedge clk) begin
+    key_above <= above_next;
+  end
+
+  assign counted = member & ~key_above;
+
+  // Quarter s of the members is added in count step s
+  logic [3:0]  quarter_select;
+  logic [31:0] count_quarter;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quarter_select <= '0;
+    end else if (arrive_state == ARRIVE_COMPARE && arrive_step == 3'd3) begin
+      quarter_select <= 4'b0001;
+    end else begin
+      quarter_select <= quarter_select << 1;
     end
   end
 
-  // The quarter is registered before its adder tree, because the step
-  // register already drives every nibble multiplexer of the array.
-  assign counted = member & ~key_above;
-
-  always_ff @(posedge clk) begin
-    if (arrive_state == ARRIVE_COUNT) begin
-      count_quarter <= counted[32*arrive_step[1:0] +: 32];
+  always_comb begin
+    count_quarter = '0;
+    for (int q = 0; q < 4; q++) begin
+      count_quarter = count_quarter | ({32{quarter_select[q]}} & counted[32*q +: 32]);
     end
   end
 
@@ -391,77 +515,103 @@ module sort_unit (
     quarter_sum = {1'b0, sum_sixteen[0]} + {1'b0, sum_sixteen[1]};
   end
 
-  // Step 0 registers quarter 0, steps 1 to 4 add quarters 0 to 3 into
-  // rank_part, and steps 2 to 5 accumulate it.
+  // Count steps 0 to 3 take quarters 0 to 3 into rank_part, and steps 1 to 4
+  // accumulate it.
   always_ff @(posedge clk) begin
     if (arrive_state == ARRIVE_COMPARE) begin
       rank_count <= '0;
       rank_part <= '0;
     end else if (arrive_state == ARRIVE_COUNT) begin
-      rank_part <= (arrive_step == 3'd0 || arrive_step == 3'd5) ? 6'd0 : quarter_sum;
+      rank_part <= quarter_sum;
       rank_count <= rank_count + {2'd0, rank_part};
     end
   end
 
-  // PLACE
+  // POSITION DECODE
   // Pops are held off while a record is decoded and placed, so the counts
-  // used for place and for the chunk decisions stay fixed.
+  // used for the position and for the chunk decisions stay fixed. The
+  // position is decoded into registered group and low selects one cycle
+  // before the insert or the tile mark acts on them.
 
-  always_ff @(posedge clk) begin
-    if (arrive_state == ARRIVE_WORD0) begin
-      place <= 7'(entry_count - 8'd1);
-    end else if (arrive_state == ARRIVE_PLACE) begin
-      if (decode_span && !decode_placeholder) begin
-        place <= 7'(complete_count + mask_waiting + rank_count);
-      end else begin
-        place <= entry_count[6:0];
-      end
-    end else if (arrive_state == ARRIVE_INSERT) begin
-      place <= entry_count[6:0];
+  logic [6:0]        position;
+  logic              position_mark;
+  logic [GROUPS-1:0] insert_above;
+  logic [GROUPS-1:0] insert_at;
+  logic [GROUPS-1:0] mark_at;
+  logic [7:0]        low_at_or_above;
+  logic [7:0]        low_at;
+
+  always_comb begin
+    if (arrive_state == ARRIVE_PLACE && decode_span && !decode_placeholder) begin
+      position = 7'(complete_count + mask_waiting + rank_count);
+    end else if (arrive_state == ARRIVE_WORD0) begin
+      position = 7'(entry_count - 8'd1);
+    end else begin
+      position = entry_count[6:0];
     end
   end
 
-  // Two-level decode: groups of eight entries, then the entry in its group
-  logic [15:0]      group_above;
-  logic [15:0]      group_at;
-  logic [7:0]       low_at_or_above;
-  logic [7:0]       low_at;
-  logic [SLOTS-1:0] at_or_above;
-  logic [SLOTS-1:0] at_place;
+  assign position_mark = decode_mark_tile && decode_chunk_end &&
+                         ((arrive_state == ARRIVE_INSERT) ||
+                          (arrive_state == ARRIVE_WORD0 && !decode_store));
 
-  always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      group_above[g] = (4'(g) > place[6:3]);
-      group_at[g] = (4'(g) == place[6:3]);
-    end
-    for (int k = 0; k < 8; k++) begin
-      low_at_or_above[k] = (3'(k) >= place[2:0]);
-      low_at[k] = (3'(k) == place[2:0]);
-    end
-    for (int g = 0; g < 16; g++) begin
-      for (int k = 0; k < 8; k++) begin
-        at_or_above[8*g+k] = group_above[g] || (group_at[g] && low_at_or_above[k]);
-        at_place[8*g+k] = group_at[g] && low_at[k];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      insert_above <= '0;
+      insert_at <= '0;
+      mark_at <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        insert_above[g] <= (arrive_state == ARRIVE_PLACE) && !pipe_clear && (4'(g) > position[6:3]);
+        insert_at[g] <= (arrive_state == ARRIVE_PLACE) && !pipe_clear && (position[6:3] == 4'(g));
+        mark_at[g] <= position_mark && !pipe_clear && (position[6:3] == 4'(g));
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      low_at_or_above[k] <= (3'(k) >= position[2:0]);
+      low_at[k] <= (3'(k) == position[2:0]);
     end
   end
 
   // ORDER ARRAY
   // Entry i holds the slot at dispatch position i. An insert moves the entries
-  // at and above place up by one, a pop moves every entry down. Each entry has
-  // its own clock gate, so the data input is a three-way select without hold.
-  // Tile-end bits live apart: an insert only moves entries of the arriving
-  // chunk, whose tile-end bits are still clear, so they never move up.
+  // at and above its position up by one, a pop moves every entry down. Each
+  // entry has its own clock gate, so the data input is a three-way select
+  // without hold. The move of a pop acts one cycle after the pop, from a
+  // registered copy per group of eight entries, because the pop decision is
+  // too deep to drive the whole array. Pops are at least two cycles apart, so
+  // the head is in place again when the next pop reads it. A group above the
+  // last entry does not move.
 
-  logic [6:0]       order_slot [SLOTS+1];
-  logic [SLOTS-1:0] order_tile;
-  logic [SLOTS-1:0] order_enable;
-  logic [SLOTS-1:0] order_clk;
+  logic [6:0]        order_slot [SLOTS+1];
+  logic [SLOTS-1:0]  order_tile;
+  logic [SLOTS-1:0]  tile_next;
+  logic [SLOTS-1:0]  order_enable;
+  logic [SLOTS-1:0]  order_clk;
+  logic [GROUPS-1:0] shift_group;
 
   assign order_slot[SLOTS] = '0;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_group <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        shift_group[g] <= order_pop && (entry_count > 8'(8 * g));
+      end
+    end
+  end
+
   for (genvar i = 0; i < SLOTS; i++) begin : g_order
+    localparam int G = i / 8;
+    localparam int K = i % 8;
+    logic       at_or_above;
+    logic       at_place;
     logic       take_new;
+    logic       take_below;
     logic [6:0] below;
     logic [6:0] entry_slot;
 
@@ -471,9 +621,9 @@ module sort_unit (
       assign below = order_slot[i-1];
     end
 
-    assign order_enable[i] = order_pop || (order_insert && at_or_above[i]);
-
-    assign take_new = !order_pop && at_place[i];
+    assign at_or_above = insert_above[G] || (insert_at[G] && low_at_or_above[K]);
+    assign at_place = insert_at[G] && low_at[K];
+    assign order_enable[i] = shift_group[G] || at_or_above;
 
     clock_gate u_order_gate (
       .clk         (clk),
@@ -482,25 +632,25 @@ module sort_unit (
       .gclk        (order_clk[i])
     );
 
+    assign take_new = !shift_group[G] && at_place;
+    assign take_below = !shift_group[G] && !at_place;
+
     always_ff @(posedge order_clk[i]) begin
-      entry_slot <= ({7{order_pop}} & order_slot[i+1]) |
+      entry_slot <= ({7{shift_group[G]}} & order_slot[i+1]) |
                     ({7{take_new}} & decode_slot) |
-                    ({7{!order_pop && !at_place[i]}} & below);
+                    ({7{take_below}} & below);
     end
+
+    // An insert only moves entries of the arriving chunk, whose tile-end bits
+    // are still clear, so every entry it moves or writes gets a clear bit.
+    assign tile_next[i] = shift_group[G] ? ((i + 1 < SLOTS) && order_tile[(i+1)%SLOTS]) :
+                          !at_or_above && (order_tile[i] || (mark_at[G] && low_at[K]));
 
     assign order_slot[i] = entry_slot;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      order_tile <= '0;
-    end else if (pipe_clear) begin
-      order_tile <= '0;
-    end else if (order_pop) begin
-      order_tile <= order_tile >> 1;
-    end else if (order_mark) begin
-      order_tile <= order_tile | at_place;
-    end
+  always_ff @(posedge clk) begin
+    order_tile <= tile_next;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -538,34 +688,60 @@ module sort_unit (
     end
   end
 
+  // ORPHAN TILE ENDS
+  // A record without credit that ends an otherwise empty chunk has no slot
+  // for its tile end. The tile end is kept here with the number of entries
+  // ahead of it, and is posted once they have all landed. Tile ends at one
+  // position are counted up to three; a further one, or one at a second
+  // position while the first still waits, is lost.
+
+  logic [1:0] orphan_count;
+  logic [7:0] orphan_ahead;
+  logic       orphan_hold;
+  logic       orphan_add;
+  logic       orphan_post;
+
+  assign orphan_hold = (orphan_count != 2'd0) && (orphan_ahead == 8'd0);
+  assign orphan_add = chunk_close && decode_orphan &&
+                      ((orphan_count == 2'd0) ||
+                       ((orphan_ahead == entry_count) && (orphan_count != 2'd3)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      orphan_count <= '0;
+      orphan_ahead <= '0;
+    end else if (pipe_clear) begin
+      orphan_count <= '0;
+      orphan_ahead <= '0;
+    end else begin
+      orphan_count <= orphan_count + {1'b0, orphan_add} - {1'b0, orphan_post};
+      if (orphan_add && orphan_count == 2'd0) begin
+        orphan_ahead <= entry_count;
+      end else if (order_pop && orphan_ahead != 8'd0) begin
+        orphan_ahead <= orphan_ahead - 8'd1;
+      end
+    end
+  end
+
   // SLOT STATE
 
-  logic [6:0]       free_slot;
-  logic [SLOTS-1:0] free_slot_hot;
+  logic [SLOTS-1:0] slot_freed;
+  logic [SLOTS-1:0] member_set;
+  logic [SLOTS-1:0] member_keep;
 
-  always_comb begin
-    free_slot_hot = '0;
-    free_slot_hot[free_slot] = slot_free;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_state
+    assign slot_freed[8*g +: 8] = {8{free_group[g]}} & free_low;
+    assign member_set[8*g +: 8] = {8{member_group[g]}} & decode_low;
+    assign member_keep[8*g +: 8] = {8{!member_clear[g]}};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resident <= '0;
       member <= '0;
-    end else if (pipe_clear) begin
-      resident <= '0;
-      member <= '0;
     end else begin
-      if (arrive_state == ARRIVE_DECODE && decode_store) begin
-        resident <= (resident | decode_slot_hot) & ~free_slot_hot;
-      end else begin
-        resident <= resident & ~free_slot_hot;
-      end
-      if (chunk_close) begin
-        member <= '0;
-      end else if (order_insert && decode_span && !decode_placeholder) begin
-        member <= member | decode_slot_hot;
-      end
+      resident <= pipe_clear ? '0 : (resident | key_load) & ~slot_freed;
+      member <= (member | member_set) & member_keep;
     end
   end
 
@@ -605,9 +781,7 @@ module sort_unit (
   logic       word1_present;
 
   assign head_ready = (entry_count != 8'd0) && ((complete_count != 8'd0) || (mask_waiting != 8'd0));
-  assign pop_block = arrive_start || ((arrive_state != ARRIVE_IDLE) &&
-                                      (arrive_state != ARRIVE_COMPARE) &&
-                                      (arrive_state != ARRIVE_COUNT));
+  assign pop_block = arrive_busy || ((arrive_state == ARRIVE_IDLE) && rec_valid);
   assign send_from_second = !(fetch0_valid && !fetch0_word1_sent);
   assign send_word1 = !arrive_write &&
                       ((fetch0_valid && !fetch0_word1_sent) || (fetch1_valid && !fetch1_word1_sent));
@@ -615,7 +789,7 @@ module sort_unit (
   // array clock gates.
   assign read_room = !fetch0_valid ||
                      (!fetch1_valid && fetch0_word1_sent && !out_valid && !post_pending);
-  assign order_pop = head_ready && !pop_block && !arrive_write && read_room &&
+  assign order_pop = head_ready && !pop_block && !arrive_write && read_room && !orphan_hold &&
                      !(fetch0_valid && !fetch0_word1_sent) &&
                      !(fetch1_valid && !fetch1_word1_sent);
 
@@ -795,6 +969,7 @@ module sort_unit (
   assign land_group_error = land_span && ((stage_open_flag && group_open) || (stage_close_flag && !in_group));
 
   assign post_pending = pending_resolve || pending_tile;
+  assign orphan_post = orphan_hold && !fetch0_valid && !post_pending;
   assign post_resolve = out_free && (pending_resolve || (pending_tile && group_open));
   assign post_tile_end = out_free && !pending_resolve && pending_tile && !group_open;
   assign post_group_error = out_free && !pending_resolve && pending_tile && group_open;
@@ -819,6 +994,8 @@ module sort_unit (
       pending_resolve <= 1'b0;
     end else if (post_tile_end) begin
       pending_tile <= 1'b0;
+    end else if (orphan_post) begin
+      pending_tile <= 1'b1;
     end
   end
 
@@ -843,7 +1020,7 @@ module sort_unit (
 
   assign span_valid = out_valid && !out_mask;
   assign out_done = (span_valid && span_ready) || copy_last;
-  assign out_free = !out_valid || out_done;
+  assign out_free = !out_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -885,20 +1062,20 @@ module sort_unit (
     end
   end
 
+  // The data fields load on every cycle the register is empty, so the land
+  // decision drives only the flags and the clip select.
   always_ff @(posedge clk) begin
-    if (land_span || land_mask) begin
+    if (!out_valid) begin
       out_word0 <= stage_word0[55:5];
       out_word1[23:0] <= bin_rdata[23:0];
       out_word1[63:44] <= bin_rdata[63:44];
-      if (land_mask || opening) begin
-        out_word1[43:24] <= bin_rdata[43:24];
-      end else if (group_open) begin
+      if (post_resolve || (land_span && group_open && !opening)) begin
         out_word1[43:24] <= group_clip;
+      end else if (land_mask || opening) begin
+        out_word1[43:24] <= bin_rdata[43:24];
       end else begin
         out_word1[43:24] <= FULL_TILE;
       end
-    end else if (post_resolve) begin
-      out_word1[43:24] <= group_clip;
     end
   end
 

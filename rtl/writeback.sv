@@ -76,7 +76,10 @@ module writeback (
   // CONTROL SIGNALS
 
   pixel_t     held [PIXEL_DEPTH];
+  pixel_t     head_pixel;
   logic [1:0] held_count;
+  logic [1:0] head_index;
+  logic [1:0] tail_index;
   logic [1:0] in_flight;
   logic       reading;
   logic [9:0] read_index;
@@ -100,7 +103,7 @@ module writeback (
   // edge that sends its last word, so the engine only ever sees whole tiles.
   assign send_word = word_strobe && ready_synced && (held_count != 2'd0) &&
                      !(clear_request && !partial);
-  assign last_word = send_word && second_word && held[0].last;
+  assign last_word = send_word && second_word && head_pixel.last;
   assign clear_now = clear_request && (!partial || last_word);
   assign pop_pixel = send_word && second_word;
   assign take_data = drain_rdata_valid && (in_flight != 2'd0);
@@ -157,17 +160,27 @@ module writeback (
 
   // PIXEL QUEUE
 
-  logic [1:0] write_index;
-
-  assign write_index = pop_pixel ? (held_count - 2'd1) : held_count;
+  // A ring with head and tail indices, so a sent pixel moves no data and the
+  // word path sees one three-way select.
+  assign head_pixel = held[head_index];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_count <= 2'd0;
+      head_index <= 2'd0;
+      tail_index <= 2'd0;
     end else if (clear_now) begin
       held_count <= 2'd0;
+      head_index <= 2'd0;
+      tail_index <= 2'd0;
     end else begin
       held_count <= held_count + 2'(take_data) - 2'(pop_pixel);
+      if (pop_pixel) begin
+        head_index <= (head_index == 2'(PIXEL_DEPTH - 1)) ? 2'd0 : (head_index + 2'd1);
+      end
+      if (take_data) begin
+        tail_index <= (tail_index == 2'(PIXEL_DEPTH - 1)) ? 2'd0 : (tail_index + 2'd1);
+      end
     end
   end
 
@@ -178,10 +191,8 @@ module writeback (
       end
     end else begin
       for (int entry = 0; entry < PIXEL_DEPTH; entry++) begin
-        if (take_data && (write_index == 2'(entry))) begin
+        if (take_data && (tail_index == 2'(entry))) begin
           held[entry] <= {return_index == 10'd1023, drain_rdata[31:0]};
-        end else if (pop_pixel && (entry < PIXEL_DEPTH - 1)) begin
-          held[entry] <= held[(entry + 1) % PIXEL_DEPTH];
         end
       end
     end
@@ -211,9 +222,9 @@ module writeback (
 
       if (send_word) begin
         if (second_word) begin
-          raster_d <= pixel_order ? held[0].colour[15:0] : held[0].colour[31:16];
+          raster_d <= pixel_order ? head_pixel.colour[15:0] : head_pixel.colour[31:16];
         end else begin
-          raster_d <= word_order ? held[0].colour[31:16] : held[0].colour[15:0];
+          raster_d <= word_order ? head_pixel.colour[31:16] : head_pixel.colour[15:0];
           pixel_order <= word_order;
         end
       end

@@ -73,6 +73,29 @@ channel, because the three products of multiply mode fold into
 Cs x (255 - Ab + Cb) + Cb x (255 - As), and screen into
 Cs x (255 - Cb) + 255 x Cb. The 9-bit factor is formed in E3.
 
+Rework after the first chip placement
+-------------------------------------
+
+The first placement of the whole chip (runs/flow_first_placement.rst) showed
+E3 failing by several nanoseconds once wires were added, because the history
+tag match and the 9-bit factor add sat in one stage. We now take the tag match
+at E2 against the history as it will stand one cycle later and register it as
+one-hot selects, and E4 forms the three products of the plan in parallel, so
+E3 holds only the operand select. The same two scripts then gave:
+
+===============================  ==============  ============
+Figure                           one-hot select  match at E2
+===============================  ==============  ============
+Cells                            7,169           8,239
+E3 operand, worst slack (ns)     +2.197          +4.482
+E4 product, worst slack (ns)     +2.044          +2.129
+E5 result, worst slack (ns)      +1.362          +2.154
+Probe outputs, slack (ns)        +1.716          +1.781
+===============================  ==============  ============
+
+The third product costs about 1,070 cells a lane. The decision above stands,
+with the factor add moved out of E3.
+
 Not checked
 -----------
 

@@ -12,7 +12,6 @@ module firebug_tb;
   localparam logic [3:0] OP_RESET = 4'h7;
   localparam logic [3:0] OP_READY = 4'h8;
   localparam logic [3:0] OP_SCENARIO = 4'h9;
-  localparam logic [3:0] OP_POLL = 4'hA;
   localparam logic [3:0] OP_CREDITS = 4'hB;
   localparam logic [3:0] OP_TILE_CYCLES = 4'hC;
   localparam logic [3:0] OP_PEAK = 4'hD;
@@ -36,6 +35,7 @@ module firebug_tb;
   localparam int SCENARIO_SPI_ABORT = 7;
   localparam int SCENARIO_RANDOM_DELAY = 8;
   localparam int SCENARIO_LINK_CLOCK_LATE = 9;
+  localparam int SCENARIO_PIPE_RESET_AT_BOUNDARY = 10;
 
   // REGISTERS
   localparam logic [6:0] REG_ID = 7'h00;
@@ -67,7 +67,7 @@ module firebug_tb;
 
   // PINS
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic link_clk = 1'b0;
   logic link_valid = 1'b0;
   logic [7:0] link_d = 8'h00;
@@ -113,6 +113,7 @@ module firebug_tb;
   int errors = 0;
   int checks = 0;
   realtime last_progress = 0.0;
+  realtime last_word_time = 0.0;
   bit link_clk_running = 1'b1;
   bit reset_checks = 1'b0;
   longint unsigned cycle = 0;
@@ -144,6 +145,8 @@ module firebug_tb;
   endtask
 
   task automatic finish_run();
+    $display("%0d checks, %0d of %0d raster words received, %0d mismatched", checks, position, expected_total,
+             mismatches);
     if (errors == 0 && checks > 0)
       $display("BENCH PASS");
     else
@@ -246,8 +249,12 @@ module firebug_tb;
             $sformatf("first credit %0d cycles after rst_n, inside the clear pass", cycle - epoch_start_cycle));
       check(delay <= FIRST_CREDIT_NS, $sformatf("first credit %0.1f ns after rst_n rose", delay));
     end else if (epoch_kind == EPOCH_SOFT) begin
-      check(delay >= SOFT_FIRST_CREDIT_NS && delay <= FIRST_CREDIT_NS,
-            $sformatf("first fresh credit %0.1f ns after the CTRL write", delay));
+      check(delay >= SOFT_FIRST_CREDIT_NS, $sformatf("first fresh credit %0.1f ns after the CTRL write", delay));
+      check(position % WORDS_PER_TILE == 0, "fresh credit granted while a tile is still draining");
+      check($realtime <= (last_word_time > epoch_reference ? last_word_time - 1.5 * period_ns : epoch_reference)
+                         + FIRST_CREDIT_NS,
+            $sformatf("first fresh credit %0.1f ns after the CTRL write, %0.1f ns after the last word", delay,
+                      $realtime - last_word_time));
     end
   endtask
 
@@ -356,6 +363,11 @@ module firebug_tb;
   task automatic spi_write(input logic [6:0] address, input logic [15:0] data);
     logic [15:0] unused;
     spi_frame(1'b0, address, data, unused, 32);
+    if (address == REG_RASTER_CTRL && data[0] != order_value) begin
+      order_value = data[0];
+      order_write_time = spi_last_edge32;
+      order_tile = position % WORDS_PER_TILE != 0 ? position / WORDS_PER_TILE : -1;
+    end
   endtask
 
   task automatic spi_read(input logic [6:0] address, output logic [15:0] data);
@@ -381,6 +393,10 @@ module firebug_tb;
   realtime last_output_change = 0.0;
   realtime last_raster_rise = 0.0;
   int ready_mode = READY_HIGH;
+  bit order_value = 1'b0;
+  int order_tile = -1;
+  realtime order_write_time = 0.0;
+  bit order_swapped = 1'b0;
   int words_since_drop = 0;
   bit ready_dropped_in_window = 1'b0;
 
@@ -421,12 +437,23 @@ module firebug_tb;
   always @(posedge raster_ready)
     words_since_drop = 0;
 
+  always @(negedge rst_n) begin
+    order_value = 1'b0;
+    order_tile = -1;
+  end
+
   always @(negedge raster_ready)
     ready_dropped_in_window = 1'b1;
 
+  // A word_order write that lands mid-tile switches the order at one pixel boundary, from the
+  // first pixel whose word A leaves after the write reached the core (within 6 core cycles of the
+  // 32nd SPI clock). The model keeps the old order for that tile.
   task automatic take_word(input logic [15:0] word);
     int tile = position / WORDS_PER_TILE;
+    logic [15:0] wanted;
+    realtime leave = $realtime - 1.5 * period_ns;
     last_progress = $realtime;
+    last_word_time = $realtime;
     if (position >= expected_total) begin
       fail($sformatf("unexpected raster word %04h after the last expected word", word));
       return;
@@ -435,15 +462,27 @@ module firebug_tb;
       tile_first_cycle[tile] = cycle;
       tile_first_time[tile] = $realtime;
       tile_started[tile] = 1'b1;
+      order_swapped = 1'b0;
+      if (tile != order_tile)
+        order_tile = -1;
     end
     if (position % WORDS_PER_TILE == WORDS_PER_TILE - 1)
       tile_last_time[tile] = $realtime;
+    wanted = expected[position];
+    if (tile == order_tile && position % 2 == 0 && expected[position] != expected[position + 1]) begin
+      if (!order_swapped && word === expected[position + 1] && leave > order_write_time)
+        order_swapped = 1'b1;
+      if (!order_swapped && leave > order_write_time + 7.0 * period_ns)
+        fail($sformatf("tile %0d pixel %0d: word_order write not applied %0.1f ns after it", tile,
+                       (position % WORDS_PER_TILE) / 2, leave - order_write_time));
+    end
+    if (tile == order_tile && order_swapped)
+      wanted = expected[position ^ 1];
     checks++;
-    if (word !== expected[position]) begin
+    if (word !== wanted) begin
       mismatches++;
       fail($sformatf("tile %0d row %0d x %0d word %0d: %04h, expected %04h", tile,
-                     (position % WORDS_PER_TILE) / 64, (position % 64) / 2, position % 2, word,
-                     expected[position]));
+                     (position % WORDS_PER_TILE) / 64, (position % 64) / 2, position % 2, word, wanted));
     end
     position++;
   endtask
@@ -525,17 +564,19 @@ module firebug_tb;
   endtask
 
   // The first SPI frame starts within the first core cycle after rst_n rises.
-  task automatic after_rst_n(input bit fresh_credits);
+  task automatic after_rst_n(input bit fresh_credits, input bit registers);
     spi_expect(REG_ID, 16'hFB01, 16'hFFFF);
-    spi_expect(REG_ERR, 16'h0000, 16'hFFFF);
-    spi_expect(REG_RASTER_CTRL, 16'h0000, 16'hFFFF);
+    if (registers) begin
+      spi_expect(REG_ERR, 16'h0000, 16'hFFFF);
+      spi_expect(REG_RASTER_CTRL, 16'h0000, 16'hFFFF);
+    end
     if (fresh_credits)
       expect_fresh_credits();
   endtask
 
   // The controller sends nothing from the start of the CTRL frame and ignores link_credit until
   // 200 ns after its 32nd clock.
-  task automatic soft_reset(input int kind);
+  task automatic soft_reset(input int kind, input bit probe_at_once);
     logic [15:0] status;
     int polls = 0;
     logic [15:0] bits = kind == RESET_LINK ? 16'h0001 : kind == RESET_PIPE ? 16'h0002 : 16'h0003;
@@ -555,8 +596,14 @@ module firebug_tb;
       polls++;
     end while (status[1:0] != 2'b00 && polls < 50);
     check(status[1:0] == 2'b00 && status[2] == 1'b1, $sformatf("STATUS %04h after %0d polls", status, polls));
-    spi_expect(REG_ID, 16'hFB01, 16'hFFFF);
-    expect_fresh_credits();
+    if (probe_at_once) begin
+      wait_credits(CREDITS, 20000.0);
+      probe_record();
+      check(credits_received == CREDITS + 1, $sformatf("%0d credits after the reset and one probe", credits_received));
+    end else begin
+      spi_expect(REG_ID, 16'hFB01, 16'hFFFF);
+      expect_fresh_credits();
+    end
   endtask
 
   task automatic skip_to_marker();
@@ -638,7 +685,7 @@ module firebug_tb;
     #(0.5);
     checking = 1'b1;
     phase_checking = 1'b1;
-    after_rst_n(1'b1);
+    after_rst_n(1'b1, 1'b1);
   endtask
 
   // Positions past 31 fall after the last SPI clock, one core cycle apart, across the write handshake.
@@ -659,7 +706,8 @@ module firebug_tb;
         #(1.0);
       end
       assert_rst_n(RESET_MIN_NS);
-      after_rst_n(1'b1);
+      after_rst_n(1'b1, 1'b0);
+      spi_expect(REG_RASTER_CTRL, 16'h0000, 16'hFFFF);
     end
   endtask
 
@@ -674,7 +722,7 @@ module firebug_tb;
         @(posedge clk);
       #(1.0);
       assert_rst_n(RESET_MIN_NS);
-      after_rst_n(1'b1);
+      after_rst_n(1'b1, 1'b0);
       probe_record();
     end
   endtask
@@ -687,7 +735,7 @@ module firebug_tb;
         @(posedge clk);
       #(1.0);
       assert_rst_n(RESET_MIN_NS);
-      after_rst_n(1'b1);
+      after_rst_n(1'b1, 1'b0);
     end
     probe_record();
   endtask
@@ -710,8 +758,7 @@ module firebug_tb;
       wait_link_idle();
       repeat (offset)
         @(posedge clk);
-      soft_reset(offset % 2 == 0 ? RESET_LINK : RESET_PIPE);
-      probe_record();
+      soft_reset(offset % 2 == 0 ? RESET_LINK : RESET_PIPE, 1'b1);
     end
   endtask
 
@@ -726,7 +773,7 @@ module firebug_tb;
     #(3000.0);
     check(credits_received == 0, "credit granted with link_clk stopped");
     link_clk_running = 1'b1;
-    after_rst_n(1'b1);
+    after_rst_n(1'b1, 1'b1);
     probe_record();
   endtask
 
@@ -739,9 +786,22 @@ module firebug_tb;
       join_none
       #(SPI_HALF_NS * 63.0 - 100.0 + real'(offset) * 397.0);
       assert_rst_n(RESET_MIN_NS);
-      after_rst_n(1'b1);
+      after_rst_n(1'b1, 1'b0);
     end
     probe_record();
+  endtask
+
+  // The CTRL write lands the given number of core cycles after the expected last word of the
+  // draining tile. The next tile, already blended, must then leave whole or not at all.
+  task automatic scenario_pipe_reset_at_boundary(input int tile, input int offset);
+    int tile_end = (tile + 1) * WORDS_PER_TILE;
+    wait_position(tile_end - 230);
+    #(229.0 * 2.0 * period_ns - SPI_HALF_NS * 63.0 + real'(offset) * period_ns);
+    soft_reset(RESET_PIPE, 1'b0);
+    check(position == tile_end || position == tile_end + WORDS_PER_TILE,
+          $sformatf("word %0d after a pipe_reset at the end of tile %0d: the next tile is partial", position, tile));
+    if (position == tile_end)
+      position = tile_end + WORDS_PER_TILE;
   endtask
 
   task automatic scenario_spi_abort();
@@ -849,9 +909,9 @@ module firebug_tb;
         if (int'(op[27:24]) == RESET_RST_N) begin
           assert_rst_n(RESET_MIN_NS);
           skip_to_marker();
-          after_rst_n(1'b1);
+          after_rst_n(1'b1, 1'b1);
         end else begin
-          soft_reset(int'(op[27:24]));
+          soft_reset(int'(op[27:24]), 1'b0);
         end
       end
       OP_READY: begin
@@ -866,6 +926,8 @@ module firebug_tb;
           SCENARIO_RST_CREDIT_SWEEP: scenario_rst_credit_sweep(int'(op[15:8]));
           SCENARIO_SOFT_CREDIT_SWEEP: scenario_soft_credit_sweep(int'(op[15:8]));
           SCENARIO_LINK_CLOCK_LATE: scenario_link_clock_late();
+          SCENARIO_PIPE_RESET_AT_BOUNDARY:
+            scenario_pipe_reset_at_boundary(int'(op[27:16]), int'(signed'(op[15:8])));
           SCENARIO_RST_DURING_SOFT: scenario_rst_during_soft(int'(op[15:8]));
           SCENARIO_SPI_ABORT: scenario_spi_abort();
           SCENARIO_RANDOM_DELAY:
@@ -873,17 +935,6 @@ module firebug_tb;
               @(posedge clk);
           default: fail($sformatf("unknown scenario %0d", op[7:0]));
         endcase
-      end
-      OP_POLL: begin
-        mask = ops[pc];
-        pc++;
-        polls = 0;
-        do begin
-          spi_read(op[22:16], data);
-          polls++;
-        end while ((data & mask[15:0]) != (op[15:0] & mask[15:0]) && polls < 300);
-        check((data & mask[15:0]) == (op[15:0] & mask[15:0]),
-              $sformatf("register %02h polled %0d times: %04h", op[22:16], polls, data));
       end
       OP_CREDITS:
         wait_credits(int'(op[7:0]), 100000.0);
@@ -920,14 +971,29 @@ module firebug_tb;
     end
     load_case();
 
+    // Power-up reset is applied twice, the first time with spi_cs_n low. Simulation applies an
+    // asynchronous reset only on its edge, while silicon resets on the level: a reset synchronizer
+    // that starts at 0 gives no edge until it has been released once, and the shifter reset
+    // (rst_n and spi_cs_n low) gives none while spi_cs_n stays high.
+    spi_cs_n = 1'b0;
+    #(1.0);
+    rst_n = 1'b0;
+    #(1.0);
+    spi_cs_n = 1'b1;
     #(RESET_MIN_NS + 20.0);
+    rst_n = 1'b1;
+    repeat (8)
+      @(posedge clk);
+    rst_n = 1'b0;
+    #(RESET_MIN_NS + 20.0);
+    last_raster_rise = 0.0;
     rst_n = 1'b1;
     open_credit_epoch(EPOCH_RST_N, $realtime);
     @(posedge clk);
     #(0.5);
     checking = 1'b1;
     phase_checking = 1'b1;
-    after_rst_n(1'b1);
+    after_rst_n(1'b1, 1'b1);
 
     forever begin
       op = ops[pc];

@@ -28,6 +28,7 @@ module tb_chip_smoke;
   int          credit_count = 0;
   realtime     release_time = 0;
   realtime     first_credit_time = 0;
+  realtime     last_edge_time = 0;
   int          raster_clk_edges = 0;
   logic [15:0] read_value;
 
@@ -102,6 +103,7 @@ module tb_chip_smoke;
         read_data[31-i] = spi_miso;
       end
       spi_sclk = 1'b1;
+      last_edge_time = $realtime;
       #(SPI_HALF);
       spi_sclk = 1'b0;
     end
@@ -132,6 +134,22 @@ module tb_chip_smoke;
     check(read_value[2] == 1'b1, $sformatf("STATUS reads %04h, clear pass done", read_value));
     spi_frame(8'h86, 16'd0, read_value);
     check(read_value == 16'd0, $sformatf("BIST_STATUS reads %04h in func mode", read_value));
+
+    // Soft resets, pipe_reset then link_reset
+    for (int bit_index = 1; bit_index >= 0; bit_index--) begin
+      spi_frame(8'h01, 16'(1 << bit_index), read_value);
+      #(200.0 - 3.0 * SPI_HALF);
+      credit_count = 0;
+      #4800;
+      check(credit_count == CREDITS, $sformatf("%0d fresh credits after CTRL bit %0d (expect %0d)",
+                                               credit_count, bit_index, CREDITS));
+      check(first_credit_time - last_edge_time >= 1920.0 && first_credit_time - last_edge_time <= 2500.0,
+            $sformatf("first fresh credit %0.1f ns after the write (1920 to 2500)",
+                      first_credit_time - last_edge_time));
+      spi_frame(8'h82, 16'd0, read_value);
+      check(read_value[1:0] == 2'b00 && read_value[2] == 1'b1,
+            $sformatf("STATUS reads %04h after the soft reset", read_value));
+    end
 
     // BIST
     bist_mode = 1'b1;

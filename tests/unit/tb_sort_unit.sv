@@ -613,6 +613,33 @@ module tb_sort_unit;
     ready_percent = 100;
   endtask
 
+  // Records without credit end otherwise empty chunks while every slot is full,
+  // the first inside an open group
+  task automatic run_orphan_tile_ends();
+    logic [127:0] r;
+    ready_percent = 0;
+    for (int c = 0; c < 16; c++) begin
+      for (int s = 0; s < 8; s++) begin
+        r = random_span(16'd50, s == 7, 1'b0);
+        if (c == 15 && s == 0) begin
+          r[4] = 1'b1;
+          r[107:88] = {5'd20, 5'd21, 5'd2, 5'd3};
+        end
+        send(r, 1'b0, 1'b1);
+      end
+    end
+    repeat (40) @(posedge clk);
+    while (credits != 0) begin
+      send(random_span(16'd50, 1'b1, 1'b0), 1'b0, 1'b1);
+      repeat (20) @(posedge clk);
+    end
+    expect_errors[6]++;
+    send(marker_record(1'b1, 1'b1), 1'b1, 1'b0);
+    expect_errors[6]++;
+    send(random_span(16'd50, 1'b1, 1'b1), 1'b1, 1'b0);
+    ready_percent = 100;
+  endtask
+
   // A blank tile, then a tile whose mask must reach u_mask before its soft_mask group
   task automatic run_blank_then_soft();
     logic [127:0] r;
@@ -642,6 +669,8 @@ module tb_sort_unit;
     reference_clear();
     credits = 0;
     pulses_before = credit_pulses;
+    expect_errors[6]++;
+    send(marker_record(1'b1, 1'b1), 1'b1, 1'b0);
     repeat (450) @(posedge clk);
     if (credit_pulses - pulses_before != 128) begin
       $display("ERROR: %0d credits after the soft_mask reset, expected 128", credit_pulses - pulses_before);
@@ -682,6 +711,8 @@ module tb_sort_unit;
     check_phase("mask copy and MASK_LATE");
     run_errors();
     check_phase("protocol errors");
+    run_orphan_tile_ends();
+    check_phase("tile ends of records without credit");
     run_blank_then_soft();
     check_phase("blank tile then soft-masked tile");
     run_soft_reset();
@@ -692,7 +723,7 @@ module tb_sort_unit;
   end
 
   initial begin
-    #20ms;
+    #2ms;
     $display("FAIL tb_sort_unit: timeout");
     $finish;
   end

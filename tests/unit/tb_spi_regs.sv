@@ -23,6 +23,7 @@ module tb_spi_regs;
   int errors = 0;
   int link_pulses = 0;
   int pipe_pulses = 0;
+  bit quick_release = 1'b0;
 
   // Shifter reset as the clock and reset block builds it
   assign spi_rst_n = rst_n && !spi_cs_n;
@@ -74,13 +75,18 @@ module tb_spi_regs;
         fail("MISO driven during a write");
       end
       spi_clk = 1'b1;
+      if (quick_release && i == 31) begin
+        break;
+      end
       #(SPI_HALF_NS);
       spi_clk = 1'b0;
     end
-    #(SPI_HALF_NS);
+    // A quick release raises spi_cs_n 10 ns after the last rising edge
+    #(quick_release ? 10.0 : SPI_HALF_NS);
     if (spi_miso !== 1'b0) begin
       fail("MISO high after the frame");
     end
+    spi_clk = 1'b0;
     spi_cs_n = 1'b1;
     #(2 * SPI_HALF_NS);
   endtask
@@ -147,6 +153,12 @@ module tb_spi_regs;
     end
     write_register(7'h04, 16'h0000);
     check_register(7'h04, 16'h0000, "RASTER_CTRL clear");
+    quick_release = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      write_register(7'h04, 16'(i % 2 == 0));
+      check_register(7'h04, 16'(i % 2 == 0), "RASTER_CTRL with quick release");
+    end
+    quick_release = 1'b0;
 
     // STATUS and BIST_STATUS follow their inputs
     for (int i = 0; i < 8; i++) begin

@@ -1,0 +1,7 @@
+run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
+flow-stub,flow_stub_floorplan.rst,floorplan,,,,,,,stand-in core; detailed placement failed on the channel's partial blockage (348 cells) before the fix
+flow-base-1,flow_first_placement.rst,detailed placement,-9.65,-10306.75,-0.66,,,1700027,die 3880x1550; 61% after scan; no setup repair; area script
+flow-base-2,flow_abc_script.rst,placement repair,-2.14,-130.73,-0.01,,,1579045,die 4090x1630; area script; core_clk WNS -1.96
+flow-speed-2,flow_abc_script.rst,placement repair,-1.93,-42.51,-0.01,,,1581467,die 4090x1630; delay script; core_clk WNS -1.54; raster outputs -1.93 before the tree
+flow-base-3,flow_placed.rst,placement repair,-1.77,-25.79,0.00,,,1579807,die 4090x1630; delay script; core_clk WNS -0.30 TNS -1.8; 50.9%; raster outputs -1.77 before the tree
+flow-base-3-cts,flow_cts_trial.rst,clock tree,-0.29,-1.54,0.05,,,,slow corner alone after the tree; raster setup +4.04 hold +0.92; the flow's two-corner session read raster_valid at -4.11
