@@ -21,14 +21,15 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 25,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=review",
       "+test=errors",
       "+test=ready +seed=2",
       "+test=spi",
-      "+test=resets +seed=3",
+      "+test=resets +seed=3 +verilator+rand+reset+2",
+      "+test=drain_reset",
       "+test=bist",
       "+test=random_1 +seed=1",
       "+test=random_2 +seed=2",

@@ -465,25 +465,27 @@ are these.
    link_valid is ignored and link_credit stays low. A link reset also puts the
    capture stage in reset until step 3.
 3. Once the link domain has acknowledged the hold, the pipeline is cleared.
-4. A tile that was draining keeps draining to its last word, at the pace that
-   raster_ready allows. The writeback and its word strobe are reset after that
-   word, so the word cadence keeps its phase.
-5. The hold is released by a handshake in both domains, and the clear pass runs
-   over both levels (256 cycles).
-6. The chip grants 128 fresh credits. The busy bits fall when the core grants
-   the first of them.
+4. The hold is released by a handshake in both domains, and the clear pass runs
+   over the levels (256 cycles). It skips a level that is draining.
+5. The chip grants 128 fresh credits.
 
-Without a draining tile the first fresh credit appears on link_credit between
-1.92 us and 2.5 us after the 32nd rising spi_sclk edge of the write. With one,
-it appears within 2.5 us after that tile's last word.
+A tile that was draining at the write keeps draining to its last word while
+these steps run, at the pace that raster_ready allows. The drain leaves its
+level clear as it reads it, and the writeback is reset only after the last
+word. The word strobe follows the raster divider, which only rst_n resets, so
+the word cadence keeps its phase.
+
+The first fresh credit appears on link_credit between 1.92 us and 2.5 us after
+the 32nd rising spi_sclk edge of the write, whether or not a tile is draining.
+The busy bits fall once the first fresh credit has been granted and the
+draining tile, if any, has sent its last word.
 
 The controller takes its part as follows.
 
 * It sends nothing from the start of the write frame.
 * It ignores link_credit until 200 ns after the 32nd rising spi_sclk edge of the
   write, then sets its credit count to zero and counts the fresh credits. The
-  chip grants no credit from that point until the fresh credits, which come at
-  least 1.92 us after the edge.
+  chip grants no credit from that point until the fresh credits.
 * It reads TILE_COUNT once STATUS shows both busy bits low and resends every tile
   after the last one drained.
 

@@ -292,12 +292,13 @@ it. The first credit after rst_n rises comes after the synchronizer release
 stages (about 90 ns), about 2.03 us in all, within the 2.5 us of the interface.
 
 The soft resets run a sequence in clock_reset. It sets the hold, waits for the
-acknowledge, clears the pipeline for 16 cycles, waits for the draining tile's
-last word, resets the writeback, releases the hold, runs the clear pass and
-grants the credits. The 16 cycles (120 ns) cover the link domain's release from
-a link reset, at most three link_clk periods (60 ns), so the capture stage runs
-again before the hold falls. Without a draining tile, the timing counted from
-the 32nd rising spi_sclk edge of the CTRL write is as follows.
+acknowledge, clears the pipeline for 16 cycles, releases the hold, runs the
+clear pass and grants the credits. The writeback clear waits for the draining
+tile's last word, and the busy bits fall once that word and the first fresh
+credit have both gone. The 16 cycles (120 ns) cover the link domain's release
+from a link reset, at most three link_clk periods (60 ns), so the capture stage
+runs again before the hold falls. The timing counted from the 32nd rising
+spi_sclk edge of the CTRL write is as follows.
 
 =================================== ========================================= ============
 Step                                Arithmetic                                Worst case
@@ -309,19 +310,21 @@ link_hold in the link domain        3 link periods                            11
 Last credit seen by the controller  Pad and sampling edge                     120 ns
 Acknowledge back in the core        3 core cycles                             135 ns
 Pipeline clear                      16 cycles                                 255 ns
-Drain check and release             1 core cycle, 3 link periods, 3 cycles    345 ns
-Clear pass                          256 cycles and 2 to start                 2,280 ns
-First fresh credit at the pin       Count update, 3 link periods, 1 period    2,367.5 ns
+Release                             3 link periods, 3 cycles                  337.5 ns
+Clear pass                          256 cycles and 2 to start                 2,272.5 ns
+First fresh credit at the pin       Count update, 3 link periods, 1 period    2,360 ns
 =================================== ========================================= ============
 
 The controller's guard of 200 ns covers the 120 ns. The first fresh credit comes
 no earlier than the 1,920 ns of the clear pass and no later than 2.5 us, with
-132.5 ns to spare. A draining tile inserts its remaining words between the
-pipeline clear and the release, and the same 2.5 us then count from its last
-word. The handshake holds link_hold for at least one link_clk rising edge, so
-both ends of every crossing are reset together (finding L2). The raster divider
-is reset only by rst_n, and the word strobe follows the divider, so the word
-cadence never loses its phase (finding L3).
+140 ns to spare. A draining tile does not delay the sequence, because the clear
+pass skips its level and the drain zeroes every word it reads, so the same
+window holds during a drain. The bench's resets run measured 2,220 to 2,270 ns
+over 26 soft resets, 10 of them with a tile draining. The handshake holds
+link_hold for at least one link_clk rising edge, so both ends of every crossing
+are reset together (finding L2). The raster divider is reset only by rst_n,
+and the word strobe follows the divider, so the word cadence never loses its
+phase (finding L3).
 
 The SPI shifter is reset while rst_n is low or spi_cs_n is high, and released
 asynchronously when spi_cs_n falls with spi_sclk low. A synchronized release

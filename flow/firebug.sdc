@@ -14,3 +14,11 @@ source constraints/raster.sdc
 
 # SCAN ENABLE
 set_input_delay -clock core_clk 0.0 [get_ports scan_en]
+
+# RASTER CLOCK BEFORE THE TREE
+# With ideal clocks the forwarded raster_clk has no latency, although the real one arrives
+# through the divider and its 30 mA pad (about 4.5 ns at the slow corner), so placement repair
+# would chase raster outputs that the tree fixes. This estimate is dropped once the tree is built.
+if {![info exists ::clock_tree_built]} {
+  set_clock_latency -source 4.0 [get_clocks raster_clk]
+}

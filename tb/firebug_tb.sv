@@ -225,6 +225,10 @@ module firebug_tb;
   int epoch_kind = EPOCH_RST_N;
   realtime epoch_reference = 0.0;
   longint unsigned epoch_start_cycle = 0;
+  int soft_credit_count = 0;
+  int soft_credit_draining = 0;
+  realtime soft_credit_min = 0.0;
+  realtime soft_credit_max = 0.0;
 
   always @(negedge link_clk) begin
     if (rst_n && credit_epoch_open) begin
@@ -249,13 +253,22 @@ module firebug_tb;
             $sformatf("first credit %0d cycles after rst_n, inside the clear pass", cycle - epoch_start_cycle));
       check(delay <= FIRST_CREDIT_NS, $sformatf("first credit %0.1f ns after rst_n rose", delay));
     end else if (epoch_kind == EPOCH_SOFT) begin
-      check(delay >= SOFT_FIRST_CREDIT_NS, $sformatf("first fresh credit %0.1f ns after the CTRL write", delay));
-      check(position % WORDS_PER_TILE == 0, "fresh credit granted while a tile is still draining");
-      check($realtime <= (last_word_time > epoch_reference ? last_word_time - 1.5 * period_ns : epoch_reference)
-                         + FIRST_CREDIT_NS,
-            $sformatf("first fresh credit %0.1f ns after the CTRL write, %0.1f ns after the last word", delay,
-                      $realtime - last_word_time));
+      check(delay >= SOFT_FIRST_CREDIT_NS && delay <= FIRST_CREDIT_NS,
+            $sformatf("first fresh credit %0.1f ns after the CTRL write", delay));
+      soft_credit_count++;
+      if (position % WORDS_PER_TILE != 0)
+        soft_credit_draining++;
+      if (soft_credit_count == 1 || delay < soft_credit_min)
+        soft_credit_min = delay;
+      if (soft_credit_count == 1 || delay > soft_credit_max)
+        soft_credit_max = delay;
     end
+  endtask
+
+  task automatic report_soft_credits();
+    if (soft_credit_count > 0)
+      $display("first fresh credit %0.1f to %0.1f ns after the CTRL write (%0d soft resets, %0d during a drain)",
+               soft_credit_min, soft_credit_max, soft_credit_count, soft_credit_draining);
   endtask
 
   task automatic open_credit_epoch(input int kind, input realtime reference);
@@ -274,10 +287,12 @@ module firebug_tb;
     @(link_clk);
   endtask
 
+  // Polls the count on a timer instead of waiting on link_clk. Under Verilator a bench process
+  // that began waiting on link_clk in the time step of its rising edge has cost the chip that edge.
   task automatic wait_credits(input int count, input real limit_ns);
     realtime start = $realtime;
     while (credits_available != count && $realtime - start < limit_ns)
-      @(negedge link_clk);
+      #(2.0);
     check(credits_available == count, $sformatf("%0d credits held, %0d expected", credits_available, count));
   endtask
 
@@ -576,7 +591,9 @@ module firebug_tb;
 
   // The controller sends nothing from the start of the CTRL frame and ignores link_credit until
   // 200 ns after its 32nd clock.
-  task automatic soft_reset(input int kind, input bit probe_at_once);
+  // With early set the controller resends as soon as it holds the fresh credits, while the
+  // tile that was draining at the write is still being sent.
+  task automatic soft_reset(input int kind, input bit probe_at_once, input bit early);
     logic [15:0] status;
     int polls = 0;
     logic [15:0] bits = kind == RESET_LINK ? 16'h0001 : kind == RESET_PIPE ? 16'h0002 : 16'h0003;
@@ -591,11 +608,18 @@ module firebug_tb;
           $sformatf("STATUS %04h early in a soft reset of kind %0d", status, kind));
     if (kind == RESET_BOTH)
       spi_write(REG_CTRL, 16'h0003);
+    if (early) begin
+      wait_credits(CREDITS, 20000.0);
+      check(position % WORDS_PER_TILE != 0, "no tile left draining when the fresh credits were held");
+      spi_expect(REG_STATUS, {11'h000, 1'b1, 1'b0, 1'b1, 1'b1, kind != RESET_PIPE}, 16'h0017);
+      return;
+    end
     do begin
       spi_read(REG_STATUS, status);
       polls++;
     end while (status[1:0] != 2'b00 && polls < 50);
     check(status[1:0] == 2'b00 && status[2] == 1'b1, $sformatf("STATUS %04h after %0d polls", status, polls));
+    check(position % WORDS_PER_TILE == 0, $sformatf("busy bits low with word %0d of a tile sent", position % WORDS_PER_TILE));
     if (probe_at_once) begin
       wait_credits(CREDITS, 20000.0);
       probe_record();
@@ -758,7 +782,7 @@ module firebug_tb;
       wait_link_idle();
       repeat (offset)
         @(posedge clk);
-      soft_reset(offset % 2 == 0 ? RESET_LINK : RESET_PIPE, 1'b1);
+      soft_reset(offset % 2 == 0 ? RESET_LINK : RESET_PIPE, 1'b1, 1'b0);
     end
   endtask
 
@@ -797,7 +821,7 @@ module firebug_tb;
     int tile_end = (tile + 1) * WORDS_PER_TILE;
     wait_position(tile_end - 230);
     #(229.0 * 2.0 * period_ns - SPI_HALF_NS * 63.0 + real'(offset) * period_ns);
-    soft_reset(RESET_PIPE, 1'b0);
+    soft_reset(RESET_PIPE, 1'b0, 1'b0);
     check(position == tile_end || position == tile_end + WORDS_PER_TILE,
           $sformatf("word %0d after a pipe_reset at the end of tile %0d: the next tile is partial", position, tile));
     if (position == tile_end)
@@ -911,7 +935,7 @@ module firebug_tb;
           skip_to_marker();
           after_rst_n(1'b1, 1'b1);
         end else begin
-          soft_reset(int'(op[27:24]), 1'b0);
+          soft_reset(int'(op[27:24]), 1'b0, op[20]);
         end
       end
       OP_READY: begin
@@ -1012,6 +1036,7 @@ module firebug_tb;
     if (peak_tile >= 0)
       check(tile_started[peak_tile], "peak tile never drained");
     report_tile_cycles();
+    report_soft_credits();
     if (mismatches > 0)
       $display("%0d raster words mismatched", mismatches);
     finish_run();

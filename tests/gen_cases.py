@@ -140,8 +140,8 @@ class Case:
     def ready(self, mode):
         self.op(OP_READY, mode)
 
-    def reset(self, kind, comment=None):
-        self.op(OP_RESET, kind << 24, comment)
+    def reset(self, kind, comment=None, early=False):
+        self.op(OP_RESET, (kind << 24) | (int(early) << 20), comment)
         names = {RESET_RST_N: "rst_n", RESET_LINK: "link_reset", RESET_PIPE: "pipe_reset",
                  RESET_BOTH: "both"}
         self.model.reset(names[kind])
@@ -822,6 +822,7 @@ def build_resets():
         spans = [random_span(rng, key) for key in range(12)]
         case.records(chunked(spans, [6, 6]), "first tile after the reset")
         case.wait_words()
+        case.spi_read(REG_STATUS, STATUS_CLEAR_DONE, 0x0017, "sequence and drain over")
         case.check_err(0)
 
     for offset in (-6, -3, -1, 0, 1, 2, 4):
@@ -855,6 +856,32 @@ def build_resets():
     case.records(records, "traffic after the sweeps")
     case.wait_words()
     case.check_err(ERR_GROUP)
+    case.write()
+
+
+# SOFT RESET WITH A TILE DRAINING
+
+def build_drain_reset():
+    case = Case("drain_reset", 808)
+    rng = case.random
+    case.spi_write(REG_RASTER_CTRL, 0)
+    case.ready(READY_HIGH)
+    case.credits(128)
+    for kind in (RESET_LINK, RESET_PIPE):
+        tile = len(case.model.tiles)
+        spans = [random_span(rng, key) for key in range(30)]
+        case.records(chunked(spans, [15, 15]), "drained across the reset")
+        case.wait_tile_start(tile)
+        partial = [random_span(rng, key) for key in range(20)]
+        case.records(partial, "unfinished tile")
+        case.link_idle(10)
+        case.wait_words(tile * WORDS_PER_TILE + 901)
+        case.reset(kind, "reset in mid-drain, fresh credits taken at once", early=True)
+        spans = [random_span(rng, key) for key in range(12)]
+        case.records(chunked(spans, [6, 6]), "sent while the old tile still drains")
+        case.wait_words()
+        case.spi_read(REG_STATUS, STATUS_CLEAR_DONE, 0x0017, "sequence and drain over")
+        case.check_err(0)
     case.write()
 
 
@@ -906,6 +933,7 @@ def main():
     build_ready()
     build_spi()
     build_resets()
+    build_drain_reset()
     build_bist()
     for seed in (1, 2, 3):
         build_random(seed, 10)
