@@ -21,7 +21,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 20,
+    "seconds": 21,
     "plusargs": [
       "+test=workload",
       "+test=review",

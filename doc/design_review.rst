@@ -3,8 +3,10 @@ firebug-tbc design review
 
 Before design work the plan was reviewed against the requirements alone, with concrete
 cases and recomputed budgets. Fifteen faults in ordinary operation (O), limits and mode
-changes (L) and budgets (B) were shown and fixed in the plan. Bench runs are named by +test,
-with the bench's seed where it sets one. make -C model/murphi runs link_tile.m and rmw_loop.m.
+changes (L) and budgets (B) were shown and fixed in the plan. Bench runs are named by their
++test argument, with the seed where the run sets one. make model runs the Murphi models
+link_tile.m and rmw_loop.m. Run records are named as in the runs table, and signoff checks by
+their names.
 
 .. list-table::
    :header-rows: 1
@@ -43,17 +45,17 @@ with the bench's seed where it sets one. make -C model/murphi runs link_tile.m a
      - The credit Gray count, changing every 7.5 ns, was bounded at 20 ns, so 1, 3, 2 could be read as 0 and grant 255 credits.
      - high
      - Each Gray bus is bounded by one source period, with a matching skew bound.
-     - signoff crossings and constrained. Bench run workload, 128 credits after the clear pass.
+     - signoff crossings and constrained. Bench run resets (seed 3), 128 credits after every reset and soft resets while credits cross.
    * - L2
      - A soft reset split the FIFO and credit state between domains, giving stale bytes, duplicate credits or a deadlock.
      - high
      - Both ends of each crossing reset together, released by a handshake. The controller restarts from zero credits.
-     - link_tile.m. Bench run resets (seed 3), each reset in traffic and while credits cross, access right after.
+     - link_tile.m. Bench run resets (seed 3), each reset in traffic and while credits cross, access right after. Bench run drain_reset, fresh credits taken during a drain.
    * - L3
      - pipe_reset in a drain left an odd word count or a cleared level and moved the word cadence off the divider phase.
      - high
      - Writeback and draining level reset after the tile's last word. The divider is reset by rst_n only.
-     - Bench run resets (seed 3), reset in mid-drain, words and phase checked.
+     - Bench run resets (seed 3), reset in mid-drain, words and phase checked, and pipe_reset at tile boundaries. Bench run drain_reset, a tile blended and drained after the old tile's last word.
    * - L4
      - With spi_sclk stopped, a synchronized reset release lost the first two bits of the first frame after reset.
      - medium
@@ -67,13 +69,13 @@ with the bench's seed where it sets one. make -C model/murphi runs link_tile.m a
    * - B1
      - With pad rows 140 um in, the south row needs 3.52 mm, and a 3.5 x 1.45 mm die left too little core.
      - high
-     - Die about 3.88 x 1.55 mm, core about 3.17 x 0.84 mm, fixed at RTL freeze.
-     - Placement run record in runs/. flow/check_floorplan.py in CI.
+     - The die is now 3,990 x 1,600 um with a core of 3,279 x 888 um, sized from the measured cell area at 53% and fixed at RTL freeze.
+     - Run records flow_placed and flow_lanes1. flow/check_floorplan.py in CI.
    * - B2
      - A one-stage blend did not fit the 6.2 ns left after uncertainty, flop overhead and OCV at the slow corner.
      - high
      - Two blend stages, loop distance seven, same-pixel waits.
-     - runs/lane_slow_synth.rst. rmw_loop.m.
+     - Run record lane_slow_synth. rmw_loop.m.
    * - B3
      - spi_miso launched on the falling edge needed 5.4 ns into 8 pF against 4.8 ns.
      - medium
@@ -83,7 +85,7 @@ with the bench's seed where it sets one. make -C model/murphi runs link_tile.m a
      - The budget left out the mask products and about 1,100 hold delay cells at the macro inputs.
      - medium
      - Macros clocked 0.8 ns early, units re-budgeted, core sized from measured area.
-     - signoff size. Fast-corner hold in signoff slack. Channel density in the placement record.
+     - Run record cell_count and signoff size. Fast-corner hold in signoff slack. Channel density in run records flow_placed and flow_lanes1.
    * - B5
      - No kit output pad is rated for 8 pF at the slow corner (2.6 pF for the 30 mA pad).
      - medium

@@ -6,8 +6,9 @@ colour laser printer. The main controller bins page objects into tiles and
 sends each bin as 128-bit span records over an 8-bit DDR link. We sort each
 chunk of a bin by paint key, clip and mask each span, blend its pixels into a
 tile held in SRAM, and stream the finished tile to the engine at one pixel every
-four core cycles. The chip is one flat core of about 31,000 cells and ten SRAMs
-in a 57-pad ring on IHP SG13G2, clocked at 133.3 MHz (7.5 ns).
+four core cycles. The chip is one flat core of 31,972 cells (first synthesis,
+one blend lane) and ten SRAMs in a 57-pad ring on IHP SG13G2, clocked at
+133.3 MHz (7.5 ns).
 
 The ports, records, registers and arithmetic are specified in the firebug-tbc
 interface document. This plan gives the structure behind them, the floorplan,
@@ -20,39 +21,51 @@ Units
 
 Everything runs on core_clk except the link capture (link_clk), the SPI shifter
 (spi_clk) and the forwarded raster clock. LANES sets the number of blend lanes
-(2 planned, 1 allowed). Lane i owns the pixels with x mod LANES = i and bank b
-holds the pixels with x mod 4 = b, so a pixel always meets the same lane and its
-forwarding stays inside that lane.
+and may be 1 or 2. We build LANES=1, chosen from the first synthesis. Lane i
+owns the pixels with x mod LANES = i and bank b holds the pixels with x mod 4 =
+b, so a pixel always meets the same lane and its forwarding stays inside that
+lane.
 
-=================== ============================================================== ===============
-Module              Job                                                            Planned cells
-=================== ============================================================== ===============
-link_rx             DDR capture, byte FIFO (Gray pointers), record assembly,       1,800
-                    credit return
-sort_unit           Stable sort by key per chunk, slot free list, dispatch,        9,000
-                    tile, chunk, group and level sequencing, protocol errors
-mask_unit           Span to pixels, clip, f = coverage x mask, six 8x8 products    5,000
-                    a lane
-blender, blend_lane RMW scheduler, forwarding history, blend, group resolve        11,000
-bank_if             Port muxing of the eight level banks, registers at the macro   2,500
-                    pins, clear pass
-writeback           Read-and-clear drain, raster word registers, divider, ready    1,200
-                    synchronizer
-spi_regs            SPI shifter and register file                                  1,200
-mbist               March C- on all ten macros                                     1,500
-clock_reset         Reset synchronizers, soft reset sequencer, test clock muxes    800
-=================== ============================================================== ===============
+The planned counts were made for two lanes. The measured counts are from the
+first synthesis with the hierarchy kept, before scan and placement (run record
+cell_count).
 
-The planned total is about 34,000 cells against the estimate of 31,000 in the
-requirements. A lane with its mask products costs about 8,500 cells, so LANES=1
-would give about 25,000, and LANES=2 stays nearer. The first synthesis gives the
-measured count, and the core is sized from it.
+=================== ===================================================== ========= ========= =========
+Module              Job                                                   Planned   LANES=2   LANES=1
+=================== ===================================================== ========= ========= =========
+link_rx             DDR capture, byte FIFO (Gray pointers), record        1,800     1,313     1,313
+                    assembly, credit return
+sort_unit           Stable sort by key per chunk, slot free list,         9,000     14,831    14,834
+                    dispatch, tile, chunk, group and level sequencing,
+                    protocol errors
+mask_unit           Span to pixels, clip, f = coverage x mask, the        5,000     5,779     3,337
+                    products of each lane
+blender, blend_lane RMW scheduler, forwarding history, blend, group       11,000    14,815    7,652
+                    resolve
+bank_if             Port muxing of the eight level banks, registers at    2,500     3,038     2,179
+                    the macro pins, clear pass
+writeback           Read-and-clear drain, raster word registers,          1,200     556       556
+                    divider, ready synchronizer
+spi_regs            SPI shifter and register file                         1,200     359       359
+mbist               March C- on all ten macros                            1,500     608       608
+SRAM wrappers       Read registers at the macro pins                      in 800    1,010     1,010
+clock_reset, glue   Reset synchronizers, soft reset sequencer, test       800       124       124
+                    clock muxes
+Total               Sum of units                                          34,000    42,433    31,972
+Chip, flat                                                                          40,473    31,972
+=================== ===================================================== ========= ========= =========
+
+A lane costs 8,501 cells, as the plan's 8,500 predicted, but the sort unit came
+out 5,800 cells above its plan, mostly in its 4,146 flops. LANES=2 would have
+been 31% above the estimate of 31,000 cells in the requirements and LANES=1 is
+3% above it, so we set LANES=1 in firebug_core. Function was neither padded nor
+cut to reach the count.
 
 The link delivers a record every 160 ns (16 bytes at 100 MB/s), which is 21.3
 core cycles, so up to 192 records arrive in the 4,096 cycles that a tile takes
-to drain. Two lanes blend a fully covered layer of 1,024 pixels in 512 cycles,
-so a tile can hold eight such layers before blending, not the drain, sets the
-pace.
+to drain. One lane blends a pixel a cycle, four times the drain's rate, so a
+fully covered layer of 1,024 pixels takes 1,024 cycles, and a tile can hold four
+such layers before blending, not the drain, sets the pace.
 
 Memories
 --------
@@ -88,15 +101,23 @@ A pixel's bank read and its bank write are seven cycles apart. An 8x8 product
 fills most of a slow-corner cycle, and the three-operand sum, the divide by 255
 and the forwarding mux need about 3 ns more, so the blend takes two stages.
 The slow-corner synthesis of one lane (run record lane_slow_synth, ideal clock
-and no wires) met every stage, with E5 tightest at +1.36 ns, so the stage map
-below stands.
+and no wires) met every stage, so the stage map below stands.
+
+The first chip placement showed E3 failing once wires were added, because the
+history match and the factor add sat in one stage. We now take the match at E2,
+against the history as it will stand one cycle later, and register it as
+one-hot selects, so E3 holds only the operand select. E4 forms the three
+products of multiply mode in parallel, and E5 sums them, divides by 255 and
+clamps. The lane synthesis then gave +4.48 ns at E3, +2.13 ns at E4 and
++2.15 ns at E5, about 1,070 cells a lane more than before.
 
 ===== ============================================= ===============================
 Stage Register                                      Placed
 ===== ============================================= ===============================
 E1    Bank samples the read address                 Macro
-E2    Read register                                 At the macro pins
-E3    Operand register (transport, forwarding mux)  Lane
+E2    Read register, forwarding match               At the macro pins, selects in
+                                                    the lane
+E3    Operand register (select only)                Lane
 E4    Product register (three products in parallel) Lane
 E5    Result register (sum, div255, clamp)          Lane, also loads the history
 E6    Transport register                            Lane
@@ -104,17 +125,18 @@ E7    Write register                                At the macro pins
 E8    Bank samples the write                        Macro
 ===== ============================================= ===============================
 
-The distance of seven is odd on purpose. At LANES=2 a lane steps x by two each
+The distance of seven is odd on purpose. At LANES=1 the bank steps through all
+four, and seven is not a multiple of four. At LANES=2 a lane steps x by two each
 cycle, so its bank alternates between two banks, and an even distance would put
-its read and its write in one bank on every cycle of a span. At LANES=1 the bank
-steps through all four, and seven is not a multiple of four.
+its read and its write in one bank on every cycle of a span.
 
 Each lane keeps a history of its results from E5 until their bank write has
 landed, tagged with level, row and x. Five entries cover distances three to
-seven, and at distance eight the bank already holds the write. A pixel takes its operand from the
-youngest matching entry and skips its bank read. The pipeline registers are
-never the source, because a bank's write register is reloaded by other pixels
-(finding O2).
+seven, and at distance eight the bank already holds the write. The first two
+entries are the lane's own E5 result and E6 transport registers, so the
+history adds three registers. A pixel takes its operand from the youngest
+matching entry and skips its bank read. The write register at the macro pins
+is never the source, because it is reloaded by other pixels (finding O2).
 
 The loop has these stalls and no others.
 
@@ -143,16 +165,20 @@ Two levels take three roles (backdrop, group and drain). When a tile's last chun
 has been blended and any open group resolved, its level passes to the drain and
 the other level, cleared by its own drain, becomes the next tile's backdrop. The
 drain reads a word every four cycles and writes it to zero once read, so it
-leaves the level clear with no separate pass. A tile that opens a group
-needs the second level, so its group-opening span waits for the drain. The
+leaves the level clear with no separate pass. The read data reaches the
+writeback three cycles after its request (drain_rdata_valid after
+drain_rd_valid), through the address register at the macro pins, the macro and
+the wrapper's read register. A tile that opens a group needs the second level,
+so its group-opening span waits for the drain. The
 level clear pass (256 cycles, all eight banks in parallel) runs only after rst_n
 and in a soft reset.
 
 The peak that the requirements name, back-to-back multiply spans in a
 soft-masked group while the previous tile drains, cannot occur, because a group
 never overlaps a drain. We use a composed peak instead. The workload's peak
-window runs back-to-back multiply spans in a soft-masked group at full lane rate,
-and the drain's power from a drain-only window is added to it.
+window runs back-to-back multiply spans in a soft-masked group at one pixel a
+cycle, and the drain's power from a drain-only window is added to it. In the
+workload it is 120 spans of 32 pixels, 3,840 pixels or about 3,840 cycles.
 
 Clocks
 ------
@@ -293,9 +319,12 @@ stages (about 90 ns), about 2.03 us in all, within the 2.5 us of the interface.
 
 The soft resets run a sequence in clock_reset. It sets the hold, waits for the
 acknowledge, clears the pipeline for 16 cycles, releases the hold, runs the
-clear pass and grants the credits. The writeback clear waits for the draining
-tile's last word, and the busy bits fall once that word and the first fresh
-credit have both gone. The 16 cycles (120 ns) cover the link domain's release
+clear pass and grants the credits. Each unit takes pipe_clear from a flop of
+its own (sort_unit, mask_unit, blender and bank_if), all loaded from the same
+step of the sequence, so that no single net fans out across the core. The
+flops carry a keep attribute, and the flow must not merge them. The writeback
+clear waits for the draining tile's last word, and the busy bits fall once that
+word and the first fresh credit have both gone. The 16 cycles (120 ns) cover the link domain's release
 from a link reset, at most three link_clk periods (60 ns), so the capture stage
 runs again before the hold falls. The timing counted from the 32nd rising
 spi_sclk edge of the CTRL write is as follows.
@@ -318,13 +347,22 @@ First fresh credit at the pin       Count update, 3 link periods, 1 period    2,
 The controller's guard of 200 ns covers the 120 ns. The first fresh credit comes
 no earlier than the 1,920 ns of the clear pass and no later than 2.5 us, with
 140 ns to spare. A draining tile does not delay the sequence, because the clear
-pass skips its level and the drain zeroes every word it reads, so the same
-window holds during a drain. The bench's resets run measured 2,220 to 2,270 ns
-over 26 soft resets, 10 of them with a tile draining. The handshake holds
+pass skips its level and the drain zeroes every word it reads. Credits
+therefore return after the clear pass without waiting for the drain, in the
+window that the interface gives under Soft resets. The bench's resets run
+measured 2,220 to 2,270 ns over 35 soft resets, 14 of them with a tile
+draining. The handshake holds
 link_hold for at least one link_clk rising edge, so both ends of every crossing
 are reset together (finding L2). The raster divider is reset only by rst_n,
 and the word strobe follows the divider, so the word cadence never loses its
 phase (finding L3).
+
+Fresh credits can bring a whole tile before the draining tile has sent its last
+word. If that tile finishes blending while the writeback clear still waits, the
+writeback keeps its drain start and drains it once the clear has acted
+(writeback, deferred start). The blender holds its level as draining from the
+start until the writeback is busy (drain_pending). A later soft reset discards
+such a tile, like every tile whose drain has not started.
 
 The SPI shifter is reset while rst_n is low or spi_cs_n is high, and released
 asynchronously when spi_cs_n falls with spi_sclk low. A synchronized release
@@ -360,54 +398,66 @@ The core lies 140 + 180 + 35 = 355 um inside each die edge. The 35 um hold the
 core ring (two 10 um rings 2 um apart, 4.5 um from the core, 26.5 um in all)
 and its clearance from the pads. The core is fixed by 53% utilization, counting
 standard cells and macros over the core area, measured after global placement
-with scan flops and spares in.
+with scan flops and spares in. flow/floorplan.py derives the die and core from
+the cell area as follows.
 
-* Cells: about 0.70 mm2 (34,000 cells at about 20.6 um2, an estimate until the
-  first synthesis). Macros: 0.71 mm2.
-* Core area: (0.70 + 0.71) / 0.53 = 2.66 mm2.
-* With a die of W x H at 2.5:1, (W - 0.71)(H - 0.71) = 2.66 mm2 gives H = 1.55
-  mm and W = 3.88 mm, and a core of 3.17 x 0.84 mm (2.663 mm2).
+* Cells: 0.83 mm2 (CELL_AREA_UM2 = 830,000), measured at global placement with
+  scan flops at LANES=1 in run flow-base-4, against 615,971 um2 at synthesis.
+  Macros: 709,470 um2.
+* Core area: (0.830 + 0.709) / 0.53 = 2.905 mm2.
+* With a die of W x H at W = 2.5 H and the core 2 x 0.355 = 0.71 mm smaller
+  each way, (2.5 H - 0.71)(H - 0.71) = 2.905 mm2 gives H = 1.596 mm. We round H
+  to 1,600 um and W = 2.5 x 1,596 up to 3,990 um.
+* The core is snapped to the 0.48 um site and 3.78 um row grid, from (355.20,
+  355.32) to (3,634.56, 1,243.62). That is 3,279.36 x 888.30 um, or 2.913 mm2,
+  which the measured cells and macros fill to 52.8%.
 
-The die of 3.88 mm leaves 360 um of filler in the south row. The west row needs
-8 x 80 = 640 um and the east row 560 um of the 1,550 - 2 x 320 = 910 um between
-the corner cells. We fix the die at RTL freeze from the measured cell area. A
-smaller die (3.5 x 1.45 mm) fails the south row and leaves a core below the
-planned area (finding B1).
+The die is 3,990 x 1,600 um (DIE_AREA 0 0 3990 1600). The south row spreads its
+470 um of filler evenly, one pad every 93 um. The west row needs 8 x 80 = 640
+um and the east row 560 um of the 1,600 - 2 x 320 = 960 um between the corner
+cells. The measurement has no spares yet, and their 14,500 um2 (see Spares and
+the ECO) would raise the figure to 53.3%. The outline is therefore fixed at RTL
+freeze from the cell area measured then, and RTL freeze has not been declared.
+A smaller die (3.5 x 1.45 mm) fails the south row and leaves a core below the
+needed area (finding B1).
 
 Floorplan
 ---------
 
 Metal5 is horizontal and is the only signal layer over a macro, since the macros
 use Metal1 to Metal4. No signal crosses a macro row vertically, and the plan
-follows from that. The floorplan script snaps the core to the row and site grid
-at 3,169.44 x 839.16 um. Coordinates below are from the core's lower-left corner.
+follows from that. The coordinates below are those that flow/floorplan.py
+writes, taken from the core's lower-left corner (355.20, 355.32) on the
+3,279.36 x 888.30 um core.
 
 =================== ==================== ==================== ===================================
 Object              x (um)               y (um)               Orientation and pins
 =================== ==================== ==================== ===================================
-u_lvl0_b0..b3       341.8 to 2,827.7     720.4 to 839.2       R0, pins down into the channel
-u_lvl1_b0..b3       as level 0           386.6 to 505.4       MX, pins up into the channel
-Channel             341.8 to 2,827.7     505.4 to 720.4       Blender lanes and bank_if, density
+u_lvl0_b0..b3       396.96 to 2,882.24   769.52 to 888.30     R0, pins down into the channel
+u_lvl1_b0..b3       as level 0           435.74 to 554.52     MX, pins up into the channel
+Channel             396.96 to 2,882.24   554.52 to 769.52     Blender lane and bank_if, density
                                                               capped at 60%
-u_bin               551.0 to 1,335.5     257.8 to 376.6       R0, pins down
-u_mask              2,017.9 to 2,434.5   257.8 to 376.6       R0, pins down
-Centre corridor     1,544.7 to 1,624.7   both macro rows      Repeaters only
-End corridors       191.8 to 341.8 and   both macro rows      Repeaters only
-                    2,827.7 to 2,977.7
-Central region      0 to 3,169.4         0 to 247.8           link_rx south-west, sort_unit
+u_bin               606.24 to 1,390.72   306.96 to 425.74     R0, pins down
+u_mask              2,072.64 to 2,489.28 306.96 to 425.74     R0, pins down
+Centre corridor     1,599.68 to 1,679.52 both macro rows      Repeaters only
+End corridors       246.96 to 396.96 and both macro rows      Repeaters only
+                    2,882.24 to 3,032.24
+Central region      0 to 3,279.36        0 to 296.96          link_rx south-west, sort_unit
                                                               west, mask_unit east, writeback
                                                               south-east
 =================== ==================== ==================== ===================================
 
-* The eight level banks form a band along the north edge, 4 x 596.48 + 80 +
-  2 x 10 = 2,485.9 um wide, with 10 um gaps between b0 and b1 and between b2 and
-  b3. The band is centred on the core and the die, so the clk pad and the centre
-  corridor share the centre line. Level 0 is flush with the core's north edge.
+* The eight level banks form a band along the north edge, 2,485.28 um wide.
+  Snapping to the site grid makes the gaps between b0 and b1 and between b2 and
+  b3 9.76 um and the centre corridor 79.84 um, so the band is 4 x 596.48 +
+  79.84 + 2 x 9.76 um. The band is centred on the core and the die, so the clk
+  pad and the centre corridor share the centre line (x = 1,995 um on the die).
+  Level 0 is flush with the core's north edge.
 * u_bin and u_mask hang 10 um under the west and east halves of level 1. Their
   top edges face level 1's pinless edge, and their pins face the sort and mask
   units.
 * spi_regs sits at the west end by its pads and the test controls at the east
-  end. The end strips outside the corridors (192 um) take standard cells.
+  end. The end strips outside the corridors (247 um) take standard cells.
 * Corridors carry soft blockages (repeaters only), gaps between macros carry hard
   blockages, and the channel carries a density cap, so that the placer cannot
   fill them.
@@ -415,22 +465,26 @@ Central region      0 to 3,169.4         0 to 247.8           link_rx south-west
 Channel
 ~~~~~~~
 
-The channel holds the blender (11,000 cells) and bank_if (2,500 cells), about
-13,500 x 20.6 = 0.278 mm2, plus about 1,100 hold delay cells (16.3 um2 each,
-0.018 mm2). Over the band's 2,486 um at a density of 55%, that needs 0.296 /
-0.55 / 2.486 = 217 um, so we plan 215 um and set it from the first placement's
-density within 200 to 230 um. Every bank's pins face the channel, so the bank
+The channel was planned for two lanes, whose blender and bank_if (13,500 cells
+at about 20.6 um2 and about 1,100 hold delay cells of 16.3 um2) needed 0.296 /
+0.55 / 2.486 = 217 um at a density of 55%, so we set 215 um. At LANES=1 the two
+units measure 9,831 cells, 0.19 mm2 at the chip's mean of 19.3 um2. Grown by
+the 1.35 times from synthesis to global placement (615,971 to 830,000 um2) and
+with the hold cells (0.018 mm2), they need about 0.27 mm2 of the channel's
+0.215 x 2.485 = 0.534 mm2, or 51%, under the cap of 60%. We keep 215 um and
+check the density in each placement record. Every bank's pins face the channel, so the bank
 buses leave the macros straight into it.
 
 Corridors
 ~~~~~~~~~
 
 Metal2 and Metal4 run vertically at a pitch of 0.48 um. The centre corridor
-carries the lane input stream from the mask unit (about 130 nets), BIST (30),
-control and status (30), clk and rst_n, about 195 nets in all.
+carries the lane input stream from the mask unit (87 nets at LANES=1, 136 at
+LANES=2), BIST (30), control and status (30), clk and rst_n, about 150 nets in
+all.
 
-* Centre corridor: 80 / 0.48 = 166.7 tracks per layer, 333 on Metal2 and
-  Metal4, so 195 nets use 59% of them.
+* Centre corridor: 79.84 / 0.48 = 166 tracks per layer, 332 on Metal2 and
+  Metal4, so 150 nets use 45% of them (195 nets and 59% at LANES=2).
 * End corridors: 150 / 0.48 = 312 tracks per layer, 625 on both. The east one
   carries the drain to the writeback (about 60 nets, 10%).
 * Over a macro row Metal5 offers 118.78 / 0.42 = 282 horizontal tracks, less the
@@ -454,15 +508,16 @@ The estimate below sizes the grid. The measured figure comes from the signoff
 power and IR checks on the workload's peak window.
 
 * Macros: the kit gives about 55 uW/MHz typical for a 256x48 macro, or 7.4 mW at
-  133.3 MHz when accessed every cycle. In the composed peak, the four banks of
-  the group level see about one access a cycle, the draining level about one
-  every two cycles across its four banks, and u_bin and u_mask little. That is
-  about 4 x 7.4 + 3.7 + 2 = 35 mW.
-* Logic: about 7,500 flops at about 4 fF of clock load each give 5.8 mW, and
-  27,000 gates at a quarter toggle per cycle and 6 fF give 7.8 mW, doubled for
-  glitches in the products. With the flops' data, about 25 mW.
-* Peak: about 60 mW, 75 mW at 1.25 times, or 63 mA at 1.2 V. We size the grid for
-  100 mA per rail, 1.6 times that.
+  133.3 MHz when accessed every cycle. In the composed peak, the one lane gives
+  the group level a read and a write each cycle across its four banks, the
+  draining level sees about one access every two cycles across its four banks,
+  and u_bin and u_mask little. That is about 2 x 7.4 + 3.7 + 2 = 21 mW.
+* Logic: 7,540 flops at about 4 fF of clock load each give 5.8 mW, and 24,400
+  gates at a quarter toggle per cycle and 6 fF give 7.0 mW, doubled for
+  glitches in the products. With the flops' data, about 24 mW.
+* Peak: about 45 mW, 56 mW at 1.25 times, or 47 mA at 1.2 V. We size the grid for
+  100 mA per rail, 2.1 times that. Two lanes would have given about 60 mW and
+  63 mA.
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -476,9 +531,9 @@ under 70% of its limit at 100 mA.
 Element                      Current at 100 mA                     Size        Of limit
 ============================ ===================================== =========== =========
 Core ring, each net          Half the total, 50 mA                 10 um       33%
-TopMetal1 strap              Column of 60 x 840 um at three times  4 um at     5%
-                             the mean density, 5.7 mA, fed from    60 um
-                             both ends, 2.9 mA
+TopMetal1 strap              Column of 60 x 888 um at three times  4 um at     5%
+                             the mean density, 5.5 mA, fed from    60 um
+                             both ends, 2.7 mA
 TopMetal2 strap              Cross-feed between TopMetal1 straps   4 um at     under 5%
                                                                    60 um
 Metal5 over a macro row      6.1 mA per 256x48 macro and net       2 um at     25%
@@ -499,16 +554,16 @@ signoff judges the drop in the peak window against 1.6% (2% divided by 1.25),
 or 19.2 mV at 1.2 V. Our own script applies the composed peak and the current
 density limit. We estimate the drop at 100 mA per rail as follows.
 
-* Along the core, half the core (L = 1,585 um) draws 50 mA between the centre
+* Along the core, half the core (L = 1,640 um) draws 50 mA between the centre
   pads and an end pad, through TopMetal2 of total width W = 2 x 10 um of ring
-  plus 14 x 4 um of straps. A line fed at both ends drops
-  I L R / (8 W) = 0.05 x 1,585 x 0.0145 / (8 x 76) = 1.9 mV.
+  plus 15 x 4 um of straps. A line fed at both ends drops
+  I L R / (8 W) = 0.05 x 1,640 x 0.0145 / (8 x 80) = 1.9 mV.
 * Across the core, TopMetal1 straps span 60 um between TopMetal2 feeds. At
-  three times the mean density (113 mA/mm2) and an effective sheet of 0.021 x
+  three times the mean density (103 mA/mm2) and an effective sheet of 0.021 x
   60 / 4 = 0.32 ohm, the drop is J R h^2 / 8 = 0.02 mV.
 * Metal1 rails between stacks 60 um apart drop 0.06 mV.
 
-That gives about 2 mV, or 0.17%, at 100 mA, which is 1.6 times the current at
+That gives about 2 mV, or 0.17%, at 100 mA, which is 2.1 times the current at
 1.25 times the estimated peak. The vias and pads are still to add. TopMetal1
 and TopMetal2 need a density of 25% in every 200 um window, above what the
 straps cover (13%), and the flow's fill makes up the rest.
@@ -517,8 +572,8 @@ Decap
 ~~~~~
 
 Decap covers at least 4% of the row area, with no 100 um square of rows lacking
-it. The row area is the core less the macros and their halos, about 2.66 - 0.71
-- 0.05 = 1.90 mm2, so 4% is 0.076 mm2, about 6,000 sg13g2_decap_8 cells (12.7
+it. The row area is the core less the macros and their halos, about 2.91 - 0.71
+- 0.05 = 2.15 mm2, so 4% is 0.086 mm2, about 6,800 sg13g2_decap_8 cells (12.7
 um2 each). We place one sg13g2_decap_8 every 80 um along each row (3.36 / 80 =
 4.2%), shifting the start by 20 um from one row to the next. A 100 um square
 then crosses 26 rows and holds about 30 of them, and rows lost to blockages
@@ -534,14 +589,14 @@ sg13g2_sdfbbp_1 (scan flop with set and reset), a sg13g2_tiehi and a
 sg13g2_tielo, 279 um2 in all.
 
 * Grid: a flop at most 200 um from the nearest cluster needs a grid pitch g with
-  g / sqrt(2) <= 200 um, so g <= 282 um. Over 3,170 x 840 um that is 12 columns
-  at 264 um and 3 rows at 280 um, 36 clusters, with a worst distance of
-  sqrt(132^2 + 140^2) = 192 um. A cluster that falls on a macro moves to the
+  g / sqrt(2) <= 200 um, so g <= 282 um. Over 3,279 x 888 um that is 12 columns
+  at 273 um and 4 rows at 222 um, 48 clusters, with a worst distance of
+  sqrt(137^2 + 111^2) = 176 um. Three rows at 296 um would give 201 um. A cluster that falls on a macro moves to the
   nearest free rows, into the channel or a corridor edge, and the check measures
   the distance from every flop after placement.
 * Four more clusters sit in the channel ends, by the writeback and by the
   RASTER_CTRL register.
-* Area: 40 x 279 = 11,160 um2, 1.6% of 0.70 mm2.
+* Area: 52 x 279 = 14,508 um2, 1.7% of the measured 0.83 mm2.
 
 The metal-only ECO changes the reset value of RASTER_CTRL.word_order from 0 to
 1. The flop keeps its place and its reset-to-0 cell, and stores the inverted bit
@@ -568,17 +623,19 @@ the spi_cs_n reset is blocked, and scan_en enables every clock gate.
   tester's 20 ns input and 5 ns output budgets leave the chip 30 ns for an
   input and 20 ns for the divider's output, which leaves on the falling edge.
 
-With about 7,500 flops (an estimate), a chain holds about 940 flops and a load
-takes 47 us. The scan insertion run gives the lengths.
+The placed design has 7,540 flops in chains of 942 and 943 flops with 261
+lockup latches (run record flow_placed), so a load takes 943 x 50 ns = 47 us.
 
 Memory BIST
 -----------
 
-mbist runs March C- on all ten macros in parallel at 133.3 MHz, with a
-comparator beside each macro. The elements w0, up r0 w1, up r1 w0, down r0 w1,
+mbist runs March C- on all ten macros in parallel at 133.3 MHz. A central
+request register feeds, for each macro, its own port registers, expected-data
+pipeline and comparator, and a registered mismatch flag ahead of its sticky
+fail bit. The elements w0, up r0 w1, up r1 w0, down r0 w1,
 down r1 w0 and r0 give 10 operations a word, so 256 words take 2,560 cycles.
 The read data is compared two cycles after its read, and done rises after a
-short flush, 2,566 cycles or 19.2 us after the core leaves reset. The
+short flush, 2,568 cycles or 19.3 us after the core leaves reset. The
 interface allows 2,600.
 
 Model checking
@@ -656,7 +713,9 @@ eight beats, each reading both levels and writing the backdrop result and the
 cleared group word at E8. Data is reduced to versions. The model follows lane 0
 from one watched pixel (row 0, x = 2, bank 2) on both levels, and every other
 pixel op of the lane is another pixel of bank 2 or a pixel of bank 0. Lane 1
-owns banks 1 and 3 and a history of its own, so it behaves the same way. Each
+owns banks 1 and 3 and a history of its own, so it behaves the same way. The
+model follows this LANES=2 bank pattern. At LANES=1 the lane also visits banks
+1 and 3, which only the bench exercises. Each
 cycle offers a pixel pair, an idle cycle, a group open, a resolve or a tile
 change. A run has five pairs and one each of open, resolve and tile change, and
 starts over from cleared levels.

@@ -101,7 +101,7 @@ module blend_lane #(
   logic [7:0] bank_select;
   logic [7:0] group_select;
   logic source_from_group;
-  logic e3_multiply;
+  logic [3:0][7:0] e3_colour_w;            // backdrop colour in multiply mode, else 0
 
   assign upcoming_valid = {history_valid, e4_valid};
   assign upcoming_tag = {history_tag, e4_tag};
@@ -177,7 +177,9 @@ module blend_lane #(
   always_ff @(posedge clk) begin
     e3_resolve <= stage_resolve[2];
     e3_tag <= stage_tag[2];
-    e3_multiply <= stage_mode[2] == MODE_MULTIPLY;
+    for (int ch = 0; ch < 4; ch++) begin
+      e3_colour_w[ch] <= (stage_mode[2] == MODE_MULTIPLY) ? destination[8*ch +: 8] : 8'd0;
+    end
     e3_source <= source;
     e3_destination <= destination;
     e3_colour_u <= colour_u;
@@ -190,13 +192,9 @@ module blend_lane #(
   logic [3:0][15:0] e4_colour_both;
   logic [1:0][15:0] e4_union_source;        // alpha and shape
   logic [1:0][15:0] e4_union_backdrop;
-  logic [3:0][7:0] colour_w;
   logic [1:0][7:0] union_u;
 
   always_comb begin
-    for (int ch = 0; ch < 4; ch++) begin
-      colour_w[ch] = e3_multiply ? e3_destination[8*ch +: 8] : 8'd0;
-    end
     union_u[0] = ~e3_destination[39:32];
     union_u[1] = ~e3_destination[47:40];
   end
@@ -217,7 +215,7 @@ module blend_lane #(
     for (int ch = 0; ch < 4; ch++) begin
       e4_colour_source[ch] <= e3_source[8*ch +: 8] * e3_colour_u[ch];
       e4_colour_backdrop[ch] <= e3_destination[8*ch +: 8] * e3_colour_v;
-      e4_colour_both[ch] <= e3_source[8*ch +: 8] * colour_w[ch];
+      e4_colour_both[ch] <= e3_source[8*ch +: 8] * e3_colour_w[ch];
     end
     for (int ch = 0; ch < 2; ch++) begin
       e4_union_source[ch] <= e3_source[32 + 8*ch +: 8] * union_u[ch];

@@ -363,7 +363,8 @@ module blender #(
   end
 
   // Level roles survive pipe_clear, because the drain of a finished tile runs on
-  // through a soft reset and the next tile must not take its level.
+  // through a soft reset and the next tile must not take its level. A drain that
+  // the writeback has not started is dropped, as the writeback drops it too.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       backdrop <= 1'b0;
@@ -376,7 +377,7 @@ module blender #(
         backdrop <= !backdrop;
         drain_level <= backdrop;
         drain_pending <= 1'b1;
-      end else if (drain_busy) begin
+      end else if (drain_busy || pipe_clear) begin
         drain_pending <= 1'b0;
       end
     end

@@ -95,6 +95,8 @@ module writeback (
   logic       take_data;
   logic       issue_read;
   logic       start_drain;
+  logic       start_waiting;
+  logic       waiting_level;
   logic       pop_pixel;
 
   assign clear_request = pipe_clear || clear_pending;
@@ -107,8 +109,25 @@ module writeback (
   assign clear_now = clear_request && (!partial || last_word);
   assign pop_pixel = send_word && second_word;
   assign take_data = drain_rdata_valid && (in_flight != 2'd0);
-  assign start_drain = drain_start && !drain_busy && !clear_request;
+  assign start_drain = (drain_start || start_waiting) && !drain_busy && !clear_request;
   assign issue_read = reading && !drain_rd_valid && ({1'b0, held_count} + {1'b0, in_flight} < 3'(PIXEL_DEPTH));
+
+  // DEFERRED START
+  // A tile that finishes blending after a soft reset can ask for the drain while the clear
+  // still waits for the old tile's last word. Its start is kept until the clear has acted,
+  // and dropped by a later soft reset, which discards every tile whose drain has not started.
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_waiting <= 1'b0;
+      waiting_level <= 1'b0;
+    end else if (start_drain || pipe_clear) begin
+      start_waiting <= 1'b0;
+    end else if (drain_start) begin
+      start_waiting <= 1'b1;
+      waiting_level <= drain_level;
+    end
+  end
 
   // DRAIN READS
 
@@ -137,7 +156,7 @@ module writeback (
         reading <= 1'b1;
         read_index <= 10'd0;
         return_index <= 10'd0;
-        drain_level_o <= drain_level;
+        drain_level_o <= start_waiting ? waiting_level : drain_level;
       end
 
       if (issue_read) begin

@@ -5,3 +5,6 @@ flow-base-2,flow_abc_script.rst,placement repair,-2.14,-130.73,-0.01,,,1579045,d
 flow-speed-2,flow_abc_script.rst,placement repair,-1.93,-42.51,-0.01,,,1581467,die 4090x1630; delay script; core_clk WNS -1.54; raster outputs -1.93 before the tree
 flow-base-3,flow_placed.rst,placement repair,-1.77,-25.79,0.00,,,1579807,die 4090x1630; delay script; core_clk WNS -0.30 TNS -1.8; 50.9%; raster outputs -1.77 before the tree
 flow-base-3-cts,flow_cts_trial.rst,clock tree,-0.29,-1.54,0.05,,,,slow corner alone after the tree; raster setup +4.04 hold +0.92; the flow's two-corner session read raster_valid at -4.11
+flow-base-4,flow_lanes1.rst,placement repair,-1.74,,0.01,,,1618229,LANES=1; die 3990x1600; 53% at global placement; core_clk WNS -1.47 (E5 net on a slow gate)
+flow-base-5,flow_lanes1.rst,placement repair,-2.31,,0.00,,,1623200,SLEW_MARGIN 40 and raster latency estimate; 45-buffer rebuffer chain behind e3_multiply
+flow-base-6,flow_lanes1.rst,placement repair,-2.02,-28.43,0.00,,,1622901,e3_colour_w registered; core_clk WNS -0.09 TNS -0.47; raster outputs -2.02 before the tree

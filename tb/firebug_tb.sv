@@ -49,7 +49,7 @@ module firebug_tb;
   localparam int WORDS_PER_TILE = 2048;
   localparam int MAX_OPS = 32768;
   localparam int MAX_ENTRIES = 65536;
-  localparam int MAX_WORDS = 65536;
+  localparam int MAX_WORDS = 131072;
   localparam int MAX_TILES = MAX_WORDS / WORDS_PER_TILE;
   localparam int CREDITS = 128;
   localparam int CLEAR_CYCLES = 256;
@@ -113,8 +113,8 @@ module firebug_tb;
   int errors = 0;
   int checks = 0;
   realtime last_progress = 0.0;
-  realtime last_word_time = 0.0;
   bit link_clk_running = 1'b1;
+  real link_stretch_ns = 0.0;
   bit reset_checks = 1'b0;
   longint unsigned cycle = 0;
 
@@ -185,7 +185,8 @@ module firebug_tb;
     link_launch_ns = 0.5 + real'(random_below(41)) / 10.0;
     #(real'(random_below(2000)) / 100.0);
     forever begin
-      #(LINK_HALF_NS);
+      #(LINK_HALF_NS + link_stretch_ns);
+      link_stretch_ns = 0.0;
       if (link_clk_running || link_clk)
         link_clk = ~link_clk;
     end
@@ -468,7 +469,6 @@ module firebug_tb;
     logic [15:0] wanted;
     realtime leave = $realtime - 1.5 * period_ns;
     last_progress = $realtime;
-    last_word_time = $realtime;
     if (position >= expected_total) begin
       fail($sformatf("unexpected raster word %04h after the last expected word", word));
       return;
@@ -817,15 +817,32 @@ module firebug_tb;
 
   // The CTRL write lands the given number of core cycles after the expected last word of the
   // draining tile. The next tile, already blended, must then leave whole or not at all.
+  // The first step takes the offset from the case. Every later step moves it one core cycle
+  // toward the point where the next tile turns from dropped to whole, so the steps keep hitting
+  // the last cycles before its first word whatever the latency of the sequence. The hold crosses
+  // to link_clk and back, so only some core cycles can start the clear. One link_clk half period
+  // is stretched by 1.25 ns after each step, while the link is idle, to move that set.
+  int boundary_offset = 0;
+  bit boundary_tracking = 1'b0;
+
   task automatic scenario_pipe_reset_at_boundary(input int tile, input int offset);
     int tile_end = (tile + 1) * WORDS_PER_TILE;
+    if (!boundary_tracking)
+      boundary_offset = offset;
+    boundary_tracking = 1'b1;
     wait_position(tile_end - 230);
-    #(229.0 * 2.0 * period_ns - SPI_HALF_NS * 63.0 + real'(offset) * period_ns);
+    #(229.0 * 2.0 * period_ns - SPI_HALF_NS * 63.0 + real'(boundary_offset) * period_ns);
     soft_reset(RESET_PIPE, 1'b0, 1'b0);
     check(position == tile_end || position == tile_end + WORDS_PER_TILE,
           $sformatf("word %0d after a pipe_reset at the end of tile %0d: the next tile is partial", position, tile));
-    if (position == tile_end)
+    if (position == tile_end) begin
       position = tile_end + WORDS_PER_TILE;
+      boundary_offset++;
+    end else begin
+      boundary_offset--;
+    end
+    wait_link_idle();
+    link_stretch_ns = 1.25;
   endtask
 
   task automatic scenario_spi_abort();

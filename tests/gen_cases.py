@@ -825,12 +825,12 @@ def build_resets():
         case.spi_read(REG_STATUS, STATUS_CLEAR_DONE, 0x0017, "sequence and drain over")
         case.check_err(0)
 
-    for offset in (-6, -3, -1, 0, 1, 2, 4):
+    for step in range(16):
         tile = len(case.model.tiles)
         for _ in range(2):
             spans = [random_span(rng, key) for key in range(10)]
             case.records(chunked(spans, [10]), "pipe_reset at the boundary after tile %d" % tile)
-        case.scenario(SCENARIO_PIPE_RESET_AT_BOUNDARY, (tile << 8) | (offset & 255),
+        case.scenario(SCENARIO_PIPE_RESET_AT_BOUNDARY, (tile << 8) | (-4 & 255),
                       comment="the next tile leaves whole or not at all")
         case.wait_words()
 

@@ -8,7 +8,7 @@ mask), and streams the finished tile to the print engine at one pixel every four
 It is one flat core of about 32,000 cells and ten SRAMs in a 57-pad ring on IHP SG13G2, clocked
 at 133.3 MHz (7.5 ns).
 
-![Placed chip](runs/flow_placed.png)
+![Placed chip](runs/flow_lanes1.png)
 
 The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets) and
 `doc/interface.rst` (pins, records, registers and arithmetic, enough to verify from); the review
@@ -20,22 +20,28 @@ The design is **not signed off**. The RTL, bench and models are complete, and th
 through placement at full size on the designed floorplan. Clock tree, routing, GDS, seal ring,
 fill, decap, spares, the ECO and the full `signoff run` are still to come.
 
-| Target | Required | Measured | Run | Commit |
-|---|---|---|---|---|
-| Cells | about 31,000 | 31,972 at LANES=1 (40,473 at LANES=2) | runs/cell_count.rst | 9126514 |
-| Tile period | at most 4,096 core cycles | 4,096 | bench `+test=workload` | see runs/runs.csv |
-| Placed setup, slow corner, 7.5 ns | WNS no worse than -0.375 ns | see runs/runs.csv | runs/flow_placed.rst | |
-| Core utilization | 53% | 53% at global placement | runs/flow_placed.rst | |
-| Setup and hold at sign-off | slack at least 0 | not run (no routed layout) | | |
-| Static IR drop at 1.25 x peak | at most 2% | not run | | |
-| Current density | under 70% of LEF DC limits | not run | | |
-| Decap | at least 4% of row area | not inserted | | |
-| Spares | at least 1.5% of cell area | not inserted | | |
-| Metal-only ECO, XOR below Metal1 | clean | not done | | |
-| DRC and LVS | clean | not run | | |
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Cells | about 31,000 | 31,972 at LANES=1 (40,473 at LANES=2) | runs/cell_count.rst |
+| Tile period | at most 4,096 core cycles | 4,096 | bench `+test=workload` |
+| Placed setup, slow corner, 7.5 ns | core_clk WNS no worse than -0.375 ns | -0.09 ns (TNS -0.47 ns) | flow-base-6, runs/flow_lanes1.rst |
+| Core utilization | 53% | 53% at global placement, 55.7% after repair | flow-base-6 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | `make mutants` |
+| Setup and hold at sign-off, every mode and corner | slack at least 0 | not run (no routed layout) | |
+| Static IR drop at 1.25 x peak | at most 2% | not run | |
+| Current density | under 70% of LEF DC limits | not run | |
+| Decap | at least 4% of row area | not inserted | |
+| Spares | at least 1.5% of cell area | not inserted | |
+| Metal-only ECO, XOR below Metal1 | clean | not done | |
+| DRC and LVS | clean | not run | |
 
-Open items that `signoff` judges stand in `signoff/pending`; the figures above name the run that
-gave them.
+The raster outputs read -2.02 ns on the placed database only because the forwarded `raster_clk`
+has no latency before the clock tree; after a trial tree on an earlier database they had +4.04 ns
+of setup and +0.92 ns of hold (runs/flow_cts_trial.rst). Figures rest on the kit's SRAM Liberty
+views; routing and extraction will move them.
+
+No full `signoff run` has been made yet, so nothing is listed in `signoff/pending`. The run
+table is `runs/runs.csv`.
 
 ## Tools
 
