@@ -20,20 +20,20 @@ The design is **not signed off**. The RTL, bench and models are complete, and th
 through placement at full size on the designed floorplan. Clock tree, routing, GDS, seal ring,
 fill, decap, spares, the ECO and the full `signoff run` are still to come.
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Cells | about 31,000 | 31,972 at LANES=1 (40,473 at LANES=2) | runs/cell_count.rst |
-| Tile period | at most 4,096 core cycles | 4,096 | bench `+test=workload` |
-| Placed setup, slow corner, 7.5 ns | core_clk WNS no worse than -0.375 ns | -0.09 ns (TNS -0.47 ns) | flow-base-6, runs/flow_lanes1.rst |
-| Core utilization | 53% | 53% at global placement, 55.7% after repair | flow-base-6 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | `make mutants` |
-| Setup and hold at sign-off, every mode and corner | slack at least 0 | not run (no routed layout) | |
-| Static IR drop at 1.25 x peak | at most 2% | not run | |
-| Current density | under 70% of LEF DC limits | not run | |
-| Decap | at least 4% of row area | not inserted | |
-| Spares | at least 1.5% of cell area | not inserted | |
-| Metal-only ECO, XOR below Metal1 | clean | not done | |
-| DRC and LVS | clean | not run | |
+| Target | Required | Measured | Run | Commit |
+|---|---|---|---|---|
+| Cells | about 31,000 | 31,972 at LANES=1 (40,473 at LANES=2) | runs/cell_count.rst | 9126514 |
+| Tile period | at most 4,096 core cycles | 4,096 | bench `+test=workload` | a60a5c0 |
+| Placed setup, slow corner, 7.5 ns | core_clk WNS no worse than -0.375 ns | -0.09 ns (TNS -0.47 ns) | flow-base-6, runs/flow_lanes1.rst | a60a5c0 |
+| Core utilization | 53% | 53% at global placement, 55.7% after repair | flow-base-6 | a60a5c0 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | `make mutants` | a60a5c0 |
+| Setup and hold at sign-off, every mode and corner | slack at least 0 | not run (no routed layout) | | |
+| Static IR drop at 1.25 x peak | at most 2% | not run | | |
+| Current density | under 70% of LEF DC limits | not run | | |
+| Decap | at least 4% of row area | not inserted | | |
+| Spares | at least 1.5% of cell area | not inserted | | |
+| Metal-only ECO, XOR below Metal1 | clean | not done | | |
+| DRC and LVS | clean | not run | | |
 
 The raster outputs read -2.02 ns on the placed database only because the forwarded `raster_clk`
 has no latency before the clock tree; after a trial tree on an earlier database they had +4.04 ns
@@ -55,7 +55,7 @@ table is `runs/runs.csv`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing checks that CI runs: bench through `signoff`, unit benches, flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make test` | The landing checks that CI runs: bench and mutants through `signoff`, unit benches, flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make bench` | `signoff run signoff/firebug.toml --only lock,design,bench` |
 | `make mutants` | The same with mutants |
 | `make units` | Unit benches of every RTL unit (Verilator) |
