@@ -528,7 +528,7 @@ def build_review():
                          chunk_end=True, tile_end=True)]
     case.records(spans, "trace: next tile reads the resolved pixels as clear")
 
-    # Contract decision 12.4 same-pixel followers at distance 1, 2 and 3
+    # Review case R4, same-pixel followers at distance 1, 2 and 3
     spans = []
     key = 0
     for spacers in range(3):
@@ -549,7 +549,7 @@ def build_review():
     spans.append(span_record(30, 30, 31, key=key, mode=MULTIPLY, c=40, m=70, alpha=200))
     case.records(chunked(spans, [len(spans)]), "same-pixel followers at distance 1 to 3")
 
-    # Contract decision 12.2 tile change right after a resolve
+    # Review case R2, tile change right after a resolve
     spans = [span_record(row, 0, 31, key=row, mode=MULTIPLY, open_group=row == 0,
                          close_group=row == 7, clip=(0, 0, 31, 7), c=100 + row, m=50, y=25,
                          k=12, alpha=200) for row in range(8)]
@@ -565,7 +565,7 @@ def build_review():
     case.wait_words()
     case.check_err(ERR_GROUP, "implicit resolve at tile end")
 
-    # Contract decision 12.3 mask record after spans
+    # Review case R3, mask record after spans
     records = mask_records_for_rows(first_mask, [0])
     records.append(span_record(0, 0, 31, key=0, open_group=True, soft=True, close_group=True,
                                c=255, m=255, y=255, k=255, alpha=255))
@@ -575,7 +575,7 @@ def build_review():
     case.link_idle()
     case.check_err(ERR_MASK_LATE)
 
-    # Contract decision 12.1 link_reset with 40 spans resident
+    # Review case R1, link_reset with 40 spans resident
     case.wait_words()
     spans = [random_span(rng, key) for key in range(40)]
     case.records(spans, "40 spans of an unfinished chunk, then link_reset")
