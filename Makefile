@@ -1,10 +1,10 @@
 SIGNOFF_CONFIG = signoff/firebug.toml
 PLACED_GP = build/flow/results/ihp-sg13g2/firebug/base/3_3_place_gp.odb
 
-.PHONY: test test-steps bench mutants units model early cases
+.PHONY: test test-steps bench coverage mutants units model early cases signoff
 
 # CI
-TEST_STEPS = mutants units flow-ci early
+TEST_STEPS = mutants coverage units flow-ci early
 
 test: $(TEST_STEPS)
 
@@ -12,16 +12,19 @@ test-steps:
 	@echo $(TEST_STEPS)
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,coverage --out build/signoff/coverage
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/mutants
 
 units:
 	$(MAKE) --no-print-directory -j 3 -f tests/unit/Makefile all
 
 early:
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_GP)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_GP) --out build/signoff/early
 
 # MODELS AND CASES
 model:
@@ -30,4 +33,27 @@ model:
 cases:
 	python3 tests/gen_cases.py
 
+# SIGN-OFF
+# The layout is built first. Every later step runs even when one before it fails, so that a single
+# run lists every class of miss; the target fails if any step failed.
+SIGNOFF_STEPS = chip-gds signoff-run signoff-drain netlist-sims own-layout-checks
+
+signoff: finish
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "=== make $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "=== failed:$$failed"; exit 1; fi
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 8
+
+signoff-drain:
+	signoff run signoff/firebug-drain.toml --only power --out build/signoff/firebug-drain
+
+netlist-sims:
+	$(MAKE) --no-print-directory -f tests/netlist/Makefile scan-sim bist-sim xcheck
+
 include flow/flow.mk
+include flow/checks.mk
+include flow/chip.mk

@@ -61,6 +61,18 @@ export FIREBUG_SDC = flow/firebug.sdc
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = flow/macro_antenna.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTE AND FINISH
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Decap is placed before routing by flow/decap.tcl. The kit's decap cells break M1.b when the
+# finishing step drops them between routed wires, so the filler is plain.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
 # RUNS
 export OR_SEED = 1
+# The stock per-stage metrics re-time every path; the project's reports come from flow-timing.
+export SKIP_REPORT_METRICS = 1
 export NUM_CORES ?= 8

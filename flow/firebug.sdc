@@ -14,6 +14,11 @@ source constraints/raster.sdc
 
 # SCAN ENABLE
 set_input_delay -clock core_clk 0.0 [get_ports scan_en]
+# scan_en changes only in shift mode, where core_clk runs at 50 ns (the shift mode's constraints
+# time it so). The flow runs at 7.5 ns, so its setup from scan_en gets six core periods (45 ns);
+# hold stays on the launch edge so that shift paths get hold repair.
+set_multicycle_path -setup 6 -from [get_ports scan_en]
+set_multicycle_path -hold 5 -from [get_ports scan_en]
 
 # RASTER CLOCK BEFORE THE TREE
 # With ideal clocks the forwarded raster_clk has no latency, although the real one arrives
@@ -21,4 +26,13 @@ set_input_delay -clock core_clk 0.0 [get_ports scan_en]
 # would chase raster outputs that the tree fixes. This estimate is dropped once the tree is built.
 if {![info exists ::clock_tree_built]} {
   set_clock_latency -source 4.0 [get_clocks raster_clk]
+}
+
+# RASTER OUTPUTS AFTER THE TREE
+# The flow's session holds the slow and fast corners, and the latency of the generated raster_clk
+# then mixes them, so repair would chase raster outputs that are met at each corner alone. The
+# flow leaves them out once the tree is built. Sign-off and flow-timing judge them one corner at
+# a time with the full constraints.
+if {[info exists ::clock_tree_built]} {
+  set_false_path -to [get_ports {raster_d[*] raster_valid}]
 }

@@ -18,7 +18,7 @@ PAD_WIDTH = 80.0
 CORE_INSET = 355.0                 # pad row, pad depth and the core ring
 UTILIZATION = 0.53
 ASPECT = 2.5
-CELL_AREA_UM2 = 830000.0           # cells with scan flops at global placement (run flow-base-4: 829,000 um2)
+CELL_AREA_UM2 = 850000.0           # cells, scan flops and spares at global placement (flow-base-7: 829,473 + 19,610 um2)
 
 # MACRO BAND
 CHANNEL = 215.0                    # between the two level rows, pins facing it

@@ -8,7 +8,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.py flow/pdn.tcl flow/rows.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/scan_replace.tcl flow/firebug.sdc $(wildcard constraints/*.sdc)
-PLACE_INPUTS = flow/post_global_place.tcl flow/scan_stitch.tcl flow/connect.tcl
+PLACE_INPUTS = flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/connect.tcl
 SLOW_LIBS = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PLATFORM_DIR_IHP)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach size,256x64 256x32 256x48,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
@@ -77,7 +77,32 @@ flow-check-test: $(FLOW_CHECK_ODB)
 	grep -q 'south pads are out of the table' $(FLOW_WORK)/check-faults.log
 	grep -q 'u_lvl0_b2.u_macro is MX, not R0' $(FLOW_WORK)/check-faults.log
 
-flow-timing: $(FLOW_PLACED)
-	REPORT_ODB=$< REPORT_SDC=constraints/func.sdc SLOW_LIBS="$(SLOW_LIBS)" \
-	  openroad -no_splash -exit flow/report_timing.tcl > $(FLOW_WORK)/timing-$(FLOW_VARIANT).rpt 2>&1
-	grep -E '^(tns|wns|worst slack|Design area)' $(FLOW_WORK)/timing-$(FLOW_VARIANT).rpt
+TIMING_ODB ?= $(FLOW_PLACED)
+TIMING_SPEF ?=
+TIMING_REPORT = $(FLOW_WORK)/timing-$(FLOW_VARIANT)-$(basename $(notdir $(TIMING_ODB))).rpt
+flow-timing: $(TIMING_ODB)
+	REPORT_ODB=$< REPORT_SPEF="$(TIMING_SPEF)" REPORT_SDC=constraints/func.sdc SLOW_LIBS="$(SLOW_LIBS)" \
+	  openroad -no_splash -exit flow/report_timing.tcl > $(TIMING_REPORT) 2>&1
+	grep -E '^(tns|wns|worst slack|Design area)' $(TIMING_REPORT)
+
+# CLOCK TREE, ROUTING AND FINISH
+CTS_INPUTS = flow/post_cts.tcl flow/decap.tcl
+ROUTE_INPUTS = flow/macro_antenna.tcl
+
+$(FLOW_WORK)/cts-$(FLOW_VARIANT).stamp: $(CTS_INPUTS) $(FLOW_WORK)/place-$(FLOW_VARIANT).stamp
+	$(ORFS) clean_cts
+	touch $@
+
+$(FLOW_WORK)/route-$(FLOW_VARIANT).stamp: $(ROUTE_INPUTS) $(FLOW_WORK)/cts-$(FLOW_VARIANT).stamp
+	$(ORFS) clean_route
+	touch $@
+
+.PHONY: cts route finish
+cts: $(FLOW_WORK)/cts-$(FLOW_VARIANT).stamp place
+	$(ORFS) cts
+
+route: $(FLOW_WORK)/route-$(FLOW_VARIANT).stamp cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish

@@ -1,4 +1,5 @@
 source flow/scan_stitch.tcl
+source flow/spares.tcl
 
 # CHANNEL CAP
 # The detailed placer reads a partial blockage as a full one, so the channel's density cap is

@@ -1,160 +1,1 @@
-include = "signoff/firebug.limits.toml"
-design = "design.json"
-
-[files]
-synth = "build/flow/results/ihp-sg13g2/firebug/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/firebug/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/firebug/base/6_final.gds"
-
-# CORNERS
-# The pad cells' Liberty is not among the kit's standard cells.
-
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
-
-# MACROS
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[timing.macro_pin]]
-name = ["u_pad_raster_d_*/pad", "u_pad_raster_valid/pad", "u_pad_raster_clk/pad", "u_pad_link_credit/pad", "u_pad_spi_miso/pad"]
-reason = "The board loads every output with 8 pF, above the 2.6 pF limit of the kit's strongest output pad (sg13g2_IOPadOut30mA) at the slow corner; its delay tables reach 30 pF."
-
-# PORTS
-# Budgets that the specification leaves to the implementation.
-
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "link_credit"
-modes = ["func", "bist"]
-output_ns = [0.0, 10.0]
-load_ff = 8000
-
-[[timing.port]]
-name = "raster_clk"
-load_ff = 8000
-
-[[timing.port]]
-name = "link_d*"
-modes = ["bist"]
-input_ns = [0.5, 4.5]
-both_edges = true
-
-[[timing.port]]
-name = "link_valid"
-modes = ["bist"]
-input_ns = [0.5, 4.5]
-both_edges = true
-
-[[timing.port]]
-name = "raster_d*"
-modes = ["bist"]
-output_ns = [-1.0, 6.75]
-load_ff = 8000
-
-[[timing.port]]
-name = "raster_valid"
-modes = ["bist"]
-output_ns = [-1.0, 6.75]
-load_ff = 8000
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [5.0, 20.0]
-output_ns = [0.0, 20.0]
-load_ff = 8000
-
-# SCAN
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-stage = "layout"
-reason = "Scan flops, chain stitching, lockup latches and the scan-out multiplexers at raster_d[7:0] are added by the flow after synthesis."
-
-# CROSSINGS
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func", "bist"]
-reason = "rst_n asserts asynchronously and is released through a two-flop synchronizer in each clock domain."
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "In test mode the reset synchronizers are bypassed and the tester holds rst_n high while it shifts and captures."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_link_rx.write_gray"]
-reason = "Gray write pointer of the byte FIFO, link_clk to core_clk."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_link_rx.fifo_entry*"]
-reason = "Byte FIFO entries are read only after the synchronized write pointer has passed them."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_link_rx.read_gray"]
-reason = "Gray read pointer of the byte FIFO, core_clk to link_clk, for the full flag."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_link_rx.credit_gray"]
-reason = "Gray count of granted credits, core_clk to link_clk."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_clock_reset.hold_request", "u_core.u_clock_reset.u_link_hold_sync.sync_stage"]
-reason = "Soft reset handshake: the request into the link domain and its acknowledge back."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_spi_regs.request_toggle", "u_core.u_spi_regs.ack_toggle"]
-reason = "SPI register word handshake: request toggle into the core and acknowledge toggle back."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_spi_regs.request_write", "u_core.u_spi_regs.request_address", "u_core.u_spi_regs.request_data", "u_core.u_spi_regs.response_data"]
-reason = "Request and response words are held until the other side's synchronized toggle shows them."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["raster_ready"]
-reason = "The engine's ready is asynchronous and synchronized in the writeback."
+include = ["signoff/firebug.limits.toml", "signoff/firebug.common.toml"]

@@ -15,6 +15,7 @@ module firebug_tb;
   localparam logic [3:0] OP_CREDITS = 4'hB;
   localparam logic [3:0] OP_TILE_CYCLES = 4'hC;
   localparam logic [3:0] OP_PEAK = 4'hD;
+  localparam logic [3:0] OP_DRAIN = 4'hE;
   localparam logic [3:0] OP_END = 4'hF;
 
   localparam int RESET_RST_N = 1;
@@ -122,6 +123,7 @@ module firebug_tb;
   int tile_cycles_first = -1;
   int tile_cycles_last = -1;
   int peak_tile = -1;
+  int drain_tile = -1;
   int peak_pixels = 0;
 
   logic [31:0] ops [0:MAX_OPS-1];
@@ -900,6 +902,20 @@ module firebug_tb;
           "group tile finished before the end of the peak window");
   endtask
 
+  // The last tile's drain runs alone: its blending has ended, and no later tile exists to blend.
+  task automatic run_drain_window(input int tile);
+    realtime start_ns;
+    realtime end_ns;
+    check((tile + 1) * WORDS_PER_TILE == expected_total, "drain window not in the last tile");
+    wait (tile_started[tile]);
+    start_ns = tile_first_time[tile] + 100.0 * period_ns;
+    end_ns = tile_first_time[tile] + 3900.0 * period_ns;
+    $display("FIGURE drain_start_ns %0d", longint'(start_ns));
+    $display("FIGURE drain_end_ns %0d", longint'(end_ns));
+    wait (position >= (tile + 1) * WORDS_PER_TILE);
+    check(tile_last_time[tile] > end_ns, "drain ended before the end of the drain window");
+  endtask
+
   task automatic report_tile_cycles();
     longint unsigned total;
     longint unsigned intervals;
@@ -992,6 +1008,12 @@ module firebug_tb;
           run_peak_window(peak_tile, peak_pixels);
         join_none
       end
+      OP_DRAIN: begin
+        drain_tile = int'(op[11:0]);
+        fork
+          run_drain_window(drain_tile);
+        join_none
+      end
       default:
         fail($sformatf("unknown operation %08h at %0d", op, pc - 1));
     endcase
@@ -1052,6 +1074,8 @@ module firebug_tb;
     check(markers.size() == 0, "reset marks left over");
     if (peak_tile >= 0)
       check(tile_started[peak_tile], "peak tile never drained");
+    if (drain_tile >= 0)
+      check(tile_started[drain_tile], "drain window tile never drained");
     report_tile_cycles();
     report_soft_credits();
     if (mismatches > 0)

@@ -27,6 +27,7 @@ OP_SCENARIO = 0x9
 OP_CREDITS = 0xB
 OP_TILE_CYCLES = 0xC
 OP_PEAK = 0xD
+OP_DRAIN = 0xE
 OP_END = 0xF
 
 RECORD_NO_CREDIT = 1
@@ -359,6 +360,7 @@ def build_workload():
     case.op(OP_PEAK, (pixels << 12) | 8, "peak window in tile 8")
     case.records(chunked(peak, [120]), "soft group of back-to-back multiply spans")
 
+    case.op(OP_DRAIN, 9, "drain-only window in tile 9")
     spans = [random_span(rng, key) for key in range(20)]
     case.records(chunked(spans, [20]), "trailing tile")
     case.wait_words()

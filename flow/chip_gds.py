@@ -1,0 +1,152 @@
+import argparse
+import sys
+import time
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("routed_gds")
+parser.add_argument("sealring_gds")
+parser.add_argument("output_gds")
+parser.add_argument("--front", help="front-end fill GDS from fill_front.py")
+parser.add_argument("--no-metal-fill", action="store_true")
+parser.add_argument("--threads", type=int, default=3)
+args = parser.parse_args()
+start = time.time()
+
+layout = db.Layout()
+layout.read(args.routed_gds)
+top = layout.top_cell()
+dbu = layout.dbu
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def mm2(region):
+    return region.area() * dbu * dbu / 1e6
+
+
+# DIE AND SEAL RING
+boundary = layout.find_layer(189, 4)
+die = top.bbox(boundary) if boundary is not None else top.bbox()
+seal = db.Layout()
+seal.read(args.sealring_gds)
+seal_top = seal.top_cell()
+seal_edge = seal_top.bbox(seal.layer(39, 4))
+if seal_edge != die:
+    sys.exit(f"seal ring edge {seal_edge} is not the die {die}")
+seal_ring = db.Region(seal_top.begin_shapes_rec(seal.layer(39, 0))).merged()
+fill_area = seal_ring.holes().sized(-um(6.0))
+if fill_area.is_empty():
+    sys.exit(f"{args.sealring_gds} has no closed EdgeSeal ring")
+
+outlines = db.Region()
+for instance in top.each_inst():
+    outlines.insert(instance.bbox())
+
+# FRONT-END FILL
+# The file is reused as it is, so it must still clear every cell of this database.
+if args.front:
+    front = db.Layout()
+    front.read(args.front)
+    if front.top_cell().name != top.name:
+        sys.exit(f"{args.front} has top cell {front.top_cell().name}, not {top.name}")
+    for layer in (1, 5):
+        index = front.find_layer(layer, 22)
+        if index is None:
+            sys.exit(f"{args.front} has no {layer}/22 fill")
+        shapes = db.Region(front.top_cell().shapes(index))
+        overlap = shapes.interacting(outlines)
+        if not overlap.is_empty():
+            sys.exit(f"{args.front}: {overlap.count()} {layer}/22 boxes lie on cells, first at {overlap[0].bbox()}")
+        top.shapes(layout.layer(layer, 22)).insert(front.top_cell().shapes(index))
+        print(f"front fill {layer}/22: {shapes.count()} boxes, {mm2(shapes):.3f} mm2")
+
+# METAL FILL
+# Fill stays off the SRAMs' own layers (Metal1 to Metal4) and away from bond pads.
+sram_marker = layout.find_layer(25, 0)
+srams = []
+sram_outlines = db.Region()
+for instance in top.each_inst():
+    cell = layout.cell(instance.cell_index)
+    if sram_marker is not None and not cell.bbox(sram_marker).empty():
+        sram_outlines.insert(instance.bbox())
+        srams.append(instance.cell_index)
+
+metals = [  # layer, space to metal, to TRANS, SRAM keep-out, boxes (size, pitch in um)
+    ("Metal1", 8, 1.0, 1.0, True, [(3.0, 4.2), (1.4, 2.0), (1.0, 1.6)]),
+    ("Metal2", 10, 1.0, 1.0, True, [(3.0, 4.2), (1.4, 2.0), (1.0, 1.6)]),
+    ("Metal3", 30, 1.0, 1.0, True, [(3.0, 4.2), (1.4, 2.0), (1.0, 1.6)]),
+    ("Metal4", 50, 1.0, 1.0, True, [(3.0, 4.2), (1.4, 2.0), (1.0, 1.6)]),
+    ("Metal5", 67, 1.0, 1.0, False, [(3.0, 4.2), (1.4, 2.0), (1.0, 1.6)]),
+    ("TopMetal1", 126, 3.1, 4.9, False, [(6.0, 9.1)]),
+    ("TopMetal2", 134, 3.1, 4.9, False, [(6.0, 9.1)]),
+]
+
+fill = db.Layout()
+fill.dbu = dbu
+fill_top = fill.create_cell("fill")
+
+for name, layer, space, trans_space, sram_keep_out, boxes in metals if not args.no_metal_fill else []:
+    tiles = db.TilingProcessor()
+    tiles.dbu = dbu
+    tiles.threads = args.threads
+    tiles.tile_size(250, 250)
+    tiles.tile_border(2 * trans_space, 2 * trans_space)
+
+    sources = [((layer, 0), space), ((layer, 2), space), ((layer, 22), 0.42), ((layer, 23), 0.0),
+               ((layer, 24), space), ((160, 0), 0.0), ((26, 0), trans_space), ((41, 0), 3.0)]
+    terms = []
+    iterators = []
+    for (source_layer, datatype), margin in sources:
+        index = layout.find_layer(source_layer, datatype)
+        if index is None:
+            continue
+        iterator = top.begin_shapes_rec(index)
+        if sram_keep_out:
+            iterator.unselect_cells(srams)
+        iterators.append(iterator)
+        source = f"s{source_layer}_{datatype}"
+        tiles.input(source, iterator)
+        terms.append(f"{source}.sized({um(margin)})")
+
+    # The tiling processor keeps no reference to a region input, so the names below must live
+    # until execute() has returned.
+    sram_keep = sram_outlines.sized(um(space)) if sram_keep_out else db.Region()
+    tiles.input("area", fill_area)
+    tiles.input("sram", sram_keep)
+    allowed = db.Region()
+    tiles.output("allowed", allowed)
+    tiles.queue(f"_output(allowed, (area & _tile) - sram - ({' + '.join(terms)}))")
+    tiles.execute(f"{name} fill area")
+    allowed.merge()
+
+    target = fill.layer(layer, 22)
+    remaining = allowed
+    for size, pitch in boxes:
+        pattern = fill.create_cell(f"{name}_{size}")
+        pattern.shapes(target).insert(db.DBox(0, 0, size, size).to_itype(dbu))
+        left = db.Region()
+        fill_top.fill_region(remaining, pattern.cell_index(), db.DBox(0, 0, size, size).to_itype(dbu),
+                             db.Vector(um(pitch), 0), db.Vector(0, um(pitch)), None, left,
+                             db.Vector(um(pitch - size), um(pitch - size)), None)
+        remaining = left
+    fill_top.flatten(-1, True)
+    print(f"{name}: fill area {mm2(allowed):.3f} mm2, fill {mm2(db.Region(fill_top.shapes(target))):.3f} mm2, "
+          f"{fill_top.shapes(target).size()} boxes ({time.time() - start:.0f} s)")
+
+for index in fill.layer_indexes():
+    info = fill.get_info(index)
+    top.shapes(layout.layer(info.layer, info.datatype)).insert(fill_top.shapes(index))
+
+# SEAL RING INTO THE TOP CELL
+for index in seal.layer_indexes():
+    info = seal.get_info(index)
+    top.shapes(layout.layer(info.layer, info.datatype)).insert(seal_top.begin_shapes_rec(index))
+
+options = db.SaveLayoutOptions()
+options.write_context_info = False
+layout.write(args.output_gds, options)
+print(f"wrote {args.output_gds} in {time.time() - start:.0f} s")

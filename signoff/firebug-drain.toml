@@ -1,0 +1,10 @@
+# Power of the drain alone, over the workload's drain-only window. The composed peak adds it to the
+# peak window's power (flow/check_power.py).
+include = "signoff/firebug.common.toml"
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000
+
+[power]
+from_ns = "drain_start_ns"
+to_ns = "drain_end_ns"
