@@ -24,7 +24,9 @@ $(FILL_FRONT): | $(dir $(FILL_FRONT))6_final.gds $(dir $(FILL_FRONT))sealring.gd
 
 $(CHIP_GDS): $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/sealring.gds $(FILL_FRONT) flow/chip_gds.py
 	$(PYTHON_EXE) flow/chip_gds.py --front $(FILL_FRONT) $(FLOW_RESULTS)/6_final.gds \
-	  $(FLOW_RESULTS)/sealring.gds $@ | tee $(FLOW_RESULTS)/chip_gds.log
+	  $(FLOW_RESULTS)/sealring.gds $@ > $(FLOW_RESULTS)/chip_gds.log 2>&1 \
+	  || { cat $(FLOW_RESULTS)/chip_gds.log; exit 1; }
+	cat $(FLOW_RESULTS)/chip_gds.log
 
 # DENSITY
 # The kit's density deck, on 3 threads. It exits with 1 on any marker.

@@ -49,6 +49,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/connect.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/pre_place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/connect.tcl
 export TNS_END_PERCENT = 100
 

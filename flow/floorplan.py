@@ -144,7 +144,6 @@ def pad_tcl(die):
               "  }",
               "}",
               "place_bondpad -bond bondpad_70x70 $pads -offset {5.0 %.1f}" % -BOND_PAD,
-              "place_io_terminals */pad",
               "remove_io_rows",
               ""]
     return "\n".join(lines)

@@ -8,7 +8,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.py flow/pdn.tcl flow/rows.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/scan_replace.tcl flow/firebug.sdc $(wildcard constraints/*.sdc)
-PLACE_INPUTS = flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/connect.tcl
+PLACE_INPUTS = flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/connect.tcl \
+  flow/pre_place_repair.tcl
 SLOW_LIBS = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PLATFORM_DIR_IHP)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach size,256x64 256x32 256x48,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
