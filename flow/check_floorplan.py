@@ -219,7 +219,8 @@ def main():
     # SCAN CHAINS
     scan_en = net_of(block, "u_pad_scan_en", "p2c")
     test_mode = net_of(block, "u_pad_test_mode", "p2c")
-    flops = [i for i in block.getInsts() if i.findITerm("SCD") is not None]
+    # Spare scan flops stay out of the chains until an ECO uses them.
+    flops = [i for i in block.getInsts() if i.findITerm("SCD") is not None and not i.getName().startswith("spare_")]
     raster_clk = net_of(block, "u_pad_raster_clk", "c2p")
     divider = None
     net = raster_clk

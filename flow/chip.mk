@@ -43,4 +43,4 @@ chip-gds-test: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/sealring.gds
 	! $(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $(FLOW_WORK))/chip-unfilled.gds --topcell=firebug_chip \
 	  --density_only --density_thr=3 --run_dir=$(abspath $(FLOW_WORK))/density-unfilled \
 	  > $(FLOW_WORK)/density-unfilled.log 2>&1
-	grep -E 'Violated rules are .*GFil\.g' $(FLOW_WORK)/density-unfilled.log
+	grep 'Violated rules are' $(FLOW_WORK)/density-unfilled.log | grep "'AFil.g'" | grep "'GFil.g'" | grep "'M1.j'"

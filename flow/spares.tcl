@@ -14,9 +14,10 @@ set cell_area [expr {$cell_area / $units / $units}]
 
 # CLUSTER CONTENTS
 # A group holds the set-reset scan flop and the gates that the word_order reset-value ECO needs.
-# Each input is tied low (0) or high (1).
+# Each input is tied low (0) or high (1). The flops hang on the core clock, so that the tree
+# balances them now and an ECO that uses one needs no clock wiring.
 set group {
-  flop  sg13g2_sdfbbp_1 {D 0 SCD 0 SCE 0 CLK 0 SET_B 1 RESET_B 1}
+  flop  sg13g2_sdfbbp_1 {D 0 SCD 0 SCE 0 SET_B 1 RESET_B 1}
   inv   sg13g2_inv_2    {A 0}
   inv   sg13g2_inv_2    {A 1}
   nand2 sg13g2_nand2_1  {A 1 B 1}
@@ -106,6 +107,7 @@ foreach row [$block getRows] {
 # A grid point over a macro or a blockage moves to the nearest free row piece. The cells are
 # laid out in rows around it and legalized by the detailed placer.
 set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set core_clock [[[$block findInst u_pad_clk] findITerm p2c] getNet]
 set count 0
 set untouchable {}
 for {set column 0} {$column < $columns} {incr column} {
@@ -163,7 +165,9 @@ for {set column 0} {$column < $columns} {incr column} {
         [$inst findITerm $pin] connect $net
         dict incr tie_loads $level
       }
-      if {![string match flop* $suffix]} {
+      if {[string match flop* $suffix]} {
+        [$inst findITerm CLK] connect $core_clock
+      } else {
         lappend untouchable $inst
       }
     }
