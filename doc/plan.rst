@@ -202,6 +202,25 @@ is 0.29 to 0.50 ns at light loads and its setup time about 0.2 ns. The input pad
 3.7 ns (fall) to 3.9 ns (rise) into 8 pF. Uncertainty is 225 ps for setup and
 50 ps for hold.
 
+Clock tree
+~~~~~~~~~~
+
+The tree builder (CTS_CLUSTER_SIZE 8 and CTS_BUF_DISTANCE 100, because the
+library's fanout limit of 8 binds clock nets too) hangs the ten SRAMs and the
+260 clock gates on one tree from the clk pad and the 4,100 registers on a
+second tree behind a root buffer (net core_clk_regs). On its own it reached the
+SRAMs only 0.2 to 0.5 ns before the registers. flow/post_cts.tcl therefore puts
+five sg13g2_buf_16 in front of the register tree, about 0.09 ns each at the slow
+corner, which brings the lead to the 0.8 ns that the hold budget at the macro
+inputs assumes. During placement repair, before the tree exists, the SRAM clock
+pins are given the same lead (flow/pre_place_repair.tcl). The constraints are
+read again once the tree is built, so the port budgets follow it.
+
+The five buffers are faster at the fast corner, where hold is also checked, and
+the release run still placed 351 delay cells on A_DIN and 73 on the other macro inputs, out
+of 1,311 hold cells in all. The plan's estimate without the lead was about
+1,100 at the macro inputs.
+
 Link capture
 ~~~~~~~~~~~~
 
@@ -401,23 +420,33 @@ standard cells and macros over the core area, measured after global placement
 with scan flops and spares in. flow/floorplan.py derives the die and core from
 the cell area as follows.
 
-* Cells: 0.83 mm2 (CELL_AREA_UM2 = 830,000), measured at global placement with
-  scan flops at LANES=1 in run flow-base-4, against 615,971 um2 at synthesis.
-  Macros: 709,470 um2.
-* Core area: (0.830 + 0.709) / 0.53 = 2.905 mm2.
+* Cells: 0.85 mm2 (CELL_AREA_UM2 = 850,000), the 829,473 um2 that global
+  placement reported with scan flops in run flow-base-7 plus 19,610 um2 of
+  spares. Macros: 709,468 um2.
+* Core area: (0.850 + 0.709) / 0.53 = 2.942 mm2.
 * With a die of W x H at W = 2.5 H and the core 2 x 0.355 = 0.71 mm smaller
-  each way, (2.5 H - 0.71)(H - 0.71) = 2.905 mm2 gives H = 1.596 mm. We round H
-  to 1,600 um and W = 2.5 x 1,596 up to 3,990 um.
+  each way, (2.5 H - 0.71)(H - 0.71) = 2.942 mm2 gives H = 1.603 mm. We round H
+  to 1,600 um and W = 2.5 x 1,603 up to 4,010 um.
 * The core is snapped to the 0.48 um site and 3.78 um row grid, from (355.20,
-  355.32) to (3,634.56, 1,243.62). That is 3,279.36 x 888.30 um, or 2.913 mm2,
-  which the measured cells and macros fill to 52.8%.
+  355.32) to (3,654.72, 1,243.62). That is 3,299.52 x 888.30 um, or 2.931 mm2.
 
-The die is 3,990 x 1,600 um (DIE_AREA 0 0 3990 1600). The south row spreads its
-470 um of filler evenly, one pad every 93 um. The west row needs 8 x 80 = 640
-um and the east row 560 um of the 1,600 - 2 x 320 = 960 um between the corner
-cells. The measurement has no spares yet, and their 14,500 um2 (see Spares and
-the ECO) would raise the figure to 53.3%. The outline is therefore fixed at RTL
-freeze from the cell area measured then, and RTL freeze has not been declared.
+The die is 4,010 x 1,600 um (DIE_AREA 0 0 4010 1600). The west row needs
+8 x 80 = 640 um and the east row 560 um of the 1,600 - 2 x 320 = 960 um between
+the corner cells.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit a60a5c0, the last change to rtl/. The release run
+of that RTL (make signoff, runs record flow_release) measured at global
+placement 858,663 um2 of standard cells (790,667 of logic and flops, 48,386 of
+tie cells and 19,610 of spares) and 709,468 um2 of macros on the 2.931 mm2
+core, which is 53.5% utilization. The floorplan check counts every core cell,
+about 9,600 um2 more than the area that the flow reports at the same point, from
+which CELL_AREA_UM2 was taken. The frozen outline is the die of 4,010 x 1,600 um
+and the core above. A later change to rtl/ needs a reason from a report, a
+review or a failing test, named in its commit message.
+
 A smaller die (3.5 x 1.45 mm) fails the south row and leaves a core below the
 needed area (finding B1).
 
@@ -572,31 +601,38 @@ Decap
 ~~~~~
 
 Decap covers at least 4% of the row area, with no 100 um square of rows lacking
-it. The row area is the core less the macros and their halos, about 2.91 - 0.71
-- 0.05 = 2.15 mm2, so 4% is 0.086 mm2, about 6,800 sg13g2_decap_8 cells (12.7
-um2 each). We place one sg13g2_decap_8 every 80 um along each row (3.36 / 80 =
-4.2%), shifting the start by 20 um from one row to the next. A 100 um square
-then crosses 26 rows and holds about 30 of them, and rows lost to blockages
-stay above 4% overall. Our floorplan check measures both figures after
-placement.
+it. The row area is every row left after the cuts around the macros, 2.10 mm2,
+so 4% is 0.084 mm2. flow/decap.tcl places decap after the clock tree and its
+repairs and before global routing, when the logic no longer moves: each row owes
+decap for 5% of its length up to the current point and pays it in the next free
+gap, sg13g2_decap_8 where the gap allows and sg13g2_decap_4 otherwise, with
+neighbouring rows offset so that short row ends still meet decap. The release
+run placed 14,537 cells, 5.12% of the row area, and the own check found at least
+8 decap cells in every 100 um square that rows cover (after the clock tree). The finishing filler is
+plain sg13g2_fill_*, because decap dropped between routed wires can break M1.b.
 
 Spares and the ECO
 ------------------
 
 Spare clusters total at least 1.5% of the cell area. A cluster holds six
-sg13g2_inv_2, four sg13g2_nand2_1, four sg13g2_nor2_1, two sg13g2_mux2_1, two
-sg13g2_sdfbbp_1 (scan flop with set and reset), a sg13g2_tiehi and a
-sg13g2_tielo, 279 um2 in all.
+sg13g2_inv_2, three sg13g2_nand2_1, two sg13g2_nor2_1, two sg13g2_mux2_1, three
+sg13g2_sdfbbp_1 (scan flop with set and reset) and the tie cells for their
+inputs, three sg13g2_tielo and two sg13g2_tiehi at no more than eight loads
+each, 343 um2 in all. The gates are dont_touch. The flops hang on core_clk with
+their data and scan inputs tied, so the tree balances them and an ECO that uses
+one needs no clock wiring.
 
 * Grid: a flop at most 200 um from the nearest cluster needs a grid pitch g with
-  g / sqrt(2) <= 200 um, so g <= 282 um. Over 3,279 x 888 um that is 12 columns
-  at 273 um and 4 rows at 222 um, 48 clusters, with a worst distance of
-  sqrt(137^2 + 111^2) = 176 um. Three rows at 296 um would give 201 um. A cluster that falls on a macro moves to the
-  nearest free rows, into the channel or a corridor edge, and the check measures
-  the distance from every flop after placement.
-* Four more clusters sit in the channel ends, by the writeback and by the
-  RASTER_CTRL register.
-* Area: 52 x 279 = 14,508 um2, 1.7% of the measured 0.83 mm2.
+  g / sqrt(2) <= 200 um, so g <= 282 um. flow/spares.tcl takes at most 250 um,
+  which leaves room for clusters that move off the macros: over 3,300 x 888 um
+  that is 14 columns at 236 um and 4 rows at 222 um, 56 clusters, with a worst
+  distance of sqrt(118^2 + 111^2) = 162 um before any moves. A cluster that
+  falls on a macro or a keep-out moves to the nearest free rows, into the
+  channel or a corridor edge (up to 40 um in the release run), and the check
+  measures the distance from every flop after placement.
+* Area: the spares are sized to 2% of the cell area at global placement, so
+  that they stay above 1.5% after the tree and repairs add their cells: 56 x 343
+  = 19,200 um2.
 
 The metal-only ECO changes the reset value of RASTER_CTRL.word_order from 0 to
 1. The flop keeps its place and its reset-to-0 cell, and stores the inverted bit
@@ -623,8 +659,9 @@ the spi_cs_n reset is blocked, and scan_en enables every clock gate.
   tester's 20 ns input and 5 ns output budgets leave the chip 30 ns for an
   input and 20 ns for the divider's output, which leaves on the falling edge.
 
-The placed design has 7,540 flops in chains of 942 and 943 flops with 261
-lockup latches (run record flow_placed), so a load takes 943 x 50 ns = 47 us.
+The placed design has 7,861 flops in chains of 982 and 983 flops with 260
+lockup latches (release run), so a load takes 983 x 50 ns = 49 us. The spare
+flops stay out of the chains.
 
 Memory BIST
 -----------

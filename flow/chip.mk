@@ -37,7 +37,7 @@ chip-density: $(CHIP_GDS)
 	grep -E 'Density %' $(FLOW_WORK)/density.log
 
 # The same deck must fail on the chip with its seal ring but without fill.
-chip-gds-test: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/sealring.gds
+chip-gds-test: chip-density
 	$(PYTHON_EXE) flow/chip_gds.py --no-metal-fill $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/sealring.gds \
 	  $(FLOW_WORK)/chip-unfilled.gds
 	! $(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $(FLOW_WORK))/chip-unfilled.gds --topcell=firebug_chip \

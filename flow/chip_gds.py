@@ -75,7 +75,7 @@ for instance in top.each_inst():
         sram_outlines.insert(instance.bbox())
         srams.append(instance.cell_index)
 
-metals = [  # layer, space to metal, to TRANS, SRAM keep-out, boxes (size, pitch in um)
+metals = [  # name, layer, space to metal, space to TRANS, off SRAMs, boxes (size, pitch in um)
     ("Metal1", 8, 1.0, 1.0, True, [(3.0, 4.2), (1.4, 2.0), (1.0, 1.6)]),
     ("Metal2", 10, 1.0, 1.0, True, [(3.0, 4.2), (1.4, 2.0), (1.0, 1.6)]),
     ("Metal3", 30, 1.0, 1.0, True, [(3.0, 4.6), (1.4, 2.0), (1.0, 1.6)]),
@@ -94,10 +94,11 @@ for name, layer, space, trans_space, sram_keep_out, boxes in metals if not args.
     tiles.dbu = dbu
     tiles.threads = args.threads
     tiles.tile_size(250, 250)
-    tiles.tile_border(2 * trans_space, 2 * trans_space)
 
     sources = [((layer, 0), space), ((layer, 2), space), ((layer, 22), 0.42), ((layer, 23), 0.0),
                ((layer, 24), space), ((160, 0), 0.0), ((26, 0), trans_space), ((41, 0), 3.0)]
+    border = max(margin for source, margin in sources) + 1.0
+    tiles.tile_border(border, border)
     terms = []
     iterators = []
     for (source_layer, datatype), margin in sources:
@@ -133,7 +134,13 @@ for name, layer, space, trans_space, sram_keep_out, boxes in metals if not args.
                              db.Vector(um(pitch), 0), db.Vector(0, um(pitch)), None, left,
                              db.Vector(um(pitch - size), um(pitch - size)), None)
         remaining = left
+
+    # fill_region picks its own origin for each polygon, off the 5 nm grid. Snapping moves a
+    # box by 2 nm at most and keeps its size, within the margins above.
     fill_top.flatten(-1, True)
+    boxes = db.Region(fill_top.shapes(target)).snapped(um(0.005), um(0.005))
+    fill_top.shapes(target).clear()
+    fill_top.shapes(target).insert(boxes)
     print(f"{name}: fill area {mm2(allowed):.3f} mm2, fill {mm2(db.Region(fill_top.shapes(target))):.3f} mm2, "
           f"{fill_top.shapes(target).size()} boxes ({time.time() - start:.0f} s)")
 

@@ -37,7 +37,7 @@ for instance in top.each_inst():
         bond_pads.insert(instance.bbox())
     else:
         cells.insert(instance.bbox())
-keep_out = cells.sized(um(1.5)) + bond_pads.sized(um(11.2))  # Pad.d1R
+keep_out = cells.sized(um(1.5)) + bond_pads.sized(um(11.5))  # Pad.d1R asks 11.2 um
 
 front_layers = [(1, 0), (1, 23), (5, 0), (5, 23), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0),
                 (31, 0), (32, 0), (46, 21)]
@@ -73,13 +73,18 @@ for (poly_w, poly_h), (activ_w, activ_h), pitch in patterns:
     left = db.Region()
     fill_top.fill_region(remaining, pattern.cell_index(), db.DBox(0, 0, poly_w, poly_h).to_itype(dbu),
                          db.Vector(um(pitch), 0), db.Vector(0, um(pitch)), None, left,
-                         db.Vector(um(0.8), um(0.8)), None)
+                         db.Vector(um(0.85), um(0.85)), None)
     remaining = left
 
+# GRID
+# fill_region picks its own origin for each polygon, off the 5 nm grid. Snapping moves a
+# box by 2 nm at most and keeps its size, and the margins above allow for that.
 fill_top.flatten(-1, True)
-
 for index, name in ((activ_fill, "Activ"), (poly_fill, "GatPoly")):
-    area = db.Region(fill_top.shapes(index)).area() * dbu * dbu
+    boxes = db.Region(fill_top.shapes(index)).snapped(um(0.005), um(0.005))
+    fill_top.shapes(index).clear()
+    fill_top.shapes(index).insert(boxes)
+    area = boxes.area() * dbu * dbu
     print(f"{name} fill {area / 1e6:.3f} mm2, {fill_top.shapes(index).size()} boxes")
 
 options = db.SaveLayoutOptions()

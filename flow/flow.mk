@@ -107,3 +107,8 @@ route: $(FLOW_WORK)/route-$(FLOW_VARIANT).stamp cts
 
 finish: route
 	$(ORFS) finish
+
+.PHONY: flow-congestion
+flow-congestion: $(FLOW_RESULTS)/5_1_grt.odb
+	openroad -no_splash -python -exit flow/congestion.py $(FLOW_RESULTS)/route.guide $< $(FLOW_WORK)/congestion-$(FLOW_VARIANT).png
+	$(PYTHON_EXE) flow/congestion.py $(FLOW_WORK)/congestion-$(FLOW_VARIANT).png
