@@ -52,7 +52,7 @@ signoff-drain:
 	signoff run signoff/firebug-drain.toml --only power --out build/signoff/firebug-drain
 
 netlist-sims:
-	$(MAKE) --no-print-directory -f tests/netlist/Makefile scan-sim bist-sim xcheck
+	$(MAKE) --no-print-directory -f tests/netlist/Makefile netlist-sims
 
 include flow/flow.mk
 include flow/checks.mk

@@ -19,6 +19,10 @@ set_input_delay -clock core_clk 0.0 [get_ports scan_en]
 # hold stays on the launch edge so that shift paths get hold repair.
 set_multicycle_path -setup 6 -from [get_ports scan_en]
 set_multicycle_path -hold 5 -from [get_ports scan_en]
+# The scan data pins are read only while scan_en is high, in shift mode, so the same holds for
+# paths into them. Their hold stays on the launch edge.
+set_multicycle_path -setup 6 -to [get_pins -hierarchical */SCD]
+set_multicycle_path -hold 5 -to [get_pins -hierarchical */SCD]
 
 # RASTER CLOCK BEFORE THE TREE
 # With ideal clocks the forwarded raster_clk has no latency, although the real one arrives
