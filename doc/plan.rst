@@ -457,36 +457,38 @@ Metal5 is horizontal and is the only signal layer over a macro, since the macros
 use Metal1 to Metal4. No signal crosses a macro row vertically, and the plan
 follows from that. The coordinates below are those that flow/floorplan.py
 writes, taken from the core's lower-left corner (355.20, 355.32) on the
-3,279.36 x 888.30 um core.
+3,299.52 x 888.30 um core.
 
 =================== ==================== ==================== ===================================
 Object              x (um)               y (um)               Orientation and pins
 =================== ==================== ==================== ===================================
-u_lvl0_b0..b3       396.96 to 2,882.24   769.52 to 888.30     R0, pins down into the channel
+u_lvl0_b0..b3       216.48 to 3,082.88   769.52 to 888.30     R0, pins down into the channel
 u_lvl1_b0..b3       as level 0           435.74 to 554.52     MX, pins up into the channel
-Channel             396.96 to 2,882.24   554.52 to 769.52     Blender lane and bank_if, density
+Channel             216.48 to 3,082.88   554.52 to 769.52     Blender lane and bank_if, density
                                                               capped at 60%
-u_bin               606.24 to 1,390.72   306.96 to 425.74     R0, pins down
-u_mask              2,072.64 to 2,489.28 306.96 to 425.74     R0, pins down
-Centre corridor     1,599.68 to 1,679.52 both macro rows      Repeaters only
-End corridors       246.96 to 396.96 and both macro rows      Repeaters only
-                    2,882.24 to 3,032.24
-Central region      0 to 3,279.36        0 to 296.96          link_rx south-west, sort_unit
+u_bin               480.96 to 1,265.44   306.96 to 425.74     R0, pins down
+u_mask              2,218.08 to 2,634.72 306.96 to 425.74     R0, pins down
+Centre corridor     1,529.60 to 1,769.76 both macro rows      Repeaters only
+Bank gaps           812.96 to 933.12 and both macro rows      No cells
+                    2,366.24 to 2,486.40
+End corridors       66.48 to 216.48 and  both macro rows      Repeaters only
+                    3,082.88 to 3,232.88
+Central region      0 to 3,299.52        0 to 296.96          link_rx south-west, sort_unit
                                                               west, mask_unit east, writeback
                                                               south-east
 =================== ==================== ==================== ===================================
 
-* The eight level banks form a band along the north edge, 2,485.28 um wide.
-  Snapping to the site grid makes the gaps between b0 and b1 and between b2 and
-  b3 9.76 um and the centre corridor 79.84 um, so the band is 4 x 596.48 +
-  79.84 + 2 x 9.76 um. The band is centred on the core and the die, so the clk
-  pad and the centre corridor share the centre line (x = 1,995 um on the die).
-  Level 0 is flush with the core's north edge.
+* The eight level banks form a band along the north edge, 2,866.40 um wide:
+  4 x 596.48 um of banks, a centre corridor of 240.16 um and two gaps of
+  120.16 um between b0 and b1 and between b2 and b3, after snapping to the site
+  grid. The band is centred on the core and the die, so the clk pad and the
+  centre corridor share the centre line (x = 2,005 um on the die). Level 0 is
+  flush with the core's north edge.
 * u_bin and u_mask hang 10 um under the west and east halves of level 1. Their
   top edges face level 1's pinless edge, and their pins face the sort and mask
   units.
 * spi_regs sits at the west end by its pads and the test controls at the east
-  end. The end strips outside the corridors (247 um) take standard cells.
+  end. The end strips outside the corridors take standard cells.
 * Corridors carry soft blockages (repeaters only), gaps between macros carry hard
   blockages, and the channel carries a density cap, so that the placer cannot
   fill them.
@@ -507,15 +509,28 @@ buses leave the macros straight into it.
 Corridors
 ~~~~~~~~~
 
-Metal2 and Metal4 run vertically at a pitch of 0.48 um. The centre corridor
-carries the lane input stream from the mask unit (87 nets at LANES=1, 136 at
-LANES=2), BIST (30), control and status (30), clk and rst_n, about 150 nets in
-all.
+Metal2 and Metal4 run vertically at a pitch of 0.48 um, and no signal crosses
+a macro row on any other layer. We planned the centre corridor at 80 um for the
+lane input stream from the mask unit (87 nets at LANES=1), BIST (30), control
+and status (30), clk and rst_n, about 150 nets, with the bank gaps at 10 um.
 
-* Centre corridor: 79.84 / 0.48 = 166 tracks per layer, 332 on Metal2 and
-  Metal4, so 150 nets use 45% of them (195 nets and 59% at LANES=2).
-* End corridors: 150 / 0.48 = 312 tracks per layer, 625 on both. The east one
-  carries the drain to the writeback (about 60 nets, 10%).
+The release run routed that floorplan with no global-routing overflow, but the
+detailed router then took nets between the central region and the channel
+around the macro band: 178 nets ran over 500 um longer than their bounding box,
+the worst 2 to 4 mm, all of them crossing level 1 between x = 1,150 and 2,100 um
+on the die. The extra wire reached 436 fF on a sg13g2_nor3_1 (8.3 ns slew) and
+581 fF on a clock buffer, and gave the worst setup paths of that run. Nets also
+cross in larger numbers than planned, because the clock tree, the hold delay
+cells and the repair buffers of the channel's logic use the same paths.
+
+* Centre corridor: 240.16 / 0.48 = 500 tracks per layer. After the router's
+  layer adjustments (0.65 on Metal2, 0.15 on Metal4) that is 175 + 425 = 600
+  tracks, against about 180 at 80 um.
+* Bank gaps: 120.16 um each, 250 tracks per layer, so a net that leaves the
+  central region east or west of the centre has a crossing within about 600 um.
+  u_bin and u_mask lie under the gaps, so such a net passes beside them first.
+* End corridors: 150 / 0.48 = 312 tracks per layer. The east one carries the
+  drain to the writeback (about 60 nets).
 * Over a macro row Metal5 offers 118.78 / 0.42 = 282 horizontal tracks, less the
   supply straps below.
 
@@ -651,13 +666,19 @@ the spi_cs_n reset is blocked, and scan_en enables every clock gate.
 * Eight chains, balanced to within one flop, stitched by placement. Chain i
   enters on link_d[i] and leaves on raster_d[i].
 * A lockup latch (sg13g2_dllrq_1) follows the last flop of a clock branch
-  wherever a chain passes to another branch.
+  wherever a chain passes to another branch of the same edge. From a
+  rising-edge to a falling-edge flop the capture is half a cycle away already,
+  and a latch there would pass the bit at the capturing edge (the release run
+  missed hold by 1.2 ns in shift mode on such a latch before link_rx).
 * The raster divider, which runs on the falling edge, ends its chain, so only
   one half-cycle path (25 ns at 50 ns) is added. No chain ends on a
   synchronizer's first stage.
 * Shift runs at 20 MHz with scan_en free, so capture is timed as well. The
-  tester's 20 ns input and 5 ns output budgets leave the chip 30 ns for an
-  input and 20 ns for the divider's output, which leaves on the falling edge.
+  tester drives inputs 5 to 10 ns after its rising edge and strobes outputs
+  10 ns before the next one. That leaves 15 ns for scan_en into a falling-edge
+  flop and for the divider's output, which leaves on the falling edge, through
+  the 30 mA pad (about 4 ns into 8 pF). With 20 ns budgets the release run
+  missed both, by 1.2 and 5.4 ns.
 
 The placed design has 7,861 flops in chains of 982 and 983 flops with 260
 lockup latches (release run), so a load takes 983 x 50 ns = 49 us. The spare

@@ -14,15 +14,16 @@ source constraints/raster.sdc
 
 # SCAN ENABLE
 set_input_delay -clock core_clk 0.0 [get_ports scan_en]
-# scan_en changes only in shift mode, where core_clk runs at 50 ns (the shift mode's constraints
-# time it so). The flow runs at 7.5 ns, so its setup from scan_en gets six core periods (45 ns);
-# hold stays on the launch edge so that shift paths get hold repair.
-set_multicycle_path -setup 6 -from [get_ports scan_en]
-set_multicycle_path -hold 5 -from [get_ports scan_en]
-# The scan data pins are read only while scan_en is high, in shift mode, so the same holds for
-# paths into them. Their hold stays on the launch edge.
-set_multicycle_path -setup 6 -to [get_pins -hierarchical */SCD]
-set_multicycle_path -hold 5 -to [get_pins -hierarchical */SCD]
+# scan_en changes only in shift mode, where core_clk runs at 50 ns and the tester drives it by
+# 10 ns, so a falling-edge flop has 15 ns. The flow runs at 7.5 ns and gives it two core periods
+# (11.25 ns to a falling-edge flop). Hold stays on the launch edge so that shift paths get hold
+# repair.
+set_multicycle_path -setup 2 -from [get_ports scan_en]
+set_multicycle_path -hold 1 -from [get_ports scan_en]
+# The scan data pins are read only while scan_en is high, in shift mode, where a path into a
+# falling-edge flop has 25 ns. The flow gives them three core periods (18.75 ns on that path).
+set_multicycle_path -setup 3 -to [get_pins -hierarchical */SCD]
+set_multicycle_path -hold 2 -to [get_pins -hierarchical */SCD]
 
 # RASTER CLOCK BEFORE THE TREE
 # With ideal clocks the forwarded raster_clk has no latency, although the real one arrives

@@ -22,9 +22,9 @@ CELL_AREA_UM2 = 850000.0           # cells, scan flops and spares at global plac
 
 # MACRO BAND
 CHANNEL = 215.0                    # between the two level rows, pins facing it
-CENTRE_CORRIDOR = 80.0
+CENTRE_CORRIDOR = 240.0
 END_CORRIDOR = 150.0
-BANK_GAP = 10.0
+BANK_GAP = 120.0
 HANG_GAP = 10.0                    # level 1 row to u_bin and u_mask
 HALO = 10.0
 CHANNEL_DENSITY = 0.60

@@ -114,9 +114,11 @@ for {set i 0} {$i < $chain_count} {incr i} {
   foreach inst [lindex $chains $i] {
     set clock [[$inst findITerm CLK] getNet]
     set branch [clock_branch $clock]
-    if {$previous_branch ne {} && $branch ne $previous_branch} {
-      # A lockup latch on the launching branch's clock holds the bit for half a cycle, so a
-      # late branch cannot take the new value.
+    # A lockup latch on the launching branch's clock holds the bit for half a cycle, so a late
+    # branch cannot take the new value. Between a rising-edge and a falling-edge flop the capture
+    # is half a cycle away already, and a latch there would pass the bit at the capturing edge.
+    if {$previous_branch ne {} && $branch ne $previous_branch
+        && [lindex $branch 1] == [lindex $previous_branch 1]} {
       lassign [centre $inst] x y
       set latch [new_cell sg13g2_dllrq_1 scan_lockup_$lockups $x $y]
       set tie [new_cell sg13g2_tiehi scan_lockup_tie_$lockups $x $y]

@@ -101,8 +101,8 @@ load_ff = 8000
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [5.0, 20.0]
-output_ns = [0.0, 20.0]
+input_ns = [5.0, 10.0]
+output_ns = [0.0, 10.0]
 load_ff = 8000
 
 # SCAN
