@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG = signoff/firebug.toml
 PLACED_GP = build/flow/results/ihp-sg13g2/firebug/base/3_3_place_gp.odb
 
-.PHONY: test test-steps bench coverage mutants units model early cases signoff
+.PHONY: test test-steps bench coverage mutants units model early cases signoff signoff-run signoff-drain netlist-sims own-checks-test
 
 # CI
 TEST_STEPS = mutants coverage units flow-ci early
@@ -36,7 +36,15 @@ cases:
 # SIGN-OFF
 # The layout is built first. Every later step runs even when one before it fails, so that a single
 # run lists every class of miss; the target fails if any step failed.
-SIGNOFF_STEPS = chip-gds signoff-run signoff-drain netlist-sims own-layout-checks
+SIGNOFF_STEPS = chip-gds signoff-run signoff-drain netlist-sims own-layout-checks own-checks-test
+
+# Each own check must fail on its planted fault; the density deck must fail on the unfilled chip.
+own-checks-test:
+	@status=0; \
+	$(MAKE) --no-print-directory own-layout-checks-test || status=1; \
+	$(MAKE) --no-print-directory -f tests/netlist/Makefile netlist-sims-test || status=1; \
+	$(MAKE) --no-print-directory chip-gds-test || status=1; \
+	exit $$status
 
 signoff: finish
 	@failed=""; for step in $(SIGNOFF_STEPS); do \

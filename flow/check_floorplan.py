@@ -216,6 +216,12 @@ def main():
         check(len(pads) == 1, "port %s does not reach exactly one pad" % bterm.getName())
         check(bterm.getFirstPinPlacementStatus() != "NONE", "port %s has no pin" % bterm.getName())
 
+    # NAMES
+    # Verilog gives cells and nets one name space, so a netlist with a cell and a net of one name
+    # cannot be read back.
+    clashes = sorted(set(i.getName() for i in block.getInsts()) & set(n.getName() for n in block.getNets()))
+    check(not clashes, "%d cells share their name with a net: %s" % (len(clashes), " ".join(clashes[:5])))
+
     # SCAN CHAINS
     scan_en = net_of(block, "u_pad_scan_en", "p2c")
     test_mode = net_of(block, "u_pad_test_mode", "p2c")

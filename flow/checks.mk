@@ -1,5 +1,6 @@
 LAYOUT_CHECKS = build/layout-checks
 LAYOUT_ODB ?= $(FLOW_RESULTS)/6_final.odb
+LAYOUT_DEF ?= $(FLOW_RESULTS)/6_final.def
 SIGNOFF_RUN ?= build/signoff/firebug
 DRAIN_RUN ?= build/signoff/firebug-drain
 TECH_LEF = $(PLATFORM_DIR_IHP)/lef/sg13g2_tech.lef
@@ -13,6 +14,7 @@ own-layout-checks:
 	$(OPENROAD_PYTHON) flow/check_spares.py $(LAYOUT_ODB) || status=1; \
 	$(OPENROAD_PYTHON) flow/check_decap.py $(LAYOUT_ODB) || status=1; \
 	$(OPENROAD_PYTHON) flow/check_power.py $(LAYOUT_ODB) $(SIGNOFF_RUN) $(DRAIN_RUN) $(TECH_LEF) || status=1; \
+	python3 flow/check_route_layers.py $(LAYOUT_DEF) || status=1; \
 	exit $$status
 
 # Each check must fail on a planted fault, for the planted reason.
@@ -46,3 +48,7 @@ own-layout-checks-test: $(LAYOUT_ODB)
 	! $(OPENROAD_PYTHON) flow/check_power.py $< $(LAYOUT_CHECKS)/power_case/good $(LAYOUT_CHECKS)/power_case/good $(TECH_LEF) \
 	  > $(LAYOUT_CHECKS)/power_peak_as_drain.log 2>&1
 	grep -q '^CHECK FAIL power the drain run .* does not count a window of its own' $(LAYOUT_CHECKS)/power_peak_as_drain.log
+
+	sed 's/ROUTED Metal3/ROUTED TopMetal1/' $(LAYOUT_DEF) > $(LAYOUT_CHECKS)/route_layers_fault.def
+	! python3 flow/check_route_layers.py $(LAYOUT_CHECKS)/route_layers_fault.def > $(LAYOUT_CHECKS)/route_layers.log 2>&1
+	grep -q '^CHECK FAIL route_layers .* use layers above Metal5' $(LAYOUT_CHECKS)/route_layers.log

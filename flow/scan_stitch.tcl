@@ -122,8 +122,8 @@ for {set i 0} {$i < $chain_count} {incr i} {
       lassign [centre $inst] x y
       set latch [new_cell sg13g2_dllrq_1 scan_lockup_$lockups $x $y]
       set tie [new_cell sg13g2_tiehi scan_lockup_tie_$lockups $x $y]
-      set tie_net [new_net scan_lockup_tie_$lockups]
-      set latch_net [new_net scan_lockup_$lockups]
+      set tie_net [new_net scan_lockup_high_$lockups]
+      set latch_net [new_net scan_lockup_out_$lockups]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm GATE_N] connect $previous_clock

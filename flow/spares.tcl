@@ -151,7 +151,7 @@ for {set column 0} {$column < $columns} {incr column} {
       set tie_name [expr {$level ? "tiehi" : "tielo"}]
       set pin [expr {$level ? "L_HI" : "L_LO"}]
       for {set index 0} {[set tie [$block findInst ${prefix}_$tie_name$index]] ne "NULL"} {incr index} {
-        set net [odb::dbNet_create $block ${prefix}_$tie_name$index]
+        set net [odb::dbNet_create $block ${prefix}_${tie_name}_out$index]
         [$tie findITerm $pin] connect $net
         dict lappend tie_nets $level $net
       }
