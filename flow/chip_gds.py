@@ -78,16 +78,33 @@ for instance in top.each_inst():
 metals = [  # name, layer, space to metal, space to TRANS, off SRAMs, boxes (size, pitch in um)
     ("Metal1", 8, 1.0, 1.0, True, [(3.0, 4.2), (1.4, 2.0), (1.0, 1.6)]),
     ("Metal2", 10, 1.0, 1.0, True, [(3.0, 4.2), (1.4, 2.0), (1.0, 1.6)]),
-    ("Metal3", 30, 1.0, 1.0, True, [(3.0, 4.6), (1.4, 2.0), (1.0, 1.6)]),
+    ("Metal3", 30, 1.0, 1.0, True, [(3.0, 4.2), (1.4, 2.0), (1.0, 1.6)]),
     ("Metal4", 50, 1.0, 1.0, True, [(3.0, 4.6), (1.4, 2.0), (1.0, 1.6)]),
     ("Metal5", 67, 1.0, 1.0, False, [(3.0, 4.6), (1.4, 2.0), (1.0, 1.6)]),
     ("TopMetal1", 126, 3.1, 4.9, False, [(6.0, 9.1)]),
     ("TopMetal2", 134, 3.1, 4.9, False, [(6.0, 9.1)]),
 ]
 
+# An 800 um density window over the macro band loses up to a third of its area to the SRAMs on
+# the layers they block, so near them those layers first take the widest legal box (MFil.a2
+# allows 5 um) at 0.6 um spacing.
+sram_band = sram_outlines.sized(um(200.0))
+dense_size, dense_pitch = 5.0, 5.6
+
 fill = db.Layout()
 fill.dbu = dbu
 fill_top = fill.create_cell("fill")
+
+
+def place_boxes(region, name, layer, size, pitch):
+    pattern = fill.create_cell(f"{name}_{size}")
+    pattern.shapes(fill.layer(layer, 22)).insert(db.DBox(0, 0, size, size).to_itype(dbu))
+    left = db.Region()
+    fill_top.fill_region(region, pattern.cell_index(), db.DBox(0, 0, size, size).to_itype(dbu),
+                         db.Vector(um(pitch), 0), db.Vector(0, um(pitch)), None, left,
+                         db.Vector(um(pitch - size), um(pitch - size)), None)
+    return left
+
 
 for name, layer, space, trans_space, sram_keep_out, boxes in metals if not args.no_metal_fill else []:
     tiles = db.TilingProcessor()
@@ -124,20 +141,18 @@ for name, layer, space, trans_space, sram_keep_out, boxes in metals if not args.
     tiles.execute(f"{name} fill area")
     allowed.merge()
 
-    target = fill.layer(layer, 22)
     remaining = allowed
+    if sram_keep_out:
+        near = allowed & sram_band
+        left = place_boxes(near, name, layer, dense_size, dense_pitch)
+        remaining = left + (allowed - near.sized(um(dense_pitch - dense_size)))
     for size, pitch in boxes:
-        pattern = fill.create_cell(f"{name}_{size}")
-        pattern.shapes(target).insert(db.DBox(0, 0, size, size).to_itype(dbu))
-        left = db.Region()
-        fill_top.fill_region(remaining, pattern.cell_index(), db.DBox(0, 0, size, size).to_itype(dbu),
-                             db.Vector(um(pitch), 0), db.Vector(0, um(pitch)), None, left,
-                             db.Vector(um(pitch - size), um(pitch - size)), None)
-        remaining = left
+        remaining = place_boxes(remaining, name, layer, size, pitch)
 
     # fill_region picks its own origin for each polygon, off the 5 nm grid. Snapping moves a
     # box by 2 nm at most and keeps its size, within the margins above.
     fill_top.flatten(-1, True)
+    target = fill.layer(layer, 22)
     boxes = db.Region(fill_top.shapes(target)).snapped(um(0.005), um(0.005))
     fill_top.shapes(target).clear()
     fill_top.shapes(target).insert(boxes)

@@ -8,3 +8,6 @@ flow-base-3-cts,flow_cts_trial.rst,clock tree,-0.29,-1.54,0.05,,,,slow corner al
 flow-base-4,flow_lanes1.rst,placement repair,-1.74,,0.01,,,1618229,LANES=1; die 3990x1600; 53% at global placement; core_clk WNS -1.47 (E5 net on a slow gate)
 flow-base-5,flow_lanes1.rst,placement repair,-2.31,,0.00,,,1623200,SLEW_MARGIN 40 and raster latency estimate; 45-buffer rebuffer chain behind e3_multiply
 flow-base-6,flow_lanes1.rst,placement repair,-2.02,-28.43,0.00,,,1622901,e3_colour_w registered; core_clk WNS -0.09 TNS -0.47; raster outputs -2.02 before the tree
+flow-base-7,,placement repair,-2.02,-28.43,0.00,,,1622901,repeat of flow-base-6 with this session's checkout; same figures
+flow-base-7-cts,,clock tree,-0.20,-0.50,0.05,,,1748089,slow corner alone after the tree; 5 buffers of macro clock lead; 56 chained rebuffers removed; 90 hold cells
+release-1,flow_release1.rst,sign-off,-5.77,-444.0,-1.22,0,8,1088479,make signoff at 76e2516; die 4010x1600; 53.5% at GP; DRT 0 violations; 178 nets detoured over 500 um; signoff 16 passed 14 failed
