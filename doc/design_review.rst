@@ -69,8 +69,8 @@ their names.
    * - B1
      - With pad rows 140 um in, the south row needs 3.52 mm, and a 3.5 x 1.45 mm die left too little core.
      - high
-     - The die is now 3,990 x 1,600 um with a core of 3,279 x 888 um, sized from the measured cell area at 53% and fixed at RTL freeze.
-     - Run records flow_placed and flow_lanes1. flow/check_floorplan.py in CI.
+     - The die is 4,010 x 1,600 um with a core of 3,300 x 888 um, sized from the measured cell area at 53% and fixed at RTL freeze.
+     - Run records flow_lanes1 and flow_release1 (53.5% at global placement). flow/check_floorplan.py in CI.
    * - B2
      - A one-stage blend did not fit the 6.2 ns left after uncertainty, flop overhead and OCV at the slow corner.
      - high
@@ -85,7 +85,7 @@ their names.
      - The budget left out the mask products and about 1,100 hold delay cells at the macro inputs.
      - medium
      - Macros clocked 0.8 ns early, units re-budgeted, core sized from measured area.
-     - Run record cell_count and signoff size. Fast-corner hold in signoff slack. Channel density in run records flow_placed and flow_lanes1.
+     - Run record cell_count and signoff size. Fast-corner hold in signoff slack. Channel density in run records flow_placed and flow_lanes1. Run record flow_release1: 1,311 hold cells after the tree, 424 of them at macro inputs.
    * - B5
      - No kit output pad is rated for 8 pF at the slow corner (2.6 pF for the 30 mA pad).
      - medium
@@ -121,3 +121,48 @@ held and were fixed in the plan.
      - A pixel two cycles behind its own update loaded its operand on the edge that loads the history, and took a stale value.
      - The pixel waits two cycles at distance one and one cycle at distance two.
      - rmw_loop.m. Bench run review, same-pixel followers at distances one to three.
+
+Changes after the first release run
+-----------------------------------
+
+The first release run (run record flow_release1) led to four changes of the plan:
+a centre corridor of 240 um and bank gaps of 120 um, tester budgets of 10 ns in
+shift mode, no lockup latch from a rising-edge to a falling-edge flop, and spare
+flops on core_clk. A review of the changed plan worked cases through them and
+found these faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - C1
+     - u_bin (836 to 1,621 um on the die) covers the b0/b1 gap (1,168 to 1,288 um) from below, and u_mask the b2/b3 gap. A net from (1,400, 600) to the channel at (1,400, 1,000) reaches a gap only through the 10 um strip under level 1, about 30 tracks, a detour of at least 666 um.
+     - high
+     - Open. The plan states that the gaps serve only the strip's ends, and the centre corridor carries the crossings. A taller strip is the next floorplan change.
+     - Release-2 detour count (run table).
+   * - C2
+     - Rows survived in the hard-blocked gaps, 31 of them 99.84 um long in each, and decap.tcl placed nothing there, so a 100 um square of rows held no decap.
+     - medium
+     - flow/rows.tcl removes rows inside hard blockages. Release-2 was placed before the fix.
+     - flow/check_decap.py.
+   * - C3
+     - Without the latch, chain 7's nine falling-edge link_rx flops take a bit half a cycle after the last rising flop, so the chain shifts in 981 cycles for 982 flops, and the scan simulation compared against 982.
+     - medium
+     - tests/netlist/netlist.py counts a rising-to-falling step without a latch as no shift stage.
+     - make netlist-sims on the release-2 netlist.
+   * - C4
+     - The scan simulation sampled raster_d 5 ns before the edge while the tester strobes 10 ns before it.
+     - low
+     - The bench samples 10 ns before the edge.
+     - make netlist-sims.
+
+Checked and found sound: die, core and utilization unchanged (53.5%), pad order and
+the clk pad on the corridor's centre line, end strips (the SPI and test pads lie below
+the band), the east corridor for the drain, the corridor's 600 tracks after the
+router's adjustments, the channel at 44% of its area, all 56 spare clusters within
+169 um of every free row point, shift budgets of 15 ns on the half-cycle paths, and the
+spare flops on the register tree.

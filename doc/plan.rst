@@ -502,7 +502,7 @@ at about 20.6 um2 and about 1,100 hold delay cells of 16.3 um2) needed 0.296 /
 units measure 9,831 cells, 0.19 mm2 at the chip's mean of 19.3 um2. Grown by
 the 1.35 times from synthesis to global placement (615,971 to 830,000 um2) and
 with the hold cells (0.018 mm2), they need about 0.27 mm2 of the channel's
-0.215 x 2.485 = 0.534 mm2, or 51%, under the cap of 60%. We keep 215 um and
+0.215 x 2.866 = 0.616 mm2, or 44%, under the cap of 60%. We keep 215 um and
 check the density in each placement record. Every bank's pins face the channel, so the bank
 buses leave the macros straight into it.
 
@@ -526,9 +526,15 @@ cells and the repair buffers of the channel's logic use the same paths.
 * Centre corridor: 240.16 / 0.48 = 500 tracks per layer. After the router's
   layer adjustments (0.65 on Metal2, 0.15 on Metal4) that is 175 + 425 = 600
   tracks, against about 180 at 80 um.
-* Bank gaps: 120.16 um each, 250 tracks per layer, so a net that leaves the
-  central region east or west of the centre has a crossing within about 600 um.
-  u_bin and u_mask lie under the gaps, so such a net passes beside them first.
+* Bank gaps: 120.16 um each, 250 tracks per layer. u_bin and u_mask lie under
+  the gaps and are wider than a half band, so from the central region a gap is
+  reached only through the 10 um strip between them and level 1 (about 30
+  tracks after the adjustments). The gaps serve nets between the channel and
+  the strip's ends; nets from the central region cross at the centre corridor
+  or the end corridors. A taller strip (HANG_GAP) would open them and is not
+  yet tried.
+* Rows inside the gaps and strips are removed (flow/rows.tcl), because nothing
+  may be placed there and they would count as rows without decap.
 * End corridors: 150 / 0.48 = 312 tracks per layer. The east one carries the
   drain to the writeback (about 60 nets).
 * Over a macro row Metal5 offers 118.78 / 0.42 = 282 horizontal tracks, less the

@@ -86,9 +86,10 @@ metals = [  # name, layer, space to metal, space to TRANS, off SRAMs, boxes (siz
 ]
 
 # An 800 um density window over the macro band loses up to a third of its area to the SRAMs on
-# the layers they block, so near them those layers first take the widest legal box (MFil.a2
-# allows 5 um) at 0.6 um spacing.
+# the layers they block. Within 200 um of them those layers therefore keep only 0.5 um from
+# drawn metal (MFil.c asks 0.42 um) and first take the widest legal box (MFil.a2 allows 5 um).
 sram_band = sram_outlines.sized(um(200.0))
+near_space = 0.5
 dense_size, dense_pitch = 5.0, 5.6
 
 fill = db.Layout()
@@ -96,14 +97,17 @@ fill.dbu = dbu
 fill_top = fill.create_cell("fill")
 
 
+# fill_region hands a polygon that takes no box at all to its last argument, not to the remaining
+# parts, so both go on to the next box size.
 def place_boxes(region, name, layer, size, pitch):
     pattern = fill.create_cell(f"{name}_{size}")
     pattern.shapes(fill.layer(layer, 22)).insert(db.DBox(0, 0, size, size).to_itype(dbu))
     left = db.Region()
+    too_small = db.Region()
     fill_top.fill_region(region, pattern.cell_index(), db.DBox(0, 0, size, size).to_itype(dbu),
                          db.Vector(um(pitch), 0), db.Vector(0, um(pitch)), None, left,
-                         db.Vector(um(pitch - size), um(pitch - size)), None)
-    return left
+                         db.Vector(um(pitch - size), um(pitch - size)), too_small)
+    return left + too_small
 
 
 for name, layer, space, trans_space, sram_keep_out, boxes in metals if not args.no_metal_fill else []:
@@ -117,6 +121,7 @@ for name, layer, space, trans_space, sram_keep_out, boxes in metals if not args.
     border = max(margin for source, margin in sources) + 1.0
     tiles.tile_border(border, border)
     terms = []
+    near_terms = []
     iterators = []
     for (source_layer, datatype), margin in sources:
         index = layout.find_layer(source_layer, datatype)
@@ -129,23 +134,29 @@ for name, layer, space, trans_space, sram_keep_out, boxes in metals if not args.
         source = f"s{source_layer}_{datatype}"
         tiles.input(source, iterator)
         terms.append(f"{source}.sized({um(margin)})")
+        near_terms.append(f"{source}.sized({um(near_space if margin == space else margin)})")
 
     # The tiling processor keeps no reference to a region input, so the names below must live
     # until execute() has returned.
     sram_keep = sram_outlines.sized(um(space)) if sram_keep_out else db.Region()
+    band = sram_band if sram_keep_out else db.Region()
+    band_edge = band.sized(um(dense_pitch - dense_size))
     tiles.input("area", fill_area)
     tiles.input("sram", sram_keep)
+    tiles.input("band", band)
+    tiles.input("band_edge", band_edge)
     allowed = db.Region()
+    near = db.Region()
     tiles.output("allowed", allowed)
-    tiles.queue(f"_output(allowed, (area & _tile) - sram - ({' + '.join(terms)}))")
+    tiles.output("near", near)
+    tiles.queue(f"_output(allowed, (area & _tile) - sram - band_edge - ({' + '.join(terms)}))")
+    tiles.queue(f"_output(near, (area & band & _tile) - sram - ({' + '.join(near_terms)}))")
     tiles.execute(f"{name} fill area")
     allowed.merge()
+    near.merge()
 
-    remaining = allowed
-    if sram_keep_out:
-        near = allowed & sram_band
-        left = place_boxes(near, name, layer, dense_size, dense_pitch)
-        remaining = left + (allowed - near.sized(um(dense_pitch - dense_size)))
+    remaining = allowed + place_boxes(near, name, layer, dense_size, dense_pitch)
+    allowed += near
     for size, pitch in boxes:
         remaining = place_boxes(remaining, name, layer, size, pitch)
 

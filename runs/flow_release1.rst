@@ -52,8 +52,9 @@ parasitics          667 nets with partial parasitics, the same name clashes (a
                     net's nodes and a cell's pins share a prefix in the SPEF)
 slack               func setup -5.77 ns at the slow corner (528 endpoints, -444 ns),
                     recovery -2.19 ns (440 endpoints), func hold -0.34 ns at the
-                    fast corner (31 endpoints, scan data pins), shift output
-                    -5.44 ns and shift hold -1.22 ns
+                    fast corner (31 endpoints, scan data pins), shift setup
+                    -1.23 ns (scan_en into the falling-edge divider), shift
+                    output -5.44 ns and shift hold -1.22 ns
 clocks              port skew 0.91 ns at the raster word registers (0.5 allowed),
                     0.85 ns at the link capture flops (0.6), clock slew 354 ps
                     on 3 pins at the typical corner (150)

@@ -8,7 +8,7 @@ module tb_scan_shift;
   localparam int CHAINS = 8;
   localparam real PERIOD = 50.0;
   localparam real DRIVE_DELAY = 10.0;     // tester changes link_d 10 ns after the rising edge
-  localparam real SAMPLE_AHEAD = 5.0;     // and samples raster_d 5 ns before the next one
+  localparam real SAMPLE_AHEAD = 10.0;    // and samples raster_d 10 ns before the next one
   localparam int LONGEST = 1100;          // room for a broken chain longer than traced
   localparam int HEADER = 24;
   localparam int CYCLES = HEADER + 2 * LONGEST;
