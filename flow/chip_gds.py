@@ -165,6 +165,10 @@ for name, layer, space, trans_space, sram_keep_out, boxes in metals if not args.
     fill_top.flatten(-1, True)
     target = fill.layer(layer, 22)
     boxes = db.Region(fill_top.shapes(target)).snapped(um(0.005), um(0.005))
+
+    # Boxes in neighbouring polygons of the fill area can meet closer than 0.42 um (MFil.b) at a
+    # corner, so both boxes of such a pair are dropped.
+    boxes = boxes.not_interacting(boxes.space_check(um(0.42)).edges())
     fill_top.shapes(target).clear()
     fill_top.shapes(target).insert(boxes)
     print(f"{name}: fill area {mm2(allowed):.3f} mm2, fill {mm2(db.Region(fill_top.shapes(target))):.3f} mm2, "
