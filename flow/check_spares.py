@@ -104,6 +104,11 @@ def main():
                     if net is not None:
                         problems.append("%s/%s drives %s" % (inst.getName(), iterm.getMTerm().getName(), net.getName()))
                     continue
+                # A spare flop's clock hangs on the clock tree, every other input on a tie cell.
+                if sequential and iterm.getMTerm().getName() == "CLK":
+                    if net is None or net.getSigType() != "CLOCK" and not net.getName().startswith("clknet"):
+                        problems.append("%s/CLK is not on the clock tree" % inst.getName())
+                    continue
                 driver = None if net is None else net.getFirstOutput()
                 if driver is None or not is_tie(driver.getInst()) or driver.getInst() not in cells:
                     problems.append("%s/%s is not tied in its cluster" % (inst.getName(), iterm.getMTerm().getName()))
