@@ -217,8 +217,9 @@ pins are given the same lead (flow/pre_place_repair.tcl). The constraints are
 read again once the tree is built, so the port budgets follow it.
 
 The five buffers are faster at the fast corner, where hold is also checked, and
-the release run still placed 351 delay cells on A_DIN and 73 on the other macro inputs, out
-of 1,311 hold cells in all. The plan's estimate without the lead was about
+release-1 still placed 351 delay cells on A_DIN and 73 on the other macro inputs,
+out of 1,311 hold cells in all. With the wider corridors of release-2 the tree
+stage placed 720 hold cells and the global-route stage 231 more. The plan's estimate without the lead was about
 1,100 at the macro inputs.
 
 Link capture
@@ -614,7 +615,10 @@ density limit. We estimate the drop at 100 mA per rail as follows.
 * Metal1 rails between stacks 60 um apart drop 0.06 mV.
 
 That gives about 2 mV, or 0.17%, at 100 mA, which is 2.1 times the current at
-1.25 times the estimated peak. The vias and pads are still to add. TopMetal1
+1.25 times the estimated peak. Release-2 measured 0.997% (12.0 mV) in the peak
+window at 100.3 mW, over six times this estimate, and 2.18% at the composed
+peak (flow/check_power.py), so the vias, the pads and the Metal1 rails, which
+the estimate left out, carry most of the drop. The vias and pads are still to add. TopMetal1
 and TopMetal2 need a density of 25% in every 200 um window, above what the
 straps cover (13%), and the flow's fill makes up the rest.
 
@@ -686,9 +690,12 @@ the spi_cs_n reset is blocked, and scan_en enables every clock gate.
   the 30 mA pad (about 4 ns into 8 pF). With 20 ns budgets the release run
   missed both, by 1.2 and 5.4 ns.
 
-The placed design has 7,861 flops in chains of 982 and 983 flops with 260
-lockup latches (release run), so a load takes 983 x 50 ns = 49 us. The spare
-flops stay out of the chains.
+The placed design has 7,861 flops in chains of 982 and 983 flops with 259
+lockup latches (release-2), so a load takes 983 x 50 ns = 49 us. Chain 7 ends
+with the nine falling-edge link_rx flops, a lockup and the divider, and shifts
+in 981 cycles for its 982 flops, because its falling-edge flops take each bit
+half a cycle after the last rising-edge one. The spare flops stay out of the
+chains.
 
 Memory BIST
 -----------

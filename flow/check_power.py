@@ -30,7 +30,7 @@ def core_power(folder):
     try:
         with open(path) as stream:
             check = json.load(stream)["checks"]["power"]
-        figures = check["figures"]
+        figures = {name: entry["value"] for name, entry in check["figures"].items()}
         power = figures["power_mw"] - figures.get("pad_power_mw", 0.0)
     except (OSError, KeyError, TypeError, ValueError) as error:
         fail("no power figures in %s (%s)" % (path, error))

@@ -148,6 +148,16 @@ reason = "Gray count of granted credits, core_clk to link_clk."
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core.u_link_rx.credit_count[7]", "u_core.u_link_rx.write_pointer[3]"]
+reason = "Top bits of the credit Gray count and of the byte FIFO's Gray write pointer. A Gray code's top bit equals the binary count's, so synthesis keeps one register for both, under the binary name."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clock_reset.capture_reset"]
+reason = "The soft link reset, held in core_clk, asserts the link domain's reset asynchronously and is released through that domain's two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_core.u_clock_reset.hold_request", "u_core.u_clock_reset.u_link_hold_sync.sync_stage"]
 reason = "Soft reset handshake: the request into the link domain and its acknowledge back."
 
@@ -165,3 +175,8 @@ reason = "Request and response words are held until the other side's synchronize
 scheme = "synchroniser"
 from = ["raster_ready"]
 reason = "The engine's ready is asynchronous and synchronized in the writeback."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Scan lockup latches (sg13g2_dllrq_1, reset tied high) hold a scan bit for half a cycle where a chain passes to another clock branch of the same edge. They lie only on the scan path and carry no functional data."

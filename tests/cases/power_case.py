@@ -22,7 +22,7 @@ def um(value):
 
 def report(path, power_mw, pad_mw, window):
     os.makedirs(path, exist_ok=True)
-    power = {"figures": {"power_mw": power_mw, "pad_power_mw": pad_mw}, "notes": [window]}
+    power = {"figures": {"power_mw": {"value": power_mw}, "pad_power_mw": {"value": pad_mw}}, "notes": [window]}
     with open(os.path.join(path, "report.json"), "w") as stream:
         json.dump({"checks": {"power": power}}, stream, indent=1)
 

@@ -8,7 +8,7 @@ mask), and streams the finished tile to the print engine at one pixel every four
 It is one flat core of about 32,000 cells and ten SRAMs in a 57-pad ring on IHP SG13G2, clocked
 at 133.3 MHz (7.5 ns).
 
-![Routed chip](runs/flow_release1.png)
+![Routed chip](runs/flow_release2.png)
 
 The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets) and
 `doc/interface.rst` (pins, records, registers and arithmetic, enough to verify from); the review
@@ -17,37 +17,43 @@ findings and their tests are in `doc/design_review.rst`.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit a60a5c0 (see RTL freeze in
-`doc/plan.rst`): standard cells measure 858,663 um2 at global placement, spares included, and
+`doc/plan.rst`): standard cells measure 858,220 um2 at global placement, spares included, and
 with 709,468 um2 of macros they fill the frozen core of 3,299.52 x 888.30 um (die 4,010 x 1,600
-um) to 53.5%. One `make signoff` from a clean checkout (release-1, runs/flow_release1.rst) has
-taken the chip to a GDS with seal ring and fill and run `signoff` in every mode and corner:
-SIGNOFF FAIL, 16 checks passed and 14 failed. Every miss is listed in `signoff/pending`. The
-floorplan, scan and naming faults that it found are fixed in the flow since then, and a second
-run has not completed yet.
+um) to 53.5%.
+
+The chip has gone twice from a clean checkout to a GDS with seal ring and fill, each time with
+a full `signoff run` in every mode and corner. The first `make signoff` (release-1,
+runs/flow_release1.rst) ended with 16 checks passed and 14 failed, and showed nets detoured
+round the macro band, a netlist that Yosys could not read and a lockup before a falling-edge
+flop. The second run (release-2, runs/flow_release2.rst) carried those fixes and ended with
+SIGNOFF FAIL, 23 checks passed and 6 failed, DRC and LVS clean. What still fails stands in
+`signoff/pending` with its figure.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
 | Cells | about 31,000 | 31,972 at synthesis (LANES=1) | runs/cell_count.rst | 9126514 |
 | Tile period | at most 4,096 core cycles | 4,096 | bench `+test=workload` | a60a5c0 |
-| Core utilization | 53% | 53.5% at global placement | release-1 | 76e2516 |
-| Setup, slow corner, all modes | slack at least 0 | -5.77 ns (func), -5.44 ns (shift output) | release-1 | 76e2516 |
-| Hold, slow and fast corners | slack at least 0 | -0.34 ns (func, fast), -1.22 ns (shift, slow) | release-1 | 76e2516 |
-| Static IR drop at 1.25 x peak | at most 2% | not measured (signoff's power stopped on the netlist) | release-1 | 76e2516 |
-| Current density | under 70% of LEF DC limits | not measured, as above | release-1 | 76e2516 |
-| Decap | at least 4% of row area, no 100 um square without | 5.12%, at least 8 cells in every square | release-1 | 76e2516 |
-| Spares | at least 1.5% of cell area, every flop within 200 um | 1.83%, farthest flop 161.7 um | release-1 | 76e2516 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | release-1 | 76e2516 |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | release-1 | 76e2516 |
-| DRC | clean | 8 density windows (M2Fil.h, M3Fil.h) | release-1 | 76e2516 |
-| LVS | clean | clean (26 of 26 items) | release-1 | 76e2516 |
-| Scan, BIST and X simulations on the final netlist | pass | pass | release-1 | 76e2516 |
+| Core utilization | 53% | 53.5% at global placement | release-2 | 14e16bf |
+| Setup, slow corner | slack at least 0 | -1.02 ns (func and bist, 118 endpoints); shift met | release-2 | 14e16bf |
+| Hold, slow and fast corners | slack at least 0 | func and bist met; shift -0.14 ns | release-2 | 14e16bf |
+| Static IR drop in the peak window | at most 1.6% (2% at 1.25 x peak) | 0.997% (12.0 mV) at 100.3 mW | release-2 | 14e16bf |
+| Composed peak and current density | 2% at 1.25 x (peak + drain); under 70% of LEF DC limits | 2.18% (VDD), 2.10% (VSS); Metal1 rail ends at 140 to 147% of the 70% limit | release-2 | 14e16bf |
+| Decap | at least 4% of row area, no 100 um square without | 4.99%, but 312 squares in the bank gaps without | release-2 | 14e16bf |
+| Spares | at least 1.5% of cell area, every flop within 200 um | 1.83%, farthest flop 162.1 um | release-2 | 14e16bf |
+| Mutants | 26 of 30, 14 of 20 in control logic | passed | release-2 | 14e16bf |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | release-2 | 14e16bf |
+| DRC (main rules with density) | clean | clean | release-2 | 14e16bf |
+| LVS | clean | clean | release-2 | 14e16bf |
+| Gate-level bench, equivalence, RTL match | pass | pass | release-2 | 14e16bf |
+| Scan, BIST and X simulations on the final netlist | pass | pass (chain 7 shifts in 981 cycles) | release-2 | 14e16bf |
 | Metal-only ECO, XOR below Metal1 | clean | not done | | |
 
 Timing figures rest on the kit's SRAM Liberty views and on parasitics extracted from the routed
-layout. `signoff`'s routing check counts the ports' TopMetal2 terminals on the kit's bond pads as
-signal routing above Metal5; that item stays open with a 'tool:' reason, and
+layout. The kit's extra DRC rules were not run (`decks.extra_rules = false`, as at a release of
+this size). `signoff`'s routing check counts the ports' TopMetal2 terminals on the kit's bond
+pads as signal routing above Metal5; that item stays open with a 'tool:' reason, and
 `flow/check_route_layers.py` stands in for it (every routed wire on Metal1 to Metal5 in
-release-1). The run table is `runs/runs.csv`.
+release-2). The run table is `runs/runs.csv`, and `runs/signoff.csv` holds release-2's figures.
 
 ## Tools
 
