@@ -7,8 +7,10 @@ chip-gds``, then ``signoff run signoff/firebug.toml -j 8 --record``, the drain
 window's power run, ``make netlist-sims``, the own layout checks and the
 planted-fault tests, as ``make signoff`` runs them. Before chip-gds the fill
 script was taken from b2ca2df (fill over the macro band), and before the
-checks the netlist benches from cf443f6 (chain 7's half-cycle step) and
-flow/check_spares.py from the commit after it. The flow's own inputs were
+checks the netlist benches from cf443f6 (chain 7's half-cycle step),
+flow/check_spares.py from 127b450 and flow/check_power.py from 4033826 (which
+reads signoff's figures as they are written). The planted-fault tests of the
+layout checks passed with those versions. The flow's own inputs were
 those of 14e16bf throughout. Its floorplan is release-1's with a 240 um centre
 corridor and 120 um bank gaps; the rows in the gaps, which flow/rows.tcl now
 removes, were still there.
