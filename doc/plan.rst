@@ -467,14 +467,14 @@ u_lvl0_b0..b3       216.48 to 3,082.88   769.52 to 888.30     R0, pins down into
 u_lvl1_b0..b3       as level 0           435.74 to 554.52     MX, pins up into the channel
 Channel             216.48 to 3,082.88   554.52 to 769.52     Blender lane and bank_if, density
                                                               capped at 60%
-u_bin               480.96 to 1,265.44   306.96 to 425.74     R0, pins down
-u_mask              2,218.08 to 2,634.72 306.96 to 425.74     R0, pins down
+u_bin               480.96 to 1,265.44   276.96 to 395.74     R0, pins down
+u_mask              2,576.16 to 2,992.80 276.96 to 395.74     R0, pins down
 Centre corridor     1,529.60 to 1,769.76 both macro rows      Repeaters only
 Bank gaps           812.96 to 933.12 and both macro rows      No cells
                     2,366.24 to 2,486.40
 End corridors       66.48 to 216.48 and  both macro rows      Repeaters only
                     3,082.88 to 3,232.88
-Central region      0 to 3,299.52        0 to 296.96          link_rx south-west, sort_unit
+Central region      0 to 3,299.52        0 to 266.96          link_rx south-west, sort_unit
                                                               west, mask_unit east, writeback
                                                               south-east
 =================== ==================== ==================== ===================================
@@ -485,9 +485,13 @@ Central region      0 to 3,299.52        0 to 296.96          link_rx south-west
   grid. The band is centred on the core and the die, so the clk pad and the
   centre corridor share the centre line (x = 2,005 um on the die). Level 0 is
   flush with the core's north edge.
-* u_bin and u_mask hang 10 um under the west and east halves of level 1. Their
-  top edges face level 1's pinless edge, and their pins face the sort and mask
-  units.
+* u_bin hangs 40 um under the west half of level 1, across the b0/b1 gap, since
+  it is wider than a bank. u_mask hangs under b3 alone, so that the b2/b3 gap is
+  open from below. The 40 um strip above each is a routing channel without
+  cells, which leads nets from under u_bin to the b0/b1 gap. In release-2 the
+  strip was 10 um and u_mask spanned the b2/b3 gap, and 123 nets detoured over
+  500 um round it (finding C1). Their top edges face level 1's pinless edge,
+  and their pins face the sort and mask units.
 * spi_regs sits at the west end by its pads and the test controls at the east
   end. The end strips outside the corridors take standard cells.
 * Corridors carry soft blockages (repeaters only), gaps between macros carry hard

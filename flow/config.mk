@@ -41,9 +41,9 @@ export TAPCELL_TCL = flow/rows.tcl
 export PDN_TCL = flow/pdn.tcl
 
 # PLACEMENT
-# Repair buffers any net slower than 60% of the library's 2.5 ns slew limit, so that no long
-# net is left on a slow gate at the end of a full-cycle path.
-export SLEW_MARGIN = 40
+# Repair buffers any net slower than 80% of the flow constraints' 1 ns slew limit, so that no
+# long net is left on a slow gate at the end of a full-cycle path.
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0

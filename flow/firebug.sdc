@@ -4,6 +4,12 @@
 set_case_analysis 0 [get_ports test_mode]  ;# functional clocks, resets and outputs
 set_case_analysis 0 [get_ports bist_mode]  ;# memory BIST stays idle
 
+# SLEW LIMIT
+# The macros' pins allow 1 ns, the cells 2.5 ns. One limit for every net keeps repair from
+# leaving long nets on small drivers, such as the reset fanout chains of buf_1 at 1.8 ns that
+# failed recovery in release-2. The flow only; sign-off keeps Liberty's limits.
+set_max_transition 1.0 [current_design]
+
 # CLOCKS AND INTERFACES
 set core_period 7.5
 source constraints/core_clk.sdc

@@ -1,5 +1,6 @@
 FLOW_WORK = build/flow
 FLOW_VARIANT ?= base
+NUM_CORES ?= 8
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/firebug/$(FLOW_VARIANT)
 FLOW_PLACED = $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 FLOW_CHECK_ODB ?= $(FLOW_PLACED)
@@ -13,6 +14,9 @@ PLACE_INPUTS = flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl f
 SLOW_LIBS = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PLATFORM_DIR_IHP)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach size,256x64 256x32 256x48,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+FAST_LIBS = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PLATFORM_DIR_IHP)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach size,256x64 256x32 256x48,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_fast_1p32V_m55C.lib)
 PLATFORM_DIR_IHP = $(FLOW_HOME)/platforms/ihp-sg13g2
 
 .PHONY: synth floorplan place flow-ci flow-early flow-check flow-check-test flow-picture flow-timing
@@ -87,7 +91,7 @@ flow-timing: $(TIMING_ODB)
 	grep -E '^(tns|wns|worst slack|Design area)' $(TIMING_REPORT)
 
 # CLOCK TREE, ROUTING AND FINISH
-CTS_INPUTS = flow/post_cts.tcl flow/decap.tcl
+CTS_INPUTS = flow/post_cts.tcl flow/decap.tcl flow/mode_hold.tcl
 ROUTE_INPUTS = flow/macro_antenna.tcl
 
 $(FLOW_WORK)/cts-$(FLOW_VARIANT).stamp: $(CTS_INPUTS) $(FLOW_WORK)/place-$(FLOW_VARIANT).stamp
@@ -99,8 +103,20 @@ $(FLOW_WORK)/route-$(FLOW_VARIANT).stamp: $(ROUTE_INPUTS) $(FLOW_WORK)/cts-$(FLO
 	touch $@
 
 .PHONY: cts route finish
+# The tree step repairs hold against the flow's constraints only. Each test mode then gets a hold
+# repair of its own on the tree's database, once after each new tree.
 cts: $(FLOW_WORK)/cts-$(FLOW_VARIANT).stamp place
 	$(ORFS) cts
+	$(MAKE) --no-print-directory -f flow/flow.mk $(FLOW_RESULTS)/4_cts_modes.stamp
+
+$(FLOW_RESULTS)/4_cts_modes.stamp: $(FLOW_RESULTS)/4_cts.odb flow/mode_hold.tcl
+	set -e; for mode in shift bist; do \
+	  MODE_ODB=$(FLOW_RESULTS)/4_cts.odb MODE_SDC=constraints/$$mode.sdc SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	    HOLD_SLACK_MARGIN=0.05 DONT_USE_CELLS='sg13g2_IOPad*' \
+	    openroad -no_splash -threads $(NUM_CORES) -exit flow/mode_hold.tcl > $(FLOW_WORK)/mode-hold-$(FLOW_VARIANT)-$$mode.log 2>&1; \
+	  grep -E '^worst slack|RSZ-00(32|46|64)' $(FLOW_WORK)/mode-hold-$(FLOW_VARIANT)-$$mode.log; \
+	done
+	touch $@
 
 route: $(FLOW_WORK)/route-$(FLOW_VARIANT).stamp cts
 	$(ORFS) route

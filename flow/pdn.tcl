@@ -17,8 +17,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {2.0 2.0} \
   -core_offsets {4.5 4.5} -connect_to_pads
-add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
+# The rails stop at the core edge. Joined to the ring, their ends fed the grid from the ring and
+# carried up to 147% of the Metal1 current limit (release-2), so they are fed from the straps
+# alone. The TopMetal1 offset puts a VDD strap 14.76 um inside the west edge and a VSS strap as
+# far inside the east edge.
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 14.76 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -251,6 +251,21 @@ module blend_lane #(
     history_resolve <= {history_resolve[0], e4_resolve};
   end
 
+  // E6 TRANSPORT COPY
+  // The banks take entry 1 from a copy of their own. With one register for both, the placer
+  // pulled entry 1 toward the bank pins across the macro band, and the E5 result ended on a
+  // long wire (release-2, 1.02 ns short at the slow corner). The copy's reset keeps synthesis
+  // from merging it back into entry 1; the banks ignore it while transport_valid is low.
+  logic [47:0] transport_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      transport_word <= '0;
+    end else begin
+      transport_word <= history_data[0];
+    end
+  end
+
   // HAZARD PROBE
   logic [6:0] probe_match;
 
@@ -274,6 +289,6 @@ module blend_lane #(
   assign transport_resolve = history_resolve[1];
   assign transport_row = history_tag[1][9:5];
   assign transport_x = history_tag[1][4:0];
-  assign transport_data = history_data[1];
+  assign transport_data = transport_word;
 
 endmodule

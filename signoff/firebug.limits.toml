@@ -106,3 +106,10 @@ against = "pin"
 [[goal]]
 figure = "bench_tile_cycles"
 max = 4096
+
+# OUTLINE
+# Fixed at RTL freeze: 53% core utilization with the frozen netlist gives a die of 4,010 x 1,600 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 6416000
