@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG = signoff/firebug.toml
 PLACED_GP = build/flow/results/ihp-sg13g2/firebug/base/3_3_place_gp.odb
 
-.PHONY: test test-steps bench coverage mutants units model early cases signoff signoff-run signoff-drain netlist-sims own-checks-test
+.PHONY: restore-dates test test-steps bench coverage mutants units model early cases signoff signoff-run signoff-drain signoff-idle netlist-sims own-checks-test
 
 # CI
 TEST_STEPS = mutants coverage units flow-ci early
@@ -26,6 +26,15 @@ units:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_GP) --out build/signoff/early
 
+# CHECKOUT DATES
+# A new checkout dates every file now, so a kept build/ would restart every stage. This gives each
+# tracked file the date of its last commit, so that make restarts only the stages whose inputs
+# changed since that build.
+restore-dates:
+	git ls-files -z | while IFS= read -r -d '' file; do \
+	  touch -d "@$$(git log -1 --format=%ct -- "$$file")" "$$file"; \
+	done
+
 # MODELS AND CASES
 model:
 	$(MAKE) -C model/murphi
@@ -36,7 +45,7 @@ cases:
 # SIGN-OFF
 # The layout is built first. Every later step runs even when one before it fails, so that a single
 # run lists every class of miss; the target fails if any step failed.
-SIGNOFF_STEPS = chip-gds signoff-run signoff-drain netlist-sims own-layout-checks own-checks-test
+SIGNOFF_STEPS = chip-gds signoff-run signoff-drain signoff-idle netlist-sims own-layout-checks own-checks-test
 
 # Each own check must fail on its planted fault; the density deck must fail on the unfilled chip.
 own-checks-test:
@@ -59,9 +68,13 @@ signoff-run:
 signoff-drain:
 	signoff run signoff/firebug-drain.toml --only power --out build/signoff/firebug-drain
 
+signoff-idle:
+	signoff run signoff/firebug-idle.toml --only power --out build/signoff/firebug-idle
+
 netlist-sims:
 	$(MAKE) --no-print-directory -f tests/netlist/Makefile netlist-sims
 
 include flow/flow.mk
 include flow/checks.mk
 include flow/chip.mk
+include flow/handoff.mk

@@ -28,6 +28,7 @@
       "+test=errors",
       "+test=ready +seed=2",
       "+test=spi",
+      "+test=spi_reset",
       "+test=resets +seed=3 +verilator+rand+reset+2",
       "+test=drain_reset",
       "+test=bist",

@@ -573,7 +573,62 @@ the reset synchronizers pass rst_n straight through, the spi_cs_n reset is
 blocked and every clock gate is enabled by scan_en. The flops form eight chains
 balanced to within one flop. Chain i enters on link_d[i] and leaves on
 raster_d[i]. The tester shifts at 20 MHz with scan_en high and captures with
-scan_en low. It changes link_d and scan_en no later than 20 ns after a rising
-clk edge, samples raster_d 5 ns before the next rising edge, and holds rst_n
+scan_en low. It changes link_d and scan_en between 5 and 10 ns after a rising
+clk edge, samples raster_d 10 ns before the next rising edge, and holds rst_n
 high during shift and capture. The chain lengths and order are given by the
 scan insertion run and recorded in the plan.
+
+Peak power
+----------
+
+The supply targets, a static drop of at most 2% on each rail and current
+density under 70% of the technology LEF's DC limits, hold at 1.25 times peak
+power. The peak that the requirements name, back-to-back multiply spans in a
+soft-masked group while the previous tile drains, cannot occur, because a tile
+that opens a group waits for that drain. The peak is composed instead from three
+windows of the testbench's workload run, each marked by a pair of FIGURE lines.
+
+====== ================================ ==================================================
+Window Markers                          Activity
+====== ================================ ==================================================
+Peak   peak_start_ns, peak_end_ns       Back-to-back multiply spans in a soft-masked
+                                        group, with no drain
+Drain  drain_start_ns, drain_end_ns     The last tile's drain, with no blending
+Idle   idle_start_ns, idle_end_ns       100 to 2,900 core cycles after the workload's
+                                        last step and last raster word, every clock
+                                        running and no link, SPI or raster traffic
+====== ================================ ==================================================
+
+The composed power is the peak window's power plus the drain's own power, which
+is the drain window's power less the idle window's. Pad power is left out of all
+three. The idle window is subtracted because the drain window also holds the
+clock tree, leakage and idle switching that the peak window already counts.
+The static drop and the supply currents of the peak window are scaled by 1.25
+times the composed power over the peak window's power, and the scaled figures
+are held to the two targets.
+
+Metal-only ECO
+--------------
+
+After the metal-only ECO, RASTER_CTRL.word_order resets to 1 instead of 0.
+RASTER_CTRL then reads 16'h0001 after rst_n until it is written, and tiles
+leave with K and Y in word A (the layout for word_order 1 under Raster output)
+until the field is written with 0. Soft resets still leave the field alone.
+Writes, reads and a write in mid-tile behave as before, and no other register,
+pin, mode or timing budget changes.
+
+The field was chosen because it is one bit held in one flop of its own, with
+few loads (its hold multiplexer, the SPI read-back, and the writeback's word
+select and pixel order), and because its value can be observed from outside,
+over SPI and in the raster words.
+
+The flop keeps its place and its reset-to-0 cell (sg13g2_sdfrbpq_1) and holds
+the inverted bit. Two spare sg13g2_inv_2 of the nearest spare cluster, within
+50 um of the flop, do the inversion:
+
+* one between the flop's old D net and its D pin,
+* one from the flop's Q to the old Q net, which keeps every functional load.
+
+The scan path still starts at the flop's own Q, so the chains keep their length
+and order. In shift mode that chain position holds the inverted bit, so a 0
+shifted in reads as word_order 1.

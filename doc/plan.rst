@@ -177,8 +177,10 @@ The peak that the requirements name, back-to-back multiply spans in a
 soft-masked group while the previous tile drains, cannot occur, because a group
 never overlaps a drain. We use a composed peak instead. The workload's peak
 window runs back-to-back multiply spans in a soft-masked group at one pixel a
-cycle, and the drain's power from a drain-only window is added to it. In the
-workload it is 120 spans of 32 pixels, 3,840 pixels or about 3,840 cycles.
+cycle, and the drain's own power is added to it. That is the power of a
+drain-only window less that of an idle window with the same clocks and no
+traffic. In the workload the peak window is 120 spans of 32 pixels, 3,840
+pixels or about 3,840 cycles.
 
 Clocks
 ------
@@ -315,7 +317,11 @@ SPI read data             core to spi      Held until bit 15        100 ns
 raster_ready              pin to core      Level, 2 stages          none
 rst_n release             pin to core,     sync_reset, 2 stages     none
                           link
+rst_n release             pin to spi       Asynchronous reset       7.5 ns
 spi_cs_n release          pin to spi       Asynchronous reset       Recovery, 5 ns
+Core reset release        core to spi      Asynchronous reset,      100 ns
+                                           2 stages for the
+                                           acknowledge
 ========================= ================ ======================== ===============
 
 A Gray bus bounded by the destination period instead would let the credit count,
@@ -620,11 +626,50 @@ density limit. We estimate the drop at 100 mA per rail as follows.
 
 That gives about 2 mV, or 0.17%, at 100 mA, which is 2.1 times the current at
 1.25 times the estimated peak. Release-2 measured 0.997% (12.0 mV) in the peak
-window at 100.3 mW, over six times this estimate, and 2.18% at the composed
-peak (flow/check_power.py), so the vias, the pads and the Metal1 rails, which
-the estimate left out, carry most of the drop. The vias and pads are still to add. TopMetal1
+window at 100.3 mW, over six times this estimate, so the vias, the pads and the
+Metal1 rails, which the estimate left out, carry most of the drop. The vias and pads are still to add. TopMetal1
 and TopMetal2 need a density of 25% in every 200 um window, above what the
 straps cover (13%), and the flow's fill makes up the rest.
+
+Composed peak
+~~~~~~~~~~~~~
+
+The windows and the rule are given in the firebug-tbc interface document
+(Peak power). flow/check_power.py reads the three power runs (make signoff-run,
+signoff-drain and signoff-idle) and fails unless they read one database, count
+disjoint windows of one workload run and pass their own power check. It then
+scales signoff's drop and current map from the peak window by
+1.25 x (peak + drain - idle) / peak, with pad power left out of each term, and
+holds the result to 2% and to 70% of the DC current limits.
+
+Adding the whole drain window instead counts the clock tree (38.5 mW of the
+drain window's 68.1 mW), leakage and idle switching a second time. That gave a
+factor of 2.191 on release-2, which is an error and not a margin. The figures
+below take the peak and drain windows from the release-2 sign-off runs and the
+idle window from a power run over the same release-2 database (same digest)
+with the idle markers in the testbench. Pad power is left out of every row.
+
+=============================== ================== ==================
+Release-2 database              Whole drain added  Drain less idle
+=============================== ================== ==================
+Peak window                     90.37 mW           90.37 mW
+Drain window                    68.05 mW           68.05 mW
+Idle window                     not used           67.25 mW
+Added to the peak               68.05 mW           0.80 mW
+Scale                           2.191              1.261
+VDD drop                        2.18% (26.2 mV)    1.26% (15.1 mV)
+VSS drop                        2.10% (25.2 mV)    1.21% (14.5 mV)
+Worst Metal1 segment, VDD       140% of 70%        80% of 70%
+Worst Metal1 segment, VSS       147% of 70%        84% of 70%
+=============================== ================== ==================
+
+Of the drain's own 0.80 mW, the per-instance power tables put 0.37 mW in the
+four banks of the draining level. Both drops and both densities are now within
+their limits. The script still fails on this database, because two VDD and one
+VSS Metal1 segments of about 0.1 mA in the solver's map lie on no shape that
+the script reads. They run along the short Metal1 stubs of the cells' own
+supply pins (for example in _71665_, an sg13g2_or3_1), which the script does not
+collect as shapes of the net.
 
 Decap
 ~~~~~

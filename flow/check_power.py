@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Run as: openroad -no_splash -python -exit flow/check_power.py DESIGN.odb SIGNOFF_RUN DRAIN_RUN [TECH.lef]
+# Run as: openroad -no_splash -python -exit flow/check_power.py DESIGN.odb SIGNOFF_RUN DRAIN_RUN IDLE_RUN [TECH.lef]
 import csv
 import json
 import os
@@ -16,6 +16,7 @@ DENSITY_SHARE = 0.70
 BIN = 20000
 # Segments under half the limit of the narrowest wire, or of the via with fewest cuts, on their
 # layer are not looked up, so the worst figure is exact from 50% up.
+# Cell pin stubs (0.16 um) now set the Metal1 bound, which keeps the skip safe on them for 3x the lookups.
 SKIP = 0.5
 
 
@@ -24,20 +25,38 @@ def fail(reason):
     sys.exit(1)
 
 
+WINDOW = re.compile(r"activity is counted from (\d+(?:\.\d*)?) to (\d+(?:\.\d*)?) ns of the run's (\d+(?:\.\d*)?)$")
+
+
 def core_power(folder):
-    """Power of one signoff run in mW, pads left out as in its ir check, with the window it names."""
+    """Power of one signoff run in mW, pads left out as in its ir check, with the window that it
+    counted and the database that it read."""
     path = os.path.join(folder, "report.json")
     try:
         with open(path) as stream:
-            check = json.load(stream)["checks"]["power"]
+            report = json.load(stream)
+        check = report["checks"]["power"]
+        status = check["status"]
         figures = {name: entry["value"] for name, entry in check["figures"].items()}
-        power = figures["power_mw"] - figures.get("pad_power_mw", 0.0)
+        power = figures["power_mw"] - figures["pad_power_mw"]
+        notes = list(check.get("notes", []))
+        databases = {name: digest for name, digest in report["inputs"].items() if name.endswith(".odb")}
     except (OSError, KeyError, TypeError, ValueError) as error:
         fail("no power figures in %s (%s)" % (path, error))
+    if status != "pass":
+        fail("the power check of %s did not pass (%s)" % (path, status))
     if not power > 0:
         fail("%s gives a core power of %s mW" % (path, power))
-    window = next((note for note in check.get("notes", []) if "counted from" in note), None)
-    return power, window
+    if not databases:
+        fail("%s names no database among its inputs" % path)
+    counted = [note for note in notes if "counted from" in note]
+    if not counted:
+        fail("%s counts no window of the workload, so it holds the whole run" % path)
+    match = WINDOW.match(counted[0])
+    if match is None:
+        fail("cannot read the window of %s from '%s'" % (path, counted[0]))
+    window = tuple(float(value) for value in match.groups())
+    return {"folder": folder, "power": power, "window": window, "databases": databases}
 
 
 def tech_limits(path):
@@ -90,11 +109,12 @@ def shapes_of(net):
             else:
                 for key in bins(rect):
                     wires.setdefault((box.getTechLayer().getName(),) + key, []).append(rect)
-    # Macro and pad supply pins, and the net's own pins, carry current too.
+    # Supply pins of cells, macros and pads, and the net's own pins, carry current too. The
+    # solver puts nodes on the Metal1 stubs of a cell's supply pin and runs the rail current
+    # through them where a stub meets the rail.
     pins = []
     for iterm in net.getITerms():
-        if iterm.getInst().getMaster().getType() != "CORE":
-            pins += [(layer, (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())) for layer, rect in iterm.getGeometries()]
+        pins += [(layer, (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())) for layer, rect in iterm.getGeometries()]
     for port in net.getBTerms():
         for pin in port.getBPins():
             pins += [(box.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())) for box in pin.getBoxes()]
@@ -140,22 +160,37 @@ def via_cuts(vias, layer, point):
 
 
 def main():
-    if len(sys.argv) not in (4, 5):
-        fail("usage: check_power.py DESIGN.odb SIGNOFF_RUN DRAIN_RUN [TECH.lef]")
-    odb_path, run, drain_run = sys.argv[1:4]
-    lef = sys.argv[4] if len(sys.argv) == 5 else os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
+    if len(sys.argv) not in (5, 6):
+        fail("usage: check_power.py DESIGN.odb SIGNOFF_RUN DRAIN_RUN IDLE_RUN [TECH.lef]")
+    odb_path, run = sys.argv[1:3]
+    lef = sys.argv[5] if len(sys.argv) == 6 else os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
 
     # COMPOSED PEAK
-    # The drain never overlaps the peak window, so its own power from a drain-only window is
-    # added. Drop and currents scale linearly from signoff's solution at the peak, which keeps
-    # the peak's distribution of current over the grid. The drain run's total also counts the
-    # clock and leakage a second time, so the figure errs high.
-    peak, peak_window = core_power(run)
-    drain, drain_window = core_power(drain_run)
-    if drain_window is None or drain_window == peak_window:
-        fail("the drain run %s does not count a window of its own (%s)" % (drain_run, drain_window or "the whole run"))
+    # The drain never overlaps the peak window, so only the power that the drain adds is
+    # composed with the peak. That is the drain window's power less that of the idle window,
+    # which runs the same clocks with no traffic, so the clock tree, leakage and idle
+    # switching are counted once. Drop and currents scale linearly from signoff's solution
+    # at the peak, which keeps the peak's distribution of current over the grid.
+    runs = {role: core_power(folder) for role, folder in zip(("peak", "drain", "idle"), sys.argv[2:5])}
+    for role, entry in runs.items():
+        print("  %s %.3f mW, %.0f to %.0f ns of %.0f (%s)" % ((role, entry["power"]) + entry["window"] + (entry["folder"],)))
+    roles = list(runs)
+    for index, first in enumerate(roles):
+        for second in roles[index + 1:]:
+            one, other = runs[first], runs[second]
+            if one["databases"] != other["databases"]:
+                fail("the %s run %s and the %s run %s read different databases" % (first, one["folder"], second, other["folder"]))
+            if one["window"][2] != other["window"][2]:
+                fail("the %s and %s windows come from workload runs of %.0f and %.0f ns" % (first, second, one["window"][2], other["window"][2]))
+            if one["window"][0] < other["window"][1] and other["window"][0] < one["window"][1]:
+                fail("the %s window of %s overlaps the %s window of %s" % (first, one["folder"], second, other["folder"]))
+    peak = runs["peak"]["power"]
+    drain = runs["drain"]["power"] - runs["idle"]["power"]
+    if not drain > 0:
+        fail("the drain window draws %.3f mW, no more than the idle window's %.3f mW, so the drain has no power of its own"
+             % (runs["drain"]["power"], runs["idle"]["power"]))
     scale = PEAK_MARGIN * (peak + drain) / peak
-    print("  peak %.3f mW (%s), drain %.3f mW (%s), composed scale %.4f" % (peak, peak_window, drain, drain_window, scale))
+    print("  drain's own %.3f mW, composed scale %.4f" % (drain, scale))
 
     layers = tech_limits(lef)
     limits = {name: limit for name, _, limit in layers}
@@ -206,7 +241,7 @@ def main():
             fewest[entries[0][0]] = min([fewest.get(entries[0][0], float("inf"))] + [count for _, count in entries[1]])
         path = os.path.join(run, "ir", "%s.current.csv" % net_name)
         worst = (0.0, None)
-        over = unmatched = segments = joins = 0
+        over = unmatched = segments = joins = judged = 0
         try:
             stream = open(path)
         except OSError as error:
@@ -243,6 +278,7 @@ def main():
                         continue
                     cuts = via_cuts(vias, layer, start) or via_cuts(vias, layer, end)
                     allowed = None if cuts is None else DENSITY_SHARE * limit * cuts
+                judged += 1
                 if allowed is None:
                     unmatched += 1
                     if unmatched == 1:
@@ -255,7 +291,7 @@ def main():
                     over += 1
         if segments == 0:
             fail("%s holds no segment" % path)
-        print("  %s: %d segments and vias, %d pin joins left out" % (net_name, segments - joins, joins))
+        print("  %s: %d segments and vias, %d pin joins left out, %d looked up" % (net_name, segments - joins, joins, judged))
         if over:
             problems.append("%s: %d segments or vias exceed 70%% of the DC limit, worst %.2f times it, %s" % (net_name, over, worst[0], worst[1]))
         if unmatched:

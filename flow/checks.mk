@@ -1,8 +1,10 @@
 LAYOUT_CHECKS = build/layout-checks
+POWER_CASE = $(LAYOUT_CHECKS)/power_case
 LAYOUT_ODB ?= $(FLOW_RESULTS)/6_final.odb
 LAYOUT_DEF ?= $(FLOW_RESULTS)/6_final.def
 SIGNOFF_RUN ?= build/signoff/firebug
 DRAIN_RUN ?= build/signoff/firebug-drain
+IDLE_RUN ?= build/signoff/firebug-idle
 TECH_LEF = $(PLATFORM_DIR_IHP)/lef/sg13g2_tech.lef
 OPENROAD_PYTHON = openroad -no_splash -python -exit
 
@@ -13,7 +15,7 @@ own-layout-checks:
 	@status=0; \
 	$(OPENROAD_PYTHON) flow/check_spares.py $(LAYOUT_ODB) || status=1; \
 	$(OPENROAD_PYTHON) flow/check_decap.py $(LAYOUT_ODB) || status=1; \
-	$(OPENROAD_PYTHON) flow/check_power.py $(LAYOUT_ODB) $(SIGNOFF_RUN) $(DRAIN_RUN) $(TECH_LEF) || status=1; \
+	$(OPENROAD_PYTHON) flow/check_power.py $(LAYOUT_ODB) $(SIGNOFF_RUN) $(DRAIN_RUN) $(IDLE_RUN) $(TECH_LEF) || status=1; \
 	python3 flow/check_route_layers.py $(LAYOUT_DEF) || status=1; \
 	exit $$status
 
@@ -32,22 +34,59 @@ own-layout-checks-test: $(LAYOUT_ODB)
 	grep -q 'squares hold rows and no decap' $(LAYOUT_CHECKS)/decap_faults.log
 	grep -q 'decap_[0-9]* overlaps\| overlaps decap_' $(LAYOUT_CHECKS)/decap_faults.log
 
-	rm -rf $(LAYOUT_CHECKS)/power_case
-	$(OPENROAD_PYTHON) tests/cases/power_case.py $< $(LAYOUT_CHECKS)/power_case
-	$(OPENROAD_PYTHON) flow/check_power.py $< $(LAYOUT_CHECKS)/power_case/good $(LAYOUT_CHECKS)/power_case/drain $(TECH_LEF) \
+	rm -rf $(POWER_CASE)
+	$(OPENROAD_PYTHON) tests/cases/power_case.py $< $(POWER_CASE)
+	$(OPENROAD_PYTHON) flow/check_power.py $< $(POWER_CASE)/good $(POWER_CASE)/drain $(POWER_CASE)/idle $(TECH_LEF) \
 	  > $(LAYOUT_CHECKS)/power_good.log 2>&1
+	grep -q "drain's own 18.000 mW, composed scale 1.5000" $(LAYOUT_CHECKS)/power_good.log
 	grep -q '^CHECK PASS power scale 1.500' $(LAYOUT_CHECKS)/power_good.log
-	! $(OPENROAD_PYTHON) flow/check_power.py $< $(LAYOUT_CHECKS)/power_case/bad $(LAYOUT_CHECKS)/power_case/drain $(TECH_LEF) \
+	grep -q 'VDD density 80% of the 70% limit ([0-9.]* mA on Metal1' $(LAYOUT_CHECKS)/power_good.log
+	grep -q 'VSS density 80% of the 70% limit ([0-9.]* mA on Metal1' $(LAYOUT_CHECKS)/power_good.log
+	! $(OPENROAD_PYTHON) flow/check_power.py $< $(POWER_CASE)/bad $(POWER_CASE)/drain $(POWER_CASE)/idle $(TECH_LEF) \
 	  > $(LAYOUT_CHECKS)/power_bad.log 2>&1
 	grep -q '^CHECK FAIL power' $(LAYOUT_CHECKS)/power_bad.log
 	grep -q 'VDD drops 45.0 mV at the composed peak' $(LAYOUT_CHECKS)/power_bad.log
 	grep -q 'VDD: 1 segments or vias exceed 70% of the DC limit, worst 48.70 times it' $(LAYOUT_CHECKS)/power_bad.log
-	! $(OPENROAD_PYTHON) flow/check_power.py $< $(LAYOUT_CHECKS)/power_case/good $(LAYOUT_CHECKS)/power_case/missing $(TECH_LEF) \
+	! $(OPENROAD_PYTHON) flow/check_power.py $< $(POWER_CASE)/pins $(POWER_CASE)/drain $(POWER_CASE)/idle $(TECH_LEF) \
+	  > $(LAYOUT_CHECKS)/power_pins.log 2>&1
+	grep -q '^CHECK FAIL power' $(LAYOUT_CHECKS)/power_pins.log
+	grep -q 'VDD: 1 segments or vias exceed 70% of the DC limit, worst 1.20 times it, [0-9.]* mA on Metal1' $(LAYOUT_CHECKS)/power_pins.log
+	grep -q 'VSS: 1 segments or vias exceed 70% of the DC limit, worst 1.20 times it, [0-9.]* mA on Metal1' $(LAYOUT_CHECKS)/power_pins.log
+	grep -q 'VDD: 1 segments lie on no shape of the net' $(LAYOUT_CHECKS)/power_pins.log
+	grep -q 'VSS: 1 segments lie on no shape of the net' $(LAYOUT_CHECKS)/power_pins.log
+	! $(OPENROAD_PYTHON) flow/check_power.py $< $(POWER_CASE)/good $(POWER_CASE)/missing $(POWER_CASE)/idle $(TECH_LEF) \
 	  > $(LAYOUT_CHECKS)/power_no_drain.log 2>&1
-	grep -q '^CHECK FAIL power no power figures' $(LAYOUT_CHECKS)/power_no_drain.log
-	! $(OPENROAD_PYTHON) flow/check_power.py $< $(LAYOUT_CHECKS)/power_case/good $(LAYOUT_CHECKS)/power_case/good $(TECH_LEF) \
+	grep -q '^CHECK FAIL power no power figures in .*/missing/report.json' $(LAYOUT_CHECKS)/power_no_drain.log
+	! $(OPENROAD_PYTHON) flow/check_power.py $< $(POWER_CASE)/good $(POWER_CASE)/drain $(POWER_CASE)/missing $(TECH_LEF) \
+	  > $(LAYOUT_CHECKS)/power_no_idle.log 2>&1
+	grep -q '^CHECK FAIL power no power figures in .*/missing/report.json' $(LAYOUT_CHECKS)/power_no_idle.log
+	! $(OPENROAD_PYTHON) flow/check_power.py $< $(POWER_CASE)/good $(POWER_CASE)/good $(POWER_CASE)/idle $(TECH_LEF) \
 	  > $(LAYOUT_CHECKS)/power_peak_as_drain.log 2>&1
-	grep -q '^CHECK FAIL power the drain run .* does not count a window of its own' $(LAYOUT_CHECKS)/power_peak_as_drain.log
+	grep -q '^CHECK FAIL power the peak window of .* overlaps the drain window' $(LAYOUT_CHECKS)/power_peak_as_drain.log
+	! $(OPENROAD_PYTHON) flow/check_power.py $< $(POWER_CASE)/good $(POWER_CASE)/drain $(POWER_CASE)/drain $(TECH_LEF) \
+	  > $(LAYOUT_CHECKS)/power_drain_as_idle.log 2>&1
+	grep -q '^CHECK FAIL power the drain window of .* overlaps the idle window' $(LAYOUT_CHECKS)/power_drain_as_idle.log
+	! $(OPENROAD_PYTHON) flow/check_power.py $< $(POWER_CASE)/good $(POWER_CASE)/drain $(POWER_CASE)/idle_busy $(TECH_LEF) \
+	  > $(LAYOUT_CHECKS)/power_idle_busy.log 2>&1
+	grep -q '^CHECK FAIL power the drain window draws 36.000 mW, no more than the idle window.s 40.000 mW' $(LAYOUT_CHECKS)/power_idle_busy.log
+	! $(OPENROAD_PYTHON) flow/check_power.py $< $(POWER_CASE)/good $(POWER_CASE)/drain $(POWER_CASE)/idle_other_database $(TECH_LEF) \
+	  > $(LAYOUT_CHECKS)/power_idle_other_database.log 2>&1
+	grep -q '^CHECK FAIL power the peak run .* and the idle run .* read different databases' $(LAYOUT_CHECKS)/power_idle_other_database.log
+	! $(OPENROAD_PYTHON) flow/check_power.py $< $(POWER_CASE)/good $(POWER_CASE)/drain $(POWER_CASE)/idle_other_workload $(TECH_LEF) \
+	  > $(LAYOUT_CHECKS)/power_idle_other_workload.log 2>&1
+	grep -q '^CHECK FAIL power the peak and idle windows come from workload runs of 5000 and 6000 ns' $(LAYOUT_CHECKS)/power_idle_other_workload.log
+	! $(OPENROAD_PYTHON) flow/check_power.py $< $(POWER_CASE)/good $(POWER_CASE)/drain $(POWER_CASE)/idle_no_window $(TECH_LEF) \
+	  > $(LAYOUT_CHECKS)/power_idle_no_window.log 2>&1
+	grep -q '^CHECK FAIL power .*/idle_no_window/report.json counts no window of the workload' $(LAYOUT_CHECKS)/power_idle_no_window.log
+	! $(OPENROAD_PYTHON) flow/check_power.py $< $(POWER_CASE)/good $(POWER_CASE)/drain $(POWER_CASE)/idle_unread_window $(TECH_LEF) \
+	  > $(LAYOUT_CHECKS)/power_idle_unread_window.log 2>&1
+	grep -q '^CHECK FAIL power cannot read the window of .*/idle_unread_window/report.json' $(LAYOUT_CHECKS)/power_idle_unread_window.log
+	! $(OPENROAD_PYTHON) flow/check_power.py $< $(POWER_CASE)/good $(POWER_CASE)/drain $(POWER_CASE)/idle_no_pad $(TECH_LEF) \
+	  > $(LAYOUT_CHECKS)/power_idle_no_pad.log 2>&1
+	grep -q "^CHECK FAIL power no power figures in .*/idle_no_pad/report.json ('pad_power_mw')" $(LAYOUT_CHECKS)/power_idle_no_pad.log
+	! $(OPENROAD_PYTHON) flow/check_power.py $< $(POWER_CASE)/good $(POWER_CASE)/drain $(POWER_CASE)/idle_failed $(TECH_LEF) \
+	  > $(LAYOUT_CHECKS)/power_idle_failed.log 2>&1
+	grep -q '^CHECK FAIL power the power check of .*/idle_failed/report.json did not pass' $(LAYOUT_CHECKS)/power_idle_failed.log
 
 	sed 's/ROUTED Metal3/ROUTED TopMetal1/' $(LAYOUT_DEF) > $(LAYOUT_CHECKS)/route_layers_fault.def
 	! python3 flow/check_route_layers.py $(LAYOUT_CHECKS)/route_layers_fault.def > $(LAYOUT_CHECKS)/route_layers.log 2>&1

@@ -113,6 +113,14 @@ stage = "layout"
 reason = "Scan flops, chain stitching, lockup latches and the scan-out multiplexers at raster_d[7:0] are added by the flow after synthesis."
 
 # CROSSINGS
+# The shifter entry must stay ahead of the rst_n reset entry, which would otherwise take its crossings.
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_regs.bit_count", "u_core.u_spi_regs.shift_in", "u_core.u_spi_regs.command", "u_core.u_spi_regs.shift_out", "u_core.u_spi_regs.spi_miso"]
+modes = ["func", "bist"]
+reason = "The SPI shifter is reset while rst_n is low or spi_cs_n is high, with no synchronizer, because spi_sclk runs only during a frame and a synchronized release would lose the first bits of the first frame after reset. A frame releases it by spi_cs_n falling while spi_sclk is low, at least 50 ns before the first rising edge, and that path is timed as recovery against spi_clk. Out of reset the bit count is 0, so the next rising edge can change only bit_count[0] and shift_in[0]. A release by rst_n close to an edge therefore either counts that edge or not, and leaves no partial count. A frame of 32 clocks that rst_n cuts writes nothing (bench case spi_reset), and spi_cs_n high after it clears the shifter again."
 
 [[crossing]]
 scheme = "reset"
@@ -170,6 +178,18 @@ reason = "SPI register word handshake: request toggle into the core and acknowle
 scheme = "qualified"
 from = ["u_core.u_spi_regs.request_write", "u_core.u_spi_regs.request_address", "u_core.u_spi_regs.request_data", "u_core.u_spi_regs.response_data"]
 reason = "Request and response words are held until the other side's synchronized toggle shows them."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clock_reset.u_core_reset_sync.sync_release[1]"]
+to = ["u_core.u_spi_regs.u_ack_sync.sync_stage"]
+reason = "The core reset also clears the acknowledge synchronizer on spi_clk and is released on a core_clk edge. Its first stage samples ack_toggle, which the same reset holds at 0, so the release changes neither stage, and an upset first stage would settle before the second passed it on."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clock_reset.u_core_reset_sync.sync_release[1]"]
+to = ["u_core.u_spi_regs.request_toggle", "u_core.u_spi_regs.request_write", "u_core.u_spi_regs.request_address", "u_core.u_spi_regs.request_data"]
+reason = "The SPI request registers take the core reset, not the shifter reset, so that a write still reaches the core when spi_cs_n rises right after its 32nd edge. The release is not synchronized to spi_clk. These registers load only on the 8th and 32nd rising spi_sclk edges of a frame and keep their value on every other edge. With clk running, the core leaves reset within about 20 ns of rst_n rising (its second clk edge and the reset tree), while the shifter leaves reset no earlier than rst_n and reaches its 8th edge at least 700 ns later, so the release never meets an edge at which they load. A clk that starts after rst_n is not covered by this argument. Frames sent while the core waits for it are not taken (bench case spi_reset), but the release could then meet the 8th or 32nd edge of a frame. The path is bounded by the 100 ns maximum delay from core_clk to spi_clk."
 
 [[crossing]]
 scheme = "synchroniser"

@@ -37,6 +37,8 @@ module firebug_tb;
   localparam int SCENARIO_RANDOM_DELAY = 8;
   localparam int SCENARIO_LINK_CLOCK_LATE = 9;
   localparam int SCENARIO_PIPE_RESET_AT_BOUNDARY = 10;
+  localparam int SCENARIO_CORE_CLOCK_LATE = 11;
+  localparam int SCENARIO_RST_FRAME_HELD = 12;
 
   // REGISTERS
   localparam logic [6:0] REG_ID = 7'h00;
@@ -114,6 +116,7 @@ module firebug_tb;
   int errors = 0;
   int checks = 0;
   realtime last_progress = 0.0;
+  bit clk_running = 1'b1;
   bit link_clk_running = 1'b1;
   real link_stretch_ns = 0.0;
   bit reset_checks = 1'b0;
@@ -173,7 +176,8 @@ module firebug_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      if (clk_running || clk)
+        clk = ~clk;
     end
   end
 
@@ -862,6 +866,70 @@ module firebug_tb;
     spi_write(REG_RASTER_CTRL, 16'h0000);
   endtask
 
+  // The core leaves reset on its second clk edge after rst_n, however late clk starts, while the
+  // shifter runs as soon as rst_n is high. Frames sent in between must not reach the registers.
+  task automatic scenario_core_clock_late();
+    logic [15:0] data;
+    rst_n = 1'b0;
+    last_raster_rise = 0.0;
+    credit_epoch_open = 1'b0;
+    clk_running = 1'b0;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+
+    spi_frame(1'b0, REG_RASTER_CTRL, 16'h0001, data, 32);
+    spi_frame(1'b1, REG_ID, 16'h0000, data, 32);
+    check(data === 16'h0000, $sformatf("ID read %04h with the core still in reset", data));
+    spi_frame(1'b0, REG_RASTER_CTRL, 16'h0001, data, 32);
+    check(link_credit === 1'b0 && raster_clk === 1'b0 && raster_valid === 1'b0,
+          "outputs active with the core still in reset");
+
+    clk_running = 1'b1;
+    open_credit_epoch(EPOCH_UNTIMED, $realtime);
+    @(posedge clk);
+    #(0.5);
+    after_rst_n(1'b1, 1'b1);
+    spi_write(REG_RASTER_CTRL, 16'h0001);
+    spi_expect(REG_RASTER_CTRL, 16'h0001, 16'hFFFF);
+    spi_write(REG_RASTER_CTRL, 16'h0000);
+    probe_record();
+  endtask
+
+  // rst_n pulses in the low phase after the 20th clock of a RASTER_CTRL write while spi_cs_n stays
+  // low, and the master then sends the other 12 clocks. The shifter restarts its count at the
+  // release, so nothing is written.
+  task automatic scenario_rst_frame_held();
+    logic [31:0] frame = {1'b0, REG_RASTER_CTRL, 8'h00, 16'h0001};
+    credit_epoch_open = 1'b0;
+    spi_active = 1'b1;
+    spi_cs_n = 1'b0;
+    spi_mosi = frame[31];
+    #(SPI_HALF_NS);
+    for (int i = 0; i < 32; i++) begin
+      if (i == 20) begin
+        rst_n = 1'b0;
+        last_raster_rise = 0.0;
+        #(RESET_MIN_NS);
+        rst_n = 1'b1;
+        open_credit_epoch(EPOCH_RST_N, $realtime);
+        #(SPI_HALF_NS);
+      end
+      spi_sclk = 1'b1;
+      #(SPI_HALF_NS);
+      spi_sclk = 1'b0;
+      #(5.0);
+      if (i < 31)
+        spi_mosi = frame[30 - i];
+      #(SPI_HALF_NS - 5.0);
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    spi_active = 1'b0;
+    #(2.0 * SPI_HALF_NS);
+    after_rst_n(1'b1, 1'b1);
+    probe_record();
+  endtask
+
   // SEQUENCER
 
   task automatic load_case();
@@ -914,6 +982,31 @@ module firebug_tb;
     $display("FIGURE drain_end_ns %0d", longint'(end_ns));
     wait (position >= (tile + 1) * WORDS_PER_TILE);
     check(tile_last_time[tile] > end_ns, "drain ended before the end of the drain window");
+  endtask
+
+  // The idle window follows the last tile's drain, with every clock running and no link, SPI or
+  // raster traffic. The drain window's power less this window's is the drain's own power.
+  bit idle_open = 1'b0;
+  bit idle_disturbed = 1'b0;
+
+  always @(posedge clk)
+    if (idle_open && (link_valid !== 1'b0 || spi_cs_n !== 1'b1 || raster_valid !== 1'b0))
+      idle_disturbed = 1'b1;
+
+  task automatic run_idle_window();
+    realtime start_ns;
+    realtime end_ns;
+    start_ns = $realtime + 100.0 * period_ns;
+    end_ns = $realtime + 2900.0 * period_ns;
+    $display("FIGURE idle_start_ns %0d", longint'(start_ns));
+    $display("FIGURE idle_end_ns %0d", longint'(end_ns));
+    repeat (100)
+      @(posedge clk);
+    idle_open = 1'b1;
+    repeat (2800)
+      @(posedge clk);
+    idle_open = 1'b0;
+    check(!idle_disturbed, "link, SPI or raster traffic in the idle window");
   endtask
 
   task automatic report_tile_cycles();
@@ -987,6 +1080,8 @@ module firebug_tb;
             scenario_pipe_reset_at_boundary(int'(op[27:16]), int'(signed'(op[15:8])));
           SCENARIO_RST_DURING_SOFT: scenario_rst_during_soft(int'(op[15:8]));
           SCENARIO_SPI_ABORT: scenario_spi_abort();
+          SCENARIO_CORE_CLOCK_LATE: scenario_core_clock_late();
+          SCENARIO_RST_FRAME_HELD: scenario_rst_frame_held();
           SCENARIO_RANDOM_DELAY:
             repeat (random_below(int'(op[15:8]) * 256 + 1))
               @(posedge clk);
@@ -1068,6 +1163,10 @@ module firebug_tb;
     end
 
     wait_position(expected_total);
+    if (drain_tile >= 0)
+      fork
+        run_idle_window();
+      join_none
     repeat (3000)
       @(posedge clk);
     check(position == expected_total, $sformatf("%0d of %0d raster words received", position, expected_total));

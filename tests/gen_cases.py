@@ -52,6 +52,8 @@ SCENARIO_SPI_ABORT = 7
 SCENARIO_RANDOM_DELAY = 8
 SCENARIO_LINK_CLOCK_LATE = 9
 SCENARIO_PIPE_RESET_AT_BOUNDARY = 10
+SCENARIO_CORE_CLOCK_LATE = 11
+SCENARIO_RST_FRAME_HELD = 12
 
 STATUS_CLEAR_DONE = 1 << 2
 STATUS_GROUP_OPEN = 1 << 3
@@ -927,6 +929,15 @@ def build_random(seed, tiles):
     case.write()
 
 
+def build_spi_reset():
+    case = Case("spi_reset", 1212)
+    case.scenario(SCENARIO_CORE_CLOCK_LATE, hard_reset=True,
+                  comment="clk starts late after rst_n, SPI frames while the core waits")
+    case.scenario(SCENARIO_RST_FRAME_HELD, hard_reset=True,
+                  comment="rst_n in mid-frame with spi_cs_n held low")
+    case.write()
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     build_workload()
@@ -934,6 +945,7 @@ def main():
     build_errors()
     build_ready()
     build_spi()
+    build_spi_reset()
     build_resets()
     build_drain_reset()
     build_bist()
