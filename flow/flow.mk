@@ -128,3 +128,32 @@ finish: route
 flow-congestion: $(FLOW_RESULTS)/5_1_grt.odb
 	openroad -no_splash -python -exit flow/congestion.py $(FLOW_RESULTS)/route.guide $< $(FLOW_WORK)/congestion-$(FLOW_VARIANT).png
 	$(PYTHON_EXE) flow/congestion.py $(FLOW_WORK)/congestion-$(FLOW_VARIANT).png
+
+DETOURS_DEF ?= $(FLOW_RESULTS)/6_final.def
+DETOURS_WORK ?= $(FLOW_WORK)/detours
+DETOURS_LEFS = $(PLATFORM_DIR_IHP)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR_IHP)/lef/sg13g2_io.lef \
+  $(foreach size,256x64 256x32 256x48,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+DETOURS = python3 flow/detours.py
+DETOURS_REPORT = $(DETOURS_WORK)/detours-$(FLOW_VARIANT)-$(basename $(notdir $(DETOURS_DEF))).txt
+
+# The small case holds one net with 701 um of excess. The report must also stop on a truncated
+# DEF, on a bad coordinate and on a DEF without wiring, before it is run on the design.
+.PHONY: flow-detours
+flow-detours: $(DETOURS_DEF)
+	mkdir -p $(DETOURS_WORK)
+	$(DETOURS) tests/cases/detours_small.def $(DETOURS_LEFS) --histogram 50 > $(DETOURS_WORK)/small.txt
+	grep -q '^nets over 500 um beyond HPWL *1  (excess 701 um)$$' $(DETOURS_WORK)/small.txt
+	grep -q '^ *1001 *300 *701 *2 *1001  50 to 400 *around$$' $(DETOURS_WORK)/small.txt
+	grep -q '^  x *50 to *100 *1 #$$' $(DETOURS_WORK)/small.txt
+	! grep -q ' near$$' $(DETOURS_WORK)/small.txt
+	sed '/^END NETS/,$$d' tests/cases/detours_small.def > $(DETOURS_WORK)/truncated.def
+	! $(DETOURS) $(DETOURS_WORK)/truncated.def $(DETOURS_LEFS) > $(DETOURS_WORK)/truncated.log 2>&1
+	grep -q 'section NETS is not closed' $(DETOURS_WORK)/truncated.log
+	sed 's/( 50000 \* )/( 50k * )/' tests/cases/detours_small.def > $(DETOURS_WORK)/garbled.def
+	! $(DETOURS) $(DETOURS_WORK)/garbled.def $(DETOURS_LEFS) > $(DETOURS_WORK)/garbled.log 2>&1
+	grep -q "'50k' is not a coordinate" $(DETOURS_WORK)/garbled.log
+	grep -v -e '+ ROUTED' -e '^ *NEW ' tests/cases/detours_small.def > $(DETOURS_WORK)/unrouted.def
+	! $(DETOURS) $(DETOURS_WORK)/unrouted.def $(DETOURS_LEFS) > $(DETOURS_WORK)/unrouted.log 2>&1
+	grep -q 'no routed signal net' $(DETOURS_WORK)/unrouted.log
+	$(DETOURS) $< $(DETOURS_LEFS) --histogram 50 > $(DETOURS_REPORT)
+	cat $(DETOURS_REPORT)
