@@ -75,6 +75,7 @@ netlist-sims:
 	$(MAKE) --no-print-directory -f tests/netlist/Makefile netlist-sims
 
 include flow/flow.mk
+include flow/repair.mk
 include flow/checks.mk
 include flow/chip.mk
 include flow/handoff.mk

@@ -121,7 +121,7 @@ $(FLOW_RESULTS)/4_cts_modes.stamp: $(FLOW_RESULTS)/4_cts.odb flow/mode_hold.tcl
 route: $(FLOW_WORK)/route-$(FLOW_VARIANT).stamp cts
 	$(ORFS) route
 
-finish: route
+finish: route-repair
 	$(ORFS) finish
 
 .PHONY: flow-congestion

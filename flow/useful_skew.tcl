@@ -1,0 +1,76 @@
+# USEFUL SKEW
+# Setup endpoints that sizing cannot reach get a later clock where the register's own paths can
+# give the time. Their clock pins move off the leaf net onto a short chain of buffers, one per
+# skew_step of the deficit, placed at the pins' centre. Registers whose outgoing paths would lose
+# the margin are left alone. Hold at their inputs is left to the hold repair that follows, since
+# the short paths into these registers have setup slack to spare.
+set skew_buffer sg13g2_buf_4
+set skew_step 0.12
+set skew_margin 0.10
+set skew_stages_max 10
+
+proc skew_worst {paths} {
+  if {[llength $paths] == 0} {
+    return 1.0e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Each search frees the paths of the one before, so the endpoints are copied out first.
+set skew_endpoints {}
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                -slack_max 0.0 -sort_by_slack] {
+  lappend skew_endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+
+set skew_groups [dict create]
+foreach endpoint $skew_endpoints {
+  lassign $endpoint data_name slack
+  set data_pin [get_pins $data_name]
+  set register [get_cells -of_objects $data_pin]
+  set register_name [get_full_name $register]
+  if {$data_name ne "$register_name/D"} {
+    continue
+  }
+  set clock_pin [get_pins -quiet $register_name/CLK]
+  if {[llength $clock_pin] != 1} {
+    continue
+  }
+  set deficit [expr {$skew_margin - $slack}]
+  set stages [expr {int(ceil($deficit / $skew_step))}]
+  if {$stages > $skew_stages_max} {
+    continue
+  }
+  set delay [expr {$stages * $skew_step}]
+  set outgoing [skew_worst [find_timing_paths -from $register -path_delay max -group_path_count 1]]
+  if {$outgoing < $delay + $skew_margin} {
+    continue
+  }
+  set leaf [get_full_name [get_nets -of_objects $clock_pin]]
+  dict set skew_groups [list $leaf $stages] $register_name [get_full_name $clock_pin]
+}
+
+set skew_index 0
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+dict for {key members} $skew_groups {
+  lassign $key leaf stages
+  set pins [dict values $members]
+  set x 0.0
+  set y 0.0
+  foreach name [dict keys $members] {
+    set location [[sta::sta_to_db_inst [get_cells $name]] getLocation]
+    set x [expr {$x + [lindex $location 0] / double($units)}]
+    set y [expr {$y + [lindex $location 1] / double($units)}]
+  }
+  set centre [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+  set net $leaf
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name skew_${skew_index}_$stage
+    insert_buffer -net $net -load_pins $pins -buffer_cell $skew_buffer -location $centre \
+      -buffer_name ${name}_buf -net_name ${name}_net
+    set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+  }
+  puts "useful_skew: [llength $pins] clock pins on $leaf delayed by $stages stages ([join [dict keys $members] {, }])"
+  incr skew_index
+}
+puts "useful_skew: $skew_index groups"
