@@ -142,8 +142,8 @@ found these faults.
    * - C1
      - u_bin (836 to 1,621 um on the die) covers the b0/b1 gap (1,168 to 1,288 um) from below, and u_mask the b2/b3 gap. A net from (1,400, 600) to the channel at (1,400, 1,000) reaches a gap only through the 10 um strip under level 1, about 30 tracks, a detour of at least 666 um.
      - high
-     - Open. The plan states that the gaps serve only the strip's ends, and the centre corridor carries the crossings. A taller strip is the next floorplan change.
-     - Release-2 detour count (run table).
+     - Fixed in the floorplan. u_mask hangs under lvl1_b3 alone, so the b2/b3 gap is open from below, and the strip above u_bin and u_mask is 40 um, a routing channel that leads to the b0/b1 gap.
+     - make flow-detours: 122 nets over 500 um beyond their half-perimeter in release-2, 68 in closure-1 after detailed routing (runs/flow_closure1.rst).
    * - C2
      - Rows survived in the hard-blocked gaps, 31 of them 99.84 um long in each, and decap.tcl placed nothing there, so a 100 um square of rows held no decap.
      - medium

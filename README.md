@@ -29,6 +29,14 @@ flop. The second run (release-2, runs/flow_release2.rst) carried those fixes and
 SIGNOFF FAIL, 23 checks passed and 6 failed, DRC and LVS clean. What still fails stands in
 `signoff/pending` with its figure.
 
+A third run (closure-1, runs/flow_closure1.rst) carries the closure fixes: a transport copy of
+the E5 result for the banks, u_mask off the b2/b3 gap, rails fed by straps alone, a 1 ns flow
+slew limit, hold repair per test mode, and a repair stage on the routed database with useful
+skew. It was taken through detailed routing and that repair stage, where the flow's extraction
+reads setup +0.10 ns and hold at least +0.01 ns in every mode, 0 routing violations, and 68 nets
+over 500 um beyond their half-perimeter (122 in release-2). Finish, chip GDS and `signoff run`
+have not yet run on it, so no closure-1 figure is sign-off's.
+
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
 | Cells | about 31,000 | 31,972 at synthesis (LANES=1) | runs/cell_count.rst | 9126514 |
@@ -37,7 +45,7 @@ SIGNOFF FAIL, 23 checks passed and 6 failed, DRC and LVS clean. What still fails
 | Setup, slow corner | slack at least 0 | -1.02 ns (func and bist, 118 endpoints); shift met | release-2 | 14e16bf |
 | Hold, slow and fast corners | slack at least 0 | func and bist met; shift -0.14 ns | release-2 | 14e16bf |
 | Static IR drop in the peak window | at most 1.6% (2% at 1.25 x peak) | 0.997% (12.0 mV) at 100.3 mW | release-2 | 14e16bf |
-| Composed peak and current density | 2% at 1.25 x (peak + drain); under 70% of LEF DC limits | 2.18% (VDD), 2.10% (VSS); Metal1 rail ends at 140 to 147% of the 70% limit | release-2 | 14e16bf |
+| Composed peak and current density | 2% at 1.25 x (peak + drain's own power); under 70% of LEF DC limits | 1.26% (VDD), 1.21% (VSS); Metal1 at 80% and 84% of the 70% limit (release-2's reports with the drain's own power, 0.80 mW) | release-2 | 08f4e36 |
 | Decap | at least 4% of row area, no 100 um square without | 4.99%, but 312 squares in the bank gaps without | release-2 | 14e16bf |
 | Spares | at least 1.5% of cell area, every flop within 200 um | 1.83%, farthest flop 162.1 um | release-2 | 14e16bf |
 | Mutants | 26 of 30, 14 of 20 in control logic | passed | release-2 | 14e16bf |
@@ -46,7 +54,8 @@ SIGNOFF FAIL, 23 checks passed and 6 failed, DRC and LVS clean. What still fails
 | LVS | clean | clean | release-2 | 14e16bf |
 | Gate-level bench, equivalence, RTL match | pass | pass | release-2 | 14e16bf |
 | Scan, BIST and X simulations on the final netlist | pass | pass (chain 7 shifts in 981 cycles) | release-2 | 14e16bf |
-| Metal-only ECO, XOR below Metal1 | clean | not done | | |
+| Crossings | every crossing described | passes on release-2's netlist with the SPI reset entries | release-2 | 08f4e36 |
+| Metal-only ECO, XOR below Metal1 | clean | not done on a frozen design; the nearest free spare inverters lay 104.8 um from RASTER_CTRL.word_order in release-2 (plan: 50 um) | | |
 
 Timing figures rest on the kit's SRAM Liberty views and on parasitics extracted from the routed
 layout. The kit's extra DRC rules were not run (`decks.extra_rules = false`, as at a release of
@@ -76,7 +85,10 @@ release-2). The run table is `runs/runs.csv`, and `runs/signoff.csv` holds relea
 | `make place`, `make cts`, `make route`, `make finish` | The flow by stage, each restarting when its own scripts change |
 | `make chip-gds` | Seal ring, front-end fill (made once and kept) and metal fill into `firebug_chip.gds` |
 | `make signoff` | The flow from a clean build to the chip GDS, then `signoff run` in every mode and corner, the drain window's power, the netlist simulations and the own layout checks, each shown to fail on a planted fault |
-| `make flow-timing flow-check flow-picture flow-congestion` | Reports on a database |
+| `make route-repair` | Repair on the detail-routed database (extracted parasitics, useful skew, hold in every mode), then an incremental route; `make finish` runs it first |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode from a final database, each read back |
+| `make restore-dates` | Gives tracked files their last commit's date, so that a kept `build/` restarts only changed stages |
+| `make flow-timing flow-check flow-picture flow-congestion flow-detours` | Reports on a database |
 | `make cases` | Regenerates `tests/cases/` from `tests/gen_cases.py` |
 
 The test command is `make test`. Build output goes to `build/`, which is never committed.
