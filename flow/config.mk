@@ -71,6 +71,13 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Decap is placed before routing by flow/decap.tcl. The kit's decap cells break M1.b when the
 # finishing step drops them between routed wires, so the filler is plain.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# A second repair round runs on the repaired routes ahead of the filler. The fill step drops the
+# tree and repair settings, so the repair rounds take theirs under names of their own.
+export PRE_FILLCELL_TCL = flow/fill_repair.tcl
+export PORT_CLOCK_SPAN = $(CTS_BUF_DISTANCE)
+export ROUTE_REPAIR_TNS_END_PERCENT = $(TNS_END_PERCENT)
+export ROUTE_REPAIR_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export REPAIR_MODE_SDCS ?= constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
 
 # RUNS
 export OR_SEED = 1

@@ -118,10 +118,30 @@ $(FLOW_RESULTS)/4_cts_modes.stamp: $(FLOW_RESULTS)/4_cts.odb flow/mode_hold.tcl
 	done
 	touch $@
 
+# Routing stops at the detailed route. The fill step follows the repair.
 route: $(FLOW_WORK)/route-$(FLOW_VARIANT).stamp cts
-	$(ORFS) route
+	$(ORFS) 5_2_route
 
-finish: route-repair
+# FILL
+# The fill step first runs a second repair round (flow/fill_repair.tcl), so it runs again when the
+# repaired database or the repair scripts change. Checksums decide, as for the repair.
+FILL_INPUTS = flow/fill_repair.tcl flow/repair_steps.tcl flow/port_clocks.tcl flow/useful_skew.tcl flow/config.mk flow/firebug.sdc $(wildcard constraints/*.sdc)
+FILL_SUMS = $(FLOW_RESULTS)/5_route.md5
+
+.PHONY: fill
+fill: route-repair
+	@set -e; \
+	if md5sum --check --status $(FILL_SUMS) 2>/dev/null; then \
+	  echo "fill: repaired database, scripts and output unchanged since the last fill"; \
+	  exit 0; \
+	fi; \
+	rm -f $(FILL_SUMS); \
+	md5sum $(FLOW_RESULTS)/5_2_route.odb $(FILL_INPUTS) > $(FILL_SUMS).new; \
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc; \
+	md5sum $(FLOW_RESULTS)/5_route.odb >> $(FILL_SUMS).new; \
+	mv $(FILL_SUMS).new $(FILL_SUMS)
+
+finish: fill
 	$(ORFS) finish
 
 .PHONY: flow-congestion

@@ -3,7 +3,7 @@
 # 5_2_route.odb, so that fill and finish continue from it.
 REPAIR_THREADS ?= $(NUM_CORES)
 REPAIR_MODE_SDCS = constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
-REPAIR_INPUTS = flow/route_repair.tcl flow/useful_skew.tcl flow/repair.mk flow/config.mk flow/firebug.sdc $(wildcard constraints/*.sdc)
+REPAIR_INPUTS = flow/route_repair.tcl flow/repair_steps.tcl flow/port_clocks.tcl flow/useful_skew.tcl flow/repair.mk flow/config.mk flow/firebug.sdc $(wildcard constraints/*.sdc)
 REPAIR_ROUTED = $(FLOW_RESULTS)/5_2_route.odb
 REPAIR_SOURCE = $(FLOW_RESULTS)/5_2_route_unrepaired.odb
 REPAIR_OUTPUT = $(FLOW_RESULTS)/5_2_route_repaired.odb
@@ -15,8 +15,7 @@ REPAIR_RUN = $(ORFS) NUM_CORES=$(REPAIR_THREADS) run RUN_SCRIPT=flow/route_repai
 
 # Timestamps cannot tell the repaired database from a new route of the same name, so the last
 # run's checksums decide. They cover the unrepaired source, the scripts, the constraints and the
-# output. A 5_2_route.odb that is not the last output is a new route and becomes the source. The
-# filler step then runs again on the repaired database.
+# output. A 5_2_route.odb that is not the last output is a new route and becomes the source.
 route-repair: route
 	@set -e; \
 	if md5sum --check --status $(REPAIR_SUMS) 2>/dev/null; then \
@@ -29,8 +28,7 @@ route-repair: route
 	rm -f $(REPAIR_SUMS) $(REPAIR_OUTPUT); \
 	REPAIR_MODE_SDCS="$(REPAIR_MODE_SDCS)" $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_4_route_repair; \
 	mv $(REPAIR_OUTPUT) $(REPAIR_ROUTED); \
-	md5sum $(REPAIR_SOURCE) $(REPAIR_INPUTS) $(REPAIR_ROUTED) > $(REPAIR_SUMS); \
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	md5sum $(REPAIR_SOURCE) $(REPAIR_INPUTS) $(REPAIR_ROUTED) > $(REPAIR_SUMS)
 
 # The stage must stop before any change on a mode constraint that it cannot clear.
 route-repair-test: $(REPAIR_SOURCE)

@@ -65,7 +65,7 @@ dict for {key members} $skew_groups {
   set centre [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
   set net $leaf
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set name skew_${skew_index}_$stage
+    set name ${::repair_stem}_skew_${skew_index}_$stage
     insert_buffer -net $net -load_pins $pins -buffer_cell $skew_buffer -location $centre \
       -buffer_name ${name}_buf -net_name ${name}_net
     set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]

@@ -1,0 +1,317 @@
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+
+# MODE CONSTRAINTS
+# OpenSTA keeps one set of constraints, so a mode is left by undoing what write_sdc shows of it.
+# Deleting the clocks drops their delays, uncertainty and exceptions. Loads and drivers are the
+# board's and alike in every mode. Every other written command has an undo below, and any command
+# without one stops the stage, because it would leak into the next mode.
+namespace eval ::mode_clear {
+  proc exception {arguments} {
+    lmap word $arguments {
+      if {$word in {-start -end -ignore_clock_latency}} continue
+      set word
+    }
+  }
+  proc set_case_analysis {value objects} { ::unset_case_analysis $objects }
+  proc set_disable_timing {args} { ::unset_disable_timing {*}$args }
+  proc set_timing_derate {args} { ::unset_timing_derate }
+  proc set_false_path {args} { ::unset_path_exceptions {*}[exception $args] }
+  proc set_multicycle_path {args} { ::unset_path_exceptions {*}[exception [lrange $args 0 end-1]] }
+  proc set_max_delay {args} { ::unset_path_exceptions -setup {*}[exception [lrange $args 0 end-1]] }
+  proc set_min_delay {args} { ::unset_path_exceptions -hold {*}[exception [lrange $args 0 end-1]] }
+  # OpenSTA cannot remove a design slew limit. A limit of 1000 ns never binds, so Liberty's
+  # limits decide again.
+  proc set_max_transition {value objects} { ::set_max_transition 1000 $objects }
+}
+
+proc written_commands {} {
+  set file $::env(OBJECTS_DIR)/${::repair_stem}_cleared.sdc
+  write_sdc -no_timestamp $file
+  set channel [open $file]
+  set text [string map [list "\\\n" " "] [read $channel]]
+  close $channel
+  lmap line [split $text \n] {
+    if {[string trim $line] eq "" || [string match #* $line]} continue
+    set line
+  }
+}
+
+proc clear_constraints {} {
+  delete_generated_clock -all
+  delete_clock -all
+  foreach command [written_commands] {
+    set name [lindex [split $command] 0]
+    if {$name in {current_design set_load set_driving_cell}} {
+      continue
+    }
+    if {[info procs ::mode_clear::$name] eq ""} {
+      error "${::repair_stem}: $name cannot be cleared between modes"
+    }
+    namespace eval ::mode_clear $command
+  }
+  foreach command [written_commands] {
+    set words [split $command]
+    set name [lindex $words 0]
+    if {$name ni {current_design set_load set_driving_cell set_max_transition}
+        || ($name eq "set_max_transition" && [lindex $words 1] != 1000)} {
+      error "${::repair_stem}: $name is left after clearing the constraints"
+    }
+  }
+}
+
+proc read_mode {sdc} {
+  clear_constraints
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  # With both corners in one session the latency of the generated raster_clk mixes them, so the
+  # raster outputs show hold misses of several ns that neither corner has. They are left out
+  # here, as in the flow constraints, and sign-off times them one corner at a time.
+  if {[llength [get_clocks -quiet raster_clk]]} {
+    set raster_outputs [get_ports {raster_d[*] raster_valid}]
+    set_false_path -to $raster_outputs
+  }
+}
+
+# Every sign-off mode is read and cleared once before anything changes, so that constraints the
+# clear cannot undo stop the stage here rather than after the repair.
+set mode_sdcs $::env(REPAIR_MODE_SDCS)
+foreach sdc $mode_sdcs {
+  read_mode $sdc
+}
+read_mode $::env(FIREBUG_SDC)
+
+# SNAPSHOT
+# Placement and connections before repair decide which cells stay locked and which nets are
+# rerouted.
+foreach inst [$block getInsts] {
+  set ::before_inst([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+}
+
+foreach net [$block getNets] {
+  set ::before_net([$net getName]) [net_pins $net]
+}
+
+# CLOCK LEAVES
+# Port registers get leaves of their own, and clock buffers over the fanout limit are split. The
+# latencies are compared on placement estimates, before the extracted parasitics are read.
+global_route -start_incremental
+estimate_parasitics -placement
+source flow/port_clocks.tcl
+
+# SYNCHRONIZER SCAN ORDER
+# The stitch orders flops by position, and can put a synchronizer's second stage ahead of its first
+# (closure-1, u_link_hold_sync), so that the first stage's output also feeds the rest of the chain.
+# The two stages swap places in the chain: the first takes the second's scan input, the second
+# takes the first's output, and the chain continues from the second.
+set swapped 0
+foreach first [$block getInsts] {
+  set name [string map {\\ {}} [$first getName]]
+  if {![regexp {^(.*sync\w*)\[0\](.*)$} $name -> stem tail]} continue
+  set second [$block findInst [string map {[ \\[ ] \\]} "$stem\[1\]$tail"]]
+  if {$second eq "NULL" || [$first findITerm SCD] eq "NULL"} continue
+  set first_out [[$first findITerm Q] getNet]
+  set second_out [[$second findITerm Q] getNet]
+  if {[[$first findITerm SCD] getNet] ne $second_out} continue
+  set chain_in [[$second findITerm SCD] getNet]
+  set onward [lmap iterm [$first_out getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $second} continue
+    set iterm
+  }]
+  [$first findITerm SCD] disconnect
+  [$first findITerm SCD] connect $chain_in
+  [$second findITerm SCD] disconnect
+  [$second findITerm SCD] connect $first_out
+  foreach iterm $onward {
+    $iterm disconnect
+    $iterm connect $second_out
+  }
+  puts "${::repair_stem}: scan order of $stem$tail stages swapped"
+  incr swapped
+}
+puts "${::repair_stem}: $swapped synchronizer stage pairs swapped in the scan chains"
+
+# PARASITICS
+# OpenRCX reorders the wires that it extracts, and the detailed router then rejects some of them
+# (DRT-1010, non-orthogonal wire), so extraction runs in a session of its own on the database as
+# it was loaded. Sign-off reads maximum RC at the slow corner and minimum RC at the fast one, 12% each
+# side of the rules' nominal capacitance, and the repair sees the same. Nets that repair changes
+# are estimated from global routes.
+set slow_spef $::env(OBJECTS_DIR)/${::repair_stem}_slow.spef
+set fast_spef $::env(OBJECTS_DIR)/${::repair_stem}_fast.spef
+set extraction $::env(OBJECTS_DIR)/${::repair_stem}_extract.tcl
+set channel [open $extraction w]
+puts $channel "read_db $::repair_source
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Each adjust_rc scales the extracted values, not those of the call before.
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $slow_spef
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+write_spef $fast_spef"
+close $channel
+file delete $slow_spef $fast_spef
+exec $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit $extraction >@ stdout 2>@ stderr
+estimate_parasitics -global_routing
+read_spef -corner slow $slow_spef
+read_spef -corner fast $fast_spef
+report_worst_slack -max
+report_worst_slack -min
+
+# SLEW, CAPACITANCE AND FANOUT
+# The flow constraints hold test_mode and bist_mode by case analysis, and repair skips constant
+# nets, so the pads' nets reached the macros' A_BIST_EN at 7 ns. The case analysis is lifted for
+# this repair alone.
+unset_case_analysis [get_ports {test_mode bist_mode}]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+read_mode $::env(FIREBUG_SDC)
+
+# SETUP
+# The margin covers the spread between this extraction and sign-off's.
+set setup_margin 0.15
+repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(ROUTE_REPAIR_TNS_END_PERCENT) -verbose
+report_worst_slack -max
+
+# USEFUL SKEW
+source flow/useful_skew.tcl
+report_worst_slack -max
+
+# HOLD IN EVERY MODE
+foreach sdc $mode_sdcs {
+  read_mode $sdc
+  puts "${::repair_stem}: hold in $sdc"
+  repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
+  report_worst_slack -min
+}
+
+# SETUP AFTER HOLD
+# Hold buffers of the test modes may lengthen functional paths. They are kept, and setup is
+# repaired around them.
+read_mode $::env(FIREBUG_SDC)
+repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(ROUTE_REPAIR_TNS_END_PERCENT) \
+  -skip_buffer_removal -verbose
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# MACRO PIN DIODES
+# The SRAM abstracts carry no antenna values, so every macro input and every gate behind a macro
+# output keeps a diode of its own on its net. Buffers inserted at those pins move the pins to new
+# nets, and each net is given the diodes it lacks.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set added_diodes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set diodes 0
+  set guarded {}
+  set macro_driven 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set macro [string match RM_IHPSG13_* [$master getName]]
+    if {$master eq $diode_master} {
+      incr diodes
+    } elseif {$macro && [$iterm isOutputSignal]} {
+      set macro_driven 1
+    } elseif {$macro && [$iterm isInputSignal]} {
+      lappend guarded $iterm
+    }
+  }
+  if {$macro_driven} {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && $master ne $diode_master
+          && ![string match RM_IHPSG13_* [$master getName]]} {
+        lappend guarded $iterm
+      }
+    }
+  }
+  foreach iterm [lrange $guarded $diodes end] {
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master ${::repair_stem}_diode_$added_diodes]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr added_diodes
+  }
+}
+puts "${::repair_stem}: $added_diodes macro pin diodes added"
+
+# LEGALIZE
+# Cells that repair left alone are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists ::before_inst($name)] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex $::before_inst($name) 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# REROUTE
+# A net is rerouted when its pins changed or one of its cells is new, resized or moved.
+proc placement_changed {inst} {
+  set name [$inst getName]
+  expr {![info exists ::before_inst($name)] || $::before_inst($name) ne
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}
+}
+
+set changed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set rerouted [expr {![info exists ::before_net($name)] || $::before_net($name) ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$rerouted} {
+      break
+    }
+    set rerouted [placement_changed [$iterm getInst]]
+  }
+  if {$rerouted} {
+    lappend changed $net
+  }
+}
+set destroyed 0
+foreach net $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "${::repair_stem}: [llength $changed] changed nets, $destroyed routed wires removed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${::repair_stem}.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/${::repair_stem}_drc.rpt -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+
+# ANTENNAS
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/${::repair_stem}_antennas.log
+if {![design_is_routed]} {
+  error "${::repair_stem}: unrouted nets remain"
+}
