@@ -31,7 +31,7 @@ early:
 # tracked file the date of its last commit, so that make restarts only the stages whose inputs
 # changed since that build.
 restore-dates:
-	git ls-files -z | while IFS= read -r -d '' file; do \
+	git ls-files | while IFS= read -r file; do \
 	  touch -d "@$$(git log -1 --format=%ct -- "$$file")" "$$file"; \
 	done
 
