@@ -598,7 +598,7 @@ foreach net [$block getNets] {
   }]
   set loads [lsort -command [list apply {{first second} {
     expr {[lindex [centre [$first getInst]] 0] - [lindex [centre [$second getInst]] 0]}
-  }} $loads]
+  }}] $loads]
   set group_count [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
   set group_size [expr {([llength $loads] + $group_count - 1) / $group_count}]
   set name [[$driver getInst] getName]
