@@ -62,8 +62,9 @@ signoff: finish
 	done; \
 	if [ -n "$$failed" ]; then echo "=== failed:$$failed"; exit 1; fi
 
+# The run writes its figures to runs/signoff.csv, which the record check compares with.
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record
 
 signoff-drain:
 	signoff run signoff/firebug-drain.toml --only power --out build/signoff/firebug-drain
