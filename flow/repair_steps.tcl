@@ -138,6 +138,10 @@ foreach first [$block getInsts] {
 }
 puts "${::repair_stem}: $swapped synchronizer stage pairs swapped in the scan chains"
 
+# The changed clock and scan nets are routed globally here, so that the parasitics below can be
+# estimated from global routes.
+global_route -end_incremental
+
 # PARASITICS
 # OpenRCX reorders the wires that it extracts, and the detailed router then rejects some of them
 # (DRT-1010, non-orthogonal wire), so extraction runs in a session of its own on the database as
@@ -162,6 +166,7 @@ exec $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit $extraction >@ st
 estimate_parasitics -global_routing
 read_spef -corner slow $slow_spef
 read_spef -corner fast $fast_spef
+global_route -start_incremental
 report_worst_slack -max
 report_worst_slack -min
 
