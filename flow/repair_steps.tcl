@@ -99,49 +99,6 @@ foreach net [$block getNets] {
   set ::before_net([$net getName]) [net_pins $net]
 }
 
-# CLOCK LEAVES
-# Port registers get leaves of their own, and clock buffers over the fanout limit are split. The
-# latencies are compared on placement estimates, before the extracted parasitics are read.
-global_route -start_incremental
-estimate_parasitics -placement
-source flow/port_clocks.tcl
-
-# SYNCHRONIZER SCAN ORDER
-# The stitch orders flops by position, and can put a synchronizer's second stage ahead of its first
-# (closure-1, u_link_hold_sync), so that the first stage's output also feeds the rest of the chain.
-# The two stages swap places in the chain: the first takes the second's scan input, the second
-# takes the first's output, and the chain continues from the second.
-set swapped 0
-foreach first [$block getInsts] {
-  set name [string map {\\ {}} [$first getName]]
-  if {![regexp {^(.*sync\w*)\[0\](.*)$} $name -> stem tail]} continue
-  set second [$block findInst [string map {[ \\[ ] \\]} "$stem\[1\]$tail"]]
-  if {$second eq "NULL" || [$first findITerm SCD] eq "NULL"} continue
-  set first_out [[$first findITerm Q] getNet]
-  set second_out [[$second findITerm Q] getNet]
-  if {[[$first findITerm SCD] getNet] ne $second_out} continue
-  set chain_in [[$second findITerm SCD] getNet]
-  set onward [lmap iterm [$first_out getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getInst] eq $second} continue
-    set iterm
-  }]
-  [$first findITerm SCD] disconnect
-  [$first findITerm SCD] connect $chain_in
-  [$second findITerm SCD] disconnect
-  [$second findITerm SCD] connect $first_out
-  foreach iterm $onward {
-    $iterm disconnect
-    $iterm connect $second_out
-  }
-  puts "${::repair_stem}: scan order of $stem$tail stages swapped"
-  incr swapped
-}
-puts "${::repair_stem}: $swapped synchronizer stage pairs swapped in the scan chains"
-
-# The changed clock and scan nets are routed globally here, so that the parasitics below can be
-# estimated from global routes.
-global_route -end_incremental
-
 # PARASITICS
 # OpenRCX reorders the wires that it extracts, and the detailed router then rejects some of them
 # (DRT-1010, non-orthogonal wire), so extraction runs in a session of its own on the database as
@@ -189,12 +146,17 @@ source flow/useful_skew.tcl
 report_worst_slack -max
 
 # HOLD IN EVERY MODE
-foreach sdc $mode_sdcs {
-  read_mode $sdc
-  puts "${::repair_stem}: hold in $sdc"
-  repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
-  report_worst_slack -min
+proc repair_hold_in_modes {mode_sdcs} {
+  foreach sdc $mode_sdcs {
+    read_mode $sdc
+    puts "${::repair_stem}: hold in $sdc"
+    repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
+    report_worst_slack -min
+  }
+  read_mode $::env(FIREBUG_SDC)
 }
+
+repair_hold_in_modes $mode_sdcs
 
 # SETUP AFTER HOLD
 # Hold buffers of the test modes may lengthen functional paths. They are kept, and setup is
@@ -205,6 +167,51 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(ROUTE_REPAIR
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# CLOCK LEAVES
+# Port registers get leaves of their own, and clock buffers over the fanout limit are split. The
+# latencies are compared on placement estimates, so this comes after the timing repairs, and the
+# next round repairs timing around it. Estimating from placement before the repairs stopped them
+# (EST-0104, inconsistent parasitics state).
+estimate_parasitics -placement
+source flow/port_clocks.tcl
+
+# SYNCHRONIZER SCAN ORDER
+# The stitch orders flops by position, and can put a synchronizer's second stage ahead of its first
+# (closure-1, u_link_hold_sync), so that the first stage's output also feeds the rest of the chain.
+# The two stages swap places in the chain: the first takes the second's scan input, the second
+# takes the first's output, and the chain continues from the second.
+set swapped 0
+foreach first [$block getInsts] {
+  set name [string map {\\ {}} [$first getName]]
+  if {![regexp {^(.*sync\w*)\[0\](.*)$} $name -> stem tail]} continue
+  set second [$block findInst [string map {[ \\[ ] \\]} "$stem\[1\]$tail"]]
+  if {$second eq "NULL" || [$first findITerm SCD] eq "NULL"} continue
+  set first_out [[$first findITerm Q] getNet]
+  set second_out [[$second findITerm Q] getNet]
+  if {[[$first findITerm SCD] getNet] ne $second_out} continue
+  set chain_in [[$second findITerm SCD] getNet]
+  set onward [lmap iterm [$first_out getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $second} continue
+    set iterm
+  }]
+  [$first findITerm SCD] disconnect
+  [$first findITerm SCD] connect $chain_in
+  [$second findITerm SCD] disconnect
+  [$second findITerm SCD] connect $first_out
+  foreach iterm $onward {
+    $iterm disconnect
+    $iterm connect $second_out
+  }
+  puts "${::repair_stem}: scan order of $stem$tail stages swapped"
+  incr swapped
+}
+puts "${::repair_stem}: $swapped synchronizer stage pairs swapped in the scan chains"
+
+# The moved clock pins and scan inputs can shorten hold paths. Hold is repaired once more on the
+# placement estimates that the leaves were judged on.
+repair_hold_in_modes $mode_sdcs
+report_worst_slack -max
 
 # MACRO PIN DIODES
 # The SRAM abstracts carry no antenna values, so every macro input and every gate behind a macro
