@@ -4,9 +4,9 @@ Closure run 1
 The fixes for release-2's misses went into one full run from a clean clone of commit
 e43d724 at 8 threads, stage by stage: make place, make cts, global route, detailed
 route, then the repair stage on the routed database (make route-repair, scripts as
-committed in 03c1dc6). Fill, finish, chip-gds and the sign-off steps were not run
-in this run, so no figure below is sign-off's. Timing figures are the flow's, at the
-slow corner, from the logs named in each line.
+committed in 03c1dc6). make signoff then ran finish, chip-gds and the sign-off
+steps on it at 08302b4 (signoff 1.6d). Timing figures under Flow are the flow's, at
+the slow corner; those under Sign-off are signoff's.
 
 Causes and fixes
 ----------------
@@ -59,11 +59,54 @@ database                    start, -0.98 after sizing, +0.08 after useful skew,
 
 .. image:: flow_closure1_congestion.png
 
+Sign-off
+--------
+
+SIGNOFF FAIL, 24 checks passed. DRC (0 markers), LVS, antenna, grid, IR drop and
+power passed. Failed: crossings and record. Open: slack, clocks, electrical and
+routing (the top-layer 'tool:' row).
+
+============================== ==============================================
+Figure                         Closure-1 sign-off
+============================== ==============================================
+Setup, func and bist, slow     -0.42 ns, 4 endpoints, -1.11 ns in all
+                               (quarter_select[2] to rank_part[3], sort unit)
+Hold, every mode and corner    +0.046 ns (shift, fast)
+Recovery                       passed
+Static IR drop, peak window    1.11% (13.3 mV) at 101.2 mW
+Port skew, link_clk            0.81 ns (0.6 allowed), the nine falling-edge
+                               capture flops
+Port skew, raster and BIST     passed (within 0.5 ns)
+Clock slew, typical            235.5 ps at sort_unit low_at_or_above[6]/CLK
+                               (150 allowed), one pin
+Capacitance                    eight SRAM A_DOUT pins at 66 to 79 fF (64 allowed)
+Fanout                         clkbuf_0_u_core.spi_clk drives 16 (8 allowed)
+Crossings                      u_link_hold_sync stage 1 feeds scan_lockup_42
+Cell area                      1,093,330 um2, 61.5% of the core
+============================== ==============================================
+
+* Setup. The flow read +0.10 ns at the end of the repair stage and -0.10 ns on the
+  same path from the finished database's nominal extraction. The repair's 966
+  rerouted nets had been judged on global-route estimates, and their detailed
+  routes came out longer. The path crosses the sort unit through eleven wire
+  buffers. The fix is a second repair round on extracted parasitics of the repaired
+  routes (flow/fill_repair.tcl, before the filler).
+* Link port skew. The pad's falling edge reaches the core 0.61 ns later than its
+  rising edge at the slow corner (u_pad_link_clk p2c, 0.78 against 0.17 ns), and the
+  falling-edge flops sat behind the same eight tree levels as the rest of the
+  domain. Their inverters now hang on the tree's root net (flow/port_clocks.tcl).
+* Capacitance. The repair stage's repair_design judged the SRAM output nets on
+  global-route estimates, before the macro pin diodes went on them. The second round
+  repairs capacitance on extracted parasitics.
+* Fanout. The tree builder gave the spi_clk root sixteen leaves. Clock nets over
+  eight loads are split by position (flow/port_clocks.tcl).
+* Crossings. Scan stitching by position put the second stage of u_link_hold_sync
+  ahead of the first, so the first stage also fed the lockup latch into the next
+  clock branch. The repair rounds swap such a pair in the chain.
+
 Open
 ----
 
-* Sign-off was not run on this database. The next step is make finish chip-gds and
-  the sign-off steps on it.
 * Port skew: flow/port_clocks.tcl, tried on release-2's tree, stopped on this run's
   routed tree ("bist_core_clk rise needs 10 leaves, more than one root can drive")
   and was left out. The falling-edge link registers read +0.88 ns from their

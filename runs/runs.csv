@@ -13,3 +13,4 @@ flow-base-7-cts,,clock tree,-0.20,-0.50,0.05,,,1748089,slow corner alone after t
 release-1,flow_release1.rst,sign-off,-5.77,-444.0,-1.22,0,8,1088479,make signoff at 76e2516; die 4010x1600; 53.5% at GP; DRT 0 violations; 178 nets detoured over 500 um; signoff 16 passed 14 failed
 release-2,flow_release2.rst,sign-off,-1.02,-15.83,-0.14,0,0,1063091,clean clone of 14e16bf; corridors 240 and 120 um; DRT 0; DRC and LVS clean; IR 0.997% at 100.3 mW; signoff 23 passed 6 failed
 closure-1,flow_closure1.rst,route repair,0.10,,0.01,0,0,,clean clone of e43d724 staged by hand; repair stage of 03c1dc6 with useful skew; flow extraction at slow corner in the repair session; sign-off not run; 68 nets over 500 um beyond HPWL
+closure-1-signoff,flow_closure1.rst,sign-off,-0.42,-1.11,0.046,0,0,1093330,make signoff on closure-1 at 08302b4; signoff 24 passed; failed crossings and record; open slack clocks electrical routing; link port skew 0.81; IR 1.11% at 101.2 mW
