@@ -104,7 +104,8 @@ foreach net [$block getNets] {
 # (DRT-1010, non-orthogonal wire), so extraction runs in a session of its own on the database as
 # it was loaded. Sign-off reads maximum RC at the slow corner and minimum RC at the fast one, 12% each
 # side of the rules' nominal capacitance, and the repair sees the same. Nets that repair changes
-# are estimated from global routes.
+# are estimated from placement. The stored global routes miss the pins that antenna repair adds
+# after them, so estimates from global routes stopped the second round (RSZ-0074).
 set slow_spef $::env(OBJECTS_DIR)/${::repair_stem}_slow.spef
 set fast_spef $::env(OBJECTS_DIR)/${::repair_stem}_fast.spef
 set extraction $::env(OBJECTS_DIR)/${::repair_stem}_extract.tcl
@@ -120,7 +121,7 @@ write_spef $fast_spef"
 close $channel
 file delete $slow_spef $fast_spef
 exec $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit $extraction >@ stdout 2>@ stderr
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 read_spef -corner slow $slow_spef
 read_spef -corner fast $fast_spef
 global_route -start_incremental
