@@ -147,17 +147,12 @@ source flow/useful_skew.tcl
 report_worst_slack -max
 
 # HOLD IN EVERY MODE
-proc repair_hold_in_modes {mode_sdcs} {
-  foreach sdc $mode_sdcs {
-    read_mode $sdc
-    puts "${::repair_stem}: hold in $sdc"
-    repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
-    report_worst_slack -min
-  }
-  read_mode $::env(FIREBUG_SDC)
+foreach sdc $mode_sdcs {
+  read_mode $sdc
+  puts "${::repair_stem}: hold in $sdc"
+  repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
+  report_worst_slack -min
 }
-
-repair_hold_in_modes $mode_sdcs
 
 # SETUP AFTER HOLD
 # Hold buffers of the test modes may lengthen functional paths. They are kept, and setup is
@@ -171,9 +166,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # CLOCK LEAVES
 # Port registers get leaves of their own, and clock buffers over the fanout limit are split. The
-# latencies are compared on placement estimates, so this comes after the timing repairs, and the
-# next round repairs timing around it. Estimating from placement before the repairs stopped them
-# (EST-0104, inconsistent parasitics state).
+# latencies are compared on placement estimates, which OpenROAD cannot mix with the extracted
+# parasitics in one repair (EST-0104, inconsistent parasitics state). The leaves therefore come
+# after the timing repairs, and the next round repairs timing around them.
 estimate_parasitics -placement
 source flow/port_clocks.tcl
 
@@ -208,11 +203,6 @@ foreach first [$block getInsts] {
   incr swapped
 }
 puts "${::repair_stem}: $swapped synchronizer stage pairs swapped in the scan chains"
-
-# The moved clock pins and scan inputs can shorten hold paths. Hold is repaired once more on the
-# placement estimates that the leaves were judged on.
-repair_hold_in_modes $mode_sdcs
-report_worst_slack -max
 
 # MACRO PIN DIODES
 # The SRAM abstracts carry no antenna values, so every macro input and every gate behind a macro
