@@ -44,3 +44,66 @@ chip-gds-test: chip-density
 	  --density_only --density_thr=3 --run_dir=$(abspath $(FLOW_WORK))/density-unfilled \
 	  > $(FLOW_WORK)/density-unfilled.log 2>&1
 	grep 'Violated rules are' $(FLOW_WORK)/density-unfilled.log | grep "'AFil.g'" | grep "'GFil.g'" | grep "'M1.j'"
+
+# EXTRA RULES
+# The kit's full deck with its extra rules, density aside, once on the finished chip. Each of the
+# parts runs on one thread. The extra rules alone run for well over 100 minutes on this die, so
+# the target stays out of make signoff. The runner exits with 1 on any marker and carries on past
+# a crashed part, so its exit status is ignored and drc_markers.py judges the whole run folder.
+DRC_EXTRA_DIR = $(FLOW_WORK)/drc-extra
+DRC_EXTRA_PARTS = 3
+DRC_EXTRA_OPEN = flow/drc_extra_open.txt
+
+.PHONY: chip-drc-extra chip-drc-extra-test
+
+chip-drc-extra: $(CHIP_GDS) flow/drc_markers.py
+	rm -rf $(DRC_EXTRA_DIR)
+	mkdir -p $(DRC_EXTRA_DIR)
+	-$(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $<) --topcell=firebug_chip --no_density \
+	  --mp=$(DRC_EXTRA_PARTS) --density_thr=1 --run_dir=$(abspath $(DRC_EXTRA_DIR)) \
+	  > $(DRC_EXTRA_DIR)/kit.log 2>&1
+	$(PYTHON_EXE) flow/drc_markers.py $(DRC_EXTRA_DIR) --gds $< \
+	  $(if $(wildcard $(DRC_EXTRA_OPEN)),--open $(DRC_EXTRA_OPEN)) > $(DRC_EXTRA_DIR)/markers.txt \
+	  || { cat $(DRC_EXTRA_DIR)/markers.txt; exit 1; }
+	cat $(DRC_EXTRA_DIR)/markers.txt
+
+# The same steps on two small layouts, and on copies of the faulty run that each break one thing.
+DRC_CASES = $(FLOW_WORK)/drc-cases
+
+chip-drc-extra-test: flow/drc_markers.py tests/cases/drc_faults.py
+	rm -rf $(DRC_CASES)
+	$(PYTHON_EXE) tests/cases/drc_faults.py layouts $(DRC_CASES)
+	-for case in drc_clean drc_fault; do \
+	  $(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $(DRC_CASES))/$$case.gds --topcell=$$case --no_density \
+	    --mp=$(DRC_EXTRA_PARTS) --density_thr=1 --run_dir=$(abspath $(DRC_CASES))/$$case \
+	    > $(DRC_CASES)/$$case.kit.log 2>&1; \
+	done
+	$(PYTHON_EXE) flow/drc_markers.py $(DRC_CASES)/drc_clean --gds $(DRC_CASES)/drc_clean.gds \
+	  > $(DRC_CASES)/clean.txt
+	grep -q '^DRC EXTRA CLEAN' $(DRC_CASES)/clean.txt
+	! $(PYTHON_EXE) flow/drc_markers.py $(DRC_CASES)/drc_fault --gds $(DRC_CASES)/drc_fault.gds \
+	  > $(DRC_CASES)/fault.txt
+	grep -q '^M1\.b  *1  drc_fault 1 at (2\.050, 21\.000)' $(DRC_CASES)/fault.txt
+	grep -q '^M1\.d  *1  drc_fault 1 at (0\.100, 10\.150)' $(DRC_CASES)/fault.txt
+	grep -q 'not listed: M1.b in drc_fault: 1; M1.d in drc_fault: 1$$' $(DRC_CASES)/fault.txt
+	$(PYTHON_EXE) flow/drc_markers.py $(DRC_CASES)/drc_fault --open $(DRC_CASES)/drc_fault.open \
+	  > $(DRC_CASES)/listed.txt
+	grep -q '^DRC EXTRA OPEN: 2 markers in 2 listed places' $(DRC_CASES)/listed.txt
+	! $(PYTHON_EXE) flow/drc_markers.py $(DRC_CASES)/drc_fault --open $(DRC_CASES)/drc_fault_miscounted.open \
+	  > $(DRC_CASES)/miscounted.txt
+	grep -q 'M1.b in drc_fault: 1 markers, the open list has 2' $(DRC_CASES)/miscounted.txt
+	! $(PYTHON_EXE) flow/drc_markers.py $(DRC_CASES)/drc_fault --gds $(DRC_CASES)/drc_clean.gds \
+	  > $(DRC_CASES)/other_gds.txt
+	grep -q 'part sg13g2_maximal did not read' $(DRC_CASES)/other_gds.txt
+	$(PYTHON_EXE) tests/cases/drc_faults.py runs $(DRC_CASES)/drc_fault $(DRC_CASES)
+	! $(PYTHON_EXE) flow/drc_markers.py $(DRC_CASES)/no_report > $(DRC_CASES)/no_report.txt
+	grep -q 'holds 0 merged reports' $(DRC_CASES)/no_report.txt
+	! $(PYTHON_EXE) flow/drc_markers.py $(DRC_CASES)/bad_report > $(DRC_CASES)/bad_report.txt
+	grep -q 'cannot be read' $(DRC_CASES)/bad_report.txt
+	! $(PYTHON_EXE) flow/drc_markers.py $(DRC_CASES)/empty_report > $(DRC_CASES)/empty_report.txt
+	grep -q 'holds no rule, so no rule ran' $(DRC_CASES)/empty_report.txt
+	! $(PYTHON_EXE) flow/drc_markers.py $(DRC_CASES)/stopped --open $(DRC_CASES)/drc_fault.open \
+	  > $(DRC_CASES)/stopped.txt
+	grep -q 'part sg13g2_maximal stopped before the end' $(DRC_CASES)/stopped.txt
+	grep -q 'sg13g2_maximal.lyrdb was left out of the merged report' $(DRC_CASES)/stopped.txt
+	@echo "chip-drc-extra-test: every case gave its expected result"
