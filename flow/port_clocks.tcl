@@ -668,8 +668,8 @@ foreach pin [all_registers -clock_pins] {
     puts "port_clocks: [[$sink getInst] getName] moved from [$net getName] ($far um) to\
       [$target getName] ([format %.0f [expr {$best_distance / double($units)}]] um)"
   } else {
-    set buffer [new_buffer $buffer_master clkbuf_reach_$buffered [centre [$sink getInst]]]
-    set buffer_net [new_clock_net clknet_reach_$buffered]
+    set buffer [new_buffer $buffer_master clkbuf_reach_${::repair_stem}_$buffered [centre [$sink getInst]]]
+    set buffer_net [new_clock_net clknet_reach_${::repair_stem}_$buffered]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffer_net
     move_load $sink $buffer_net

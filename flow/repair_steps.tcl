@@ -136,14 +136,45 @@ unset_case_analysis [get_ports {test_mode bist_mode}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 read_mode $::env(FIREBUG_SDC)
 
-# SETUP
-# The margin covers the spread between this extraction and sign-off's.
-set setup_margin 0.15
-repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(ROUTE_REPAIR_TNS_END_PERCENT) -verbose
-report_worst_slack -max
+# MACRO OUTPUT LOAD
+# repair_design judges the SRAM output nets on its own wire estimate, and let routed loads of 66 to
+# 79 fF stand on pins that allow 64 (closure-1 and closure-2). Each SRAM output whose farthest
+# load lies over 100 um away gets a buffer beside its pin, so that the pin drives a short wire.
+set macro_reach [expr {100 * [$block getDbUnitsPerMicron]}]
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin_box [$iterm getBBox]
+    set far 0
+    foreach load [$net getITerms] {
+      if {$load eq $iterm || [[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+      set box [$load getBBox]
+      set far [expr {max($far, abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin]))}]
+    }
+    if {$far <= $macro_reach} continue
+    set units [$block getDbUnitsPerMicron]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {[$pin_box xMin] / double($units)}] [expr {[$pin_box yMin] / double($units)}]] \
+      -buffer_name ${::repair_stem}_macro_out_$macro_buffers
+    incr macro_buffers
+  }
+}
+puts "${::repair_stem}: $macro_buffers SRAM outputs buffered at the pin"
 
 # USEFUL SKEW
+# Endpoints that miss on the extracted parasitics get a later clock first, since the clock buffers
+# sit beside the register and their delay does not rest on wire estimates. In closure-1 and -2 the
+# nets that repair rerouted came out up to 0.5 ns slower than their estimates.
 source flow/useful_skew.tcl
+report_worst_slack -max
+
+# SETUP
+# The margin covers the spread between these estimates and sign-off's extraction.
+set setup_margin 0.3
+repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(ROUTE_REPAIR_TNS_END_PERCENT) -verbose
 report_worst_slack -max
 
 # HOLD IN EVERY MODE
