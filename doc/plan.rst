@@ -711,9 +711,85 @@ one needs no clock wiring.
 The metal-only ECO changes the reset value of RASTER_CTRL.word_order from 0 to
 1. The flop keeps its place and its reset-to-0 cell, and stores the inverted bit
 through two spare inverters, one on its input and one on its output, so the
-register reads 1 after reset. The cluster beside the register holds them within
-50 um. The final GDS must be XOR clean against the frozen GDS on every layer
-below Metal1, so the front-end fill is generated once at freeze and kept.
+register reads 1 after reset. Both inverters must lie within 200 um of the
+register, the distance that the spare grid keeps from every flop. The final GDS
+must be XOR clean against the frozen GDS on every layer below Metal1, so the
+front-end fill is generated once at freeze and kept.
+
+The frozen RTL and scripts stay as they are, and make -f eco/eco.mk eco builds
+the ECO in a copy of the project:
+
+* eco/word_order.patch changes the reset value in the RTL, the model, the bench
+  and the unit test. The bench reads RASTER_CTRL in the first frame after every
+  rst_n. The spi_reset run then sends tiles with no write since rst_n, after
+  writes of 0 and 1, and after a second rst_n, and checks their word order, so
+  the bench keeps its twelve runs. The copy's cases are generated again, and its
+  RTL goes through the frozen flow's synthesis.
+* eco/word_order.tcl works on the frozen 6_final.odb. It takes the two nearest
+  spare inverters whose inputs are still tied, rewires both sides, destroys the
+  wires of the six changed nets (old D and Q nets, two new nets, two tie nets)
+  and routes them again by incremental global and detailed routing. It then
+  checks that every consumer of the register reads 1 after reset and the value
+  last written, and that no cell was added, removed, moved or changed.
+* The tree's non-default rules are lifted for that route and set again after
+  it. With them in place on the release-2 database, a new router session
+  flagged 839 spacings on clock wires routed under those rules and still held
+  829 after two repair passes.
+  The rules add spacing only, since their widths are the default ones.
+* ORFS's final report and GDS steps follow, then flow/chip.mk with the frozen
+  fill_front.gds. eco/word_order_timing.tcl times the register's D and Q paths
+  in func mode at the slow corner on the final report's extraction, before and
+  after the ECO. eco/xor.py compares every front-end layer of the kit's layer
+  map with the frozen chip GDS.
+* signoff/firebug-eco.toml signs off the copy, with a [frozen] table on the
+  frozen database and goals of no added, removed, moved or resized cell.
+
+Each script has a planted fault. The XOR must fail on a copy of the ECO'd GDS
+with one sg13g2_inv_1 moved by a site, the logic check must fail on the frozen
+database, the timing check must fail when it asks for a whole period of slack,
+and the patched bench must fail on the frozen RTL.
+
+The ECO on the closure-1 database (make -f eco/eco.mk with two threads) gave
+these figures.
+
+=============================== ==============================================
+Item                            Closure-1
+=============================== ==============================================
+Register                        word_order$_DFFE_PN0P_ (sg13g2_sdfrbpq_1) at
+                                1768.1, 663.4 um
+Spares                          spare_x06_y1_inv3 on D at 104.1 um,
+                                spare_x06_y1_inv1 on Q at 104.4 um
+Nets with new wiring            6. The router rewrote 536 more clock nets with
+                                the same shapes in 6_final.def (rule tags)
+Routing violations              12, 1 and 0 after three passes, 0 antenna
+                                violations
+Cells added, removed or moved   0 of 161,294
+Consumers after reset           4 of 4 read 1 (hold mux, SPI read-back,
+                                raster word select, pixel order)
+Slack, D setup and hold         4.721 and 0.901 ns frozen, 4.471 and 1.297 ns
+                                after
+Slack, Q setup and hold         3.809 and 0.646 ns frozen, 3.670 and 0.568 ns
+                                after
+Front-end XOR                   0 differences on 14 layers
+=============================== ==============================================
+
+The nearest free inverters lie 104 um from the register, beyond the 50 um
+first planned but well inside the grid's 200 um. The longer wires cost 0.25 ns
+of setup slack on the D path and 0.14 ns on the Q path, and the paths keep
+3.7 ns or more. The patched bench passed its twelve runs. On the frozen RTL it
+failed all twelve, in spi_reset first on the RASTER_CTRL read after rst_n
+(register 04 reads 0000, expected 0001) and then on the first word of the tile
+that followed (2010, expected 4030). The moved inverter gave XOR differences
+on Activ, GatPoly, Cont and pSD.
+
+From the copy we ran signoff's frozen, equiv, routing and goals checks on the
+closure-1 ECO. frozen passed its six items with no cell added, removed, moved
+or resized and 542 nets counted as rerouted. equiv proved all 7,909 registers
+against the patched synthesis. routing failed only on top_layer, the 39 ports
+on the bond pads' TopMetal2 shapes, which is the tool fault listed for the
+main configuration. goals passed its four cell goals and could not judge
+bench_tile_cycles and die_area_um2, whose checks were not run. Timing, DRC, LVS
+and the other checks were not run on the ECO'd database.
 
 Scan
 ----
