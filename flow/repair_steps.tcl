@@ -124,6 +124,10 @@ exec $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit $extraction >@ st
 estimate_parasitics -placement
 read_spef -corner slow $slow_spef
 read_spef -corner fast $fast_spef
+
+# The stored global routes miss pins that antenna repair and an earlier round added, and the
+# incremental router then stops on them (GRT-0703), so it starts from a new global route.
+global_route
 global_route -start_incremental
 report_worst_slack -max
 report_worst_slack -min
