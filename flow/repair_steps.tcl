@@ -159,9 +159,22 @@ foreach inst [$block getInsts] {
       set far [expr {max($far, abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin]))}]
     }
     if {$far <= $macro_reach} continue
+
+    # The buffer goes 4 um outside the macro edge nearest the pin. Placed on the pin itself, it
+    # sat inside the macro's blockage, and the incremental global route stopped (GRT-0703).
     set units [$block getDbUnitsPerMicron]
+    set macro_box [$inst getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set step [expr {4 * $units}]
+    set edges [list \
+      [list [expr {$y - [$macro_box yMin]}] $x [expr {[$macro_box yMin] - $step}]] \
+      [list [expr {[$macro_box yMax] - $y}] $x [expr {[$macro_box yMax] + $step}]] \
+      [list [expr {$x - [$macro_box xMin]}] [expr {[$macro_box xMin] - $step}] $y] \
+      [list [expr {[$macro_box xMax] - $x}] [expr {[$macro_box xMax] + $step}] $y]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] gap x y
     insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
-      -location [list [expr {[$pin_box xMin] / double($units)}] [expr {[$pin_box yMin] / double($units)}]] \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
       -buffer_name ${::repair_stem}_macro_out_$macro_buffers
     incr macro_buffers
   }
