@@ -125,10 +125,6 @@ estimate_parasitics -placement
 read_spef -corner slow $slow_spef
 read_spef -corner fast $fast_spef
 
-# The stored global routes miss pins that antenna repair and an earlier round added, and the
-# incremental router then stops on them (GRT-0703), so it starts from a new global route.
-global_route
-global_route -start_incremental
 report_worst_slack -max
 report_worst_slack -min
 
@@ -348,7 +344,10 @@ foreach net $changed {
   }
 }
 puts "${::repair_stem}: [llength $changed] changed nets, $destroyed routed wires removed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${::repair_stem}.rpt
+# The incremental global router stopped the third round on routes that lacked later pins
+# (GRT-0703), even from a new global route, so every net is routed globally again here and only
+# the changed nets lose their detailed wires.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_${::repair_stem}.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/${::repair_stem}_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
