@@ -360,8 +360,17 @@ dict for {name registers} $groups {
   set register_pins {}
   set edges {}
   foreach register $registers {
-    set iterm [clock_iterm [$block findInst $register]]
+    set inst [$block findInst $register]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      puts "port_clocks: $name, $register is not a register of the core, left out"
+      continue
+    }
+    set iterm [clock_iterm $inst]
     set pin [sta_pin $iterm]
+    if {$pin eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "port_clocks: $name, $register has no clock net, left out"
+      continue
+    }
     lappend register_pins $pin
     dict lappend edges [clock_sense $pin] [list [tree_sink $iterm] $pin]
   }
