@@ -481,9 +481,9 @@ dict for {name registers} $groups {
       error "port_clocks: $name $sense needs $leaf_count leaves, more than one root can drive"
     }
 
-    set root_name clkbuf_port_${name}_$sense
+    set root_name clkbuf_port_${::repair_stem}_${name}_$sense
     set root [new_buffer $buffer_master $root_name $centre]
-    set root_output [new_clock_net clknet_port_${name}_$sense]
+    set root_output [new_clock_net clknet_port_${::repair_stem}_${name}_$sense]
     [$root findITerm X] connect $root_output
     set leaves {}
     set index 0
@@ -497,7 +497,7 @@ dict for {name registers} $groups {
       }
       set leaf [new_buffer $buffer_master ${root_name}_$index \
         [list [expr {$x_sum / [llength $cluster]}] [expr {$y_sum / [llength $cluster]}]]]
-      set leaf_net [new_clock_net clknet_port_${name}_${sense}_$index]
+      set leaf_net [new_clock_net clknet_port_${::repair_stem}_${name}_${sense}_$index]
       [$leaf findITerm A] connect $root_output
       [$leaf findITerm X] connect $leaf_net
       lappend leaves $leaf
