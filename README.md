@@ -8,7 +8,7 @@ mask), and streams the finished tile to the print engine at one pixel every four
 It is one flat core of about 32,000 cells and ten SRAMs in a 57-pad ring on IHP SG13G2, clocked
 at 133.3 MHz (7.5 ns).
 
-![Routed chip](runs/flow_release2.png)
+![Routed chip](runs/flow_closure2.png)
 
 The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets) and
 `doc/interface.rst` (pins, records, registers and arithmetic, enough to verify from); the review
@@ -21,48 +21,49 @@ The design is **not signed off**. The RTL is frozen at commit a60a5c0 (see RTL f
 with 709,468 um2 of macros they fill the frozen core of 3,299.52 x 888.30 um (die 4,010 x 1,600
 um) to 53.5%.
 
-The chip has gone twice from a clean checkout to a GDS with seal ring and fill, each time with
-a full `signoff run` in every mode and corner. The first `make signoff` (release-1,
-runs/flow_release1.rst) ended with 16 checks passed and 14 failed, and showed nets detoured
-round the macro band, a netlist that Yosys could not read and a lockup before a falling-edge
-flop. The second run (release-2, runs/flow_release2.rst) carried those fixes and ended with
-SIGNOFF FAIL, 23 checks passed and 6 failed, DRC and LVS clean. What still fails stands in
-`signoff/pending` with its figure.
+The best signed-off layout is closure-2 (runs/flow_closure2.rst): `make signoff` with signoff
+1.6d ended with SIGNOFF FAIL, 25 checks passed. DRC and LVS are clean, and crossings, port skew,
+clock slew, IR drop, power, equivalence and the gate-level bench pass. Three items remain, each
+in `signoff/pending` with its figure: setup -0.32 ns on three sort-unit endpoints, hold -0.065 ns
+on ten endpoints behind the BIST flags' clock leaves, and four SRAM outputs at 66 to 70 fF against
+64. The clocks check failed only because its pending row had nothing left under it; the row is
+gone. Closure-2 was staged by hand on closure-1's first repair round, as its record says.
 
-A third run (closure-1, runs/flow_closure1.rst) carries the closure fixes: a transport copy of
-the E5 result for the banks, u_mask off the b2/b3 gap, rails fed by straps alone, a 1 ns flow
-slew limit, hold repair per test mode, and a repair stage on the routed database with useful
-skew. It was taken through detailed routing and that repair stage, where the flow's extraction
-reads setup +0.10 ns and hold at least +0.01 ns in every mode, 0 routing violations, and 68 nets
-over 500 um beyond their half-perimeter (122 in release-2). Finish, chip GDS and `signoff run`
-have not yet run on it, so no closure-1 figure is sign-off's.
+Earlier runs: release-1 (16 checks passed, runs/flow_release1.rst), release-2 (23 passed,
+runs/flow_release2.rst), closure-1 (24 passed, runs/flow_closure1.rst). Each miss was followed
+to its cause and fixed in the flow: the E5 transport register, the grid's rail feeds, hold per
+test mode, repair on the routed database with a second round on extracted parasitics, clock
+leaves for the port registers, a split of the spi_clk root and the scan order of a synchronizer.
+The third repair round (SRAM output buffers, useful skew ahead of the setup repair, a 0.3 ns
+margin) is scripted but has not yet given a finished layout.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
 | Cells | about 31,000 | 31,972 at synthesis (LANES=1) | runs/cell_count.rst | 9126514 |
 | Tile period | at most 4,096 core cycles | 4,096 | bench `+test=workload` | a60a5c0 |
-| Core utilization | 53% | 53.5% at global placement | release-2 | 14e16bf |
-| Setup, slow corner | slack at least 0 | -1.02 ns (func and bist, 118 endpoints); shift met | release-2 | 14e16bf |
-| Hold, slow and fast corners | slack at least 0 | func and bist met; shift -0.14 ns | release-2 | 14e16bf |
-| Static IR drop in the peak window | at most 1.6% (2% at 1.25 x peak) | 0.997% (12.0 mV) at 100.3 mW | release-2 | 14e16bf |
-| Composed peak and current density | 2% at 1.25 x (peak + drain's own power); under 70% of LEF DC limits | 1.26% (VDD), 1.21% (VSS); Metal1 at 80% and 84% of the 70% limit (release-2's reports with the drain's own power, 0.80 mW) | release-2 | 08f4e36 |
-| Decap | at least 4% of row area, no 100 um square without | 4.99%, but 312 squares in the bank gaps without | release-2 | 14e16bf |
-| Spares | at least 1.5% of cell area, every flop within 200 um | 1.83%, farthest flop 162.1 um | release-2 | 14e16bf |
-| Mutants | 26 of 30, 14 of 20 in control logic | passed | release-2 | 14e16bf |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | release-2 | 14e16bf |
-| DRC (main rules with density) | clean | clean | release-2 | 14e16bf |
-| LVS | clean | clean | release-2 | 14e16bf |
-| Gate-level bench, equivalence, RTL match | pass | pass | release-2 | 14e16bf |
-| Scan, BIST and X simulations on the final netlist | pass | pass (chain 7 shifts in 981 cycles) | release-2 | 14e16bf |
-| Crossings | every crossing described | passes on release-2's netlist with the SPI reset entries | release-2 | 08f4e36 |
-| Metal-only ECO, XOR below Metal1 | clean | not done on a frozen design; the nearest free spare inverters lay 104.8 um from RASTER_CTRL.word_order in release-2 (plan: 50 um) | | |
+| Core utilization | 53% | 53.5% at global placement; 61.6% of the core after repair | release-2; closure-2 | 14e16bf; 0632ec4 |
+| Setup, slow corner | slack at least 0 | -0.318 ns (func and bist, 3 endpoints) | closure-2 | 0632ec4 |
+| Hold, slow and fast corners | slack at least 0 | -0.065 ns at the fast corner (10 endpoints) | closure-2 | 0632ec4 |
+| Port skew and clock slew | within the limits | all ports pass; clock slew 121.7 ps at typical (150) | closure-2 | 0632ec4 |
+| Crossings | every crossing described | pass (21 of 21) | closure-2 | 0632ec4 |
+| Slew, capacitance, fanout | Liberty and SDC limits | four SRAM outputs at 66 to 70 fF (64) | closure-2 | 0632ec4 |
+| Static IR drop in the peak window | at most 1.6% (2% at 1.25 x peak) | 1.12% (13.4 mV) at 101.9 mW | closure-2 | 0632ec4 |
+| Composed peak and current density | 2% at 1.25 x (peak + drain's own power); under 70% of LEF DC limits | VDD 1.32%, VSS 1.41%; Metal1 at 69% and 57% of the 70% limit | closure-2 | 0632ec4 |
+| Decap | at least 4% of row area, no 100 um square without | 5.13%, every one of 19,816 squares holds decap (7 cells at the fewest) | closure-2 | 0632ec4 |
+| Spares | at least 1.5% of cell area, every flop within 200 um | 1.78%, farthest flop 161.1 um | closure-2 | 0632ec4 |
+| Mutants, coverage | signoff's bars | pass | closure-2 | 0632ec4 |
+| DRC (main rules with density) | clean | clean | closure-2 | 0632ec4 |
+| LVS | clean | clean | closure-2 | 0632ec4 |
+| Gate-level bench, equivalence, RTL match | pass | pass | closure-2 | 0632ec4 |
+| Scan, BIST and X simulations on the final netlist | pass | pass (8 chains of 987 to 989 flops) | closure-2 | 0632ec4 |
+| Metal-only ECO, XOR below Metal1 | clean | closure-1 trial: 6 nets rewired, 0 cells changed, 0 differences on 14 front-end layers; the frozen design is not final | closure-1 | 490511e |
+| Kit's extra DRC rules | run once on the final GDS | not finished: the extra-rules deck ran over 100 minutes on one thread without a rule result; the main tables found 8,721 markers, all inside the kit's SRAM and pad cells | closure-1 | 1803fc2 |
 
 Timing figures rest on the kit's SRAM Liberty views and on parasitics extracted from the routed
-layout. The kit's extra DRC rules were not run (`decks.extra_rules = false`, as at a release of
-this size). `signoff`'s routing check counts the ports' TopMetal2 terminals on the kit's bond
-pads as signal routing above Metal5; that item stays open with a 'tool:' reason, and
-`flow/check_route_layers.py` stands in for it (every routed wire on Metal1 to Metal5 in
-release-2). The run table is `runs/runs.csv`, and `runs/signoff.csv` holds release-2's figures.
+layout. `signoff`'s routing check counts the ports' TopMetal2 terminals on the kit's bond pads as
+signal routing above Metal5; that item stays open with a 'tool:' reason for the chip and its
+ECO, and `flow/check_route_layers.py` stands in for it (every routed wire on Metal1 to Metal5 in
+closure-2). The run table is `runs/runs.csv`, and `runs/signoff.csv` holds closure-2's figures.
 
 ## Tools
 
@@ -84,9 +85,11 @@ release-2). The run table is `runs/runs.csv`, and `runs/signoff.csv` holds relea
 | `make coverage` | Line and branch coverage of the bench through `signoff` |
 | `make place`, `make cts`, `make route`, `make finish` | The flow by stage, each restarting when its own scripts change |
 | `make chip-gds` | Seal ring, front-end fill (made once and kept) and metal fill into `firebug_chip.gds` |
-| `make signoff` | The flow from a clean build to the chip GDS, then `signoff run` in every mode and corner, the drain window's power, the netlist simulations and the own layout checks, each shown to fail on a planted fault |
-| `make route-repair` | Repair on the detail-routed database (extracted parasitics, useful skew, hold in every mode), then an incremental route; `make finish` runs it first |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode from a final database, each read back |
+| `make signoff` | The flow from a clean build to the chip GDS, then `signoff run` in every mode and corner (recording its figures in `runs/signoff.csv`), the drain and idle windows' power, the netlist simulations and the own layout checks, each shown to fail on a planted fault, then the metal-only ECO with its own sign-off, the netlist simulations on the ECO'd netlist and the hand-off views |
+| `make route-repair`, `make fill` | Repair rounds on the detail-routed database (extracted parasitics, useful skew, hold in every mode, port clock leaves), each followed by a route of the changed nets; the second round runs before the filler; `make finish` runs both |
+| `make -f eco/eco.mk eco eco-signoff` | The metal-only ECO of RASTER_CTRL.word_order on the frozen database, in a patched copy, and its sign-off |
+| `make chip-drc-extra` | The kit's full deck with its extra rules on the chip GDS (well over an hour), judged by `flow/drc_markers.py` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode from the ECO'd database, each read back |
 | `make restore-dates` | Gives tracked files their last commit's date, so that a kept `build/` restarts only changed stages |
 | `make flow-timing flow-check flow-picture flow-congestion flow-detours` | Reports on a database |
 | `make cases` | Regenerates `tests/cases/` from `tests/gen_cases.py` |
