@@ -424,8 +424,10 @@ dict for {name registers} $groups {
     set sources {}
     set room {}
     set net [parent_net [$nearest getNet]]
+    # Leaves and roots that an earlier round built for the group are emptied and removed below,
+    # so only the tree above them can feed the new root.
     while {$net ne "NULL"} {
-      if {[load_count $net] < $fanout_limit} {
+      if {[load_count $net] < $fanout_limit && ![string match clknet_port_* [$net getName]]} {
         lappend sources $net
         lappend room [expr {$fanout_limit - [load_count $net]}]
       }
