@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG = signoff/firebug.toml
 PLACED_GP = build/flow/results/ihp-sg13g2/firebug/base/3_3_place_gp.odb
 
-.PHONY: restore-dates test test-steps bench coverage mutants units model early cases signoff signoff-run signoff-drain signoff-idle netlist-sims own-checks-test
+.PHONY: restore-dates test test-steps bench coverage mutants units model early cases signoff signoff-run signoff-drain signoff-idle netlist-sims own-checks-test eco-all eco-netlist-sims
 
 # CI
 TEST_STEPS = mutants coverage units flow-ci early
@@ -45,7 +45,8 @@ cases:
 # SIGN-OFF
 # The layout is built first. Every later step runs even when one before it fails, so that a single
 # run lists every class of miss; the target fails if any step failed.
-SIGNOFF_STEPS = chip-gds signoff-run signoff-drain signoff-idle netlist-sims own-layout-checks own-checks-test
+SIGNOFF_STEPS = chip-gds signoff-run signoff-drain signoff-idle netlist-sims own-layout-checks own-checks-test \
+  eco-all eco-netlist-sims handoff
 
 # Each own check must fail on its planted fault; the density deck must fail on the unfilled chip.
 own-checks-test:
@@ -74,6 +75,19 @@ signoff-idle:
 
 netlist-sims:
 	$(MAKE) --no-print-directory -f tests/netlist/Makefile netlist-sims
+
+# METAL-ONLY ECO
+# The ECO goes on the frozen design that make signoff has just built: its layout, checks and
+# sign-off, then the netlist simulations on the ECO'd netlist. The hand-off views are the ECO'd.
+ECO_RESULTS_DIR = build/eco/source/build/flow/results/ihp-sg13g2/firebug/base
+ECO_STEPS = eco eco-timing-test eco-xor eco-xor-test eco-bench eco-bench-test eco-check-test eco-signoff
+
+eco-all:
+	$(MAKE) --no-print-directory -k -f eco/eco.mk $(ECO_STEPS)
+
+eco-netlist-sims:
+	$(MAKE) --no-print-directory -f tests/netlist/Makefile netlist-sims NETLIST=$(ECO_RESULTS_DIR)/6_final.v \
+	  NETSIM_WORK=build/netsim-eco
 
 include flow/flow.mk
 include flow/repair.mk

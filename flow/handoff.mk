@@ -1,8 +1,8 @@
 HANDOFF_MK := $(lastword $(MAKEFILE_LIST))
 
 # SOURCE DATABASE
-HANDOFF_VARIANT ?= eco
-HANDOFF_ODB ?= build/flow/results/ihp-sg13g2/firebug/$(HANDOFF_VARIANT)/6_final.odb
+# The ECO'd design, which eco/eco.mk builds in a patched copy of the project.
+HANDOFF_ODB ?= build/eco/source/build/flow/results/ihp-sg13g2/firebug/base/6_final.odb
 HANDOFF_CHIP_GDS ?= $(dir $(HANDOFF_ODB))firebug_chip.gds
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
@@ -23,6 +23,8 @@ HANDOFF_LIBS_slow = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 HANDOFF_LIBS_fast = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(HANDOFF_PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(foreach size,$(HANDOFF_SRAMS),$(HANDOFF_SRAM_LIB)/RM_IHPSG13_1P_$(size)_c2_bm_bist_fast_1p32V_m55C.lib)
+HANDOFF_RC_SCALE_slow = 1.12
+HANDOFF_RC_SCALE_fast = 0.88
 HANDOFF_PVT_slow = 1.08 125
 HANDOFF_PVT_fast = 1.32 -40
 
@@ -99,6 +101,9 @@ read_db $::env(HANDOFF_ODB)
 
 define_process_corner -ext_model_index 0 $::env(HANDOFF_CORNER)
 extract_parasitics -ext_model_file $::env(HANDOFF_RCX_RULES)
+# The rules are nominal. Maximum RC at the slow corner and minimum at the fast one are 12% either
+# side, as sign-off takes them.
+adjust_rc -cc_factor $::env(HANDOFF_RC_SCALE) -gndc_factor $::env(HANDOFF_RC_SCALE)
 write_spef $::env(HANDOFF_SPEF)
 read_spef $::env(HANDOFF_SPEF)
 
@@ -114,7 +119,7 @@ endef
 $(HANDOFF_DIR)/firebug_chip_%.lib $(HANDOFF_DIR)/firebug_chip_%.spef: $(HANDOFF_ODB) $(HANDOFF_DIR)/firebug_chip_func.sdc | $(HANDOFF_LOGS)
 	grep -v '^set_driving_cell' $(HANDOFF_DIR)/firebug_chip_func.sdc > $(HANDOFF_LOGS)/model_$*.sdc
 	$(file >$(HANDOFF_LOGS)/model.tcl,$(value HANDOFF_MODEL_TCL))
-	HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CORNER=$* \
+	HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CORNER=$* HANDOFF_RC_SCALE=$(HANDOFF_RC_SCALE_$*) \
 	  HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_MODEL_SDC=$(HANDOFF_LOGS)/model_$*.sdc \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/firebug_chip_$*.spef HANDOFF_LIB=$(HANDOFF_DIR)/firebug_chip_$*.lib \
 	  openroad -no_splash -threads 1 -exit $(HANDOFF_LOGS)/model.tcl > $(HANDOFF_LOGS)/model_$*.log 2>&1 \
