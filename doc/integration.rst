@@ -15,29 +15,27 @@ what the board and the package need and says how each hand-off view is made.
 Hand-off views
 --------------
 
-``make -f flow/handoff.mk handoff`` writes the views into build/handoff/ from
-the ECO'd database, by default build/flow/results/ihp-sg13g2/firebug/eco/6_final.odb.
-HANDOFF_ODB selects another database, and the GDS is taken from the chip GDS
-step's output next to it. None of the views is committed. The ECO'd database
-does not exist yet, so every figure of this note that names a run comes from
-release-2, and the release run's figures will replace them. The views of
-release-2's final database were built at two jobs in 2 min 35 s (release-2
-views).
+``make handoff`` writes the views into build/handoff/ from the ECO'd database,
+which make -f eco/eco.mk builds in build/eco/source/, and make signoff runs it
+last. HANDOFF_ODB selects another database, and the GDS is taken from the chip
+GDS step's output next to it. None of the views is committed. The sizes below
+are of the views of closure-2's ECO, built in 4 minutes. Figures that name
+release-2 come from that earlier run.
 
 ======================== ================================= =================== ===============
-File                     Written by                        Read back by        Size, release-2
-                                                                               views (bytes)
+File                     Written by                        Read back by        Size, closure-2
+                                                                               ECO (bytes)
 ======================== ================================= =================== ===============
-firebug_chip.gds         Copy of the chip GDS step         klayout             193,718,314
-firebug_chip.lef         write_abstract_lef                openroad read_lef   8,028
-firebug_chip.v           write_verilog                     sta read_verilog    8,126,627
-firebug_chip_slow.lib    write_timing_model, slow corner   sta read_liberty    39,483
-firebug_chip_fast.lib    write_timing_model, fast corner   sta read_liberty    39,444
-firebug_chip_slow.spef   extract_parasitics, slow session  sta read_spef       57,421,897
-firebug_chip_fast.spef   extract_parasitics, fast session  sta read_spef       57,421,897
-firebug_chip_func.sdc    write_sdc, func constraints       sta read_sdc        14,612
-firebug_chip_shift.sdc   write_sdc, shift constraints      sta read_sdc        11,301
-firebug_chip_bist.sdc    write_sdc, bist constraints       sta read_sdc        14,612
+firebug_chip.gds         Copy of the chip GDS step         klayout             191,727,012
+firebug_chip.lef         write_abstract_lef                openroad read_lef   8,039
+firebug_chip.v           write_verilog                     sta read_verilog    8,253,714
+firebug_chip_slow.lib    write_timing_model, slow corner   sta read_liberty    39,466
+firebug_chip_fast.lib    write_timing_model, fast corner   sta read_liberty    39,455
+firebug_chip_slow.spef   extract_parasitics, slow session  sta read_spef       58,323,796
+firebug_chip_fast.spef   extract_parasitics, fast session  sta read_spef       58,361,617
+firebug_chip_func.sdc    write_sdc, func constraints       sta read_sdc        14,623
+firebug_chip_shift.sdc   write_sdc, shift constraints      sta read_sdc        11,312
+firebug_chip_bist.sdc    write_sdc, bist constraints       sta read_sdc        14,623
 ======================== ================================= =================== ===============
 
 * The GDS holds the routed chip with its seal ring, the front-end fill and the
@@ -52,7 +50,8 @@ firebug_chip_bist.sdc    write_sdc, bist constraints       sta read_sdc        1
   libraries only, because with both corners loaded the fast model takes the slow
   corner's clock-to-output and hides hold misses at the board. The corners and
   the extraction rules are the flow's (slow 1.08 V and 125 C, fast 1.32 V and
-  -40 C, with the SRAMs at -55 C).
+  -40 C, with the SRAMs at -55 C). The rules are nominal, so the slow SPEF takes
+  their capacitance times 1.12 and the fast one times 0.88, as sign-off does.
 * The Liberty views model the func mode. They are written from the func SDC
   without its set_driving_cell lines, because write_timing_model counts the
   driving cell of the clock port into every arc. In a trial on release-2's
@@ -76,10 +75,10 @@ LEF, the Liberty views and the netlist must agree. ``make -f flow/handoff.mk
 handoff-check-test`` plants four bad views (a truncated Liberty file, an empty
 SPEF, a SPEF without the net from the clk pad and an SDC that sources another
 file) and passes only if the check fails on each for its own reason. Both
-passed on the release-2 views. Two lines of the check and one of the planted
-run follow::
+passed on the release-2 views, and the check passed on closure-2's ECO views.
+Two lines of the check and one of the planted run follow::
 
-    CHECK PASS firebug_chip_slow.spef read by sta (read_spef), 1839 drivers without parasitics, none of them loaded
+    CHECK PASS firebug_chip_slow.spef read by sta (read_spef), 1831 drivers without parasitics, none of them loaded
     CHECK PASS firebug_chip_fast.lib read by sta (read_liberty), 1.32 V and -40.0 C, 90 arc sets
     CHECK FAIL firebug_chip_fast.spef leaves 0 drivers partly and 1 loaded drivers wholly without parasitics, first u_pad_clk/p2c
 
@@ -320,21 +319,22 @@ The register flop keeps its place and its reset-to-0 cell, and two spare
 inverters beside it store the bit inverted, as the firebug-tbc plan describes
 in section Spares and the ECO. Soft resets leave RASTER_CTRL alone, as before.
 The final GDS must be XOR clean against the frozen GDS on every layer below
-Metal1. Nothing else at the pins changes. The release-2 views are from before
-the ECO, so their netlist still resets word_order to 0.
+Metal1. Nothing else at the pins changes. On closure-2 the ECO took the spare
+inverters spare_x06_y1_inv3 (D side) and spare_x06_y1_inv1 (Q side), 104 um from
+the register, rewired six nets and changed no cell, and the XOR found no
+difference on the 14 front-end layers of the kit's layer map.
 
 What was not checked
 --------------------
 
-* The ECO'd database, its views and its XOR against the frozen GDS do not exist
-  yet. The figures here are release-2's.
-* Release-2 is not signed off. It misses func and bist setup at the slow corner
-  by 1.02 ns inside the blend lane and shift hold by 0.14 ns, besides the port
-  skew above, and the sign-off pending list gives the rest.
-* Both SPEF views come from the flow's single extraction model, so they carry
-  the same resistance and capacitance, and only the cells differ between the
-  corners. Sign-off extracts its own parasitics for each corner. On the release-2
-  views the check read a worst func setup slack of -0.658 ns at the slow corner,
+* The frozen design is closure-2, which is not signed off. It misses setup at
+  the slow corner by 0.32 ns in the sort unit, hold at the fast corner by
+  0.065 ns behind the BIST flags, and the capacitance limit on four SRAM
+  outputs, and the sign-off pending list gives them. The ECO'd design inherits
+  them.
+* The SPEF views scale one nominal extraction by 1.12 and 0.88. Sign-off
+  extracts its own parasitics for each corner. On the release-2 views, which
+  then carried the nominal extraction at both corners, the check read a worst func setup slack of -0.658 ns at the slow corner,
   against sign-off's -1.02 ns, and a worst hold slack of -0.0002 ns at the fast
   corner (on a scan data pin of the writeback), where sign-off met hold. That
   difference was not traced.
@@ -342,6 +342,8 @@ What was not checked
   The supply pins appear in them as inputs without timing. They also give
   link_d setup and hold arcs against clk, which come from the scan data pins of
   the chains' first flops and have no function in this mode.
+* The ECO'd design's own sign-off (signoff/firebug-eco.toml) and the kit's
+  extra DRC rules are reported in the ECO's run record, not here.
 * The LEF view has no obstruction on TopMetal2, which carries the core ring and
   the grid's horizontal straps.
 * The order of VDD and IOVDD at power-up, the pads' behaviour with one supply
