@@ -153,6 +153,9 @@ eco-xor-test: $(ECO_CHIP_GDS) $(FROZEN_GDS)
 	grep -q '^XOR FAIL GatPoly.drawing differs' $(ECO_REPORTS)/xor_moved_cell.log
 
 # The lock is compared from the repository, since the copy has no locked files beside it.
+# The run records its figures in the copy's runs/signoff.csv, which then replaces the project's:
+# the copy was taken after the frozen design's run had recorded its own row.
 eco-signoff: eco
 	signoff lock
-	cd $(ECO_SOURCE) && signoff run signoff/firebug-eco.toml -j $(ECO_THREADS)
+	cd $(ECO_SOURCE) && signoff run signoff/firebug-eco.toml -j $(ECO_THREADS) --record; \
+	  status=$$?; cp $(ECO_SOURCE)/runs/signoff.csv runs/signoff.csv; exit $$status

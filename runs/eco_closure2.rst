@@ -52,3 +52,15 @@ Sign-off
 --------
 
 signoff run signoff/firebug-eco.toml in the patched copy (signoff 1.6d, 6 jobs).
+
+SIGNOFF FAIL, 27 checks passed. frozen (no cell added, removed, moved or resized),
+equiv, the bench on the patched RTL, gatesim, crossings, clocks, DRC, LVS, IR drop,
+antenna and the six goals passed. Open, as on the frozen design and under the same
+pending rows: setup -0.318 ns, hold -0.065 ns, four SRAM outputs over 64 fF, and the
+top-layer 'tool:' row. record failed because runs/signoff.csv had no row for
+firebug-eco: the run was started without --record. eco/eco.mk now passes --record
+and copies the file back, which has not been run.
+
+The kit's extra DRC rules, started on closure-2's chip GDS at 18:00 with three threads
+(sg13g2_maximal.drc, deep mode), had printed no rule result after more than two and a
+half hours, and are not recorded as run.
