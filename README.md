@@ -56,8 +56,8 @@ margin) is scripted but has not yet given a finished layout.
 | LVS | clean | clean | closure-2 | 0632ec4 |
 | Gate-level bench, equivalence, RTL match | pass | pass | closure-2 | 0632ec4 |
 | Scan, BIST and X simulations on the final netlist | pass | pass (8 chains of 987 to 989 flops) | closure-2 | 0632ec4 |
-| Metal-only ECO, XOR below Metal1 | clean | closure-1 trial: 6 nets rewired, 0 cells changed, 0 differences on 14 front-end layers; the frozen design is not final | closure-1 | 490511e |
-| Kit's extra DRC rules | run once on the final GDS | not finished: the extra-rules deck ran over 100 minutes on one thread without a rule result; the main tables found 8,721 markers, all inside the kit's SRAM and pad cells | closure-1 | 1803fc2 |
+| Metal-only ECO, XOR below Metal1 | clean, ECO'd chip meets every target | on closure-2: 6 nets rewired through two spares 104 um away, 0 cells changed, XOR 0 differences on 14 front-end layers, its sign-off 27 passed with the frozen design's open items (runs/eco_closure2.rst) | closure-2 ECO | 490511e |
+| Kit's extra DRC rules | run once on the final GDS | not finished: the extra-rules deck ran over 100 minutes on closure-1's GDS and over 2.5 hours on closure-2's without a rule result; the main tables found 8,721 markers, all inside the kit's SRAM and pad cells | closure-1, closure-2 | 1803fc2 |
 
 Timing figures rest on the kit's SRAM Liberty views and on parasitics extracted from the routed
 layout. `signoff`'s routing check counts the ports' TopMetal2 terminals on the kit's bond pads as
