@@ -5,6 +5,32 @@ proc sta_pin {iterm} {
   return [sta::find_pin [string map {\\ {}} $name]]
 }
 
+# A pin that OpenSTA cannot find is an error that names it, rather than a NULL handle that fails
+# later without a name.
+proc sta_pin_checked {iterm} {
+  if {$iterm eq "NULL"} {
+    error "port_clocks: no driver pin"
+  }
+  set pin [sta_pin $iterm]
+  if {$pin eq "NULL"} {
+    error "port_clocks: OpenSTA has no pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $pin
+}
+
+# Tree nets that can feed a root are kept by name: removing empty buffers destroys nets, and a
+# destroyed net's handle is not NULL but stale.
+proc source_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "port_clocks: source net $name no longer exists"
+  }
+  if {[$net getFirstOutput] eq "NULL"} {
+    error "port_clocks: source net $name has no driver"
+  }
+  return $net
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -154,8 +180,9 @@ proc clock_iterm {inst} {
 # delay buffers, or with a depth of -1 straight from the source, without the root. A source far
 # from the group feeds it through a tap buffer beside the source's driver, so that the tree above
 # sees one buffer input and no long wire.
-proc attach {root leaves source depth span} {
+proc attach {root leaves source_name depth span} {
   set block [ord::get_db_block]
+  set source [source_net $source_name]
   set name [$root getName]
   set old_feed [lmap inst [$block getInsts] {
     set old_name [$inst getName]
@@ -428,7 +455,7 @@ dict for {name registers} $groups {
     # so only the tree above them can feed the new root.
     while {$net ne "NULL"} {
       if {[load_count $net] < $fanout_limit && ![string match clknet_port_* [$net getName]]} {
-        lappend sources $net
+        lappend sources [$net getName]
         lappend room [expr {$fanout_limit - [load_count $net]}]
       }
       set net [parent_net $net]
@@ -518,12 +545,26 @@ dict for {name registers} $groups {
     set depth 0
     attach $root $leaves [lindex $sources 0] 0 $span
     incr removed [remove_empty_buffers]
+    # Sources that lost their driver with the empty buffers drop out of the search.
+    set kept_sources {}
+    set kept_room {}
+    foreach source $sources slots $room {
+      set net [$block findNet $source]
+      if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        lappend kept_sources $source
+        lappend kept_room $slots
+      } else {
+        puts "port_clocks: $name $sense, source $source removed with the old leaves"
+      }
+    }
+    set sources $kept_sources
+    set room $kept_room
     set error [mean_error $pins $target]
     if {$error > 0} {
-      set lowest [edge_arrival [sta_pin [[lindex $sources 0] getFirstOutput]] $sense]
+      set lowest [edge_arrival [sta_pin_checked [[source_net [lindex $sources 0]] getFirstOutput]] $sense]
       set best_guess inf
       for {set index 0} {$index < [llength $sources]} {incr index} {
-        set arrival [edge_arrival [sta_pin [[lindex $sources $index] getFirstOutput]] $sense]
+        set arrival [edge_arrival [sta_pin_checked [[source_net [lindex $sources $index]] getFirstOutput]] $sense]
         set guess [expr {$error - $lowest + $arrival}]
         if {abs($guess) < $best_guess} {
           set best_guess [expr {abs($guess)}]
@@ -578,9 +619,9 @@ dict for {name registers} $groups {
         break
       }
     }
-    set feed "root on [[lindex $sources $place] getName] with $depth delay buffers"
+    set feed "root on [lindex $sources $place] with $depth delay buffers"
     if {$depth < 0} {
-      set feed "leaves on [[lindex $sources $place] getName] without a root"
+      set feed "leaves on [lindex $sources $place] without a root"
       odb::dbInst_destroy $root
       odb::dbNet_destroy $root_output
     }

@@ -99,6 +99,68 @@ foreach net [$block getNets] {
   set ::before_net([$net getName]) [net_pins $net]
 }
 
+# CLOCK LEAVES
+# Port registers get leaves of their own, and clock buffers over the fanout limit are split. The
+# latencies are compared on placement estimates, which OpenROAD cannot mix with the extracted
+# parasitics in one repair (EST-0104, inconsistent parasitics state), so the leaves come ahead of
+# the extraction and every timing repair of the round sees them. In closure-2 they came after the
+# hold repair and left 10 endpoints at -0.065 ns behind the BIST flags' new leaves.
+estimate_parasitics -placement
+if {[catch {source flow/port_clocks.tcl} message options]} {
+  puts [dict get $options -errorinfo]
+  return -options $options $message
+}
+
+# SYNCHRONIZER SCAN ORDER
+# The stitch orders flops by position, and can put a synchronizer's second stage ahead of its first
+# (closure-1, u_link_hold_sync), so that the first stage's output also feeds the rest of the chain.
+# The two stages swap places in the chain: the first takes the second's scan input, the second
+# takes the first's output, and the chain continues from the second.
+set swapped 0
+foreach first [$block getInsts] {
+  set name [string map {\\ {}} [$first getName]]
+  if {![regexp {^(.*sync\w*)\[0\](.*)$} $name -> stem tail]} continue
+  set second [$block findInst [string map {[ \\[ ] \\]} "$stem\[1\]$tail"]]
+  if {$second eq "NULL" || [$first findITerm SCD] eq "NULL"} continue
+  set first_out [[$first findITerm Q] getNet]
+  set second_out [[$second findITerm Q] getNet]
+  if {[[$first findITerm SCD] getNet] ne $second_out} continue
+  set chain_in [[$second findITerm SCD] getNet]
+  set onward [lmap iterm [$first_out getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $second} continue
+    set iterm
+  }]
+  [$first findITerm SCD] disconnect
+  [$first findITerm SCD] connect $chain_in
+  [$second findITerm SCD] disconnect
+  [$second findITerm SCD] connect $first_out
+  foreach iterm $onward {
+    $iterm disconnect
+    $iterm connect $second_out
+  }
+  puts "${::repair_stem}: scan order of $stem$tail stages swapped"
+  incr swapped
+}
+puts "${::repair_stem}: $swapped synchronizer stage pairs swapped in the scan chains"
+
+# Nets that the leaves and the scan order changed lose their detailed wires here, so that the
+# extraction below does not annotate them with wires that no longer reach their pins. They are
+# estimated from placement, and rerouted with the rest.
+set early_changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[info exists ::before_net($name)] && $::before_net($name) eq [net_pins $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr early_changed
+  }
+}
+puts "${::repair_stem}: $early_changed wires of nets changed by the clock leaves and the scan order removed"
+set ::repair_extract_source $::env(OBJECTS_DIR)/${::repair_stem}_leaves.odb
+write_db $::repair_extract_source
+
 # PARASITICS
 # OpenRCX reorders the wires that it extracts, and the detailed router then rejects some of them
 # (DRT-1010, non-orthogonal wire), so extraction runs in a session of its own on the database as
@@ -110,7 +172,7 @@ set slow_spef $::env(OBJECTS_DIR)/${::repair_stem}_slow.spef
 set fast_spef $::env(OBJECTS_DIR)/${::repair_stem}_fast.spef
 set extraction $::env(OBJECTS_DIR)/${::repair_stem}_extract.tcl
 set channel [open $extraction w]
-puts $channel "read_db $::repair_source
+puts $channel "read_db $::repair_extract_source
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 # Each adjust_rc scales the extracted values, not those of the call before.
@@ -191,12 +253,16 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(ROUTE_REPAIR
 report_worst_slack -max
 
 # HOLD IN EVERY MODE
-foreach sdc $mode_sdcs {
-  read_mode $sdc
-  puts "${::repair_stem}: hold in $sdc"
-  repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
-  report_worst_slack -min
+# The hold repair keeps the setup slack of the mode that it reads, so hold comes last in each mode.
+proc hold_every_mode {mode_sdcs pass} {
+  foreach sdc $mode_sdcs {
+    read_mode $sdc
+    puts "${::repair_stem}: hold in $sdc, $pass"
+    repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
+    report_worst_slack -min
+  }
 }
+hold_every_mode $mode_sdcs "first pass"
 
 # SETUP AFTER HOLD
 # Hold buffers of the test modes may lengthen functional paths. They are kept, and setup is
@@ -206,47 +272,15 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(ROUTE_REPAIR
   -skip_buffer_removal -verbose
 report_worst_slack -max
 report_worst_slack -min
+
+# HOLD AFTER SETUP
+# Closure-3's round left hold at -0.11 ns on its estimates after the setup repair above, so every
+# mode's hold is repaired once more, and the round ends in the flow's constraints.
+hold_every_mode $mode_sdcs "after the setup repair"
+read_mode $::env(FIREBUG_SDC)
+report_worst_slack -max
+report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# CLOCK LEAVES
-# Port registers get leaves of their own, and clock buffers over the fanout limit are split. The
-# latencies are compared on placement estimates, which OpenROAD cannot mix with the extracted
-# parasitics in one repair (EST-0104, inconsistent parasitics state). The leaves therefore come
-# after the timing repairs, and the next round repairs timing around them.
-estimate_parasitics -placement
-source flow/port_clocks.tcl
-
-# SYNCHRONIZER SCAN ORDER
-# The stitch orders flops by position, and can put a synchronizer's second stage ahead of its first
-# (closure-1, u_link_hold_sync), so that the first stage's output also feeds the rest of the chain.
-# The two stages swap places in the chain: the first takes the second's scan input, the second
-# takes the first's output, and the chain continues from the second.
-set swapped 0
-foreach first [$block getInsts] {
-  set name [string map {\\ {}} [$first getName]]
-  if {![regexp {^(.*sync\w*)\[0\](.*)$} $name -> stem tail]} continue
-  set second [$block findInst [string map {[ \\[ ] \\]} "$stem\[1\]$tail"]]
-  if {$second eq "NULL" || [$first findITerm SCD] eq "NULL"} continue
-  set first_out [[$first findITerm Q] getNet]
-  set second_out [[$second findITerm Q] getNet]
-  if {[[$first findITerm SCD] getNet] ne $second_out} continue
-  set chain_in [[$second findITerm SCD] getNet]
-  set onward [lmap iterm [$first_out getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getInst] eq $second} continue
-    set iterm
-  }]
-  [$first findITerm SCD] disconnect
-  [$first findITerm SCD] connect $chain_in
-  [$second findITerm SCD] disconnect
-  [$second findITerm SCD] connect $first_out
-  foreach iterm $onward {
-    $iterm disconnect
-    $iterm connect $second_out
-  }
-  puts "${::repair_stem}: scan order of $stem$tail stages swapped"
-  incr swapped
-}
-puts "${::repair_stem}: $swapped synchronizer stage pairs swapped in the scan chains"
 
 # MACRO PIN DIODES
 # The SRAM abstracts carry no antenna values, so every macro input and every gate behind a macro

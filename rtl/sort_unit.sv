@@ -471,9 +471,16 @@ module sort_unit (
 
   assign counted = member & ~key_above;
 
-  // Quarter s of the members is added in count step s
+  // Quarter s of the members is added in count step s. Each quarter is
+  // counted by an adder tree of its own, next to its 32 slots, and the step
+  // selects one of the four 6-bit counts. quarter_select is zero or one-hot
+  // (loaded with 0001, then shifted), so the select equals the count of the
+  // selected members. One tree behind a 128-bit select missed setup by
+  // 0.32 ns in the sort unit (closure-2), the select register's broadcast
+  // across the unit taking most of the path.
   logic [3:0]  quarter_select;
-  logic [31:0] count_quarter;
+  logic [5:0]  quarter_count [4];
+  logic [5:0]  quarter_sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -485,34 +492,35 @@ module sort_unit (
     end
   end
 
-  always_comb begin
-    count_quarter = '0;
-    for (int q = 0; q < 4; q++) begin
-      count_quarter = count_quarter | ({32{quarter_select[q]}} & counted[32*q +: 32]);
+  // Adder trees, five levels
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    logic [1:0] sum_pair [16];
+    logic [2:0] sum_four [8];
+    logic [3:0] sum_eight [4];
+    logic [4:0] sum_sixteen [2];
+
+    always_comb begin
+      for (int i = 0; i < 16; i++) begin
+        sum_pair[i] = {1'b0, counted[32*q + 2*i]} + {1'b0, counted[32*q + 2*i + 1]};
+      end
+      for (int i = 0; i < 8; i++) begin
+        sum_four[i] = {1'b0, sum_pair[2*i]} + {1'b0, sum_pair[2*i+1]};
+      end
+      for (int i = 0; i < 4; i++) begin
+        sum_eight[i] = {1'b0, sum_four[2*i]} + {1'b0, sum_four[2*i+1]};
+      end
+      for (int i = 0; i < 2; i++) begin
+        sum_sixteen[i] = {1'b0, sum_eight[2*i]} + {1'b0, sum_eight[2*i+1]};
+      end
+      quarter_count[q] = {1'b0, sum_sixteen[0]} + {1'b0, sum_sixteen[1]};
     end
   end
 
-  // Adder tree, five levels
-  logic [1:0] sum_pair [16];
-  logic [2:0] sum_four [8];
-  logic [3:0] sum_eight [4];
-  logic [4:0] sum_sixteen [2];
-  logic [5:0] quarter_sum;
-
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      sum_pair[i] = {1'b0, count_quarter[2*i]} + {1'b0, count_quarter[2*i+1]};
+    quarter_sum = '0;
+    for (int q = 0; q < 4; q++) begin
+      quarter_sum = quarter_sum | ({6{quarter_select[q]}} & quarter_count[q]);
     end
-    for (int i = 0; i < 8; i++) begin
-      sum_four[i] = {1'b0, sum_pair[2*i]} + {1'b0, sum_pair[2*i+1]};
-    end
-    for (int i = 0; i < 4; i++) begin
-      sum_eight[i] = {1'b0, sum_four[2*i]} + {1'b0, sum_four[2*i+1]};
-    end
-    for (int i = 0; i < 2; i++) begin
-      sum_sixteen[i] = {1'b0, sum_eight[2*i]} + {1'b0, sum_eight[2*i+1]};
-    end
-    quarter_sum = {1'b0, sum_sixteen[0]} + {1'b0, sum_sixteen[1]};
   end
 
   // Count steps 0 to 3 take quarters 0 to 3 into rank_part, and steps 1 to 4
