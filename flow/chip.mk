@@ -46,12 +46,14 @@ chip-gds-test: chip-density
 	grep 'Violated rules are' $(FLOW_WORK)/density-unfilled.log | grep "'AFil.g'" | grep "'GFil.g'" | grep "'M1.j'"
 
 # EXTRA RULES
-# The kit's full deck with its extra rules, density aside, once on the finished chip. Each of the
-# parts runs on one thread. The extra rules alone run for well over 100 minutes on this die, so
-# the target stays out of make signoff. The runner exits with 1 on any marker and carries on past
+# The kit's full deck with its extra rules, density aside, once on the finished chip. The runner
+# passes its density thread count to every deck, and the extra rules are one deck, so that count
+# sets their threads: at one thread they ran for over 100 minutes on this die without a result.
+# The target stays out of make signoff. The runner exits with 1 on any marker and carries on past
 # a crashed part, so its exit status is ignored and drc_markers.py judges the whole run folder.
 DRC_EXTRA_DIR = $(FLOW_WORK)/drc-extra
 DRC_EXTRA_PARTS = 3
+DRC_EXTRA_THREADS ?= 8
 DRC_EXTRA_OPEN = flow/drc_extra_open.txt
 
 .PHONY: chip-drc-extra chip-drc-extra-test
@@ -60,7 +62,7 @@ chip-drc-extra: $(CHIP_GDS) flow/drc_markers.py
 	rm -rf $(DRC_EXTRA_DIR)
 	mkdir -p $(DRC_EXTRA_DIR)
 	-$(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $<) --topcell=firebug_chip --no_density \
-	  --mp=$(DRC_EXTRA_PARTS) --density_thr=1 --run_dir=$(abspath $(DRC_EXTRA_DIR)) \
+	  --mp=$(DRC_EXTRA_PARTS) --density_thr=$(DRC_EXTRA_THREADS) --run_dir=$(abspath $(DRC_EXTRA_DIR)) \
 	  > $(DRC_EXTRA_DIR)/kit.log 2>&1
 	$(PYTHON_EXE) flow/drc_markers.py $(DRC_EXTRA_DIR) --gds $< \
 	  $(if $(wildcard $(DRC_EXTRA_OPEN)),--open $(DRC_EXTRA_OPEN)) > $(DRC_EXTRA_DIR)/markers.txt \

@@ -164,7 +164,7 @@ write_db $::repair_extract_source
 # PARASITICS
 # OpenRCX reorders the wires that it extracts, and the detailed router then rejects some of them
 # (DRT-1010, non-orthogonal wire), so extraction runs in a session of its own on the database as
-# it was loaded. Sign-off reads maximum RC at the slow corner and minimum RC at the fast one, 12% each
+# the clock leaves left it. Sign-off reads maximum RC at the slow corner and minimum RC at the fast one, 12% each
 # side of the rules' nominal capacitance, and the repair sees the same. Nets that repair changes
 # are estimated from placement. The stored global routes miss the pins that antenna repair adds
 # after them, so estimates from global routes stopped the second round (RSZ-0074).
