@@ -246,11 +246,42 @@ puts "${::repair_stem}: $macro_buffers SRAM outputs buffered at the pin"
 source flow/useful_skew.tcl
 report_worst_slack -max
 
+# REBUFFER CHAINS
+# Setup repair strings chains of single-load rebuffer cells (24 buf_1 in series, 2.8 ns, from
+# e4_colour_backdrop to history_data in the first round of closure-4). The chain's cells are
+# inserted on one spot and legalized apart later, so the round judged that path at +0.30 ns and
+# its extraction in the next round read -0.30 ns. Each chain member whose only load is another
+# rebuffer cell is removed after every setup repair, and sizing alone repairs setup again.
+proc remove_rebuffer_chains {setup_margin} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} continue
+    set loads [lmap iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      [$iterm getInst] getName
+    }]
+    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+      lappend chained [$inst getName]
+    }
+  }
+  puts "${::repair_stem}: [llength $chained] chained rebuffer cells removed"
+  # remove_buffers with no argument strips every buffer, the clock tree too.
+  if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(ROUTE_REPAIR_TNS_END_PERCENT) \
+      -skip_buffering -verbose
+  }
+  report_worst_slack -max
+}
+
 # SETUP
 # The margin covers the spread between these estimates and sign-off's extraction.
 set setup_margin 0.3
 repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(ROUTE_REPAIR_TNS_END_PERCENT) -verbose
 report_worst_slack -max
+remove_rebuffer_chains $setup_margin
 
 # HOLD IN EVERY MODE
 # The hold repair keeps the setup slack of the mode that it reads, so hold comes last in each mode.
@@ -271,6 +302,7 @@ read_mode $::env(FIREBUG_SDC)
 repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(ROUTE_REPAIR_TNS_END_PERCENT) \
   -skip_buffer_removal -verbose
 report_worst_slack -max
+remove_rebuffer_chains $setup_margin
 report_worst_slack -min
 
 # HOLD AFTER SETUP
