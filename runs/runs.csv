@@ -15,3 +15,4 @@ release-2,flow_release2.rst,sign-off,-1.02,-15.83,-0.14,0,0,1063091,clean clone 
 closure-1,flow_closure1.rst,route repair,0.10,,0.01,0,0,,clean clone of e43d724 staged by hand; repair stage of 03c1dc6 with useful skew; flow extraction at slow corner in the repair session; sign-off not run; 68 nets over 500 um beyond HPWL
 closure-1-signoff,flow_closure1.rst,sign-off,-0.42,-1.11,0.046,0,0,1093330,make signoff on closure-1 at 08302b4; signoff 24 passed; failed crossings and record; open slack clocks electrical routing; link port skew 0.81; IR 1.11% at 101.2 mW
 closure-2,flow_closure2.rst,sign-off,-0.318,-0.53,-0.065,0,0,1095720,closure-1's first repair round plus the fill round at 0632ec4 staged by hand; signoff 25 passed; failed clocks (stale pending row); open slack electrical routing; IR 1.12% at 101.9 mW; port skew and crossings pass
+closure-4,flow_closure4.rst,fill repair,-0.30,,-0.02,0,0,,clean clone of 3b43e43 with the 82b0ef6 repair scripts; first round ended at +0.30 on estimates and the fill round extracted -0.30 (24-cell rebuffer chain); port group rebuild finished; stopped in the fill round
