@@ -454,6 +454,19 @@ which CELL_AREA_UM2 was taken. The frozen outline is the die of 4,010 x 1,600 um
 and the core above. A later change to rtl/ needs a reason from a report, a
 review or a failing test, named in its commit message.
 
+One change followed, at 82b0ef6, for closure-2's sign-off report (setup -0.32 ns
+from quarter_select to rank_part in the sort unit, runs record flow_closure2).
+The sort unit's count step had one adder tree behind a select of 32 of the 128
+counted bits, so quarter_select drove 128 gates across the unit, about 3 mm
+wide at global placement, and the broadcast took most of the path. Each
+quarter now has an adder tree of its own and the step selects one of the four
+6-bit counts. quarter_select is zero or one-hot (loaded with 0001 and shifted),
+so the selected count equals the count of the selected bits, and the cycle
+behaviour is unchanged: the bench and its mutants passed on the new RTL. The
+flow's synthesis counted 48,750 cells against 48,067 before (+1.4%). At the
+global route of the first run of that RTL the flow's constraints read -0.03 ns
+after repair, against -0.86 ns for the RTL before it on the same scripts.
+
 A smaller die (3.5 x 1.45 mm) fails the south row and leaves a core below the
 needed area (finding B1).
 
