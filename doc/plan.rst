@@ -463,9 +463,10 @@ quarter now has an adder tree of its own and the step selects one of the four
 6-bit counts. quarter_select is zero or one-hot (loaded with 0001 and shifted),
 so the selected count equals the count of the selected bits, and the cycle
 behaviour is unchanged: the bench and its mutants passed on the new RTL. The
-flow's synthesis counted 48,750 cells against 48,067 before (+1.4%). At the
-global route of the first run of that RTL the flow's constraints read -0.03 ns
-after repair, against -0.86 ns for the RTL before it on the same scripts.
+flow's synthesis counted 48,750 cells against 48,067 before (+1.4%). After the
+global route's repair the flow's constraints read -0.03 ns in release-3, the
+first run of that RTL, against -0.86 ns in closure-4, the RTL before it on the
+same scripts (runs records flow_release3 and flow_closure4).
 
 A smaller die (3.5 x 1.45 mm) fails the south row and leaves a core below the
 needed area (finding B1).
