@@ -468,6 +468,14 @@ global route's repair the flow's constraints read -0.03 ns in release-3, the
 first run of that RTL, against -0.86 ns in closure-4, the RTL before it on the
 same scripts (runs records flow_release3 and flow_closure4).
 
+A second change followed release-3's sign-off report, whose check of the netlist
+against the RTL failed on 184 registers of the order array. insert_above[1]
+equals insert_at[0] and low_at_or_above[0] equals low_at[0] in every cycle, and
+synthesis merged each pair, keeping a different name of the pair in release-3
+than before. Those four selects now come from insert_at[0] and low_at[0]
+(insert_above[0] is the constant 0 that it always was). The bench, its mutants
+and coverage and the unit benches passed on it; no layout of it has been run.
+
 A smaller die (3.5 x 1.45 mm) fails the south row and leaves a core below the
 needed area (finding B1).
 

@@ -549,6 +549,18 @@ module sort_unit (
   logic [7:0]        low_at_or_above;
   logic [7:0]        low_at;
 
+  // Group 0 is never above the position, group 1 is above it exactly when the
+  // position is in group 0, and low 0 is at or above it exactly when it is at
+  // it. Those selects are the registers that already hold them: as registers
+  // of their own, synthesis merged each pair and kept either name from one run
+  // to the next, and release-3's check of the netlist against the RTL failed
+  // on the registers behind them.
+  logic [GROUPS-1:2] insert_above_reg;
+  logic [7:1]        low_above_reg;
+
+  assign insert_above = {insert_above_reg, insert_at[0], 1'b0};
+  assign low_at_or_above = {low_above_reg, low_at[0]};
+
   always_comb begin
     if (arrive_state == ARRIVE_PLACE && decode_span && !decode_placeholder) begin
       position = 7'(complete_count + mask_waiting + rank_count);
@@ -565,12 +577,14 @@ module sort_unit (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      insert_above <= '0;
+      insert_above_reg <= '0;
       insert_at <= '0;
       mark_at <= '0;
     end else begin
+      for (int g = 2; g < GROUPS; g++) begin
+        insert_above_reg[g] <= (arrive_state == ARRIVE_PLACE) && !pipe_clear && (4'(g) > position[6:3]);
+      end
       for (int g = 0; g < GROUPS; g++) begin
-        insert_above[g] <= (arrive_state == ARRIVE_PLACE) && !pipe_clear && (4'(g) > position[6:3]);
         insert_at[g] <= (arrive_state == ARRIVE_PLACE) && !pipe_clear && (position[6:3] == 4'(g));
         mark_at[g] <= position_mark && !pipe_clear && (position[6:3] == 4'(g));
       end
@@ -578,8 +592,10 @@ module sort_unit (
   end
 
   always_ff @(posedge clk) begin
+    for (int k = 1; k < 8; k++) begin
+      low_above_reg[k] <= (3'(k) >= position[2:0]);
+    end
     for (int k = 0; k < 8; k++) begin
-      low_at_or_above[k] <= (3'(k) >= position[2:0]);
       low_at[k] <= (3'(k) == position[2:0]);
     end
   end
