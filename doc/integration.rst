@@ -19,8 +19,9 @@ Hand-off views
 which make -f eco/eco.mk builds in build/eco/source/, and make signoff runs it
 last. HANDOFF_ODB selects another database, and the GDS is taken from the chip
 GDS step's output next to it. None of the views is committed. The sizes below
-are of the views of closure-2's ECO, built in 4 minutes. Figures that name
-release-2 come from that earlier run.
+are of the views of closure-2's ECO, built in 4 minutes. make handoff wrote
+and read back every view of release-3's ECO in 4 minutes (the chip GDS 192,920,848
+bytes). Figures that name release-2 come from that earlier run.
 
 ======================== ================================= =================== ===============
 File                     Written by                        Read back by        Size, closure-2
@@ -319,19 +320,24 @@ The register flop keeps its place and its reset-to-0 cell, and two spare
 inverters beside it store the bit inverted, as the firebug-tbc plan describes
 in section Spares and the ECO. Soft resets leave RASTER_CTRL alone, as before.
 The final GDS must be XOR clean against the frozen GDS on every layer below
-Metal1. Nothing else at the pins changes. On closure-2 the ECO took the spare
-inverters spare_x06_y1_inv3 (D side) and spare_x06_y1_inv1 (Q side), 104 um from
-the register, rewired six nets and changed no cell, and the XOR found no
-difference on the 14 front-end layers of the kit's layer map.
+Metal1. Nothing else at the pins changes. On release-3 the ECO took the spare
+inverters spare_x06_y1_inv5 (D side, 98.5 um from the register) and
+spare_x06_y1_inv2 (Q side, 103.1 um), rewired four signal nets and two of the
+spares' tie nets, and changed no cell of 161,047; the detailed route ended with
+no violation, and the XOR found no difference on the 14 front-end layers of the
+kit's layer map. On closure-2 it had taken spare_x06_y1_inv3 and
+spare_x06_y1_inv1, 104 um away.
 
 What was not checked
 --------------------
 
-* The frozen design is closure-2, which is not signed off. It misses setup at
-  the slow corner by 0.32 ns in the sort unit, hold at the fast corner by
-  0.065 ns behind the BIST flags, and the capacitance limit on four SRAM
-  outputs, and the sign-off pending list gives them. The ECO'd design inherits
-  them.
+* The frozen design is release-3, which is not signed off. One SRAM input
+  (u_lvl1_b0 A_DIN[46]) sees 0.833 ns of slew against its limit of 0.5952 ns
+  at the slow corner, and signoff's check of the netlist against the RTL fails
+  on 184 order-array registers of the sort unit behind two merged select
+  registers; the RTL has changed since for the second, with no layout yet.
+  Setup (+0.215 ns) and hold (+0.046 ns) pass in every mode and corner. The
+  ECO'd design inherits both misses.
 * The SPEF views scale one nominal extraction by 1.12 and 0.88. Sign-off
   extracts its own parasitics for each corner. On the release-2 views, which
   then carried the nominal extraction at both corners, the check read a worst func setup slack of -0.658 ns at the slow corner,

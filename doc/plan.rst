@@ -811,8 +811,9 @@ against the patched synthesis. routing failed only on top_layer, the 39 ports
 on the bond pads' TopMetal2 shapes, which is the tool fault listed for the
 main configuration. goals passed its four cell goals and could not judge
 bench_tile_cycles and die_area_um2, whose checks were not run. Timing, DRC, LVS
-and the other checks were not run on that trial. The ECO on closure-2, the frozen
-design, and its full sign-off are in the run record of the ECO on closure-2.
+and the other checks were not run on that trial. The ECO on closure-2 and its
+full sign-off are in the run record of the ECO on closure-2, and the ECO on
+release-3, the frozen design now, in the run record of release-3.
 
 Scan
 ----

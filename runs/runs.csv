@@ -16,3 +16,5 @@ closure-1,flow_closure1.rst,route repair,0.10,,0.01,0,0,,clean clone of e43d724 
 closure-1-signoff,flow_closure1.rst,sign-off,-0.42,-1.11,0.046,0,0,1093330,make signoff on closure-1 at 08302b4; signoff 24 passed; failed crossings and record; open slack clocks electrical routing; link port skew 0.81; IR 1.11% at 101.2 mW
 closure-2,flow_closure2.rst,sign-off,-0.318,-0.53,-0.065,0,0,1095720,closure-1's first repair round plus the fill round at 0632ec4 staged by hand; signoff 25 passed; failed clocks (stale pending row); open slack electrical routing; IR 1.12% at 101.9 mW; port skew and crossings pass
 closure-4,flow_closure4.rst,fill repair,-0.30,,-0.02,0,0,,clean clone of 3b43e43 with the 82b0ef6 repair scripts; first round ended at +0.30 on estimates and the fill round extracted -0.30 (24-cell rebuffer chain); port group rebuild finished; stopped in the fill round
+release-3,flow_release3.rst,sign-off,0.215,,0.046,0,0,1113180,make signoff in a clean clone; layout by the scripts of 5826090 (repair stage restarted on the routed database); signoff 26 passed; failed rtl and electrical; open routing (tool row); IR VDD 1.05% VSS 1.12% at 101.9 mW
+release-3-eco,flow_release3.rst,sign-off,0.215,,0.046,0,0,,metal-only ECO of RASTER_CTRL.word_order on release-3 (spares at 98.5 and 103.1 um, 0 cells changed, XOR clean); signoff firebug-eco 27 passed; failed electrical; open routing (tool row)

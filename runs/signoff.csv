@@ -6,17 +6,38 @@ firebug,bench_idle_start_ns,389091
 firebug,bench_peak_end_ns,297533
 firebug,bench_peak_start_ns,284363
 firebug,bench_tile_cycles,4096
-firebug,cell_area_um2,1.09572e+06
+firebug,cell_area_um2,1.11318e+06
 firebug,core_area_um2,2.93096e+06
 firebug,die_area_um2,6.416e+06
-firebug,excepted_endpoints,6196
+firebug,excepted_endpoints,6206
 firebug,exceptions,24
-firebug,hold_slack_ns,-0.065245
+firebug,hold_slack_ns,0.046313
 firebug,max_delays_ns,157.5
 firebug,multicycles,3
 firebug,period_ns,7.5
-firebug,power_mw,101.908
-firebug,setup_slack_ns,-0.317893
-firebug,synth_cells,48039
-firebug,timed_endpoints,68195
-firebug,wire_length_um,3.74495e+06
+firebug,power_mw,101.872
+firebug,setup_slack_ns,0.215369
+firebug,synth_cells,48722
+firebug,timed_endpoints,68196
+firebug,wire_length_um,3.8064e+06
+firebug-eco,bench_drain_end_ns,380183
+firebug-eco,bench_drain_start_ns,351683
+firebug-eco,bench_idle_end_ns,410091
+firebug-eco,bench_idle_start_ns,389091
+firebug-eco,bench_peak_end_ns,297533
+firebug-eco,bench_peak_start_ns,284363
+firebug-eco,bench_tile_cycles,4096
+firebug-eco,cell_area_um2,1.11318e+06
+firebug-eco,core_area_um2,2.93096e+06
+firebug-eco,die_area_um2,6.416e+06
+firebug-eco,excepted_endpoints,6206
+firebug-eco,exceptions,24
+firebug-eco,hold_slack_ns,0.046435
+firebug-eco,max_delays_ns,157.5
+firebug-eco,multicycles,3
+firebug-eco,period_ns,7.5
+firebug-eco,power_mw,101.873
+firebug-eco,setup_slack_ns,0.215325
+firebug-eco,synth_cells,48537
+firebug-eco,timed_endpoints,68196
+firebug-eco,wire_length_um,3.80681e+06

@@ -8,7 +8,7 @@ mask), and streams the finished tile to the print engine at one pixel every four
 It is one flat core of about 32,000 cells and ten SRAMs in a 57-pad ring on IHP SG13G2, clocked
 at 133.3 MHz (7.5 ns).
 
-![Routed chip](runs/flow_closure2.png)
+![Routed chip, release-3](runs/flow_release3.png)
 
 The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets) and
 `doc/interface.rst` (pins, records, registers and arithmetic, enough to verify from); the review
@@ -16,54 +16,57 @@ findings and their tests are in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit a60a5c0 (see RTL freeze in
-`doc/plan.rst`): standard cells measure 858,220 um2 at global placement, spares included, and
-with 709,468 um2 of macros they fill the frozen core of 3,299.52 x 888.30 um (die 4,010 x 1,600
-um) to 53.5%.
+The design is **not signed off**. The release run is release-3 (runs/flow_release3.rst): make
+signoff in a clean clone, its layout as built by the scripts of 5826090, signed off by signoff
+1.6d with SIGNOFF FAIL, 26 checks passed. Setup (+0.215 ns), hold (+0.046 ns), clocks,
+crossings, DRC, LVS, antenna, grid, power, IR drop, equivalence, the gate-level bench,
+coverage and mutants pass. Two checks failed:
 
-The best signed-off layout is closure-2 (runs/flow_closure2.rst): `make signoff` with signoff
-1.6d ended with SIGNOFF FAIL, 25 checks passed. DRC and LVS are clean, and crossings, port skew,
-clock slew, IR drop, power, equivalence and the gate-level bench pass. Three items remain, each
-in `signoff/pending` with its figure: setup -0.32 ns on three sort-unit endpoints, hold -0.065 ns
-on ten endpoints behind the BIST flags' clock leaves, and four SRAM outputs at 66 to 70 fF against
-64. The clocks check failed only because its pending row had nothing left under it; the row is
-gone. Closure-2 was staged by hand on closure-1's first repair round, as its record says.
+* electrical: one SRAM input, u_lvl1_b0 A_DIN[46], at 0.833 ns of slew against its Liberty
+  limit of 0.5952 ns at the slow corner. repair_design left it; a buffer beside each SRAM
+  input over its limit, as the repair rounds give SRAM outputs, is not yet written.
+* rtl: 184 order-array registers of the sort unit read two select registers that synthesis
+  had merged with their equals under the other name. The RTL now drives those selects from the
+  registers that equal them (d58d286, after the run); its bench, mutants, coverage and unit
+  benches pass, and no layout of it has been run.
 
-Earlier runs: release-1 (16 checks passed, runs/flow_release1.rst), release-2 (23 passed,
-runs/flow_release2.rst), closure-1 (24 passed, runs/flow_closure1.rst). Each miss was followed
-to its cause and fixed in the flow: the E5 transport register, the grid's rail feeds, hold per
-test mode, repair on the routed database with a second round on extracted parasitics, clock
-leaves for the port registers, a split of the spi_clk root and the scan order of a synchronizer.
-The third repair round (SRAM output buffers, useful skew ahead of the setup repair, a 0.3 ns
-margin) is scripted but has not yet given a finished layout.
+The RTL was frozen at a60a5c0 and changed twice after, each time for a sign-off report (see RTL
+freeze in `doc/plan.rst`): the sort unit counts each quarter in a tree of its own (82b0ef6,
+closure-2's setup miss), and the select registers above (d58d286).
+
+Earlier runs: release-1 (16 checks passed), release-2 (23), closure-1 (24), closure-2 (25,
+setup -0.318 ns), closure-3 (no layout) and closure-4 (stopped in its fill round, the run that
+found the rebuffer chains), each with its record in runs/.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Cells | about 31,000 | 31,972 at synthesis (LANES=1) | runs/cell_count.rst | 9126514 |
-| Tile period | at most 4,096 core cycles | 4,096 | bench `+test=workload` | a60a5c0 |
-| Core utilization | 53% | 53.5% at global placement; 61.6% of the core after repair | release-2; closure-2 | 14e16bf; 0632ec4 |
-| Setup, slow corner | slack at least 0 | -0.318 ns (func and bist, 3 endpoints) | closure-2 | 0632ec4 |
-| Hold, slow and fast corners | slack at least 0 | -0.065 ns at the fast corner (10 endpoints) | closure-2 | 0632ec4 |
-| Port skew and clock slew | within the limits | all ports pass; clock slew 121.7 ps at typical (150) | closure-2 | 0632ec4 |
-| Crossings | every crossing described | pass (21 of 21) | closure-2 | 0632ec4 |
-| Slew, capacitance, fanout | Liberty and SDC limits | four SRAM outputs at 66 to 70 fF (64) | closure-2 | 0632ec4 |
-| Static IR drop in the peak window | at most 1.6% (2% at 1.25 x peak) | 1.12% (13.4 mV) at 101.9 mW | closure-2 | 0632ec4 |
-| Composed peak and current density | 2% at 1.25 x (peak + drain's own power); under 70% of LEF DC limits | VDD 1.32%, VSS 1.41%; Metal1 at 69% and 57% of the 70% limit | closure-2 | 0632ec4 |
-| Decap | at least 4% of row area, no 100 um square without | 5.13%, every one of 19,816 squares holds decap (7 cells at the fewest) | closure-2 | 0632ec4 |
-| Spares | at least 1.5% of cell area, every flop within 200 um | 1.78%, farthest flop 161.1 um | closure-2 | 0632ec4 |
-| Mutants, coverage | signoff's bars | pass | closure-2 | 0632ec4 |
-| DRC (main rules with density) | clean | clean | closure-2 | 0632ec4 |
-| LVS | clean | clean | closure-2 | 0632ec4 |
-| Gate-level bench, equivalence, RTL match | pass | pass | closure-2 | 0632ec4 |
-| Scan, BIST and X simulations on the final netlist | pass | pass (8 chains of 987 to 989 flops) | closure-2 | 0632ec4 |
-| Metal-only ECO, XOR below Metal1 | clean, ECO'd chip meets every target | on closure-2: 6 nets rewired through two spares 104 um away, 0 cells changed, XOR 0 differences on 14 front-end layers, its sign-off 27 passed with the frozen design's open items (runs/eco_closure2.rst) | closure-2 ECO | 490511e |
-| Kit's extra DRC rules | run once on the final GDS | not finished: the extra-rules deck ran over 100 minutes on closure-1's GDS and over 2.5 hours on closure-2's without a rule result; the main tables found 8,721 markers, all inside the kit's SRAM and pad cells | closure-1, closure-2 | 1803fc2 |
+| Cells | about 31,000 | 31,972 at synthesis (LANES=1); the flow's synthesis gives 48,722 mapped cells | runs/cell_count.rst; release-3 | 9126514; 82b0ef6 |
+| Tile period | at most 4,096 core cycles | 4,096 | release-3 bench | 82b0ef6 |
+| Core utilization | 53% | 53.5% at global placement (release-2); 62.2% of the core with macros after repair (1,113,180 um2 of cells) | release-2; release-3 | 14e16bf; 5826090 |
+| Setup, slow corner | slack at least 0 | +0.215 ns, every mode | release-3 | 5826090 |
+| Hold, slow and fast corners | slack at least 0 | +0.046 ns, every mode | release-3 | 5826090 |
+| Port skew and clock slew | within the limits | pass (clocks, 27 of 27) | release-3 | 5826090 |
+| Crossings | every crossing described | pass (21 of 21) | release-3 | 5826090 |
+| Slew, capacitance, fanout | Liberty and SDC limits | **fail**: u_lvl1_b0 A_DIN[46] slew 0.833 ns (0.5952) | release-3 | 5826090 |
+| Static IR drop in the peak window | at most 1.6% (2% at 1.25 x peak) | VDD 1.05% (12.5 mV), VSS 1.12% (13.4 mV) at 101.9 mW | release-3 | 5826090 |
+| Composed peak and current density | 2% at 1.25 x (peak + drain's own power); under 70% of LEF DC limits | VDD 1.32%, VSS 1.41% (scale 1.262); Metal1 at 62% and 79% of the 70% limit | release-3 | 5826090 |
+| Decap | at least 4% of row area, no 100 um square without | 5.13%, every one of 19,816 squares holds decap (7 cells at the fewest) | release-3 | 5826090 |
+| Spares | at least 1.5% of cell area, every flop within 200 um | 1.75%, farthest flop 161.9 um | release-3 | 5826090 |
+| Mutants, coverage | signoff's bars | pass | release-3 | 82b0ef6 |
+| DRC (main rules with density) | clean | clean | release-3 | 5826090 |
+| LVS | clean | clean | release-3 | 5826090 |
+| Gate-level bench, equivalence | pass | pass | release-3 | 5826090 |
+| Netlist against the RTL (rtl check) | pass | **fail**: 184 of 7,895 registers (merged select registers) | release-3 | 5826090 |
+| Scan, BIST and X simulations on the final netlist | pass | pass (8 chains of 987 to 989 flops, BIST done at cycle 2,569 with no fail flag) | release-3 | 5826090 |
+| Metal-only ECO, XOR below Metal1 | clean, ECO'd chip meets every target | on release-3: spares spare_x06_y1_inv5 and inv2 at 98.5 and 103.1 um, 4 signal nets and 2 tie nets rewired, 0 of 161,047 cells changed, XOR 0 differences on 14 front-end layers; ECO'd netlist sims and hand-off views pass; its sign-off 27 passed, failed electrical (the frozen design's SRAM input), open routing (tool row) | release-3 ECO | 5826090 |
+| Kit's extra DRC rules | run once on the final GDS | not finished: main tables ran; the extra-rules deck at 3 threads gave no result in over 90 minutes (the third such run) | release-3 | 5826090 |
 
 Timing figures rest on the kit's SRAM Liberty views and on parasitics extracted from the routed
 layout. `signoff`'s routing check counts the ports' TopMetal2 terminals on the kit's bond pads as
 signal routing above Metal5; that item stays open with a 'tool:' reason for the chip and its
-ECO, and `flow/check_route_layers.py` stands in for it (every routed wire on Metal1 to Metal5 in
-closure-2). The run table is `runs/runs.csv`, and `runs/signoff.csv` holds closure-2's figures.
+ECO (still so in release-3), and `flow/check_route_layers.py` stands in for it (56,615 routed
+nets, every wire on Metal1 to Metal5, in release-3). The run table is `runs/runs.csv`, and
+`runs/signoff.csv` holds release-3's figures.
 
 ## Tools
 
