@@ -131,7 +131,7 @@ Kit's extra rules
 -----------------
 
 make chip-drc-extra ran on release-3's chip GDS with the deck's threads at 3 (the runner's
-density thread count, which it passes to every deck; at one thread in the two runs before,
-as now noted in flow/chip.mk). The main tables finished. The extra-rules deck
-(sg13g2_maximal.drc) logged nothing after loading the layout and was still running after
-over 90 minutes when the session ended, so there is again no result for it. It stays open.
+density thread count, which it passes to every deck; flow/chip.mk passed 1 in the two runs
+before). The main tables finished. The extra-rules deck
+(sg13g2_maximal.drc) logged nothing after loading the layout and was stopped after 110
+minutes at the end of the session, so there is again no result for it. It stays open.

@@ -59,7 +59,7 @@ found the rebuffer chains), each with its record in runs/.
 | Netlist against the RTL (rtl check) | pass | **fail**: 184 of 7,895 registers (merged select registers) | release-3 | 5826090 |
 | Scan, BIST and X simulations on the final netlist | pass | pass (8 chains of 987 to 989 flops, BIST done at cycle 2,569 with no fail flag) | release-3 | 5826090 |
 | Metal-only ECO, XOR below Metal1 | clean, ECO'd chip meets every target | on release-3: spares spare_x06_y1_inv5 and inv2 at 98.5 and 103.1 um, 4 signal nets and 2 tie nets rewired, 0 of 161,047 cells changed, XOR 0 differences on 14 front-end layers; ECO'd netlist sims and hand-off views pass; its sign-off 27 passed, failed electrical (the frozen design's SRAM input), open routing (tool row) | release-3 ECO | 5826090 |
-| Kit's extra DRC rules | run once on the final GDS | not finished: main tables ran; the extra-rules deck at 3 threads gave no result in over 90 minutes (the third such run) | release-3 | 5826090 |
+| Kit's extra DRC rules | run once on the final GDS | not finished: main tables ran; the extra-rules deck at 3 threads gave no result in 110 minutes and was stopped (the third such run) | release-3 | 5826090 |
 
 Timing figures rest on the kit's SRAM Liberty views and on parasitics extracted from the routed
 layout. `signoff`'s routing check counts the ports' TopMetal2 terminals on the kit's bond pads as
