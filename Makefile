@@ -45,8 +45,17 @@ cases:
 # SIGN-OFF
 # The layout is built first. Every later step runs even when one before it fails, so that a single
 # run lists every class of miss; the target fails if any step failed.
-SIGNOFF_STEPS = chip-gds signoff-run signoff-drain signoff-idle netlist-sims own-layout-checks own-checks-test \
-  eco-all eco-netlist-sims handoff
+# SIGN-OFF STEPS
+# After the chip GDS, three groups run side by side, each step in turn within its group: the
+# sign-off run; the drain and idle power runs, the netlist simulations and the planted faults; and
+# the metal-only ECO with its netlist simulations and the hand-off views. The layout checks need the
+# three power runs, so they come after the first two groups. Each step logs to SIGNOFF_LOGS.
+SIGNOFF_LOGS = build/signoff-logs
+SIGNOFF_FIRST = chip-gds
+SIGNOFF_RUNS = signoff-run
+SIGNOFF_CHECKS = signoff-drain signoff-idle netlist-sims own-checks-test
+SIGNOFF_ECO = eco-all eco-netlist-sims handoff
+SIGNOFF_LAST = own-layout-checks
 
 # Each own check must fail on its planted fault; the density deck must fail on the unfilled chip.
 own-checks-test:
@@ -57,11 +66,27 @@ own-checks-test:
 	exit $$status
 
 signoff: finish
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  echo "=== make $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "=== failed:$$failed"; exit 1; fi
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	steps() { \
+	  for step in "$$@"; do \
+	    echo "=== make $$step, log $(SIGNOFF_LOGS)/$$step.log"; \
+	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	      echo "=== make $$step passed"; \
+	    else \
+	      echo "=== make $$step failed"; touch $(SIGNOFF_LOGS)/$$step.failed; \
+	    fi; \
+	    grep -h '^SIGNOFF \|^CHECK FAIL' $(SIGNOFF_LOGS)/$$step.log | sed "s/^/    $$step: /"; \
+	  done; \
+	}; \
+	steps $(SIGNOFF_FIRST); \
+	steps $(SIGNOFF_ECO) & eco=$$!; \
+	steps $(SIGNOFF_RUNS) & runs=$$!; \
+	steps $(SIGNOFF_CHECKS); \
+	wait $$runs; \
+	steps $(SIGNOFF_LAST); \
+	wait $$eco; \
+	failed=$$(cd $(SIGNOFF_LOGS) && ls *.failed 2>/dev/null | sed 's/[.]failed$$//'); \
+	if [ -n "$$failed" ]; then echo "=== failed:" $$failed; exit 1; fi
 
 # The run writes its figures to runs/signoff.csv, which the record check compares with.
 signoff-run:

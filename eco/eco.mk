@@ -153,9 +153,12 @@ eco-xor-test: $(ECO_CHIP_GDS) $(FROZEN_GDS)
 	grep -q '^XOR FAIL GatPoly.drawing differs' $(ECO_REPORTS)/xor_moved_cell.log
 
 # The lock is compared from the repository, since the copy has no locked files beside it.
-# The run records its figures in the copy's runs/signoff.csv, which then replaces the project's:
-# the copy was taken after the frozen design's run had recorded its own row.
+# The run records its figures in the copy's runs/signoff.csv. Its firebug-eco rows replace the
+# project's, and the frozen design's rows stay as the frozen design's run recorded them, since the
+# two runs go side by side.
 eco-signoff: eco
 	signoff lock
 	cd $(ECO_SOURCE) && signoff run signoff/firebug-eco.toml -j $(ECO_THREADS) --record; \
-	  status=$$?; cp $(ECO_SOURCE)/runs/signoff.csv runs/signoff.csv; exit $$status
+	  status=$$?; \
+	  { grep -v '^firebug-eco,' runs/signoff.csv; grep '^firebug-eco,' $(ECO_SOURCE)/runs/signoff.csv; } > runs/signoff.csv.new; \
+	  mv runs/signoff.csv.new runs/signoff.csv; exit $$status

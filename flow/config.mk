@@ -77,6 +77,10 @@ export PRE_FILLCELL_TCL = flow/fill_repair.tcl
 export PORT_CLOCK_SPAN = $(CTS_BUF_DISTANCE)
 export ROUTE_REPAIR_TNS_END_PERCENT = $(TNS_END_PERCENT)
 export ROUTE_REPAIR_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# The SRAM Liberty allows 0.595 ns of slew at an input at the slow corner. The repair rounds buffer
+# any SRAM input over 0.45 ns there, which leaves room for the spread between their parasitics and
+# sign-off's.
+export MACRO_INPUT_SLEW = 0.45
 export REPAIR_MODE_SDCS ?= constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
 
 # RUNS

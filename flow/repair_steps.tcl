@@ -198,14 +198,39 @@ unset_case_analysis [get_ports {test_mode bist_mode}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 read_mode $::env(FIREBUG_SDC)
 
+# BUFFERS BESIDE SRAM PINS
+# A buffer goes 4 um outside the macro edge nearest the pin. Placed on the pin itself, it sat inside
+# the macro's blockage, and the incremental global route stopped (GRT-0703).
+proc beside_macro_pin {inst iterm} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin_box [$iterm getBBox]
+  set macro_box [$inst getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set step [expr {4 * $units}]
+  set edges [list \
+    [list [expr {$y - [$macro_box yMin]}] $x [expr {[$macro_box yMin] - $step}]] \
+    [list [expr {[$macro_box yMax] - $y}] $x [expr {[$macro_box yMax] + $step}]] \
+    [list [expr {$x - [$macro_box xMin]}] [expr {[$macro_box xMin] - $step}] $y] \
+    [list [expr {[$macro_box xMax] - $x}] [expr {[$macro_box xMax] + $step}] $y]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] gap x y
+  list [expr {$x / double($units)}] [expr {$y / double($units)}]
+}
+
+proc macro_insts {} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set inst
+  }
+}
+
 # MACRO OUTPUT LOAD
 # repair_design judges the SRAM output nets on its own wire estimate, and let routed loads of 66 to
 # 79 fF stand on pins that allow 64 (closure-1 and closure-2). Each SRAM output whose farthest
 # load lies over 100 um away gets a buffer beside its pin, so that the pin drives a short wire.
 set macro_reach [expr {100 * [$block getDbUnitsPerMicron]}]
 set macro_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+foreach inst [macro_insts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -217,27 +242,58 @@ foreach inst [$block getInsts] {
       set far [expr {max($far, abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin]))}]
     }
     if {$far <= $macro_reach} continue
-
-    # The buffer goes 4 um outside the macro edge nearest the pin. Placed on the pin itself, it
-    # sat inside the macro's blockage, and the incremental global route stopped (GRT-0703).
-    set units [$block getDbUnitsPerMicron]
-    set macro_box [$inst getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set step [expr {4 * $units}]
-    set edges [list \
-      [list [expr {$y - [$macro_box yMin]}] $x [expr {[$macro_box yMin] - $step}]] \
-      [list [expr {[$macro_box yMax] - $y}] $x [expr {[$macro_box yMax] + $step}]] \
-      [list [expr {$x - [$macro_box xMin]}] [expr {[$macro_box xMin] - $step}] $y] \
-      [list [expr {[$macro_box xMax] - $x}] [expr {[$macro_box xMax] + $step}] $y]]
-    lassign [lindex [lsort -integer -index 0 $edges] 0] gap x y
     insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
-      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-      -buffer_name ${::repair_stem}_macro_out_$macro_buffers
+      -location [beside_macro_pin $inst $iterm] -buffer_name ${::repair_stem}_macro_out_$macro_buffers
     incr macro_buffers
   }
 }
 puts "${::repair_stem}: $macro_buffers SRAM outputs buffered at the pin"
+
+# MACRO INPUT SLEW
+# Release-3 signed off with 0.833 ns at u_lvl1_b0's A_DIN[46] against the SRAM's 0.595 ns at the
+# slow corner: a scan flop drove the pin and a 360 um branch to a repeater, and repair_design, with
+# the extracted parasitics loaded, left it. Each SRAM input whose slew at the slowest corner of this
+# session exceeds MACRO_INPUT_SLEW gets a buffer beside its pin that drives that pin alone. The
+# buffer is kept from removal by the timing repairs that follow, which see its delay. The step runs
+# on the extracted parasitics and again after the last repair, on the estimates of changed nets.
+proc buffer_slow_macro_inputs {pass} {
+  set budget $::env(MACRO_INPUT_SLEW)
+  set count 0
+  set worst 0
+  foreach inst [macro_insts] {
+    set sta_inst [get_cells [$inst getName]]
+    foreach pin [get_pins -of_objects $sta_inst -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew <= $budget} continue
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set name ${::repair_stem}_macro_in_${pass}_$count
+      insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_2 -location [beside_macro_pin $inst $iterm] \
+        -buffer_name $name
+      # With one load pin insert_buffer makes the name unique in its own way, so the buffer is found
+      # as the pin's driver and renamed.
+      set buffer NULL
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          set buffer [$driver getInst]
+        }
+      }
+      if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne "sg13g2_buf_2"} {
+        error "${::repair_stem}: no buffer drives [get_full_name $pin] after insert_buffer"
+      }
+      puts "${::repair_stem}: insert_buffer named [$buffer getName]"
+      $buffer rename $name
+      $buffer setDoNotTouch 1
+      puts "${::repair_stem}: [get_full_name $pin] slew [format %.3f $slew] ns, buffered by $name"
+      incr count
+    }
+  }
+  puts "${::repair_stem}: $count SRAM inputs over [format %.3f $budget] ns buffered at the pin ($pass pass),\
+    worst slew before [format %.3f $worst] ns"
+}
+buffer_slow_macro_inputs extracted
 
 # USEFUL SKEW
 # Endpoints that miss on the extracted parasitics get a later clock first, since the clock buffers
@@ -310,6 +366,9 @@ report_worst_slack -min
 # mode's hold is repaired once more, and the round ends in the flow's constraints.
 hold_every_mode $mode_sdcs "after the setup repair"
 read_mode $::env(FIREBUG_SDC)
+report_worst_slack -max
+report_worst_slack -min
+buffer_slow_macro_inputs final
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
