@@ -28,6 +28,7 @@ BANK_GAP = 120.0
 HANG_GAP = 40.0                    # level 1 row to u_bin and u_mask, a routing channel
 HALO = 10.0
 CHANNEL_DENSITY = 0.60
+END_DENSITY = 0.15                 # columns at the band's ends, core edge to band, see END COLUMNS
 
 # PAD TABLE
 # West to east on the south and north edges, south to north on the west and east edges.
@@ -221,7 +222,18 @@ def macro_tcl(core):
               "# leaves room there for hold buffers and the clock tree next to the macro pins.",
               "create_blockage -region {%.3f %.3f %.3f %.3f} -max_density %d" % (
                   band_lx, level1_y + bank_h, band_ux, level0_y, round(CHANNEL_DENSITY * 100)),
-              ""]
+              "",
+              "# END COLUMNS",
+              "# Each end corridor and the strip between it and the core edge are the band's only vertical path",
+              "# at that end. The soft blockages do not hold global placement, which put 10,800 um2 of the sort",
+              "# unit into the west column in closure-5; its nets crossed the level-1 row and u_bin, and global",
+              "# routing ended with some 24,000 overflow, most of it over those macros. A low density cap over",
+              "# each column, from the level-1 row to the core's top, leaves room for repeaters and the ends of",
+              "# the lanes."]
+    for lx, ux in ((core_lx, band_lx), (band_ux, core_ux)):
+        lines.append("create_blockage -region {%.3f %.3f %.3f %.3f} -max_density %d" % (
+            lx, level1_y, ux, core_uy, round(END_DENSITY * 100)))
+    lines.append("")
     return "\n".join(lines)
 
 
