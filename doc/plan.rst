@@ -502,6 +502,8 @@ Bank gaps           812.96 to 933.12 and both macro rows      No cells
                     2,366.24 to 2,486.40
 End corridors       66.48 to 216.48 and  both macro rows      Repeaters only
                     3,082.88 to 3,232.88
+End columns         0 to 216.48 and      435.74 to 888.30     Density capped at 15%, corridors
+                    3,082.88 to 3,299.52                      included
 Central region      0 to 3,299.52        0 to 266.96          link_rx south-west, sort_unit
                                                               west, mask_unit east, writeback
                                                               south-east
@@ -525,6 +527,12 @@ Central region      0 to 3,299.52        0 to 266.96          link_rx south-west
 * Corridors carry soft blockages (repeaters only), gaps between macros carry hard
   blockages, and the channel carries a density cap, so that the placer cannot
   fill them.
+* The end columns, from the core's side edges to the band and from level 1's
+  lower edge to the core top, carry a density cap of 15%. Soft blockages bind the
+  legaliser but not global placement, which in closure-5 put 10,800 um2 of the
+  sort unit into the west column; its nets then crossed the SRAMs and global
+  routing did not converge (runs/flow_closure5.rst). With the cap the columns
+  held about 2,300 um2 each in closure-6.
 
 Channel
 ~~~~~~~
