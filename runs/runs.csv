@@ -18,3 +18,5 @@ closure-2,flow_closure2.rst,sign-off,-0.318,-0.53,-0.065,0,0,1095720,closure-1's
 closure-4,flow_closure4.rst,fill repair,-0.30,,-0.02,0,0,,clean clone of 3b43e43 with the 82b0ef6 repair scripts; first round ended at +0.30 on estimates and the fill round extracted -0.30 (24-cell rebuffer chain); port group rebuild finished; stopped in the fill round
 release-3,flow_release3.rst,sign-off,0.215,,0.046,0,0,1113180,make signoff in a clean clone; layout by the scripts of 5826090 (repair stage restarted on the routed database); signoff 26 passed; failed rtl and electrical; open routing (tool row); IR VDD 1.05% VSS 1.12% at 101.9 mW
 release-3-eco,flow_release3.rst,sign-off,0.215,,0.046,0,0,,metal-only ECO of RASTER_CTRL.word_order on release-3 (spares at 98.5 and 103.1 um, 0 cells changed, XOR clean); signoff firebug-eco 27 passed; failed electrical; open routing (tool row)
+closure-5,flow_closure5.rst,global route,-0.307,,,24450,,,clean clone of 889a4ea at 12 threads; sort unit in the west end column after global placement (no routability inflation); overflow 24,450 at the 20th extra iteration; stopped; slack is the clock tree's after repair
+closure-6,flow_closure5.rst,placement,,,,44,,,clean clone of 37f1023 (end-column density cap) at 6 threads; routability inflation +1.14%; overflow is a scratch global route on its global placement (closure-5's placement: 24,849); ended with the session in placement repair
