@@ -285,6 +285,19 @@ proc buffer_slow_macro_inputs {pass} {
       }
       puts "${::repair_stem}: insert_buffer named [$buffer getName]"
       $buffer rename $name
+      # global_connect passes over a dont_touch cell, and a dont_touch cell's pins cannot be
+      # connected: the supplies are tied here, before the flag (release-4's grid check found the 23
+      # buffers of this step on no supply net).
+      foreach supply [$buffer getITerms] {
+        set type [[$supply getMTerm] getSigType]
+        if {$type ne "POWER" && $type ne "GROUND"} continue
+        set rail [[ord::get_db_block] findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+        if {$rail eq "NULL"} {
+          error "${::repair_stem}: no $type net for $name"
+        }
+        $supply connect $rail
+        $supply setSpecial
+      }
       $buffer setDoNotTouch 1
       puts "${::repair_stem}: [get_full_name $pin] slew [format %.3f $slew] ns, buffered by $name"
       incr count
