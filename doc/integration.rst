@@ -337,7 +337,10 @@ What was not checked
   on 184 order-array registers of the sort unit behind two merged select
   registers; the RTL has changed since for the second, with no layout yet.
   Setup (+0.215 ns) and hold (+0.046 ns) pass in every mode and corner. The
-  ECO'd design inherits both misses.
+  ECO'd design inherits both misses. The later release-4 layout closes both and
+  fails the grid and IR drop checks on the supply pins of 23 buffers (see its
+  run record); no ECO or view was built from it, so these views remain
+  release-3's.
 * The SPEF views scale one nominal extraction by 1.12 and 0.88. Sign-off
   extracts its own parasitics for each corner. On the release-2 views, which
   then carried the nominal extraction at both corners, the check read a worst func setup slack of -0.658 ns at the slow corner,

@@ -6,20 +6,20 @@ firebug,bench_idle_start_ns,389091
 firebug,bench_peak_end_ns,297533
 firebug,bench_peak_start_ns,284363
 firebug,bench_tile_cycles,4096
-firebug,cell_area_um2,1.11318e+06
+firebug,cell_area_um2,1.11381e+06
 firebug,core_area_um2,2.93096e+06
 firebug,die_area_um2,6.416e+06
-firebug,excepted_endpoints,6206
+firebug,excepted_endpoints,6190
 firebug,exceptions,24
-firebug,hold_slack_ns,0.046313
+firebug,hold_slack_ns,0.021013
 firebug,max_delays_ns,157.5
 firebug,multicycles,3
 firebug,period_ns,7.5
-firebug,power_mw,101.872
-firebug,setup_slack_ns,0.215369
-firebug,synth_cells,48722
-firebug,timed_endpoints,68196
-firebug,wire_length_um,3.8064e+06
+firebug,power_mw,102.623
+firebug,setup_slack_ns,0.164778
+firebug,synth_cells,48903
+firebug,timed_endpoints,68192
+firebug,wire_length_um,3.95551e+06
 firebug-eco,bench_drain_end_ns,380183
 firebug-eco,bench_drain_start_ns,351683
 firebug-eco,bench_idle_end_ns,410091

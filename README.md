@@ -8,7 +8,7 @@ mask), and streams the finished tile to the print engine at one pixel every four
 It is one flat core of about 32,000 cells and ten SRAMs in a 57-pad ring on IHP SG13G2, clocked
 at 133.3 MHz (7.5 ns).
 
-![Routed chip, release-3](runs/flow_release3.png)
+![Routed chip, release-4](runs/flow_release4.png)
 
 The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets) and
 `doc/interface.rst` (pins, records, registers and arithmetic, enough to verify from); the review
@@ -16,57 +16,67 @@ findings and their tests are in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The release run is release-3 (runs/flow_release3.rst): make
-signoff in a clean clone, its layout as built by the scripts of 5826090, signed off by signoff
-1.6d with SIGNOFF FAIL, 26 checks passed. Setup (+0.215 ns), hold (+0.046 ns), clocks,
-crossings, DRC, LVS, antenna, grid, power, IR drop, equivalence, the gate-level bench,
-coverage and mutants pass. Two checks failed:
+The design is **not signed off**. The release run is release-4 (runs/flow_release4.rst): make
+signoff in a clean clone of 37f1023 at 8 threads, signed off by signoff 1.6d with SIGNOFF FAIL,
+26 checks passed. Setup (+0.165 ns), hold (+0.021 ns), clocks, crossings, electrical, DRC, LVS,
+antenna, equivalence, rtl, the gate-level bench, coverage and mutants pass; release-3's two
+misses (an SRAM input's slew, and the rtl check on the sort unit's merged select registers) are
+closed. Two checks failed, on one cause:
 
-* electrical: one SRAM input, u_lvl1_b0 A_DIN[46], at 0.833 ns of slew against its Liberty
-  limit of 0.5952 ns at the slow corner. repair_design left it; a buffer beside each SRAM
-  input over its limit, as the repair rounds give SRAM outputs, is not yet written.
-* rtl: 184 order-array registers of the sort unit read two select registers that synthesis
-  had merged with their equals under the other name. The RTL now drives those selects from the
-  registers that equal them (d58d286, after the run); its bench, mutants, coverage and unit
-  benches pass, and no layout of it has been run.
+* grid and ir: the 23 buffers that the repair rounds put beside SRAM inputs over 0.45 ns of
+  slew have their VDD and VSS pins on no net in the database (46 pins), so the grid check fails
+  and the IR drop check cannot count their current and gives no figure. The step marks each
+  buffer dont_touch, and global_connect passes over such cells. The step now ties the
+  supplies before it sets the flag (f2bc015); a run from release-4's routed database with that
+  fix has not yet finished.
+
+The own layout checks (composed peak, current density, decap, spares, route layers), the ECO
+and the hand-off views did not run on release-4, which was stopped after its sign-off to
+restart with the fix; their figures below are release-3's. The netlist simulations ran on
+release-4 and passed.
 
 The RTL was frozen at a60a5c0 and changed twice after, each time for a sign-off report (see RTL
 freeze in `doc/plan.rst`): the sort unit counts each quarter in a tree of its own (82b0ef6,
-closure-2's setup miss), and the select registers above (d58d286).
+closure-2's setup miss), and drives two selects from the registers that equal them (d58d286,
+release-3's rtl miss).
 
 Earlier runs: release-1 (16 checks passed), release-2 (23), closure-1 (24), closure-2 (25,
-setup -0.318 ns), closure-3 (no layout) and closure-4 (stopped in its fill round, the run that
-found the rebuffer chains), each with its record in runs/.
+setup -0.318 ns), closure-3 (no layout), closure-4 (stopped in its fill round, the run that
+found the rebuffer chains), release-3 (26), closure-5 (global route did not converge, the run
+that found the end columns filled by the sort unit) and closure-6, each with its record in
+runs/.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Cells | about 31,000 | 31,972 at synthesis (LANES=1); the flow's synthesis gives 48,722 mapped cells | runs/cell_count.rst; release-3 | 9126514; 82b0ef6 |
-| Tile period | at most 4,096 core cycles | 4,096 | release-3 bench | 82b0ef6 |
-| Core utilization | 53% | 53.5% at global placement (release-2); 62.2% of the core with macros after repair (1,113,180 um2 of cells) | release-2; release-3 | 14e16bf; 5826090 |
-| Setup, slow corner | slack at least 0 | +0.215 ns, every mode | release-3 | 5826090 |
-| Hold, slow and fast corners | slack at least 0 | +0.046 ns, every mode | release-3 | 5826090 |
-| Port skew and clock slew | within the limits | pass (clocks, 27 of 27) | release-3 | 5826090 |
-| Crossings | every crossing described | pass (21 of 21) | release-3 | 5826090 |
-| Slew, capacitance, fanout | Liberty and SDC limits | **fail**: u_lvl1_b0 A_DIN[46] slew 0.833 ns (0.5952) | release-3 | 5826090 |
-| Static IR drop in the peak window | at most 1.6% (2% at 1.25 x peak) | VDD 1.05% (12.5 mV), VSS 1.12% (13.4 mV) at 101.9 mW | release-3 | 5826090 |
+| Cells | about 31,000 | 31,972 at synthesis (LANES=1); the flow's synthesis gives 48,903 mapped cells | runs/cell_count.rst; release-4 | 9126514; 37f1023 |
+| Tile period | at most 4,096 core cycles | 4,096 | release-4 bench | 37f1023 |
+| Core utilization | 53% | 53.5% at global placement (release-2); 62.2% of the core with macros after repair (1,113,810 um2 of cells) | release-2; release-4 | 14e16bf; 37f1023 |
+| Setup, slow corner | slack at least 0 | +0.165 ns, every mode | release-4 | 37f1023 |
+| Hold, slow and fast corners | slack at least 0 | +0.021 ns, every mode | release-4 | 37f1023 |
+| Port skew and clock slew | within the limits | pass (clocks, 27 of 27) | release-4 | 37f1023 |
+| Crossings | every crossing described | pass (21 of 21) | release-4 | 37f1023 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (electrical, 28 of 28) | release-4 | 37f1023 |
+| Supply connections | every cell's supply pins on their nets | **fail**: 46 pins of the 23 SRAM input buffers on no net | release-4 | 37f1023 |
+| Static IR drop in the peak window | at most 1.6% (2% at 1.25 x peak) | **no figure** on release-4 (the same 23 cells); VDD 1.05% (12.5 mV), VSS 1.12% (13.4 mV) at 101.9 mW on release-3 | release-4; release-3 | 37f1023; 5826090 |
 | Composed peak and current density | 2% at 1.25 x (peak + drain's own power); under 70% of LEF DC limits | VDD 1.32%, VSS 1.41% (scale 1.262); Metal1 at 62% and 79% of the 70% limit | release-3 | 5826090 |
 | Decap | at least 4% of row area, no 100 um square without | 5.13%, every one of 19,816 squares holds decap (7 cells at the fewest) | release-3 | 5826090 |
 | Spares | at least 1.5% of cell area, every flop within 200 um | 1.75%, farthest flop 161.9 um | release-3 | 5826090 |
-| Mutants, coverage | signoff's bars | pass | release-3 | 82b0ef6 |
-| DRC (main rules with density) | clean | clean | release-3 | 5826090 |
-| LVS | clean | clean | release-3 | 5826090 |
-| Gate-level bench, equivalence | pass | pass | release-3 | 5826090 |
-| Netlist against the RTL (rtl check) | pass | **fail**: 184 of 7,895 registers (merged select registers) | release-3 | 5826090 |
-| Scan, BIST and X simulations on the final netlist | pass | pass (8 chains of 987 to 989 flops, BIST done at cycle 2,569 with no fail flag) | release-3 | 5826090 |
-| Metal-only ECO, XOR below Metal1 | clean, ECO'd chip meets every target | on release-3: spares spare_x06_y1_inv5 and inv2 at 98.5 and 103.1 um, 4 signal nets and 2 tie nets rewired, 0 of 161,047 cells changed, XOR 0 differences on 14 front-end layers; ECO'd netlist sims and hand-off views pass; its sign-off 27 passed, failed electrical (the frozen design's SRAM input), open routing (tool row) | release-3 ECO | 5826090 |
-| Kit's extra DRC rules | run once on the final GDS | not finished: main tables ran; the extra-rules deck at 3 threads gave no result in 110 minutes and was stopped (the third such run) | release-3 | 5826090 |
+| Mutants, coverage | signoff's bars | pass | release-4 | 37f1023 |
+| DRC (main rules with density) | clean | clean | release-4 | 37f1023 |
+| LVS | clean | clean | release-4 | 37f1023 |
+| Gate-level bench, equivalence | pass | pass | release-4 | 37f1023 |
+| Netlist against the RTL (rtl check) | pass | pass (6 of 6) | release-4 | 37f1023 |
+| Scan, BIST and X simulations on the final netlist | pass | pass (8 chains of 987 to 989 flops, BIST done at cycle 2,569 with no fail flag) | release-4 | 37f1023 |
+| Metal-only ECO, XOR below Metal1 | clean, ECO'd chip meets every target | on release-3: spares spare_x06_y1_inv5 and inv2 at 98.5 and 103.1 um, 4 signal nets and 2 tie nets rewired, 0 of 161,047 cells changed, XOR 0 differences on 14 front-end layers; ECO'd netlist sims and hand-off views pass; its sign-off 27 passed, failed electrical (the frozen design's SRAM input), open routing (tool row); not run on release-4 | release-3 ECO | 5826090 |
+| Kit's extra DRC rules | run once on the final GDS | not finished: on release-3 the main tables ran and the extra-rules deck gave no result (four runs); a run with the deck's progress shown found its latch-up rule LU.a, which grows the NWell ties 200 times across the chip, which it reached after about 3 h 45 min at 2 threads, at over two minutes a step; the deck without its latch-up rules is running on release-4's chip GDS | release-3; release-4 | 5826090; 37f1023 |
 
 Timing figures rest on the kit's SRAM Liberty views and on parasitics extracted from the routed
 layout. `signoff`'s routing check counts the ports' TopMetal2 terminals on the kit's bond pads as
 signal routing above Metal5; that item stays open with a 'tool:' reason for the chip and its
-ECO (still so in release-3), and `flow/check_route_layers.py` stands in for it (56,615 routed
-nets, every wire on Metal1 to Metal5, in release-3). The run table is `runs/runs.csv`, and
-`runs/signoff.csv` holds release-3's figures.
+ECO (still so in release-4, on the same 39 nets), and `flow/check_route_layers.py` stands in
+for it (56,615 routed nets, every wire on Metal1 to Metal5, in release-3; not run on
+release-4). The run table is `runs/runs.csv`; `runs/signoff.csv` holds release-4's figures for
+firebug and release-3's ECO figures for firebug-eco.
 
 ## Tools
 
@@ -88,7 +98,7 @@ nets, every wire on Metal1 to Metal5, in release-3). The run table is `runs/runs
 | `make coverage` | Line and branch coverage of the bench through `signoff` |
 | `make place`, `make cts`, `make route`, `make finish` | The flow by stage, each restarting when its own scripts change |
 | `make chip-gds` | Seal ring, front-end fill (made once and kept) and metal fill into `firebug_chip.gds` |
-| `make signoff` | The flow from a clean build to the chip GDS, then `signoff run` in every mode and corner (recording its figures in `runs/signoff.csv`), the drain and idle windows' power, the netlist simulations and the own layout checks, each shown to fail on a planted fault, then the metal-only ECO with its own sign-off, the netlist simulations on the ECO'd netlist and the hand-off views |
+| `make signoff` | The flow from a clean build to the chip GDS, then three groups side by side: `signoff run` in every mode and corner (recording its figures in `runs/signoff.csv`); the drain and idle windows' power, the netlist simulations and the own checks' planted-fault tests; the metal-only ECO with its own sign-off, the netlist simulations on the ECO'd netlist and the hand-off views. The own layout checks follow the first two groups. Each step's log is in `build/signoff-logs/`, and every failed step is named at the end |
 | `make route-repair`, `make fill` | Repair rounds on the detail-routed database (extracted parasitics, useful skew, hold in every mode, port clock leaves), each followed by a route of the changed nets; the second round runs before the filler; `make finish` runs both |
 | `make -f eco/eco.mk eco eco-signoff` | The metal-only ECO of RASTER_CTRL.word_order on the frozen database, in a patched copy, and its sign-off |
 | `make chip-drc-extra` | The kit's full deck with its extra rules on the chip GDS (well over an hour), judged by `flow/drc_markers.py` |
