@@ -155,10 +155,14 @@ eco-xor-test: $(ECO_CHIP_GDS) $(FROZEN_GDS)
 # The lock is compared from the repository, since the copy has no locked files beside it.
 # The run records its figures in the copy's runs/signoff.csv. Its firebug-eco rows replace the
 # project's, and the frozen design's rows stay as the frozen design's run recorded them, since the
-# two runs go side by side.
+# two runs go side by side. The run goes in a subshell so that the merge reads and writes the
+# project's file; a copy without firebug-eco rows fails the step rather than dropping the rows.
 eco-signoff: eco
 	signoff lock
-	cd $(ECO_SOURCE) && signoff run signoff/firebug-eco.toml -j $(ECO_THREADS) --record; \
+	(cd $(ECO_SOURCE) && signoff run signoff/firebug-eco.toml -j $(ECO_THREADS) --record); \
 	  status=$$?; \
-	  { grep -v '^firebug-eco,' runs/signoff.csv; grep '^firebug-eco,' $(ECO_SOURCE)/runs/signoff.csv; } > runs/signoff.csv.new; \
-	  mv runs/signoff.csv.new runs/signoff.csv; exit $$status
+	  grep -q '^firebug-eco,' $(ECO_SOURCE)/runs/signoff.csv \
+	    || { echo "the ECO run wrote no firebug-eco row to $(ECO_SOURCE)/runs/signoff.csv" >&2; exit 1; }; \
+	  { grep -v '^firebug-eco,' runs/signoff.csv; grep '^firebug-eco,' $(ECO_SOURCE)/runs/signoff.csv; } > runs/signoff.csv.new \
+	    && mv runs/signoff.csv.new runs/signoff.csv || exit 1; \
+	  exit $$status
