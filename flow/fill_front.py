@@ -84,7 +84,30 @@ for index, name in ((activ_fill, "Activ"), (poly_fill, "GatPoly")):
     boxes = db.Region(fill_top.shapes(index)).snapped(um(0.005), um(0.005))
     fill_top.shapes(index).clear()
     fill_top.shapes(index).insert(boxes)
-    area = boxes.area() * dbu * dbu
+
+
+# SPACING ACROSS POLYGONS
+# fill_region gives each polygon of the fill area its own origin, and the margin above holds
+# only between boxes of one polygon and the polygons left for the next pattern. Two polygons
+# that lie close, across a thin keep-out, can carry boxes nearer than the 0.8 um of GFil.c
+# (the kit's extra-rules deck found 5 such pairs on release-4's chip GDS). Both boxes of each
+# such pair go, with the Activ boxes inside them.
+poly_boxes = db.Region(fill_top.shapes(poly_fill))
+close = poly_boxes.space_check(um(0.8))
+dropped = poly_boxes.interacting(close.edges())
+if not dropped.is_empty():
+    activ_boxes = db.Region(fill_top.shapes(activ_fill))
+    fill_top.shapes(poly_fill).clear()
+    fill_top.shapes(poly_fill).insert(poly_boxes - dropped)
+    fill_top.shapes(activ_fill).clear()
+    fill_top.shapes(activ_fill).insert(activ_boxes.not_inside(dropped))
+print(f"GatPoly boxes closer than 0.8 um to a box of another polygon: {dropped.count()} removed")
+left_close = db.Region(fill_top.shapes(poly_fill)).space_check(um(0.8))
+if not left_close.is_empty():
+    sys.exit(f"{left_close.count()} GatPoly fill pairs are still closer than 0.8 um")
+
+for index, name in ((activ_fill, "Activ"), (poly_fill, "GatPoly")):
+    area = db.Region(fill_top.shapes(index)).area() * dbu * dbu
     print(f"{name} fill {area / 1e6:.3f} mm2, {fill_top.shapes(index).size()} boxes")
 
 options = db.SaveLayoutOptions()
