@@ -63,6 +63,7 @@ own-checks-test:
 	$(MAKE) --no-print-directory own-layout-checks-test || status=1; \
 	$(MAKE) --no-print-directory -f tests/netlist/Makefile netlist-sims-test || status=1; \
 	$(MAKE) --no-print-directory chip-gds-test || status=1; \
+	$(MAKE) --no-print-directory fill-front-test || status=1; \
 	exit $$status
 
 signoff: finish

@@ -45,6 +45,26 @@ chip-gds-test: chip-density
 	  > $(FLOW_WORK)/density-unfilled.log 2>&1
 	grep 'Violated rules are' $(FLOW_WORK)/density-unfilled.log | grep "'AFil.g'" | grep "'GFil.g'" | grep "'M1.j'"
 
+# FILL SPACING
+# The front-end fill on a small layout with two pockets 0.5 um apart, and the same run with its
+# removal step disabled, which its own last check must stop.
+FILL_CASES = $(FLOW_WORK)/fill-cases
+
+.PHONY: fill-front-test
+
+fill-front-test: flow/fill_front.py tests/cases/fill_faults.py
+	rm -rf $(FILL_CASES)
+	$(PYTHON_EXE) tests/cases/fill_faults.py layouts $(FILL_CASES)
+	$(PYTHON_EXE) flow/fill_front.py $(FILL_CASES)/fill_case.gds $(FILL_CASES)/fill_case_seal.gds \
+	  $(FILL_CASES)/fill.gds > $(FILL_CASES)/fill.log
+	grep -q 'closer than 0.8 um to a box of another polygon: 2 removed' $(FILL_CASES)/fill.log
+	$(PYTHON_EXE) tests/cases/fill_faults.py check $(FILL_CASES)/fill.gds
+	! $(PYTHON_EXE) tests/cases/fill_faults.py check $(FILL_CASES)/fill_close.gds > $(FILL_CASES)/close.log
+	grep -q 'close pair at (11.800, 10.800)' $(FILL_CASES)/close.log
+	! $(PYTHON_EXE) tests/cases/fill_faults.py unguarded $(FILL_CASES)/fill_case.gds \
+	  $(FILL_CASES)/fill_case_seal.gds $(FILL_CASES)/fill_unguarded.gds > $(FILL_CASES)/unguarded.log 2>&1
+	grep -q '^2 GatPoly fill pairs are still closer than 0.8 um' $(FILL_CASES)/unguarded.log
+
 # EXTRA RULES
 # The kit's full deck with its extra rules, density aside, once on the finished chip. The runner
 # passes its density thread count to every deck, and the extra rules are one deck, so that count
