@@ -20,8 +20,8 @@ which make -f eco/eco.mk builds in build/eco/source/, and make signoff runs it
 last. HANDOFF_ODB selects another database, and the GDS is taken from the chip
 GDS step's output next to it. None of the views is committed. The sizes below
 are of the views of closure-2's ECO, built in 4 minutes. make handoff wrote
-and read back every view of release-3's ECO in 4 minutes (the chip GDS 192,920,848
-bytes). Figures that name release-2 come from that earlier run.
+and read back every view of release-5's ECO in about 3 minutes (the chip GDS
+192,739,118 bytes). Figures that name release-2 come from that earlier run.
 
 ======================== ================================= =================== ===============
 File                     Written by                        Read back by        Size, closure-2
@@ -320,27 +320,26 @@ The register flop keeps its place and its reset-to-0 cell, and two spare
 inverters beside it store the bit inverted, as the firebug-tbc plan describes
 in section Spares and the ECO. Soft resets leave RASTER_CTRL alone, as before.
 The final GDS must be XOR clean against the frozen GDS on every layer below
-Metal1. Nothing else at the pins changes. On release-3 the ECO took the spare
-inverters spare_x06_y1_inv5 (D side, 98.5 um from the register) and
-spare_x06_y1_inv2 (Q side, 103.1 um), rewired four signal nets and two of the
-spares' tie nets, and changed no cell of 161,047; the detailed route ended with
+Metal1. Nothing else at the pins changes. On release-5 the ECO took the spare
+inverters spare_x05_y1_inv2 (D side, 72.3 um from the register) and
+spare_x05_y1_inv6 (Q side, 73.5 um), rewired four signal nets and two of the
+spares' tie nets, and changed no cell of 163,668. The detailed route ended with
 no violation, and the XOR found no difference on the 14 front-end layers of the
-kit's layer map. On closure-2 it had taken spare_x06_y1_inv3 and
-spare_x06_y1_inv1, 104 um away.
+kit's layer map. On release-3 it had taken spare_x06_y1_inv5 and
+spare_x06_y1_inv2, about 100 um away.
 
 What was not checked
 --------------------
 
-* The frozen design is release-3, which is not signed off. One SRAM input
-  (u_lvl1_b0 A_DIN[46]) sees 0.833 ns of slew against its limit of 0.5952 ns
-  at the slow corner, and signoff's check of the netlist against the RTL fails
-  on 184 order-array registers of the sort unit behind two merged select
-  registers; the RTL has changed since for the second, with no layout yet.
-  Setup (+0.215 ns) and hold (+0.046 ns) pass in every mode and corner. The
-  ECO'd design inherits both misses. The later release-4 layout closes both and
-  fails the grid and IR drop checks on the supply pins of 23 buffers (see its
-  run record); no ECO or view was built from it, so these views remain
-  release-3's.
+* The frozen design is release-5, which is not signed off: its sign-off and
+  the ECO's end OPEN with 28 checks passed, on the routing check's top-layer
+  row only, which counts the ports' terminals on the bond pads' TopMetal2 as
+  signal routing (a fault of the check; every routed wire lies on Metal1 to
+  Metal5). Setup (+0.165 ns) and hold (+0.021 ns) pass in every mode and corner.
+* The chip GDS of release-5 carries the front-end fill from before ebdd929,
+  with five pairs of GatPoly fill boxes 0.5 um apart (the kit's GFil.c, which
+  only its extra-rules deck checks). A run with the new fill is the next
+  release.
 * The SPEF views scale one nominal extraction by 1.12 and 0.88. Sign-off
   extracts its own parasitics for each corner. On the release-2 views, which
   then carried the nominal extraction at both corners, the check read a worst func setup slack of -0.658 ns at the slow corner,

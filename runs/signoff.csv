@@ -20,24 +20,24 @@ firebug,setup_slack_ns,0.164778
 firebug,synth_cells,48903
 firebug,timed_endpoints,68192
 firebug,wire_length_um,3.95551e+06
-firebug-eco,bench_drain_end_ns,380183
-firebug-eco,bench_drain_start_ns,351683
-firebug-eco,bench_idle_end_ns,410091
-firebug-eco,bench_idle_start_ns,389091
-firebug-eco,bench_peak_end_ns,297533
-firebug-eco,bench_peak_start_ns,284363
+firebug-eco,bench_drain_end_ns,3.8018e+05
+firebug-eco,bench_drain_start_ns,3.5168e+05
+firebug-eco,bench_idle_end_ns,4.1009e+05
+firebug-eco,bench_idle_start_ns,3.8909e+05
+firebug-eco,bench_peak_end_ns,2.9753e+05
+firebug-eco,bench_peak_start_ns,2.8436e+05
 firebug-eco,bench_tile_cycles,4096
-firebug-eco,cell_area_um2,1.11318e+06
-firebug-eco,core_area_um2,2.93096e+06
+firebug-eco,cell_area_um2,1.1138e+06
+firebug-eco,core_area_um2,2.931e+06
 firebug-eco,die_area_um2,6.416e+06
-firebug-eco,excepted_endpoints,6206
+firebug-eco,excepted_endpoints,6190
 firebug-eco,exceptions,24
-firebug-eco,hold_slack_ns,0.046435
+firebug-eco,hold_slack_ns,0.021013
 firebug-eco,max_delays_ns,157.5
 firebug-eco,multicycles,3
 firebug-eco,period_ns,7.5
-firebug-eco,power_mw,101.873
-firebug-eco,setup_slack_ns,0.215325
-firebug-eco,synth_cells,48537
-firebug-eco,timed_endpoints,68196
-firebug-eco,wire_length_um,3.80681e+06
+firebug-eco,power_mw,102.62
+firebug-eco,setup_slack_ns,0.16475
+firebug-eco,synth_cells,48710
+firebug-eco,timed_endpoints,68192
+firebug-eco,wire_length_um,3.9559e+06

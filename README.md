@@ -8,7 +8,7 @@ mask), and streams the finished tile to the print engine at one pixel every four
 It is one flat core of about 32,000 cells and ten SRAMs in a 57-pad ring on IHP SG13G2, clocked
 at 133.3 MHz (7.5 ns).
 
-![Routed chip, release-4](runs/flow_release4.png)
+![Routed chip, release-5](runs/flow_release4.png)
 
 The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets) and
 `doc/interface.rst` (pins, records, registers and arithmetic, enough to verify from); the review
@@ -16,24 +16,24 @@ findings and their tests are in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The release run is release-4 (runs/flow_release4.rst): make
-signoff in a clean clone of 37f1023 at 8 threads, signed off by signoff 1.6d with SIGNOFF FAIL,
-26 checks passed. Setup (+0.165 ns), hold (+0.021 ns), clocks, crossings, electrical, DRC, LVS,
-antenna, equivalence, rtl, the gate-level bench, coverage and mutants pass; release-3's two
-misses (an SRAM input's slew, and the rtl check on the sort unit's merged select registers) are
-closed. Two checks failed, on one cause:
+The design is **not signed off**: its sign-off ends OPEN, not PASS, on one item that is a
+fault of the command. The release run is release-5 (runs/flow_release5.rst): make signoff at
+f2bc015, restarted at the repair stage on release-4's routed database since only the repair
+scripts had changed, signed off by signoff 1.6d with SIGNOFF OPEN, 28 checks passed, open:
+routing. Setup (+0.165 ns), hold (+0.021 ns), clocks, crossings, electrical, grid, IR drop,
+DRC, LVS, antenna, equivalence, rtl, the gate-level bench, coverage and mutants pass, and
+every own layout check passes. The open item is the routing check's top-layer row, which
+counts the ports' terminals on the bond pads' TopMetal2 as signal routing (see below). The
+metal-only ECO on release-5 signs off the same way, 28 passed with routing open.
 
-* grid and ir: the 23 buffers that the repair rounds put beside SRAM inputs over 0.45 ns of
-  slew have their VDD and VSS pins on no net in the database (46 pins), so the grid check fails
-  and the IR drop check cannot count their current and gives no figure. The step marks each
-  buffer dont_touch, and global_connect passes over such cells. The step now ties the
-  supplies before it sets the flag (f2bc015); a run from release-4's routed database with that
-  fix has not yet finished.
+Found after release-5, and not yet in a full run:
 
-The own layout checks (composed peak, current density, decap, spares, route layers), the ECO
-and the hand-off views did not run on release-4, which was stopped after its sign-off to
-restart with the fix; their figures below are release-3's. The netlist simulations ran on
-release-4 and passed.
+* The kit's extra-rules deck (latch-up rules off) found 5 GFil.c markers, GatPoly fill boxes
+  0.5 um apart where two fill polygons meet. The fill script now removes such pairs
+  (ebdd929). A clean run of that commit is in progress.
+* The ECO sign-off's figures never reached runs/signoff.csv (fixed in 064784a); release-5's
+  firebug-eco rows are typed from that run's figures line.
+* The bench leaves six mutants alive, listed in the release-5 record.
 
 The RTL was frozen at a60a5c0 and changed twice after, each time for a sign-off report (see RTL
 freeze in `doc/plan.rst`): the sort unit counts each quarter in a tree of its own (82b0ef6,
@@ -43,40 +43,39 @@ release-3's rtl miss).
 Earlier runs: release-1 (16 checks passed), release-2 (23), closure-1 (24), closure-2 (25,
 setup -0.318 ns), closure-3 (no layout), closure-4 (stopped in its fill round, the run that
 found the rebuffer chains), release-3 (26), closure-5 (global route did not converge, the run
-that found the end columns filled by the sort unit) and closure-6, each with its record in
-runs/.
+that found the end columns filled by the sort unit), closure-6 and release-4 (26, the SRAM
+input buffers' supplies on no net), each with its record in runs/.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Cells | about 31,000 | 31,972 at synthesis (LANES=1); the flow's synthesis gives 48,903 mapped cells | runs/cell_count.rst; release-4 | 9126514; 37f1023 |
-| Tile period | at most 4,096 core cycles | 4,096 | release-4 bench | 37f1023 |
-| Core utilization | 53% | 53.5% at global placement (release-2); 62.2% of the core with macros after repair (1,113,810 um2 of cells) | release-2; release-4 | 14e16bf; 37f1023 |
-| Setup, slow corner | slack at least 0 | +0.165 ns, every mode | release-4 | 37f1023 |
-| Hold, slow and fast corners | slack at least 0 | +0.021 ns, every mode | release-4 | 37f1023 |
-| Port skew and clock slew | within the limits | pass (clocks, 27 of 27) | release-4 | 37f1023 |
-| Crossings | every crossing described | pass (21 of 21) | release-4 | 37f1023 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (electrical, 28 of 28) | release-4 | 37f1023 |
-| Supply connections | every cell's supply pins on their nets | **fail**: 46 pins of the 23 SRAM input buffers on no net | release-4 | 37f1023 |
-| Static IR drop in the peak window | at most 1.6% (2% at 1.25 x peak) | **no figure** on release-4 (the same 23 cells); VDD 1.05% (12.5 mV), VSS 1.12% (13.4 mV) at 101.9 mW on release-3 | release-4; release-3 | 37f1023; 5826090 |
-| Composed peak and current density | 2% at 1.25 x (peak + drain's own power); under 70% of LEF DC limits | VDD 1.32%, VSS 1.41% (scale 1.262); Metal1 at 62% and 79% of the 70% limit | release-3 | 5826090 |
-| Decap | at least 4% of row area, no 100 um square without | 5.13%, every one of 19,816 squares holds decap (7 cells at the fewest) | release-3 | 5826090 |
-| Spares | at least 1.5% of cell area, every flop within 200 um | 1.75%, farthest flop 161.9 um | release-3 | 5826090 |
-| Mutants, coverage | signoff's bars | pass | release-4 | 37f1023 |
-| DRC (main rules with density) | clean | clean | release-4 | 37f1023 |
-| LVS | clean | clean | release-4 | 37f1023 |
-| Gate-level bench, equivalence | pass | pass | release-4 | 37f1023 |
-| Netlist against the RTL (rtl check) | pass | pass (6 of 6) | release-4 | 37f1023 |
-| Scan, BIST and X simulations on the final netlist | pass | pass (8 chains of 987 to 989 flops, BIST done at cycle 2,569 with no fail flag) | release-4 | 37f1023 |
-| Metal-only ECO, XOR below Metal1 | clean, ECO'd chip meets every target | on release-3: spares spare_x06_y1_inv5 and inv2 at 98.5 and 103.1 um, 4 signal nets and 2 tie nets rewired, 0 of 161,047 cells changed, XOR 0 differences on 14 front-end layers; ECO'd netlist sims and hand-off views pass; its sign-off 27 passed, failed electrical (the frozen design's SRAM input), open routing (tool row); not run on release-4 | release-3 ECO | 5826090 |
-| Kit's extra DRC rules | run once on the final GDS | not finished: on release-3 the main tables ran and the extra-rules deck gave no result (four runs); a run with the deck's progress shown found its latch-up rule LU.a, which grows the NWell ties 200 times across the chip, which it reached after about 3 h 45 min at 2 threads, at over two minutes a step; the deck without its latch-up rules is running on release-4's chip GDS | release-3; release-4 | 5826090; 37f1023 |
+| Cells | about 31,000 | 31,972 at synthesis (LANES=1); the flow's synthesis gives 48,903 mapped cells | runs/cell_count.rst; release-5 | 9126514; f2bc015 |
+| Tile period | at most 4,096 core cycles | 4,096 | release-5 bench | f2bc015 |
+| Core utilization | 53% | 53.5% at global placement (release-2); 62.2% of the core with macros after repair (1,113,810 um2 of cells) | release-2; release-5 | 14e16bf; f2bc015 |
+| Setup, slow corner | slack at least 0 | +0.165 ns, every mode | release-5 | f2bc015 |
+| Hold, slow and fast corners | slack at least 0 | +0.021 ns, every mode | release-5 | f2bc015 |
+| Port skew and clock slew | within the limits | pass (clocks, 27 of 27) | release-5 | f2bc015 |
+| Crossings | every crossing described | pass (21 of 21) | release-5 | f2bc015 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (electrical, 28 of 28) | release-5 | f2bc015 |
+| Supply connections | every cell's supply pins on their nets | pass (grid, 11 of 11) | release-5 | f2bc015 |
+| Static IR drop in the peak window | at most 1.6% (2% at 1.25 x peak) | VDD 1.07% (12.8 mV), VSS 1.16% (13.9 mV) at 102.6 mW | release-5 | f2bc015 |
+| Composed peak and current density | 2% at 1.25 x (peak + drain's own power); under 70% of LEF DC limits | VDD 1.35%, VSS 1.46% (scale 1.262); Metal1 at 69% and 81% of the 70% limit | release-5 | f2bc015 |
+| Decap | at least 4% of row area, no 100 um square without | 5.13%, every one of 19,816 squares holds decap (4 cells at the fewest) | release-5 | f2bc015 |
+| Spares | at least 1.5% of cell area, every flop within 200 um | 1.75%, farthest flop 170.7 um | release-5 | f2bc015 |
+| Mutants, coverage | signoff's bars | pass; 6 survivors listed in the release-5 record | release-5 | f2bc015 |
+| DRC (main rules with density) | clean | clean | release-5 | f2bc015 |
+| LVS | clean | clean | release-5 | f2bc015 |
+| Gate-level bench, equivalence | pass | pass | release-5 | f2bc015 |
+| Netlist against the RTL (rtl check) | pass | pass (6 of 6) | release-5 | f2bc015 |
+| Scan, BIST and X simulations on the final netlist | pass | pass (8 chains of 987 to 989 flops, BIST done at cycle 2,569 with no fail flag) | release-5 | f2bc015 |
+| Metal-only ECO, XOR below Metal1 | clean, ECO'd chip meets every target | on release-5: spares spare_x05_y1_inv2 and inv6 at 72.3 and 73.5 um, 4 signal nets and 2 tie nets rewired, 0 of 163,668 cells changed, XOR 0 differences on 14 front-end layers; ECO'd netlist sims and hand-off views pass; its sign-off 28 passed, open routing (tool row) | release-5 ECO | f2bc015 |
+| Kit's extra DRC rules | run once on the final GDS | with the latch-up rules off (they cannot finish in a session), on release-4's chip GDS: GFil.c 5 (fill boxes 0.5 um apart, fixed in ebdd929), Pad.d1R 118 and Pad.kR 576 (recommended rules, inside the kit's bond pad cell and where each bond pad meets its I/O cell); the deck runs again on release-5's layout with the new fill | release-4 | 37f1023 |
 
 Timing figures rest on the kit's SRAM Liberty views and on parasitics extracted from the routed
 layout. `signoff`'s routing check counts the ports' TopMetal2 terminals on the kit's bond pads as
 signal routing above Metal5; that item stays open with a 'tool:' reason for the chip and its
-ECO (still so in release-4, on the same 39 nets), and `flow/check_route_layers.py` stands in
-for it (56,615 routed nets, every wire on Metal1 to Metal5, in release-3; not run on
-release-4). The run table is `runs/runs.csv`; `runs/signoff.csv` holds release-4's figures for
-firebug and release-3's ECO figures for firebug-eco.
+ECO (still so in release-5, on the same 39 nets), and `flow/check_route_layers.py` stands in
+for it (56,706 routed nets, every wire on Metal1 to Metal5, in release-5). The run table is
+`runs/runs.csv`; `runs/signoff.csv` holds release-5's figures for firebug and firebug-eco.
 
 ## Tools
 
