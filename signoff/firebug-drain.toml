@@ -1,6 +1,7 @@
 # Power of the drain alone, over the workload's drain-only window. The composed peak adds it to the
 # peak window's power (flow/check_power.py).
 include = "signoff/firebug.common.toml"
+design = "design.json"
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 62000

@@ -1,6 +1,7 @@
 # Run from the patched copy (make -f eco/eco.mk eco-signoff). There design.json, the bench and its
 # cases are the patched ones, and the base variant holds the patched synthesis and the ECO'd layout.
 include = ["signoff/firebug.limits.toml", "signoff/firebug.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/firebug/base/1_2_yosys.v"

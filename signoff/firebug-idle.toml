@@ -2,6 +2,7 @@
 # no traffic. The composed peak takes the drain window's power less this one as the drain's own
 # (flow/check_power.py).
 include = "signoff/firebug.common.toml"
+design = "design.json"
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 62000

@@ -1,4 +1,3 @@
-design = "design.json"
 # A flat core of 3.3 x 0.9 mm with ten macros: every tool gets three times its usual time.
 patience = 3
 

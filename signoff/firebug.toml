@@ -1,1 +1,2 @@
 include = ["signoff/firebug.limits.toml", "signoff/firebug.common.toml"]
+design = "design.json"

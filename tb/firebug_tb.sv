@@ -39,6 +39,7 @@ module firebug_tb;
   localparam int SCENARIO_PIPE_RESET_AT_BOUNDARY = 10;
   localparam int SCENARIO_CORE_CLOCK_LATE = 11;
   localparam int SCENARIO_RST_FRAME_HELD = 12;
+  localparam int SCENARIO_RST_UNCREDITED = 13;
 
   // REGISTERS
   localparam logic [6:0] REG_ID = 7'h00;
@@ -807,6 +808,13 @@ module firebug_tb;
     probe_record();
   endtask
 
+  // The case's next record goes out before the fresh credits, so the chip must take it as OVERFLOW.
+  task automatic scenario_rst_uncredited();
+    assert_rst_n(RESET_MIN_NS);
+    #(200.0);
+    check(credits_received == 0, "credit granted within 200 ns of rst_n");
+  endtask
+
   task automatic scenario_rst_during_soft(input int count);
     for (int offset = 0; offset < count; offset++) begin
       wait_link_idle();
@@ -1082,6 +1090,7 @@ module firebug_tb;
           SCENARIO_SPI_ABORT: scenario_spi_abort();
           SCENARIO_CORE_CLOCK_LATE: scenario_core_clock_late();
           SCENARIO_RST_FRAME_HELD: scenario_rst_frame_held();
+          SCENARIO_RST_UNCREDITED: scenario_rst_uncredited();
           SCENARIO_RANDOM_DELAY:
             repeat (random_below(int'(op[15:8]) * 256 + 1))
               @(posedge clk);
