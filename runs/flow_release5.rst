@@ -45,14 +45,31 @@ DRC, LVS                       clean
 Mutants                        pass, 6 survivors listed below
 ============================== ==============================================
 
-The mutants check passed with six survivors, which the bench does not yet expose:
+The mutants check passed (26 of 30 caught over all modules against a bar of 26, 18 of 20 in
+control logic) with six survivors. We read each mutated line and ran probe simulations with
+monitors that were not committed. Five survivors change nothing that the specification lets
+the ports show, and one changes only timing that it does not bound, so no test was added:
 
-* 8: scan_en stuck at 0 at the pad (rtl/firebug_chip.sv:297)
-* 12: the link hold synchronizer's first stage never reset (rtl/sync_bit.sv:13)
-* 13: read_pending of one level-1 SRAM wrapper stuck at 1 (rtl/sram_256x48.sv:47)
-* 21: bit 7 of the constant in the sort unit's orphan_ahead clear (rtl/sort_unit.sv:737)
-* 99: px_valid stuck at 1 in the mask unit's advance (rtl/mask_unit.sv:104)
-* 102: the copy step's 'copy_index != 0' inverted (rtl/sort_unit.sv:1137)
+* 8, scan_en stuck at 0 at the pad (rtl/firebug_chip.sv:297). In the RTL scan_en reaches only
+  the clock gates' test enables, and the chains exist only after scan insertion, so only the
+  netlist scan-shift simulation can see it.
+* 12, the link hold synchronizer's first stage never reset (rtl/sync_bit.sv:13). Every flop
+  that reads it is held in reset until link_clk's second edge after rst_n. A difference needs
+  link_clk stopped through rst_n until after a CTRL write, and then only moves the first fresh
+  credit 60 ns earlier, inside the specified window.
+* 13, read_pending of one level-1 SRAM wrapper stuck at 1 (rtl/sram_256x48.sv:47). The read
+  register differs only between reset and the bank's first read, and no consumer uses it
+  before reading (zero uses in every run).
+* 21, bit 7 of the constant in the sort unit's orphan_ahead clear (rtl/sort_unit.sv:737). The
+  same branch clears orphan_count, and orphan_ahead is read only while the count is non-zero
+  and reloaded before it becomes so.
+* 99, px_valid stuck at 1 in the mask unit's advance (rtl/mask_unit.sv:104). The stages stall
+  in a state that occurred 0 to 25 cycles a run, which moves raster timing by a few cycles and
+  leaves the 4,096-cycle tile period, the only bound that the specification gives there.
+* 102, the copy step's 'copy_index != 0' inverted (rtl/sort_unit.sv:1137). Its wait term is 1
+  whenever a mask record waits in the output register (active in zero cycles of every run).
+
+The same probes found a fault of the RTL, described under Bench miss below.
 
 Own checks
 ----------
@@ -102,6 +119,25 @@ the recipe's cd carried into the merge, which read the copy's file for both part
 the firebug-eco rows. The merge now runs outside the copy and fails when the copy has no such
 row (064784a). The firebug-eco rows of runs/signoff.csv are typed from the run's own figures
 line.
+
+Bench miss
+----------
+
+The RTL ends a tile on an OVERFLOW record that is alone in its chunk. The interface
+specification (Protocol errors) keeps neither of such a record's flags, since no slot can keep
+them, and the reference model follows it. The sort unit's orphan decode takes the tile end of
+every record that has no slot in an empty chunk, and with credit such a record always gets a
+placeholder slot, so the orphan path serves only the case that the specification drops.
+After rst_n, a record sent before the fresh credits with chunk_end and tile_end sets OVERFLOW
+and then drains a blank tile, so every later tile comes one late. The bench case
+overflow_alone (scenario 13, 5828afb) shows it with 614 errors. The run cannot join the bench
+of signoff/firebug.toml, which holds twelve runs and would fail mutants and CI with a failing
+run, so it stands in signoff/firebug-misses.toml (make bench-misses, in make test and make
+signoff) with its row in signoff/pending. The sort unit's unit bench (run_orphan_tile_ends)
+expects the RTL's behaviour and contradicts the specification too. The fix keeps an OVERFLOW
+record's ends only once a credited record has come in its chunk. It changes the RTL, the unit
+bench and the layout, and is not in release-5 or in the run that follows it. No bench run
+reaches a non-zero orphan count.
 
 Kit's extra rules
 -----------------

@@ -33,7 +33,12 @@ Found after release-5, and not yet in a full run:
   (ebdd929). A clean run of that commit is in progress.
 * The ECO sign-off's figures never reached runs/signoff.csv (fixed in 064784a); release-5's
   firebug-eco rows are typed from that run's figures line.
-* The bench leaves six mutants alive, listed in the release-5 record.
+* The RTL ends a tile on an OVERFLOW record alone in its chunk, where the specification keeps
+  neither of its flags. The bench case overflow_alone fails on it (614 errors) and stands, with
+  its pending row, in signoff/firebug-misses.toml (`make bench-misses`). The fix changes the
+  sort unit and needs a new layout.
+* The bench leaves six mutants alive. Five are equivalent under the specification and one
+  moves only unbounded timing (release-5 record).
 
 The RTL was frozen at a60a5c0 and changed twice after, each time for a sign-off report (see RTL
 freeze in `doc/plan.rst`): the sort unit counts each quarter in a tree of its own (82b0ef6,
@@ -89,8 +94,9 @@ for it (56,706 routed nets, every wire on Metal1 to Metal5, in release-5). The r
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing checks that CI runs: bench, mutants and coverage through `signoff`, unit benches, flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make test` | The landing checks that CI runs: bench, mutants and coverage through `signoff`, unit benches, the listed bench misses, flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make bench` | `signoff run signoff/firebug.toml --only lock,design,bench` |
+| `make bench-misses` | The bench runs that the frozen RTL fails, through `signoff/firebug-misses.toml`; each has its row in `signoff/pending`, so the verdict stays open |
 | `make mutants` | The same with mutants |
 | `make units` | Unit benches of every RTL unit (Verilator) |
 | `make model` | Both Murphi models and their pre-review variants, which must fail |
