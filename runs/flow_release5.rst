@@ -168,7 +168,11 @@ origin, and two polygons that meet across a via keep-out can carry boxes closer 
 The fill script now removes both boxes of such a pair and stops if one is left (ebdd929), and
 a small case in own-checks-test shows the removal and the stop (2241440). On release-5's
 routed GDS it removes 6 of 36,968 boxes, and the case check finds the same five pairs in the
-old fill and none in the new. The deck runs again on release-5's layout with the new fill.
+old fill and none in the new. The deck ran again, with the same settings, on release-5's
+routed GDS with the new fill (chip GDS md5 f315511b26bb8d1909ee17074ad0b76c), in 181
+minutes beside the next release run: Pad.d1R 118 and Pad.kR 576 as before, GFil.c 0, and
+no other rule with a marker (694 in all). Both remaining rules are recommended ones inside
+or beside the kit's pad cells, listed in flow/drc_extra_open.txt.
 
 The fill script also leaves every polygon of the fill area that cannot hold a 5 um box
 unfilled, since fill_region sets such polygons aside and the script does not pass them to the

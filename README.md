@@ -30,7 +30,8 @@ Found after release-5, and not yet in a full run:
 
 * The kit's extra-rules deck (latch-up rules off) found 5 GFil.c markers, GatPoly fill boxes
   0.5 um apart where two fill polygons meet. The fill script now removes such pairs
-  (ebdd929). A clean run of that commit is in progress.
+  (ebdd929), and the deck found none on release-5's layout with the new fill. A clean run of
+  that commit is in progress.
 * The ECO sign-off's figures never reached runs/signoff.csv (fixed in 064784a); release-5's
   firebug-eco rows are typed from that run's figures line.
 * The RTL ends a tile on an OVERFLOW record alone in its chunk, where the specification keeps
@@ -73,7 +74,7 @@ input buffers' supplies on no net), each with its record in runs/.
 | Netlist against the RTL (rtl check) | pass | pass (6 of 6) | release-5 | f2bc015 |
 | Scan, BIST and X simulations on the final netlist | pass | pass (8 chains of 987 to 989 flops, BIST done at cycle 2,569 with no fail flag) | release-5 | f2bc015 |
 | Metal-only ECO, XOR below Metal1 | clean, ECO'd chip meets every target | on release-5: spares spare_x05_y1_inv2 and inv6 at 72.3 and 73.5 um, 4 signal nets and 2 tie nets rewired, 0 of 163,668 cells changed, XOR 0 differences on 14 front-end layers; ECO'd netlist sims and hand-off views pass; its sign-off 28 passed, open routing (tool row) | release-5 ECO | f2bc015 |
-| Kit's extra DRC rules | run once on the final GDS | with the latch-up rules off (they cannot finish in a session), on release-4's chip GDS: GFil.c 5 (fill boxes 0.5 um apart, fixed in ebdd929), Pad.d1R 118 and Pad.kR 576 (recommended rules, inside the kit's bond pad cell and where each bond pad meets its I/O cell); the deck runs again on release-5's layout with the new fill | release-4 | 37f1023 |
+| Kit's extra DRC rules | run once on the final GDS | with the latch-up rules off (they cannot finish in a session), on release-4's chip GDS: GFil.c 5 (fill boxes 0.5 um apart, fixed in ebdd929), Pad.d1R 118 and Pad.kR 576 (recommended rules, inside the kit's bond pad cell and where each bond pad meets its I/O cell); on release-5's layout with the new fill, Pad.d1R 118 and Pad.kR 576 only, GFil.c 0 | release-4; release-5 with the new fill | 37f1023; ebdd929 |
 
 Timing figures rest on the kit's SRAM Liberty views and on parasitics extracted from the routed
 layout. `signoff`'s routing check counts the ports' TopMetal2 terminals on the kit's bond pads as
