@@ -8,7 +8,7 @@ mask), and streams the finished tile to the print engine at one pixel every four
 It is one flat core of about 32,000 cells and ten SRAMs in a 57-pad ring on IHP SG13G2, clocked
 at 133.3 MHz (7.5 ns).
 
-![Routed chip, release-5](runs/flow_release4.png)
+![Routed chip, release-6](runs/flow_release4.png)
 
 The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets) and
 `doc/interface.rst` (pins, records, registers and arithmetic, enough to verify from); the review
@@ -17,29 +17,28 @@ findings and their tests are in `doc/design_review.rst`.
 ## Status
 
 The design is **not signed off**: its sign-off ends OPEN, not PASS, on one item that is a
-fault of the command. The release run is release-5 (runs/flow_release5.rst): make signoff at
-f2bc015, restarted at the repair stage on release-4's routed database since only the repair
-scripts had changed, signed off by signoff 1.6d with SIGNOFF OPEN, 28 checks passed, open:
-routing. Setup (+0.165 ns), hold (+0.021 ns), clocks, crossings, electrical, grid, IR drop,
-DRC, LVS, antenna, equivalence, rtl, the gate-level bench, coverage and mutants pass, and
-every own layout check passes. The open item is the routing check's top-layer row, which
-counts the ports' terminals on the bond pads' TopMetal2 as signal routing (see below). The
-metal-only ECO on release-5 signs off the same way, 28 passed with routing open.
+fault of the command. The release run is release-6 (runs/flow_release6.rst): make signoff in
+a clean clone of ebdd929 with an empty build folder, signed off by signoff 1.6d with SIGNOFF
+OPEN, 27 checks passed, open: routing, and the lock check not applicable in the clone
+(`signoff lock` there passed with the locked limits linked in). Setup (+0.165 ns), hold
+(+0.021 ns), clocks, crossings, electrical, grid, IR drop, DRC, LVS, antenna, equivalence,
+rtl, the gate-level bench, coverage and mutants pass, and every own layout check passes. The
+open item is the routing check's top-layer row, which counts the ports' terminals on the bond
+pads' TopMetal2 as signal routing (see below). Release-6 repeats release-5
+(runs/flow_release5.rst) at every stage, with the front-end fill on which the kit's
+extra-rules deck found no GFil.c marker. The metal-only ECO's figures are release-5's, whose
+layout release-6 repeats below the fill; the ECO on release-6 did not finish within the
+session that ran it.
 
-Found after release-5, and not yet in a full run:
+Open beside the routing row:
 
-* The kit's extra-rules deck (latch-up rules off) found 5 GFil.c markers, GatPoly fill boxes
-  0.5 um apart where two fill polygons meet. The fill script now removes such pairs
-  (ebdd929), and the deck found none on release-5's layout with the new fill. A clean run of
-  that commit is in progress.
-* The ECO sign-off's figures never reached runs/signoff.csv (fixed in 064784a); release-5's
-  firebug-eco rows are typed from that run's figures line.
 * The RTL ends a tile on an OVERFLOW record alone in its chunk, where the specification keeps
   neither of its flags. The bench case overflow_alone fails on it (614 errors) and stands, with
   its pending row, in signoff/firebug-misses.toml (`make bench-misses`). The fix changes the
   sort unit and needs a new layout.
 * The bench leaves six mutants alive. Five are equivalent under the specification and one
   moves only unbounded timing (release-5 record).
+* The kit's latch-up rules were not run (they cannot finish within a session on this die).
 
 The RTL was frozen at a60a5c0 and changed twice after, each time for a sign-off report (see RTL
 freeze in `doc/plan.rst`): the sort unit counts each quarter in a tree of its own (82b0ef6,
@@ -49,39 +48,40 @@ release-3's rtl miss).
 Earlier runs: release-1 (16 checks passed), release-2 (23), closure-1 (24), closure-2 (25,
 setup -0.318 ns), closure-3 (no layout), closure-4 (stopped in its fill round, the run that
 found the rebuffer chains), release-3 (26), closure-5 (global route did not converge, the run
-that found the end columns filled by the sort unit), closure-6 and release-4 (26, the SRAM
-input buffers' supplies on no net), each with its record in runs/.
+that found the end columns filled by the sort unit), closure-6, release-4 (26, the SRAM
+input buffers' supplies on no net) and release-5 (28, the layout that release-6 repeats), each with
+its record in runs/.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Cells | about 31,000 | 31,972 at synthesis (LANES=1); the flow's synthesis gives 48,903 mapped cells | runs/cell_count.rst; release-5 | 9126514; f2bc015 |
-| Tile period | at most 4,096 core cycles | 4,096 | release-5 bench | f2bc015 |
-| Core utilization | 53% | 53.5% at global placement (release-2); 62.2% of the core with macros after repair (1,113,810 um2 of cells) | release-2; release-5 | 14e16bf; f2bc015 |
-| Setup, slow corner | slack at least 0 | +0.165 ns, every mode | release-5 | f2bc015 |
-| Hold, slow and fast corners | slack at least 0 | +0.021 ns, every mode | release-5 | f2bc015 |
-| Port skew and clock slew | within the limits | pass (clocks, 27 of 27) | release-5 | f2bc015 |
-| Crossings | every crossing described | pass (21 of 21) | release-5 | f2bc015 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (electrical, 28 of 28) | release-5 | f2bc015 |
-| Supply connections | every cell's supply pins on their nets | pass (grid, 11 of 11) | release-5 | f2bc015 |
-| Static IR drop in the peak window | at most 1.6% (2% at 1.25 x peak) | VDD 1.07% (12.8 mV), VSS 1.16% (13.9 mV) at 102.6 mW | release-5 | f2bc015 |
-| Composed peak and current density | 2% at 1.25 x (peak + drain's own power); under 70% of LEF DC limits | VDD 1.35%, VSS 1.46% (scale 1.262); Metal1 at 69% and 81% of the 70% limit | release-5 | f2bc015 |
-| Decap | at least 4% of row area, no 100 um square without | 5.13%, every one of 19,816 squares holds decap (4 cells at the fewest) | release-5 | f2bc015 |
-| Spares | at least 1.5% of cell area, every flop within 200 um | 1.75%, farthest flop 170.7 um | release-5 | f2bc015 |
-| Mutants, coverage | signoff's bars | pass; 6 survivors listed in the release-5 record | release-5 | f2bc015 |
-| DRC (main rules with density) | clean | clean | release-5 | f2bc015 |
-| LVS | clean | clean | release-5 | f2bc015 |
-| Gate-level bench, equivalence | pass | pass | release-5 | f2bc015 |
-| Netlist against the RTL (rtl check) | pass | pass (6 of 6) | release-5 | f2bc015 |
-| Scan, BIST and X simulations on the final netlist | pass | pass (8 chains of 987 to 989 flops, BIST done at cycle 2,569 with no fail flag) | release-5 | f2bc015 |
+| Cells | about 31,000 | 31,972 at synthesis (LANES=1); the flow's synthesis gives 48,903 mapped cells | runs/cell_count.rst; release-6 | 9126514; ebdd929 |
+| Tile period | at most 4,096 core cycles | 4,096 | release-6 bench | ebdd929 |
+| Core utilization | 53% | 53.5% at global placement (release-2); 62.2% of the core with macros after repair (1,113,810 um2 of cells) | release-2; release-6 | 14e16bf; ebdd929 |
+| Setup, slow corner | slack at least 0 | +0.165 ns, every mode | release-6 | ebdd929 |
+| Hold, slow and fast corners | slack at least 0 | +0.021 ns, every mode | release-6 | ebdd929 |
+| Port skew and clock slew | within the limits | pass (clocks, 27 of 27) | release-6 | ebdd929 |
+| Crossings | every crossing described | pass (21 of 21) | release-6 | ebdd929 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (electrical, 28 of 28) | release-6 | ebdd929 |
+| Supply connections | every cell's supply pins on their nets | pass (grid, 11 of 11) | release-6 | ebdd929 |
+| Static IR drop in the peak window | at most 1.6% (2% at 1.25 x peak) | VDD 1.07% (12.8 mV), VSS 1.16% (13.9 mV) at 102.6 mW | release-6 | ebdd929 |
+| Composed peak and current density | 2% at 1.25 x (peak + drain's own power); under 70% of LEF DC limits | VDD 1.35%, VSS 1.46% (scale 1.262); Metal1 at 69% and 81% of the 70% limit | release-6 | ebdd929 |
+| Decap | at least 4% of row area, no 100 um square without | 5.13%, every one of 19,816 squares holds decap (4 cells at the fewest) | release-6 | ebdd929 |
+| Spares | at least 1.5% of cell area, every flop within 200 um | 1.75%, farthest flop 170.7 um | release-6 | ebdd929 |
+| Mutants, coverage | signoff's bars | pass; 6 survivors, reasons in the release-5 record | release-6 | ebdd929 |
+| DRC (main rules with density) | clean | clean | release-6 | ebdd929 |
+| LVS | clean | clean | release-6 | ebdd929 |
+| Gate-level bench, equivalence | pass | pass | release-6 | ebdd929 |
+| Netlist against the RTL (rtl check) | pass | pass (6 of 6) | release-6 | ebdd929 |
+| Scan, BIST and X simulations on the final netlist | pass | pass (8 chains of 987 to 989 flops, BIST done at cycle 2,569 with no fail flag) | release-6 | ebdd929 |
 | Metal-only ECO, XOR below Metal1 | clean, ECO'd chip meets every target | on release-5: spares spare_x05_y1_inv2 and inv6 at 72.3 and 73.5 um, 4 signal nets and 2 tie nets rewired, 0 of 163,668 cells changed, XOR 0 differences on 14 front-end layers; ECO'd netlist sims and hand-off views pass; its sign-off 28 passed, open routing (tool row) | release-5 ECO | f2bc015 |
 | Kit's extra DRC rules | run once on the final GDS | with the latch-up rules off (they cannot finish in a session), on release-4's chip GDS: GFil.c 5 (fill boxes 0.5 um apart, fixed in ebdd929), Pad.d1R 118 and Pad.kR 576 (recommended rules, inside the kit's bond pad cell and where each bond pad meets its I/O cell); on release-5's layout with the new fill, Pad.d1R 118 and Pad.kR 576 only, GFil.c 0 | release-4; release-5 with the new fill | 37f1023; ebdd929 |
 
 Timing figures rest on the kit's SRAM Liberty views and on parasitics extracted from the routed
 layout. `signoff`'s routing check counts the ports' TopMetal2 terminals on the kit's bond pads as
 signal routing above Metal5; that item stays open with a 'tool:' reason for the chip and its
-ECO (still so in release-5, on the same 39 nets), and `flow/check_route_layers.py` stands in
-for it (56,706 routed nets, every wire on Metal1 to Metal5, in release-5). The run table is
-`runs/runs.csv`; `runs/signoff.csv` holds release-5's figures for firebug and firebug-eco.
+ECO (still so in release-6, on the same 39 nets), and `flow/check_route_layers.py` stands in
+for it (56,706 routed nets, every wire on Metal1 to Metal5, in release-6). The run table is
+`runs/runs.csv`; `runs/signoff.csv` holds release-6's figures for firebug and release-5's for firebug-eco.
 
 ## Tools
 
