@@ -80,3 +80,17 @@ shift.
 
 The bench miss overflow_alone also came after ebdd929. make bench-misses on main (CI dry run
 of bffd804) shows it open under its pending row.
+
+ECO on release-6
+----------------
+
+The ECO repeated release-5's: spare_x05_y1_inv2 on D at 72.3 um and spare_x05_y1_inv6 on Q
+at 73.5 um, 0 of 163,668 cells added, removed, moved or changed, 552 nets rerouted (546 not
+rewired) with no violation, and the register's paths at setup 4.764 and 3.585 ns and hold
+1.288 and 0.628 ns. The XOR against release-6's chip GDS passed on the 14 front-end layers,
+and the planted moved cell, the timing test with 7.5 ns of required slack and the logic check
+on the frozen database failed as meant. The ECO's sign-off had passed design, bench, size,
+structure, placement, antenna, crossings, frozen, equivalence, power, grid, parasitics,
+electrical, slack and corners, with routing open on the 'tool:' row, when the session ended
+at 1,790 s into it. Its remaining checks, the netlist simulations on the ECO'd netlist and the
+hand-off views did not run on release-6, so the ECO's verdict and views stand from release-5.
