@@ -1,10 +1,10 @@
 SIGNOFF_CONFIG = signoff/firebug.toml
 PLACED_GP = build/flow/results/ihp-sg13g2/firebug/base/3_3_place_gp.odb
 
-.PHONY: restore-dates test test-steps bench bench-misses coverage mutants units model early cases signoff signoff-run signoff-drain signoff-idle netlist-sims own-checks-test eco-all eco-netlist-sims
+.PHONY: restore-dates test test-steps bench coverage mutants units model early cases signoff signoff-run signoff-drain signoff-idle netlist-sims own-checks-test eco-all eco-netlist-sims
 
 # CI
-TEST_STEPS = mutants coverage units bench-misses flow-ci early
+TEST_STEPS = mutants coverage units flow-ci early
 
 test: $(TEST_STEPS)
 
@@ -19,14 +19,6 @@ coverage:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/mutants
-
-# Runs that the frozen RTL fails, each listed in signoff/pending, so the verdict stays open.
-bench-misses:
-	mkdir -p build/misses
-	python3 -c 'import json; design = json.load(open("design.json")); \
-	  design["bench"]["plusargs"] = ["+test=overflow_alone"]; \
-	  json.dump(design, open("build/misses/design.json", "w"), indent=2)'
-	signoff run signoff/firebug-misses.toml --only design,bench -j 4 --out build/signoff/misses
 
 units:
 	$(MAKE) --no-print-directory -j 3 -f tests/unit/Makefile all
@@ -61,7 +53,7 @@ cases:
 SIGNOFF_LOGS = build/signoff-logs
 SIGNOFF_FIRST = chip-gds
 SIGNOFF_RUNS = signoff-run
-SIGNOFF_CHECKS = signoff-drain signoff-idle netlist-sims own-checks-test bench-misses
+SIGNOFF_CHECKS = signoff-drain signoff-idle netlist-sims own-checks-test
 SIGNOFF_ECO = eco-all eco-netlist-sims handoff
 SIGNOFF_LAST = own-layout-checks
 

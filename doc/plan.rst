@@ -474,7 +474,21 @@ equals insert_at[0] and low_at_or_above[0] equals low_at[0] in every cycle, and
 synthesis merged each pair, keeping a different name of the pair in release-3
 than before. Those four selects now come from insert_at[0] and low_at[0]
 (insert_above[0] is the constant 0 that it always was). The bench, its mutants
-and coverage and the unit benches passed on it; no layout of it has been run.
+and coverage and the unit benches passed on it; release-4 to release-6 are its
+layouts.
+
+A third change followed the bench case for an OVERFLOW record alone in its chunk
+(scenario 13, sent after rst_n before the fresh credits), which the RTL failed
+with 614 errors: its chunk_end and tile_end took effect, so a blank tile drained
+and every later tile came one late, where the interface specification (Protocol
+errors) keeps an OVERFLOW record's flags only if its chunk holds another record.
+The sort unit now keeps a flag, chunk_credited, set by a credited record and
+cleared at each chunk end that takes effect and by pipe_clear, and a record
+without credit passes its chunk and tile ends on only while it is set. The case
+joins the errors run of the bench, and the sort unit's bench now expects two
+records without credit, each alone in its chunk, to leave the tile and its group
+open. Both fail on the RTL before the change (the errors run with 1,315 errors,
+the unit bench by its time-out) and pass on the new one.
 
 A smaller die (3.5 x 1.45 mm) fails the south row and leaves a core below the
 needed area (finding B1).

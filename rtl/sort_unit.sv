@@ -193,6 +193,27 @@ module sort_unit (
   assign record_charge = arrive_start && has_credit;
   assign record_refund = arrive_start && has_credit && !record_store;
 
+  // An OVERFLOW record's chunk and tile ends count only once a credited record
+  // has come in its chunk, since no slot can keep them.
+  logic chunk_credited;
+  logic record_ends;
+
+  assign record_ends = has_credit || chunk_credited;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk_credited <= 1'b0;
+    end else if (pipe_clear) begin
+      chunk_credited <= 1'b0;
+    end else if (arrive_start) begin
+      if (record_chunk_end && record_ends) begin
+        chunk_credited <= 1'b0;
+      end else if (has_credit) begin
+        chunk_credited <= 1'b1;
+      end
+    end
+  end
+
   logic        decode_store;
   logic        decode_span;
   logic        decode_mask;
@@ -211,10 +232,10 @@ module sort_unit (
       decode_span <= record_span;
       decode_mask <= record_mask;
       decode_placeholder <= record_placeholder;
-      decode_chunk_end <= record_chunk_end;
-      decode_tile_end <= record_tile_end;
+      decode_chunk_end <= record_chunk_end && record_ends;
+      decode_tile_end <= record_tile_end && record_ends;
       decode_mark_tile <= record_tile_end && (record_store || chunk_open);
-      decode_orphan <= record_tile_end && !record_store && !chunk_open;
+      decode_orphan <= record_tile_end && record_ends && !record_store && !chunk_open;
       decode_slot <= alloc_slot;
       arrive_key <= rec_data[39:24];
       for (int k = 0; k < 8; k++) begin

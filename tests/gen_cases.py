@@ -689,6 +689,20 @@ def build_errors():
     case.wait_words()
     case.check_err(ERR_TYPE | ERR_MODE | ERR_EXTENT | ERR_MASK_COUNT | ERR_MASK_LATE
                    | ERR_MARKER | ERR_GROUP)
+
+    # OVERFLOW: a record alone in its chunk, sent after rst_n before the fresh credits,
+    # keeps neither of its flags, so no tile ends and none drains blank.
+    case.scenario(SCENARIO_RST_UNCREDITED, hard_reset=True,
+                  comment="rst_n, then a record before the fresh credits")
+    case.record(span_record(0, 0, 31, c=255, alpha=255, chunk_end=True, tile_end=True),
+                credited=False)
+    case.link_idle()
+    case.credits(128)
+    case.check_err(ERR_OVERFLOW, "OVERFLOW alone in its chunk")
+    case.records(chunked([random_span(rng, key) for key in range(6)], [6]),
+                 "the tile after the OVERFLOW record")
+    case.wait_words()
+    case.check_err(0)
     case.write()
 
 
@@ -939,29 +953,6 @@ def build_spi_reset():
     case.write()
 
 
-def build_overflow_alone():
-    case = Case("overflow_alone", 1313)
-    rng = case.random
-    case.spi_write(REG_RASTER_CTRL, 0)
-    case.ready(READY_HIGH)
-    case.credits(128)
-    case.records(chunked([random_span(rng, key) for key in range(6)], [6]), "tile before")
-    case.wait_words()
-
-    # An OVERFLOW record alone in its chunk keeps neither of its flags.
-    case.scenario(SCENARIO_RST_UNCREDITED, hard_reset=True,
-                  comment="rst_n, then a record before the fresh credits")
-    case.record(span_record(0, 0, 31, c=255, alpha=255, chunk_end=True, tile_end=True),
-                credited=False)
-    case.link_idle()
-    case.credits(128)
-    case.check_err(ERR_OVERFLOW, "OVERFLOW alone in its chunk")
-    case.records(chunked([random_span(rng, key) for key in range(6)], [6]), "tile after")
-    case.wait_words()
-    case.check_err(0)
-    case.write()
-
-
 def main():
     os.makedirs(CASES, exist_ok=True)
     build_workload()
@@ -973,7 +964,6 @@ def main():
     build_resets()
     build_drain_reset()
     build_bist()
-    build_overflow_alone()
     for seed in (1, 2, 3):
         build_random(seed, 10)
 

@@ -171,6 +171,7 @@ module tb_sort_unit;
   logic         group_open = 1'b0;
   logic         group_soft = 1'b0;
   logic [19:0]  group_clip = '0;
+  logic         chunk_credited = 1'b0;
 
   function automatic logic [89:0] pack_item(input logic [1:0] kind, input logic [127:0] r,
                                              input logic group, input logic soft_mask,
@@ -256,6 +257,7 @@ module tb_sort_unit;
 
   task automatic reference_clear();
     chunk_size = 0;
+    chunk_credited = 1'b0;
     group_open = 1'b0;
     expect_count = taken_count;
     expect_mask_count = mask_write_count;
@@ -380,8 +382,12 @@ module tb_sort_unit;
       reference_mask(r);
     end
     chunk_size++;
-    if (r[2] || r[3]) begin
+    // A record without credit ends its chunk and tile only if a credited record came
+    // in that chunk (Protocol errors).
+    chunk_credited = chunk_credited || use_credit;
+    if ((r[2] || r[3]) && chunk_credited) begin
       reference_chunk(r[3]);
+      chunk_credited = 1'b0;
     end
     repeat (gap) @(posedge clk);
   endtask
@@ -613,8 +619,8 @@ module tb_sort_unit;
     ready_percent = 100;
   endtask
 
-  // Records without credit end otherwise empty chunks while every slot is full,
-  // the first inside an open group
+  // Records without credit, each alone in its chunk while every slot is full, keep
+  // neither chunk_end nor tile_end: the tile and the group opened in it stay open
   task automatic run_orphan_tile_ends();
     logic [127:0] r;
     ready_percent = 0;
