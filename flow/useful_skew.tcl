@@ -9,6 +9,18 @@ set skew_step 0.12
 set skew_margin 0.10
 set skew_stages_max 10
 
+# PORT SKEW BUDGET
+# signoff holds each port register's clock arrival within 1.5 ns of the mean (clocks, port_skew).
+# Release-7 delayed history_data[19] by 10 stages, and its sign-off read that clock pin 1.689 ns
+# above the mean in shift mode at the slow corner (4.845 against 3.157 ns). Each register's stages
+# are capped so that its clock arrival in this session, plus skew_stage_slow a stage, stays
+# skew_port_margin inside the limit. The stage delay is release-7's: this session read the pin at
+# 5.04 ns, about 1.8 ns above the register mean of 3.23 ns, after 10 stages. The margin covers the
+# gap between this session's arrivals and sign-off's.
+set skew_port_limit 1.5
+set skew_port_margin 0.25
+set skew_stage_slow 0.18
+
 proc skew_worst {paths} {
   if {[llength $paths] == 0} {
     return 1.0e9
@@ -22,6 +34,22 @@ foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_
                 -slack_max 0.0 -sort_by_slack] {
   lappend skew_endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
+
+set skew_arrival_sum 0.0
+set skew_arrival_count 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || abs($arrival) > 1.0e6} continue
+  set skew_arrival_sum [expr {$skew_arrival_sum + $arrival}]
+  incr skew_arrival_count
+}
+if {$skew_arrival_count == 0} {
+  error "useful_skew: no register clock pin has an arrival"
+}
+set skew_arrival_mean [expr {$skew_arrival_sum / $skew_arrival_count}]
+set skew_arrival_limit [expr {$skew_arrival_mean + $skew_port_limit - $skew_port_margin}]
+puts "useful_skew: register clock arrival mean [format %.3f $skew_arrival_mean] ns over\
+  $skew_arrival_count pins, stages capped below [format %.3f $skew_arrival_limit] ns"
 
 set skew_groups [dict create]
 foreach endpoint $skew_endpoints {
@@ -39,6 +67,16 @@ foreach endpoint $skew_endpoints {
   set deficit [expr {$skew_margin - $slack}]
   set stages [expr {int(ceil($deficit / $skew_step))}]
   if {$stages > $skew_stages_max} {
+    continue
+  }
+  set arrival [get_property $clock_pin arrival_max_rise]
+  set room [expr {int(floor(($skew_arrival_limit - $arrival) / $skew_stage_slow))}]
+  if {$room < $stages} {
+    puts "useful_skew: $register_name at [format %.3f $arrival] ns takes $room of $stages stages\
+      within the port skew budget"
+    set stages $room
+  }
+  if {$stages <= 0} {
     continue
   }
   set delay [expr {$stages * $skew_step}]
