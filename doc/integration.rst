@@ -326,20 +326,26 @@ spare_x05_y1_inv6 (Q side, 73.5 um), rewired four signal nets and two of the
 spares' tie nets, and changed no cell of 163,668. The detailed route ended with
 no violation, and the XOR found no difference on the 14 front-end layers of the
 kit's layer map. On release-3 it had taken spare_x06_y1_inv5 and
-spare_x06_y1_inv2, about 100 um away.
+spare_x06_y1_inv2, about 100 um away. On release-7, the first layout of the
+sort unit's OVERFLOW fix, it took spare_x06_y1_inv6 (D side, 110.2 um) and
+spare_x06_y1_inv2 (Q side, 113.0 um), changed no cell of 162,932, rerouted 551
+nets (545 of them not rewired) with no violation, and the XOR found no
+difference on the 14 front-end layers.
 
 What was not checked
 --------------------
 
-* The frozen design is release-5, which is not signed off: its sign-off and
-  the ECO's end OPEN with 28 checks passed, on the routing check's top-layer
-  row only, which counts the ports' terminals on the bond pads' TopMetal2 as
-  signal routing (a fault of the check; every routed wire lies on Metal1 to
-  Metal5). Setup (+0.165 ns) and hold (+0.021 ns) pass in every mode and corner.
-* The chip GDS of release-5 carries the front-end fill from before ebdd929,
-  with five pairs of GatPoly fill boxes 0.5 um apart (the kit's GFil.c, which
-  only its extra-rules deck checks). A run with the new fill is the next
-  release.
+* No frozen design is signed off. Release-7, the layout of the current RTL,
+  fails one clock item: in shift mode at the slow corner, history_data[19]'s
+  clock pin arrives 1.689 ns after the scan flops' mean (at most 1.5), after
+  the repair stage's useful skew; setup (+0.098 ns) and hold (+0.025 ns) pass
+  in every mode and corner. Release-5 and release-6, on the RTL before the
+  OVERFLOW fix, ended OPEN on the routing check's top-layer row only, which
+  counts the ports' terminals on the bond pads' TopMetal2 as signal routing (a
+  fault of the check; every routed wire lies on Metal1 to Metal5).
+* The hand-off views and the ECO'd netlist simulations that this document
+  quotes come from release-5's ECO. The release-7 record says which of the
+  ECO's steps ran on release-7.
 * The SPEF views scale one nominal extraction by 1.12 and 0.88. Sign-off
   extracts its own parasitics for each corner. On the release-2 views, which
   then carried the nominal extraction at both corners, the check read a worst func setup slack of -0.658 ns at the slow corner,

@@ -6,26 +6,26 @@ firebug,bench_idle_start_ns,389091
 firebug,bench_peak_end_ns,297533
 firebug,bench_peak_start_ns,284363
 firebug,bench_tile_cycles,4096
-firebug,cell_area_um2,1.11381e+06
+firebug,cell_area_um2,1.11565e+06
 firebug,core_area_um2,2.93096e+06
 firebug,die_area_um2,6.416e+06
-firebug,excepted_endpoints,6190
+firebug,excepted_endpoints,6196
 firebug,exceptions,24
-firebug,hold_slack_ns,0.021013
+firebug,hold_slack_ns,0.02492
 firebug,max_delays_ns,157.5
 firebug,multicycles,3
 firebug,period_ns,7.5
-firebug,power_mw,102.623
-firebug,setup_slack_ns,0.164778
-firebug,synth_cells,48903
-firebug,timed_endpoints,68192
-firebug,wire_length_um,3.95551e+06
-firebug-eco,bench_drain_end_ns,3.8018e+05
-firebug-eco,bench_drain_start_ns,3.5168e+05
-firebug-eco,bench_idle_end_ns,4.1009e+05
-firebug-eco,bench_idle_start_ns,3.8909e+05
-firebug-eco,bench_peak_end_ns,2.9753e+05
-firebug-eco,bench_peak_start_ns,2.8436e+05
+firebug,power_mw,102.988
+firebug,setup_slack_ns,0.097868
+firebug,synth_cells,48461
+firebug,timed_endpoints,68204
+firebug,wire_length_um,3.989e+06
+firebug-eco,bench_drain_end_ns,380180
+firebug-eco,bench_drain_start_ns,351680
+firebug-eco,bench_idle_end_ns,410090
+firebug-eco,bench_idle_start_ns,389090
+firebug-eco,bench_peak_end_ns,297530
+firebug-eco,bench_peak_start_ns,284360
 firebug-eco,bench_tile_cycles,4096
 firebug-eco,cell_area_um2,1.1138e+06
 firebug-eco,core_area_um2,2.931e+06
