@@ -165,7 +165,11 @@ Open after release-7
 
 * clocks: the port skew item above. The useful-skew cap (85c0e23) is in; release-8, from
   release-7's routed database, had begun its repair stage with it (the log shows
-  history_data[19] given 4 of 10 stages), and has no result yet.
+  history_data[19] given 4 of 10 stages). Its repair stage's log read setup +0.06 ns on
+  estimates after the repair (0.04 ns before the rebuffer chains' removal), against
+  release-7's +0.30 ns from the same start (-1.08 ns extracted, -0.63 ns after useful skew),
+  so the cap gives back about a quarter of a nanosecond of setup that the fill round has to
+  find. Its fill round, chip GDS and sign-off had not run when this record was written.
 * Decap: two squares without decap, as above.
 * The ECO's sign-off, the ECO'd netlist simulations and the hand-off views on release-7.
 * The kit's extra-rules deck on the final GDS of a release that signs off.
