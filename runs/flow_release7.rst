@@ -156,7 +156,8 @@ two spare tie nets, and changed none of 162,932 cells. The router rerouted 551 n
 them not rewired, with no violation. The register's paths read setup 4.159 and 2.726 ns and
 hold 1.931 and 0.560 ns (D and Q, ECO'd), and the timing test with 7.5 ns of required slack
 failed as meant. The XOR against release-7's chip GDS passed on the 14 front-end layers.
-When this record was written the ECO's sign-off had passed frozen (6 of 6) and was still
+When this record was written the ECO's sign-off had passed frozen (6 of 6), slack (60 of 60),
+corners (15 of 15) and LVS (26 of 26), with routing open on the 'tool:' row, and was still
 running, and the netlist simulations on the ECO'd netlist and the hand-off views had not
 started; none of them is reported here.
 
