@@ -90,5 +90,12 @@ foreach row [$block getRows] {
 }
 puts "decap: $count cells, [format %.2f [expr {100.0 * $decap_area / $row_area}]]% of row area"
 
+# SQUARES WITHOUT DECAP
+# The share moves on where rows are packed, and later repairs fill the gaps that are left: in
+# release-7 two squares of 100 um under the bin SRAM's pin edge held rows and no decap. Here, ahead
+# of timing repair, every such square gets a decap cell in its free gap nearest its centre.
+source flow/decap_topup.tcl
+decap_topup::run
+
 global_connect
 check_placement -verbose
