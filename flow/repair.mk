@@ -1,6 +1,11 @@
 # REPAIR AFTER DETAILED ROUTING
 # The routed database is kept as 5_2_route_unrepaired.odb and the repaired one takes the name
-# 5_2_route.odb, so that fill and finish continue from it.
+# 5_2_route.odb, so that fill and finish continue from it. The stage runs two rounds, each on
+# parasitics extracted from the routes as they stand. Repairs are judged on placement estimates
+# for the nets they change, and the reroute takes some of the gain back: release-7's fill round
+# read +0.30 ns before its reroute, and extraction after it read +0.10 ns, the same as sign-off's
+# own extraction of that database. A second round here starts from the rerouted database, so that
+# the fill round has fewer paths left to mend.
 REPAIR_THREADS ?= $(NUM_CORES)
 REPAIR_MODE_SDCS = constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
 REPAIR_INPUTS = flow/route_repair.tcl flow/repair_steps.tcl flow/port_clocks.tcl flow/useful_skew.tcl flow/repair.mk flow/config.mk flow/firebug.sdc $(wildcard constraints/*.sdc)
@@ -26,7 +31,11 @@ route-repair: route
 	  cp -p $(REPAIR_ROUTED) $(REPAIR_SOURCE); \
 	fi; \
 	rm -f $(REPAIR_SUMS) $(REPAIR_OUTPUT); \
-	REPAIR_MODE_SDCS="$(REPAIR_MODE_SDCS)" $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_4_route_repair; \
+	REPAIR_MODE_SDCS="$(REPAIR_MODE_SDCS)" ROUTE_REPAIR_LOAD=$(notdir $(REPAIR_SOURCE)) ROUTE_REPAIR_STEM=route_repair \
+	  $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_4_route_repair; \
+	mv $(REPAIR_OUTPUT) $(REPAIR_ROUTED); \
+	REPAIR_MODE_SDCS="$(REPAIR_MODE_SDCS)" ROUTE_REPAIR_LOAD=$(notdir $(REPAIR_ROUTED)) ROUTE_REPAIR_STEM=route_second \
+	  $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_5_route_second; \
 	mv $(REPAIR_OUTPUT) $(REPAIR_ROUTED); \
 	md5sum $(REPAIR_SOURCE) $(REPAIR_INPUTS) $(REPAIR_ROUTED) > $(REPAIR_SUMS)
 
@@ -34,6 +43,7 @@ route-repair: route
 route-repair-test: $(REPAIR_SOURCE)
 	rm -f $(REPAIR_OUTPUT)
 	! REPAIR_MODE_SDCS="constraints/func.sdc tests/cases/route_repair_stale.sdc" \
+	  ROUTE_REPAIR_LOAD=$(notdir $(REPAIR_SOURCE)) ROUTE_REPAIR_STEM=route_repair \
 	  $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_4_route_repair_test > /dev/null
 	grep -q 'set_max_fanout cannot be cleared between modes' $(REPAIR_LOGS)/5_4_route_repair_test.log
 	test ! -e $(REPAIR_OUTPUT)

@@ -2,6 +2,30 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 
+# SRAM INPUT BUFFERS IN REPAIR_DESIGN
+# Each round leaves its SRAM input buffers dont_touch, so that timing repair cannot remove them,
+# and a later round's repair_design stops on a net that needs a buffer ahead of such a load
+# (release-7's fill round: RSZ-3006, load pin route_repair_macro_in_extracted_2/A is dont_touch).
+# The flag is lifted from those buffers for repair_design alone and set again after it, whatever
+# its result.
+rename repair_design ::repair_design_command
+proc repair_design {args} {
+  set lifted {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && [string match *_macro_in_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      lappend lifted $inst
+    }
+  }
+  puts "${::repair_stem}: dont_touch lifted from [llength $lifted] SRAM input buffers for repair_design"
+  set status [catch {uplevel 1 [list ::repair_design_command {*}$args]} result options]
+  foreach inst $lifted {
+    $inst setDoNotTouch 1
+  }
+  puts "${::repair_stem}: dont_touch set again on [llength $lifted] SRAM input buffers"
+  return -options $options $result
+}
+
 # MODE CONSTRAINTS
 # OpenSTA keeps one set of constraints, so a mode is left by undoing what write_sdc shows of it.
 # Deleting the clocks drops their delays, uncertainty and exceptions. Loads and drivers are the

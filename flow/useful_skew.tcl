@@ -14,12 +14,14 @@ set skew_stages_max 10
 # Release-7 delayed history_data[19] by 10 stages, and its sign-off read that clock pin 1.689 ns
 # above the mean in shift mode at the slow corner (4.845 against 3.157 ns). Each register's stages
 # are capped so that its clock arrival in this session, plus skew_stage_slow a stage, stays
-# skew_port_margin inside the limit. The stage delay is release-7's: this session read the pin at
-# 5.04 ns, about 1.8 ns above the register mean of 3.23 ns, after 10 stages. The margin covers the
-# gap between this session's arrivals and sign-off's.
+# skew_port_margin inside the limit. The stage delay was first taken as 0.18 ns from release-7,
+# where 10 stages put the pin 1.8 ns above the mean, but that figure holds the leaf's own offset
+# too. Release-8's first round gave history_data[19] four stages at 3.769 ns, and the shift
+# constraints on its next extraction read that pin at 4.320 ns: 0.138 ns a stage. The margin
+# covers the gap between this session's arrivals and sign-off's.
 set skew_port_limit 1.5
 set skew_port_margin 0.25
-set skew_stage_slow 0.18
+set skew_stage_slow 0.14
 
 proc skew_worst {paths} {
   if {[llength $paths] == 0} {
