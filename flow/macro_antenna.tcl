@@ -50,3 +50,6 @@ puts "macro_antenna: $::diode_count diodes"
 global_connect
 detailed_placement
 check_placement -verbose
+
+# This file is the flow's hook ahead of global routing, so the router's capacity is set here too.
+source flow/grt_capacity.tcl
