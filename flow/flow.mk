@@ -125,7 +125,7 @@ route: $(FLOW_WORK)/route-$(FLOW_VARIANT).stamp cts
 # FILL
 # The fill step first runs a second repair round (flow/fill_repair.tcl), so it runs again when the
 # repaired database or the repair scripts change. Checksums decide, as for the repair.
-FILL_INPUTS = flow/fill_repair.tcl flow/repair_steps.tcl flow/port_clocks.tcl flow/useful_skew.tcl flow/config.mk flow/firebug.sdc $(wildcard constraints/*.sdc)
+FILL_INPUTS = flow/fill_repair.tcl flow/skew_eco.tcl flow/repair_steps.tcl flow/port_clocks.tcl flow/useful_skew.tcl flow/config.mk flow/firebug.sdc $(wildcard constraints/*.sdc)
 FILL_SUMS = $(FLOW_RESULTS)/5_route.md5
 
 .PHONY: fill
@@ -138,8 +138,30 @@ fill: route-repair
 	rm -f $(FILL_SUMS); \
 	md5sum $(FLOW_RESULTS)/5_2_route.odb $(FILL_INPUTS) > $(FILL_SUMS).new; \
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc; \
+	$(MAKE) --no-print-directory -f flow/flow.mk skew-eco; \
 	md5sum $(FLOW_RESULTS)/5_route.odb >> $(FILL_SUMS).new; \
 	mv $(FILL_SUMS).new $(FILL_SUMS)
+
+# SETUP SKEW ECO
+# The last setup misses get one clock stage each on the filled database (flow/skew_eco.tcl), which
+# then replaces 5_route.odb; the fill round's own output is kept as 5_route_unskewed.odb.
+SKEW_ECO_DIR = $(FLOW_WORK)/skew-eco
+SKEW_ECO_MODES = func shift bist
+SKEW_ECO_RUN = SKEW_ECO_DIR=$(abspath $(SKEW_ECO_DIR)) SKEW_ECO_ODB=$(abspath $(FLOW_RESULTS))/5_route.odb \
+  SKEW_ECO_MODES="$(SKEW_ECO_MODES)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)"
+
+.PHONY: skew-eco
+skew-eco:
+	@set -e; \
+	rm -rf $(SKEW_ECO_DIR); mkdir -p $(SKEW_ECO_DIR); \
+	cp -p $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_unskewed.odb; \
+	$(SKEW_ECO_RUN) SKEW_ECO_ROLE=extract $(ORFS) run RUN_SCRIPT=flow/skew_eco.tcl RUN_LOG_NAME_STEM=5_6_skew_eco_extract; \
+	for mode in $(SKEW_ECO_MODES); do for corner in slow fast; do \
+	  $(SKEW_ECO_RUN) SKEW_ECO_ROLE=mode SKEW_ECO_MODE=$$mode SKEW_ECO_CORNER=$$corner SKEW_ECO_SDC=constraints/$$mode.sdc \
+	    $(ORFS) run RUN_SCRIPT=flow/skew_eco.tcl RUN_LOG_NAME_STEM=5_6_skew_eco_$${mode}_$$corner; \
+	done; done; \
+	$(SKEW_ECO_RUN) SKEW_ECO_ROLE=edit $(ORFS) run RUN_SCRIPT=flow/skew_eco.tcl RUN_LOG_NAME_STEM=5_6_skew_eco_edit; \
+	mv $(SKEW_ECO_DIR)/skewed.odb $(FLOW_RESULTS)/5_route.odb
 
 finish: fill
 	$(ORFS) finish
