@@ -330,22 +330,26 @@ spare_x06_y1_inv2, about 100 um away. On release-7, the first layout of the
 sort unit's OVERFLOW fix, it took spare_x06_y1_inv6 (D side, 110.2 um) and
 spare_x06_y1_inv2 (Q side, 113.0 um), changed no cell of 162,932, rerouted 551
 nets (545 of them not rewired) with no violation, and the XOR found no
-difference on the 14 front-end layers.
+difference on the 14 front-end layers. On release-9 it took spare_x06_y1_inv6
+(D side, 110.2 um) and spare_x06_y1_inv1 (Q side, 113.8 um), changed no cell of
+163,046 and rerouted 550 nets (544 of them not rewired); its sign-off and XOR
+had not finished when its record was written.
 
 What was not checked
 --------------------
 
-* No frozen design is signed off. Release-7, the layout of the current RTL,
-  fails one clock item: in shift mode at the slow corner, history_data[19]'s
-  clock pin arrives 1.689 ns after the scan flops' mean (at most 1.5), after
-  the repair stage's useful skew; setup (+0.098 ns) and hold (+0.025 ns) pass
-  in every mode and corner. Release-5 and release-6, on the RTL before the
-  OVERFLOW fix, ended OPEN on the routing check's top-layer row only, which
-  counts the ports' terminals on the bond pads' TopMetal2 as signal routing (a
-  fault of the check; every routed wire lies on Metal1 to Metal5).
+* No frozen design is signed off. Release-9, the latest layout of the current
+  RTL, misses setup by 0.021 ns at one endpoint (history_data[22] in the
+  blender lane, func and bist mode, slow corner); hold (+0.051 ns), port skew
+  (1.107 ns, at most 1.5) and every other sign-off check pass, except the
+  routing check's top-layer row, which counts the ports' terminals on the bond
+  pads' TopMetal2 as signal routing (a fault of the check; every routed wire
+  lies on Metal1 to Metal5). Release-7 met setup but failed port skew.
+  Release-5 and release-6, on the RTL before the OVERFLOW fix, ended OPEN on
+  the routing row only.
 * The hand-off views and the ECO'd netlist simulations that this document
-  quotes come from release-5's ECO. The release-7 record says which of the
-  ECO's steps ran on release-7.
+  quotes come from release-5's ECO. The release-7 and release-9 records say
+  which of the ECO's steps ran on those layouts.
 * The SPEF views scale one nominal extraction by 1.12 and 0.88. Sign-off
   extracts its own parasitics for each corner. On the release-2 views, which
   then carried the nominal extraction at both corners, the check read a worst func setup slack of -0.658 ns at the slow corner,

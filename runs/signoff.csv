@@ -6,20 +6,20 @@ firebug,bench_idle_start_ns,389091
 firebug,bench_peak_end_ns,297533
 firebug,bench_peak_start_ns,284363
 firebug,bench_tile_cycles,4096
-firebug,cell_area_um2,1.11565e+06
+firebug,cell_area_um2,1.1153e+06
 firebug,core_area_um2,2.93096e+06
 firebug,die_area_um2,6.416e+06
-firebug,excepted_endpoints,6196
+firebug,excepted_endpoints,6192
 firebug,exceptions,24
-firebug,hold_slack_ns,0.02492
+firebug,hold_slack_ns,0.051193
 firebug,max_delays_ns,157.5
 firebug,multicycles,3
 firebug,period_ns,7.5
-firebug,power_mw,102.988
-firebug,setup_slack_ns,0.097868
+firebug,power_mw,103.084
+firebug,setup_slack_ns,-0.021275
 firebug,synth_cells,48461
-firebug,timed_endpoints,68204
-firebug,wire_length_um,3.989e+06
+firebug,timed_endpoints,68202
+firebug,wire_length_um,3.97087e+06
 firebug-eco,bench_drain_end_ns,380180
 firebug-eco,bench_drain_start_ns,351680
 firebug-eco,bench_idle_end_ns,410090
