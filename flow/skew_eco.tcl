@@ -272,21 +272,6 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists ::before_inst($name)] && [lindex $::before_inst($name) 1] ne [$inst getLocation]} {
-    incr moved
-    puts "skew_eco: $name moved"
-  }
-}
-if {$moved} {
-  skew_eco_fail "$moved cells other than the new buffers and the filler moved"
-}
 
 foreach name [lsort -unique $changed] {
   set net [$block findNet $name]
@@ -315,5 +300,24 @@ if {![design_is_routed]} {
 dict for {name rule} $clock_rules {
   [$block findNet $name] setNonDefaultRule $rule
 }
+
+# The filler comes back after the route, as in the flow's own fill step, so that antenna repair
+# still finds room for its diodes (on release-9 the first try placed the filler before the route,
+# and repair_antennas then stopped with DPL-0036 on one net).
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists ::before_inst($name)] && [lindex $::before_inst($name) 1] ne [$inst getLocation]} {
+    incr moved
+    puts "skew_eco: $name moved"
+  }
+}
+if {$moved} {
+  skew_eco_fail "$moved cells other than the new buffers and the filler moved"
+}
+
 write_db $dir/skewed.odb
 puts "skew_eco: wrote $dir/skewed.odb"
