@@ -124,9 +124,25 @@ The netlist simulations passed on release-9's netlist: X checks on RTL and netli
 unknown sample until 15,260 ns, BIST done at cycle 2,569 with no fail flag (BIST_STATUS
 0001), 7,910 flops on 8 chains of 987 to 989 with 260 lockups, and the scan shift in 2,224
 cycles. flow/check_decap.py on release-9's final database passed: 5.13% of row area, 13,848
-cells, every one of the 19,816 squares of 100 um with rows holds at least one. The full own
-layout checks come after the ECO group in make signoff and had not finished when this record
-was written.
+cells, every one of the 19,816 squares of 100 um with rows holds at least one. make
+own-layout-checks passed:
+
+============================== ==============================================
+Check                          Release-9
+============================== ==============================================
+Composed peak                  scale 1.263; VDD drop 1.33% (16.0 mV), VSS
+                               1.46% (17.5 mV)
+Current density                Metal1 at 72% (VDD) and 82% (VSS) of the 70%
+                               limit
+Decap                          5.13% of row area, 13,848 cells, at least one
+                               in each of 19,816 squares of 100 um with rows
+Spares                         1.75% of cell area, 56 clusters, farthest flop
+                               174.6 um
+Route layers                   56,553 routed nets, every wire on Metal1 to
+                               Metal5
+============================== ==============================================
+
+The planted-fault tests of the own checks (own-checks-test) failed as meant.
 
 ECO on release-9
 ----------------
@@ -151,16 +167,35 @@ since the repair sessions read arrivals about 0.12 ns above sign-off's (release-
 against 1.69 ns), it gave the register one stage, with hold at its inputs +0.128 ns at the
 fast corner. The first edit rerouted with a full global route and stayed at 358 to 359
 violations for three iterations, since a new router session flags the tree's non-default
-spacing (as the metal-only ECO found); it was stopped. The script now lifts the clock rules
-for the route, as the ECO does, and routes incrementally. That edit had not finished when
-this record was written.
+spacing (as the metal-only ECO found); it was stopped. With the rules lifted for the route and
+an incremental global route (27b9b59) the detailed route reached 0 violations in its fourth
+iteration, but with the filler placed before the route, repair_antennas could not place its
+one diode (DPL-0036). With the filler placed after the route and the antenna repair (2458c5f),
+the edit inserted one buffer (moved 14.2 um to free sites by the legalizer), rerouted 2 nets
+and a diode's net with 0 violations and 0 antenna violations, and moved no other cell. It ran
+on a copy of release-9's build folder at 10 threads, in 23 minutes.
+
+The edited database, extracted and timed one mode and corner a session in the flow's own STA
+(on release-9 its func session read the failing endpoint at -0.021275 ns, as sign-off did):
+
+============================== ==============================================
+Figure                         Release-9 with the skew ECO, own STA
+============================== ==============================================
+Setup, func, slow corner       +0.09 ns (release-9 sign-off: -0.021 ns)
+Hold, func and shift, fast     +0.05 ns
+history_data[22] clock, shift  1.205 ns above the register mean over 8,088
+mode, slow corner              clock pins (sign-off counts 7,910 scan flops;
+                               its 1.107 ns figure read 1.175 ns here)
+============================== ==============================================
+
+These are not sign-off figures: no chip GDS and no sign-off run was made from the edited
+database in this session.
 
 Open after release-9
 --------------------
 
-* Setup: -0.021 ns at history_data[22]. The skew ECO above, or estimates for changed nets
-  that track the reroute, is the next step; neither has signed off.
-* The own layout checks, the ECO's sign-off, the ECO'd netlist simulations and the hand-off
-  views on release-9.
+* Setup: -0.021 ns at history_data[22] in sign-off. The skew ECO above reads +0.09 ns on the
+  flow's own extraction; a make signoff of HEAD (release-10) is the next run.
+* The ECO's sign-off, the ECO'd netlist simulations and the hand-off views on release-9.
 * The kit's extra-rules deck on the final GDS of a release that signs off.
 * Routing top_layer 'tool:' row: the same 39 nets.

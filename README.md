@@ -25,7 +25,8 @@ setup by 0.021 ns at the slow corner in func and bist mode (e4_colour_source[35]
 history_data[22] in the blender lane, 1 of 17,518 endpoints). Hold (+0.051 ns), the clocks
 item (port skew 1.107 ns, at most 1.5), crossings, electrical, grid, IR drop, DRC, LVS,
 antenna, equivalence, rtl, the bench and gate-level bench, coverage and mutants pass, and the
-decap check passes on release-9's database. The open item is the routing check's top-layer
+own layout checks (composed peak, current density, decap, spares, route layers) pass on
+release-9. The open item is the routing check's top-layer
 row, which counts the ports' terminals on the bond pads' TopMetal2 as signal routing (see
 below).
 
@@ -39,15 +40,15 @@ the RTL before the OVERFLOW fix.
 
 Open beside these:
 
-* Setup: -0.021 ns at history_data[22] in release-9. flow/skew_eco.tcl (37e8987) gives such a
-  register one more clock stage after the fill round where hold, its outgoing paths and the
-  port skew budget allow; on release-9's database it chose history_data[22] (hold at its inputs
-  +0.128 ns), but its reroute had not finished when this README was written, and no layout
-  with it has been signed off. HEAD's make signoff therefore builds a layout (release-10) that
-  has not been run to the end.
-* The own layout checks, the metal-only ECO's sign-off, the ECO'd netlist simulations and the
-  hand-off views on release-9 had not finished when this README was written (see its record).
-  The last complete ECO sign-off is release-5's.
+* Setup: -0.021 ns at history_data[22] in release-9. flow/skew_eco.tcl (37e8987, 27b9b59,
+  2458c5f) gives such a register one more clock stage after the fill round where hold, its
+  outgoing paths and the port skew budget allow. On a copy of release-9's filled database it
+  gave history_data[22] one stage, rerouted with no violation, and the flow's own extraction
+  and STA then read setup +0.09 ns and hold +0.05 ns (not sign-off figures; release-9 record).
+  HEAD's make signoff builds that layout (release-10), which has not been signed off.
+* The metal-only ECO's sign-off, the ECO'd netlist simulations and the hand-off views on
+  release-9 had not finished when this README was written (see its record). The last complete
+  ECO sign-off is release-5's.
 * The kit's extra-rules deck on the final GDS of the release that signs off.
 * The bench leaves six mutants alive. Five are equivalent under the specification and one
   moves only unbounded timing (release-5 record). With the OVERFLOW fix, a record without
@@ -83,9 +84,9 @@ record in runs/. Release-8 (85c0e23) did not finish its fill round within its se
 | Slew, capacitance, fanout | Liberty and SDC limits | pass (electrical, 28 of 28) | release-9 | 434ac23, ba81c15 |
 | Supply connections | every cell's supply pins on their nets | pass (grid, 11 of 11) | release-9 | 434ac23, ba81c15 |
 | Static IR drop in the peak window | at most 1.6% (2% at 1.25 x peak) | 1.15% (13.8 mV) at 103.1 mW | release-9 | 434ac23, ba81c15 |
-| Composed peak and current density | 2% at 1.25 x (peak + drain's own power); under 70% of LEF DC limits | release-7: VDD 1.33%, VSS 1.46% (scale 1.263); Metal1 at 72% and 80% of the 70% limit; not finished on release-9 | release-7 | 3727c15, 5f38abc |
-| Decap | at least 4% of row area, no 100 um square without | 5.13% (13,848 cells), every one of 19,816 squares with rows holds decap (flow/check_decap.py on release-9's final database) | release-9 | 434ac23, ba81c15 |
-| Spares | at least 1.5% of cell area, every flop within 200 um | release-7: 1.75%, farthest flop 174.6 um; not finished on release-9 | release-7 | 3727c15, 5f38abc |
+| Composed peak and current density | 2% at 1.25 x (peak + drain's own power); under 70% of LEF DC limits | VDD 1.33%, VSS 1.46% (scale 1.263); Metal1 at 72% and 82% of the 70% limit | release-9 | 434ac23, ba81c15 |
+| Decap | at least 4% of row area, no 100 um square without | 5.13% (13,848 cells), every one of 19,816 squares with rows holds decap | release-9 | 434ac23, ba81c15 |
+| Spares | at least 1.5% of cell area, every flop within 200 um | 1.75%, farthest flop 174.6 um | release-9 | 434ac23, ba81c15 |
 | Mutants, coverage | signoff's bars | pass; 26 of 30 caught, 6 survivors, reasons in the release-5 record | release-9 | 434ac23, ba81c15 |
 | DRC (main rules with density) | clean | clean | release-9 | 434ac23, ba81c15 |
 | LVS | clean | clean | release-9 | 434ac23, ba81c15 |
@@ -99,15 +100,15 @@ Timing figures rest on the kit's SRAM Liberty views and on parasitics extracted 
 layout. `signoff`'s routing check counts the ports' TopMetal2 terminals on the kit's bond pads as
 signal routing above Metal5; that item stays open with a 'tool:' reason for the chip and its
 ECO (still so in release-9, on the same 39 nets), and `flow/check_route_layers.py` stands in
-for it (56,585 routed nets, every wire on Metal1 to Metal5, in release-7; not finished on
-release-9). The run table is `runs/runs.csv`; `runs/signoff.csv` holds release-9's figures for
+for it (56,553 routed nets, every wire on Metal1 to Metal5, in release-9). The run table is `runs/runs.csv`; `runs/signoff.csv` holds release-9's figures for
 firebug and release-5's for firebug-eco.
 
 To rebuild release-9, run `make signoff NUM_CORES=12 ECO_THREADS=4` in a clean checkout of
 ba81c15, with `build/` empty and the machine's `signoff` on PATH; the flow repeats its results
 only at a fixed thread count, and the default is 8. Release-9's tree step ran at 434ac23, which
 differs from ba81c15 only in files that later stages read. At HEAD the setup skew ECO
-(37e8987) runs inside `make fill`, so HEAD builds release-10, which has not been run to the end.
+(flow/skew_eco.tcl) runs inside `make fill`, so HEAD builds release-10, which has not been run
+to the end.
 
 ## Tools
 
