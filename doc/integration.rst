@@ -20,8 +20,9 @@ which make -f eco/eco.mk builds in build/eco/source/, and make signoff runs it
 last. HANDOFF_ODB selects another database, and the GDS is taken from the chip
 GDS step's output next to it. None of the views is committed. The sizes below
 are of the views of closure-2's ECO, built in 4 minutes. make handoff wrote
-and read back every view of release-5's ECO in about 3 minutes (the chip GDS
-192,739,118 bytes). Figures that name release-2 come from that earlier run.
+and read back every view of release-10's ECO, the release, in about 3 minutes
+(the chip GDS 192,747,958 bytes, the netlist 60,959 instances). Figures that
+name release-2 come from that earlier run.
 
 ======================== ================================= =================== ===============
 File                     Written by                        Read back by        Size, closure-2
@@ -333,23 +334,23 @@ nets (545 of them not rewired) with no violation, and the XOR found no
 difference on the 14 front-end layers. On release-9 it took spare_x06_y1_inv6
 (D side, 110.2 um) and spare_x06_y1_inv1 (Q side, 113.8 um), changed no cell of
 163,046 and rerouted 550 nets (544 of them not rewired); its sign-off and XOR
-had not finished when its record was written.
+had not finished when its record was written. On release-10, the release, it
+took the same spares at the same distances, changed no cell of 163,048 and
+rerouted 6 nets, all of them rewired, with no violation; the XOR found no
+difference on the 14 front-end layers, and the ECO'd design's sign-off ended
+OPEN with only the routing check's top-layer row open (release-10 record).
 
 What was not checked
 --------------------
 
-* No frozen design is signed off. Release-9, the latest layout of the current
-  RTL, misses setup by 0.021 ns at one endpoint (history_data[22] in the
-  blender lane, func and bist mode, slow corner); hold (+0.051 ns), port skew
-  (1.107 ns, at most 1.5) and every other sign-off check pass, except the
-  routing check's top-layer row, which counts the ports' terminals on the bond
-  pads' TopMetal2 as signal routing (a fault of the check; every routed wire
-  lies on Metal1 to Metal5). Release-7 met setup but failed port skew.
-  Release-5 and release-6, on the RTL before the OVERFLOW fix, ended OPEN on
-  the routing row only.
-* The hand-off views and the ECO'd netlist simulations that this document
-  quotes come from release-5's ECO. The release-7 and release-9 records say
-  which of the ECO's steps ran on those layouts.
+* Neither the frozen design nor the ECO'd design has SIGNOFF PASS. Release-10
+  ended SIGNOFF OPEN in both configurations, with every check passed except
+  the routing check's top-layer row, which counts the ports' terminals on the
+  bond pads' TopMetal2 as signal routing (a fault of the check; every routed
+  wire lies on Metal1 to Metal5, by flow/check_route_layers.py). Setup is met
+  by +0.086 ns and hold by +0.051 ns at sign-off, in both.
+* No clean build of the release commit has been run to the end: release-10
+  restarted in release-9's build folder at the setup skew ECO.
 * The SPEF views scale one nominal extraction by 1.12 and 0.88. Sign-off
   extracts its own parasitics for each corner. On the release-2 views, which
   then carried the nominal extraction at both corners, the check read a worst func setup slack of -0.658 ns at the slow corner,
@@ -361,7 +362,8 @@ What was not checked
   link_d setup and hold arcs against clk, which come from the scan data pins of
   the chains' first flops and have no function in this mode.
 * The ECO'd design's own sign-off (signoff/firebug-eco.toml) and the kit's
-  extra DRC rules are reported in the ECO's run record, not here.
+  extra DRC rules on the ECO'd chip GDS are reported in the release-10 run
+  record (runs/flow_release10.rst), not here.
 * The LEF view has no obstruction on TopMetal2, which carries the core ring and
   the grid's horizontal straps.
 * The order of VDD and IOVDD at power-up, the pads' behaviour with one supply

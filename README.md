@@ -8,7 +8,7 @@ mask), and streams the finished tile to the print engine at one pixel every four
 It is one flat core of about 32,000 cells and ten SRAMs in a 57-pad ring on IHP SG13G2, clocked
 at 133.3 MHz (7.5 ns).
 
-![Routed chip, release-9](runs/flow_release9.png)
+![Final layout, release-10 (the ECO moves no cell, so the picture of the ECO'd database is the same)](runs/flow_release10.png)
 
 The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets) and
 `doc/interface.rst` (pins, records, registers and arithmetic, enough to verify from); the review
@@ -16,46 +16,64 @@ findings and their tests are in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The release run is release-9 (runs/flow_release9.rst): make
-signoff at 12 threads on release-7's RTL, synthesis and placement, with decap in every square
-of 100 um (434ac23), two rounds in the repair stage with useful skew held inside the port skew
-budget (d88d3cb, after 85c0e23), and Metal3 at 0.45 for the global router (ba81c15). signoff
-1.6d gave SIGNOFF FAIL, 27 checks passed, failed: slack, open: routing. One endpoint misses
-setup by 0.021 ns at the slow corner in func and bist mode (e4_colour_source[35] to
-history_data[22] in the blender lane, 1 of 17,518 endpoints). Hold (+0.051 ns), the clocks
-item (port skew 1.107 ns, at most 1.5), crossings, electrical, grid, IR drop, DRC, LVS,
-antenna, equivalence, rtl, the bench and gate-level bench, coverage and mutants pass, and the
-own layout checks (composed peak, current density, decap, spares, route layers) pass on
-release-9. The open item is the routing check's top-layer
-row, which counts the ports' terminals on the bond pads' TopMetal2 as signal routing (see
-below).
+The release run is release-10 (runs/flow_release10.rst): make signoff at 40f507e at 12
+threads, which built the frozen design, signed it off, applied the metal-only ECO, signed the
+ECO'd design off and wrote the hand-off views. It restarted in release-9's build folder at the
+stage whose inputs had changed, the setup skew ECO after the fill round; no clean build of
+40f507e has been run to the end (see How to rebuild below).
 
-Release-7 (runs/flow_release7.rst, 3727c15 and 5f38abc) met setup (+0.098 ns) but failed port
-skew (1.689 ns, after ten useful-skew stages on one clock pin) and decap (two squares without).
-The cap on useful skew that fixed port skew takes setup from the blender's history paths, and
-release-9's three repair rounds each lost most of their gain when the changed nets were
-rerouted (+0.03, +0.08 and +0.10 ns on estimates; -0.13, -0.03 and -0.021 ns extracted).
-Release-6 (runs/flow_release6.rst, ebdd929) signed off OPEN, with only the routing row open, on
-the RTL before the OVERFLOW fix.
+signoff 1.6d gave **SIGNOFF OPEN** for both configurations: firebug (28 checks passed, open:
+routing) and firebug-eco (28 passed, open: routing). The only item open in either is the
+routing check's top-layer row, which counts the ports' terminals on the bond pads' TopMetal2
+as signal routing above Metal5. It stays on the pending list with a 'tool:' reason, and
+`flow/check_route_layers.py` stands in for it (56,554 routed nets, every wire on Metal1 to
+Metal5). Since only SIGNOFF PASS counts as signed off, the design is **not signed off** while
+that row is open. Every other check of both configurations passes, and every target below is
+met in release-10 and in its ECO, where the own spares check cannot judge the ECO'd database
+(see below).
 
-Open beside these:
+Release-9 (runs/flow_release9.rst) had missed setup by 0.021 ns at one endpoint
+(history_data[22] in the blender lane). flow/skew_eco.tcl, which make fill runs after the fill
+round, gave that register one more clock stage where hold, its outgoing paths and the port
+skew budget allowed, and release-10 met setup at +0.086 ns with port skew at 1.136 ns.
+Release-7 (runs/flow_release7.rst) met setup but failed port skew (1.689 ns); release-6
+(runs/flow_release6.rst) ended OPEN with only the routing row open, on the RTL before the
+OVERFLOW fix.
 
-* Setup: -0.021 ns at history_data[22] in release-9. flow/skew_eco.tcl (37e8987, 27b9b59,
-  2458c5f) gives such a register one more clock stage after the fill round where hold, its
-  outgoing paths and the port skew budget allow. On a copy of release-9's filled database it
-  gave history_data[22] one stage, rerouted with no violation, and the flow's own extraction
-  and STA then read setup +0.09 ns and hold +0.05 ns (not sign-off figures; release-9 record).
-  HEAD's make signoff builds that layout (release-10), which has not been signed off.
-* The metal-only ECO's sign-off, the ECO'd netlist simulations and the hand-off views on
-  release-9 had not finished when this README was written (see its record). The last complete
-  ECO sign-off is release-5's.
-* The kit's extra-rules deck on the final GDS of the release that signs off.
-* The bench leaves six mutants alive. Five are equivalent under the specification and one
-  moves only unbounded timing (release-5 record). With the OVERFLOW fix, a record without
-  credit ends a chunk only after a credited record in it, so the sort unit's orphan decode
-  (a tile end with no slot in an empty chunk) is no longer reached, by reasoning from the
-  RTL; no bench run reaches a non-zero orphan count.
-* The kit's latch-up rules were not run (they cannot finish within a session on this die).
+Open beside the routing row:
+
+* No clean build of the release commit has been run to the end. Release-10's build folder
+  descends from release-7's clean run of 3727c15 (synthesis to placement), release-9 (tree at
+  434ac23, routing and repair at ba81c15) and release-10 itself (the skew ECO and every
+  later step, at 40f507e).
+  A clean build of 40f507e at 12 threads, started after release-10, wrote databases
+  byte-identical to release-10's through synthesis, floorplan, placement, the tree and the
+  detailed route (5_2_route_unrepaired.odb); the global-route database differed in 68 bytes
+  of its file while its instances, places, nets, connections and route guides were the same.
+  Its repair stage's output (5_2_route.odb) was the same too; the fill round, the skew ECO
+  and sign-off had not ended when this was written.
+* The kit's extra DRC rules on the final (ECO'd) chip GDS: the kit's runner, as make
+  chip-drc-extra calls it, finished its 37 table parts with only the markers listed in
+  flow/drc_extra_open.txt (7,920 off-grid Metal1 pin boxes inside the kit's SRAM and I/O
+  clamp cells, and 801 Pad.fR markers of recommended rules at the kit's I/O cells). Its
+  extra-rules part, the kit's whole maximal deck with the latch-up rules on, had not ended
+  after 3 h 30 min, and the maximal deck with the latch-up rules off (as release-5 ran it)
+  had not ended after 1 h, when this was written. Over the whole die the latch-up rule LU.a
+  has never finished within a session here (release-5 record); the runner's own latch-up
+  table (LU.b) finished with no marker.
+* The bench leaves six mutants alive (26 of 30 caught, control 90%). Five are equivalent under
+  the specification and one moves only unbounded timing (release-5 record). With the OVERFLOW
+  fix, a record without credit ends a chunk only after a credited record in it, so the sort
+  unit's orphan decode (a tile end with no slot in an empty chunk) is no longer reached, by
+  reasoning from the RTL; no bench run reaches a non-zero orphan count.
+* The own spares check fails on the ECO'd database, on the two spare inverters that the ECO
+  uses: it requires every spare unused and cannot leave out an ECO's spares. The spares left
+  meet the target by working from its figures (release-10 record), not by a script.
+* The bench's runs take 41 s in all, which signoff notes as over 40 s.
+* flow/skew_eco.tcl repeats three small blocks of other scripts (the register mean of
+  flow/useful_skew.tcl, the lifting of the clock tree's non-default rules of
+  eco/word_order.tcl and the antenna loop of flow/repair_steps.tcl); they are not factored out.
+* The board-level items listed in `doc/integration.rst` (What was not checked).
 
 The RTL was frozen at a60a5c0 and changed three times after, each for a report or a failing
 test (see RTL freeze in `doc/plan.rst`): the sort unit counts each quarter in a tree of its own
@@ -69,46 +87,50 @@ setup -0.318 ns), closure-3 (no layout), closure-4 (stopped in its fill round, t
 found the rebuffer chains), release-3 (26), closure-5 (global route did not converge, the run
 that found the end columns filled by the sort unit), closure-6, release-4 (26, the SRAM
 input buffers' supplies on no net), release-5 (28, the layout that release-6 repeats),
-release-6 (27, open only on the routing row) and release-7 (27, port skew), each with its
-record in runs/. Release-8 (85c0e23) did not finish its fill round within its session.
+release-6 (27, open only on the routing row), release-7 (27, port skew) and release-9 (27,
+setup -0.021 ns), each with its record in runs/. Release-8 (85c0e23) did not finish its fill
+round within its session.
+
+In the table, release-10 is the frozen design's sign-off and release-10 ECO the ECO'd design's, both
+from the run above at 40f507e.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Cells | about 31,000 | 31,972 at synthesis (LANES=1); the flow's synthesis gives 48,461 mapped cells (size check) | runs/cell_count.rst; release-9 | 9126514; 3727c15 |
-| Tile period | at most 4,096 core cycles | 4,096 | release-9 bench | ba81c15 |
-| Core utilization | 53% | 53.5% at global placement (release-2); 1,115,295 um2 of cells on the 2,930,964 um2 core after repair | release-2; release-9 | 14e16bf; 434ac23, ba81c15 |
-| Setup, slow corner | slack at least 0 | **fail**: -0.021 ns in func and bist (history_data[22], 1 of 17,518 endpoints); shift +5.04 ns | release-9 | 434ac23, ba81c15 |
-| Hold, slow and fast corners | slack at least 0 | +0.051 ns, every mode | release-9 | 434ac23, ba81c15 |
-| Port skew and clock slew | within the limits | pass (clocks, 27 of 27): port skew 1.107 ns (at most 1.5), clock slew 98.8 ps | release-9 | 434ac23, ba81c15 |
-| Crossings | every crossing described | pass (21 of 21) | release-9 | 434ac23, ba81c15 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (electrical, 28 of 28) | release-9 | 434ac23, ba81c15 |
-| Supply connections | every cell's supply pins on their nets | pass (grid, 11 of 11) | release-9 | 434ac23, ba81c15 |
-| Static IR drop in the peak window | at most 1.6% (2% at 1.25 x peak) | 1.15% (13.8 mV) at 103.1 mW | release-9 | 434ac23, ba81c15 |
-| Composed peak and current density | 2% at 1.25 x (peak + drain's own power); under 70% of LEF DC limits | VDD 1.33%, VSS 1.46% (scale 1.263); Metal1 at 72% and 82% of the 70% limit | release-9 | 434ac23, ba81c15 |
-| Decap | at least 4% of row area, no 100 um square without | 5.13% (13,848 cells), every one of 19,816 squares with rows holds decap | release-9 | 434ac23, ba81c15 |
-| Spares | at least 1.5% of cell area, every flop within 200 um | 1.75%, farthest flop 174.6 um | release-9 | 434ac23, ba81c15 |
-| Mutants, coverage | signoff's bars | pass; 26 of 30 caught, 6 survivors, reasons in the release-5 record | release-9 | 434ac23, ba81c15 |
-| DRC (main rules with density) | clean | clean | release-9 | 434ac23, ba81c15 |
-| LVS | clean | clean | release-9 | 434ac23, ba81c15 |
-| Gate-level bench, equivalence | pass | pass (24 of 24, 6 of 6) | release-9 | 434ac23, ba81c15 |
-| Netlist against the RTL (rtl check) | pass | pass (6 of 6) | release-9 | 434ac23, ba81c15 |
-| Scan, BIST and X simulations on the final netlist | pass | pass on release-9's netlist (7,910 flops on 8 chains of 987 to 989 with 260 lockups, BIST done at cycle 2,569 with no fail flag, no unknown sample); the ECO'd netlist's are release-5's | release-9 | 434ac23, ba81c15 |
-| Metal-only ECO, XOR below Metal1 | clean, ECO'd chip meets every target | on release-9: spare_x06_y1_inv6 and inv1 at 110.2 and 113.8 um, 0 of 163,046 cells changed, 550 nets rerouted; its sign-off, ECO'd netlist sims and hand-off views not finished when this was written. On release-5: ECO sign-off 28 passed, open routing (tool row); ECO'd netlist sims and hand-off views pass | release-9; release-5 ECO | 434ac23, ba81c15; f2bc015 |
-| Kit's extra DRC rules | run once on the final GDS | with the latch-up rules off (they cannot finish in a session), on release-4's chip GDS: GFil.c 5 (fill boxes 0.5 um apart, fixed in ebdd929), Pad.d1R 118 and Pad.kR 576 (recommended rules, inside the kit's bond pad cell and where each bond pad meets its I/O cell); on release-5's layout with the new fill, Pad.d1R 118 and Pad.kR 576 only, GFil.c 0 | release-4; release-5 with the new fill | 37f1023; ebdd929 |
+| Cells | about 31,000 | 31,972 at synthesis (LANES=1); the flow's synthesis gives 48,461 mapped cells (size check), 48,640 for the patched RTL | runs/cell_count.rst; release-10, release-10 ECO | 9126514; 40f507e |
+| Tile period | at most 4,096 core cycles | 4,096 | release-10 bench | 40f507e |
+| Core utilization | 53% | 53.5% at global placement (release-2); 1,115,315 um2 of cells on the 2,930,964 um2 core after repair | release-2; release-10 | 14e16bf; 40f507e |
+| Setup, slow corner | slack at least 0 | +0.086 ns in func and bist, shift +5.04 ns; ECO'd +0.086 ns | release-10, release-10 ECO | 40f507e |
+| Hold, slow and fast corners | slack at least 0 | +0.051 ns, every mode; ECO'd +0.051 ns | release-10, release-10 ECO | 40f507e |
+| Port skew and clock slew | within the limits | pass (clocks, 27 of 27): port skew 1.136 ns (at most 1.5), clock slew 98.8 ps; the same in the ECO | release-10, release-10 ECO | 40f507e |
+| Crossings | every crossing described | pass (21 of 21) | release-10, release-10 ECO | 40f507e |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (electrical, 28 of 28) | release-10, release-10 ECO | 40f507e |
+| Supply connections | every cell's supply pins on their nets | pass (grid, 11 of 11) | release-10, release-10 ECO | 40f507e |
+| Static IR drop in the peak window | at most 1.6% (2% at 1.25 x peak) | 1.15% (13.8 mV) at 103.1 mW; the same in the ECO | release-10, release-10 ECO | 40f507e |
+| Composed peak and current density | 2% at 1.25 x (peak + drain's own power); under 70% of LEF DC limits | VDD 1.33%, VSS 1.46% (scale 1.263, drain 82.1 mW); Metal1 at 72% and 82% of the 70% limit; the same on the ECO'd database | release-10, release-10 ECO | 40f507e |
+| Decap | at least 4% of row area, no 100 um square without | 5.13% (13,848 cells), every one of 19,816 squares with rows holds decap; the same on the ECO'd database | release-10, release-10 ECO | 40f507e |
+| Spares | at least 1.5% of cell area, every flop within 200 um | 1.75%, farthest flop 174.6 um. On the ECO'd database the own check fails on the two spare inverters that the ECO uses (it requires every spare unused); worked from its figures, the spares left are 1.75% and the farthest flop 174.6 um | release-10, release-10 ECO | 40f507e |
+| Mutants, coverage | signoff's bars | pass; 26 of 30 caught, 6 survivors, reasons in the release-5 record; lines 99.1%, branches 98.8% | release-10, release-10 ECO | 40f507e |
+| DRC (main rules with density) | clean | clean; ECO'd clean | release-10, release-10 ECO | 40f507e |
+| LVS | clean | clean (26 of 26); ECO'd clean | release-10, release-10 ECO | 40f507e |
+| Gate-level bench, equivalence | pass | pass (24 of 24, 6 of 6); ECO'd against the patched RTL synthesized again, pass | release-10, release-10 ECO | 40f507e |
+| Netlist against the RTL (rtl check) | pass | pass (6 of 6) | release-10, release-10 ECO | 40f507e |
+| Scan, BIST and X simulations on the final netlist | pass | pass on the ECO'd netlist: 7,910 flops on 8 chains (989 six times, 988, 987) with 260 lockups shifted in 2,224 cycles, BIST done at cycle 2,569 with no fail flag, no unknown sample until 15,260 ns; the same on the frozen netlist | release-10 ECO; release-10 | 40f507e |
+| Metal-only ECO, XOR below Metal1 | clean, ECO'd chip meets every target | spare_x06_y1_inv6 (D) and inv1 (Q) at 110.2 and 113.8 um, 0 of 163,048 cells changed, 6 nets rerouted, 0 router violations; XOR 0 differences on 14 front-end layers; ECO sign-off OPEN, 28 passed, open routing (tool row); frozen 6 of 6, goals 6 of 6 | release-10 ECO | 40f507e |
+| Hand-off views | every view built and read back | GDS, LEF, Liberty slow and fast, netlist, SPEF slow and fast, SDC for func, shift and bist, each read back | release-10 ECO | 40f507e |
+| Kit's extra DRC rules | run once on the final GDS | on the ECO'd chip GDS: the 37 table parts give only the listed markers (metal1_pin_Offgrid 7,920 in the kit's SRAM and clamp cells; Pad.fR 801, recommended, at the kit's I/O cells); the maximal deck (extra rules) had not ended, with the latch-up rules on or off, when this was written. Earlier, on release-5's GDS with latch-up off: Pad.d1R 118 and Pad.kR 576 (recommended, inside and beside the kit's bond pad cell), nothing else | release-10 ECO; release-5 | 40f507e; ebdd929 |
 
 Timing figures rest on the kit's SRAM Liberty views and on parasitics extracted from the routed
-layout. `signoff`'s routing check counts the ports' TopMetal2 terminals on the kit's bond pads as
-signal routing above Metal5; that item stays open with a 'tool:' reason for the chip and its
-ECO (still so in release-9, on the same 39 nets), and `flow/check_route_layers.py` stands in
-for it (56,553 routed nets, every wire on Metal1 to Metal5, in release-9). The run table is `runs/runs.csv`; `runs/signoff.csv` holds release-9's figures for
-firebug and release-5's for firebug-eco.
+layout. `runs/runs.csv` is the run table; `runs/signoff.csv` holds release-10's figures for
+firebug and firebug-eco, as its sign-off runs recorded them.
 
-To rebuild release-9, run `make signoff NUM_CORES=12 ECO_THREADS=4` in a clean checkout of
-ba81c15, with `build/` empty and the machine's `signoff` on PATH; the flow repeats its results
-only at a fixed thread count, and the default is 8. Release-9's tree step ran at 434ac23, which
-differs from ba81c15 only in files that later stages read. At HEAD the setup skew ECO
-(flow/skew_eco.tcl) runs inside `make fill`, so HEAD builds release-10, which has not been run
-to the end.
+How to rebuild: run `make signoff NUM_CORES=12 ECO_THREADS=4` in a clean checkout of the
+release commit, with `build/` empty and the machine's `signoff` on PATH. Every flow input of
+the release commit is as at 40f507e (later commits change only README.md, runs/, doc/ and the
+reason text of signoff/pending).
+The flow repeats its results only at a fixed thread count, and the default is 8. `make
+chip-drc-extra` runs the kit's extra-rules deck on the frozen chip GDS; release-10's ran on the
+ECO'd chip GDS through the patched copy (`make -C build/eco/source chip-drc-extra
+FILL_FRONT=...`, see the record).
 
 ## Tools
 
