@@ -349,8 +349,10 @@ What was not checked
   bond pads' TopMetal2 as signal routing (a fault of the check; every routed
   wire lies on Metal1 to Metal5, by flow/check_route_layers.py). Setup is met
   by +0.086 ns and hold by +0.051 ns at sign-off, in both.
-* No clean build of the release commit has been run to the end: release-10
-  restarted in release-9's build folder at the setup skew ECO.
+* No clean build of the release commit has been run through sign-off:
+  release-10 restarted in release-9's build folder at the setup skew ECO. A
+  clean build of its commit gave the same routed and filled database as
+  release-10 at the end of make fill; its later steps were not run.
 * The SPEF views scale one nominal extraction by 1.12 and 0.88. Sign-off
   extracts its own parasitics for each corner. On the release-2 views, which
   then carried the nominal extraction at both corners, the check read a worst func setup slack of -0.658 ns at the slow corner,

@@ -8,8 +8,8 @@ changed: every input of the repair stage had the same content as in release-9 (i
 passed), and the fill round's output was release-9's (kept by the skew ECO as
 5_route_unskewed.odb). From there make skew-eco ran at 40f507e, the fill stage's checksum file
 was written as make fill writes it, release-9's fill_front.gds and chip GDS were deleted, and
-make signoff went on from the final report. No clean build of 40f507e has been run to the
-end (see Clean build of 40f507e below): the chain
+make signoff went on from the final report. A clean build of 40f507e, made after it, gave
+the same database up to the end of make fill (see Clean build of 40f507e below): the chain
 of build folders behind release-10 is release-7's clean run of 3727c15 (synthesis to
 placement), release-9 (tree at 434ac23, routing and repair at ba81c15) and this run.
 
@@ -206,11 +206,11 @@ runs. The kit's runner split the deck into its table parts and the extra-rules p
   and I/O clamps), and Pad.fR_M2 489, Pad.fR_M3, M4, M5 and TM1 57 each and Pad.fR_TM2 84
   (recommended rules, from the kit's I/O cells). The latch-up table (LU.b) gave no marker.
 * The extra-rules part is the kit's whole maximal deck, latch-up rules included. It had not
-  ended after 3 h 30 min when this was written (its log prints nothing between the start and
+  ended after 4 h 50 min when this was written (its log prints nothing between the start and
   the end in deep mode). flow/drc_markers.py, which needs every part, has not judged the run.
 * The maximal deck with the latch-up rules off (latchUpRules=false, 8 threads, deep mode), as
-  release-5 ran it, was started at 12:36 on the same GDS and had not ended when this was
-  written.
+  release-5 ran it, was started at 12:36 on the same GDS and had not ended after 2 h 10 min,
+  when this was written.
 
 Release-5's run of that deck (release-5 record) found, beyond the listed table markers, only
 Pad.d1R (118) and Pad.kR (576), recommended rules inside and beside the kit's bond pad cell,
@@ -238,10 +238,15 @@ Database                       Against release-10's
 5_2_route_unrepaired.odb       the same (0 router violations)
 5_2_route.odb (repair stage,   the same, and the same checksums of the stage's
 both rounds, 13:52)            inputs
+5_3_fillcell.odb,              the same (fill round, 14:26)
+5_route_unskewed.odb
+5_route.odb (skew ECO, 14:44)  the same (md5 53a0b3f080e8...), and
+                               5_route.md5 holds the same checksums as the
+                               file written by hand for release-10
 ============================== ==============================================
 
-The fill round, the skew ECO, the chip GDS and the sign-off of the clean build had not ended
-when this was written.
+The clean build's make fill ended at 14:44 with the database that release-10's final report,
+chip GDS and sign-off started from. Those later steps were not run in the clean build.
 
 Open after release-10
 ---------------------
@@ -250,7 +255,8 @@ Open after release-10
   the only sign-off item open, and it keeps both verdicts at SIGNOFF OPEN.
 * The kit's extra-rules part (the maximal deck) on the ECO'd chip GDS had not ended, with
   or without the latch-up rules (above).
-* No clean build of 40f507e has been run to the end (above).
+* The clean build of 40f507e reached make fill's end with release-10's database; its final
+  report, chip GDS, sign-off and ECO were not run (above).
 * The same six mutant survivors (8, 12, 13, 21, and 99 and 102 in control logic), with the
   reasons in the release-5 record; the sort unit's orphan decode is unreachable by reasoning.
 * The own spares check fails on the ECO'd database on the two spares that the ECO uses; it

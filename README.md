@@ -19,8 +19,8 @@ findings and their tests are in `doc/design_review.rst`.
 The release run is release-10 (runs/flow_release10.rst): make signoff at 40f507e at 12
 threads, which built the frozen design, signed it off, applied the metal-only ECO, signed the
 ECO'd design off and wrote the hand-off views. It restarted in release-9's build folder at the
-stage whose inputs had changed, the setup skew ECO after the fill round; no clean build of
-40f507e has been run to the end (see How to rebuild below).
+stage whose inputs had changed, the setup skew ECO after the fill round. A clean build of
+40f507e, made after it, gave the same database at the end of make fill (below).
 
 signoff 1.6d gave **SIGNOFF OPEN** for both configurations: firebug (28 checks passed, open:
 routing) and firebug-eco (28 passed, open: routing). The only item open in either is the
@@ -42,7 +42,7 @@ OVERFLOW fix.
 
 Open beside the routing row:
 
-* No clean build of the release commit has been run to the end. Release-10's build folder
+* No clean build of the release commit has been run through sign-off. Release-10's build folder
   descends from release-7's clean run of 3727c15 (synthesis to placement), release-9 (tree at
   434ac23, routing and repair at ba81c15) and release-10 itself (the skew ECO and every
   later step, at 40f507e).
@@ -50,15 +50,16 @@ Open beside the routing row:
   byte-identical to release-10's through synthesis, floorplan, placement, the tree and the
   detailed route (5_2_route_unrepaired.odb); the global-route database differed in 68 bytes
   of its file while its instances, places, nets, connections and route guides were the same.
-  Its repair stage's output (5_2_route.odb) was the same too; the fill round, the skew ECO
-  and sign-off had not ended when this was written.
+  The repair stage's output, the fill round's and the skew ECO's (5_route.odb, the input of
+  the final report) were the same too; its final report, chip GDS, sign-off and ECO were not
+  run.
 * The kit's extra DRC rules on the final (ECO'd) chip GDS: the kit's runner, as make
   chip-drc-extra calls it, finished its 37 table parts with only the markers listed in
   flow/drc_extra_open.txt (7,920 off-grid Metal1 pin boxes inside the kit's SRAM and I/O
   clamp cells, and 801 Pad.fR markers of recommended rules at the kit's I/O cells). Its
   extra-rules part, the kit's whole maximal deck with the latch-up rules on, had not ended
-  after 3 h 30 min, and the maximal deck with the latch-up rules off (as release-5 ran it)
-  had not ended after 1 h, when this was written. Over the whole die the latch-up rule LU.a
+  after 4 h 50 min, and the maximal deck with the latch-up rules off (as release-5 ran it)
+  had not ended after 2 h 10 min, when this was written. Over the whole die the latch-up rule LU.a
   has never finished within a session here (release-5 record); the runner's own latch-up
   table (LU.b) finished with no marker.
 * The bench leaves six mutants alive (26 of 30 caught, control 90%). Five are equivalent under
