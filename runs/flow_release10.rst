@@ -206,16 +206,19 @@ runs. The kit's runner split the deck into its table parts and the extra-rules p
   and I/O clamps), and Pad.fR_M2 489, Pad.fR_M3, M4, M5 and TM1 57 each and Pad.fR_TM2 84
   (recommended rules, from the kit's I/O cells). The latch-up table (LU.b) gave no marker.
 * The extra-rules part is the kit's whole maximal deck, latch-up rules included. It had not
-  ended after 4 h 50 min when this was written (its log prints nothing between the start and
-  the end in deep mode). flow/drc_markers.py, which needs every part, has not judged the run.
+  ended after 5 h 15 min when this was written (its log prints nothing between the start and
+  the end in deep mode), so flow/drc_markers.py, which needs every part, has not judged the
+  run.
 * The maximal deck with the latch-up rules off (latchUpRules=false, 8 threads, deep mode), as
-  release-5 ran it, was started at 12:36 on the same GDS and had not ended after 2 h 10 min,
-  when this was written.
+  release-5 ran it, started at 12:36 on the same GDS and ended at 15:07 (9,060 s) with 694
+  markers, counted from its report by rule and cell: Pad.d1R 116 in the top cell and 2 in
+  bondpad_70x70, and Pad.kR 576 in bondpad_CDNS_701964819630. These are recommended rules
+  inside and beside the kit's bond pad cell, and flow/drc_extra_open.txt lists each at that
+  count. No other rule of the deck has a marker. Release-5's run of the deck found the same
+  694.
 
-Release-5's run of that deck (release-5 record) found, beyond the listed table markers, only
-Pad.d1R (118) and Pad.kR (576), recommended rules inside and beside the kit's bond pad cell,
-which the open list holds too. Over the whole die the latch-up rule LU.a has not finished
-within a session on this machine.
+Over the whole die the latch-up rule LU.a has not finished within a session on this machine
+(release-5 record); it stays unchecked.
 
 Clean build of 40f507e
 ----------------------
@@ -253,8 +256,8 @@ Open after release-10
 
 * Routing top_layer 'tool:' row: the same 39 nets, in the frozen and the ECO'd design. It is
   the only sign-off item open, and it keeps both verdicts at SIGNOFF OPEN.
-* The kit's extra-rules part (the maximal deck) on the ECO'd chip GDS had not ended, with
-  or without the latch-up rules (above).
+* The runner's extra-rules part (the maximal deck with the latch-up rules) on the ECO'd chip
+  GDS had not ended; the deck without them found only listed markers (above).
 * The clean build of 40f507e reached make fill's end with release-10's database; its final
   report, chip GDS, sign-off and ECO were not run (above).
 * The same six mutant survivors (8, 12, 13, 21, and 99 and 102 in control logic), with the

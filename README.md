@@ -56,12 +56,13 @@ Open beside the routing row:
 * The kit's extra DRC rules on the final (ECO'd) chip GDS: the kit's runner, as make
   chip-drc-extra calls it, finished its 37 table parts with only the markers listed in
   flow/drc_extra_open.txt (7,920 off-grid Metal1 pin boxes inside the kit's SRAM and I/O
-  clamp cells, and 801 Pad.fR markers of recommended rules at the kit's I/O cells). Its
-  extra-rules part, the kit's whole maximal deck with the latch-up rules on, had not ended
-  after 4 h 50 min, and the maximal deck with the latch-up rules off (as release-5 ran it)
-  had not ended after 2 h 10 min, when this was written. Over the whole die the latch-up rule LU.a
-  has never finished within a session here (release-5 record); the runner's own latch-up
-  table (LU.b) finished with no marker.
+  clamp cells, and 801 Pad.fR markers of recommended rules at the kit's I/O cells). The
+  kit's maximal deck with the latch-up rules off (as release-5 ran it) ended in 151 minutes
+  with 694 markers, all listed there too: Pad.d1R 118 and Pad.kR 576, recommended rules
+  inside and beside the kit's bond pad cell. The runner's own extra-rules part, the same deck
+  with the latch-up rules on, had not ended after 5 h 15 min, so flow/drc_markers.py has not
+  judged the run; over the whole die the latch-up rule LU.a has never finished within a
+  session here (release-5 record). The runner's latch-up table (LU.b) gave no marker.
 * The bench leaves six mutants alive (26 of 30 caught, control 90%). Five are equivalent under
   the specification and one moves only unbounded timing (release-5 record). With the OVERFLOW
   fix, a record without credit ends a chunk only after a credited record in it, so the sort
@@ -118,7 +119,7 @@ from the run above at 40f507e.
 | Scan, BIST and X simulations on the final netlist | pass | pass on the ECO'd netlist: 7,910 flops on 8 chains (989 six times, 988, 987) with 260 lockups shifted in 2,224 cycles, BIST done at cycle 2,569 with no fail flag, no unknown sample until 15,260 ns; the same on the frozen netlist | release-10 ECO; release-10 | 40f507e |
 | Metal-only ECO, XOR below Metal1 | clean, ECO'd chip meets every target | spare_x06_y1_inv6 (D) and inv1 (Q) at 110.2 and 113.8 um, 0 of 163,048 cells changed, 6 nets rerouted, 0 router violations; XOR 0 differences on 14 front-end layers; ECO sign-off OPEN, 28 passed, open routing (tool row); frozen 6 of 6, goals 6 of 6 | release-10 ECO | 40f507e |
 | Hand-off views | every view built and read back | GDS, LEF, Liberty slow and fast, netlist, SPEF slow and fast, SDC for func, shift and bist, each read back | release-10 ECO | 40f507e |
-| Kit's extra DRC rules | run once on the final GDS | on the ECO'd chip GDS: the 37 table parts give only the listed markers (metal1_pin_Offgrid 7,920 in the kit's SRAM and clamp cells; Pad.fR 801, recommended, at the kit's I/O cells); the maximal deck (extra rules) had not ended, with the latch-up rules on or off, when this was written. Earlier, on release-5's GDS with latch-up off: Pad.d1R 118 and Pad.kR 576 (recommended, inside and beside the kit's bond pad cell), nothing else | release-10 ECO; release-5 | 40f507e; ebdd929 |
+| Kit's extra DRC rules | run once on the final GDS | on the ECO'd chip GDS: the 37 table parts give only the listed markers (metal1_pin_Offgrid 7,920 in the kit's SRAM and clamp cells; Pad.fR 801, recommended, at the kit's I/O cells); the maximal deck with the latch-up rules off gives Pad.d1R 118 and Pad.kR 576 (recommended, inside and beside the kit's bond pad cell), listed too, and nothing else; with the latch-up rules on it had not ended after 5 h 15 min | release-10 ECO | 40f507e |
 
 Timing figures rest on the kit's SRAM Liberty views and on parasitics extracted from the routed
 layout. `runs/runs.csv` is the run table; `runs/signoff.csv` holds release-10's figures for
