@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG = signoff/firebug.toml
 PLACED_GP = build/flow/results/ihp-sg13g2/firebug/base/3_3_place_gp.odb
 
-.PHONY: restore-dates test test-steps bench coverage mutants units model early cases signoff signoff-run signoff-drain signoff-idle netlist-sims own-checks-test eco-all eco-netlist-sims
+.PHONY: restore-dates test test-steps bench coverage mutants units model early cases signoff signoff-run signoff-drain signoff-idle netlist-sims own-checks-test eco-all eco-netlist-sims eco-layout-checks eco-layout-checks-test
 
 # CI
 TEST_STEPS = mutants coverage units flow-ci early
@@ -54,7 +54,7 @@ SIGNOFF_LOGS = build/signoff-logs
 SIGNOFF_FIRST = chip-gds
 SIGNOFF_RUNS = signoff-run
 SIGNOFF_CHECKS = signoff-drain signoff-idle netlist-sims own-checks-test
-SIGNOFF_ECO = eco-all eco-netlist-sims handoff
+SIGNOFF_ECO = eco-all eco-layout-checks eco-layout-checks-test eco-netlist-sims handoff
 SIGNOFF_LAST = own-layout-checks
 
 # Each own check must fail on its planted fault; the density deck must fail on the unfilled chip.
@@ -64,6 +64,7 @@ own-checks-test:
 	$(MAKE) --no-print-directory -f tests/netlist/Makefile netlist-sims-test || status=1; \
 	$(MAKE) --no-print-directory chip-gds-test || status=1; \
 	$(MAKE) --no-print-directory fill-front-test || status=1; \
+	$(MAKE) --no-print-directory chip-drc-latchup-test || status=1; \
 	exit $$status
 
 signoff: finish
@@ -114,6 +115,50 @@ eco-all:
 eco-netlist-sims:
 	$(MAKE) --no-print-directory -f tests/netlist/Makefile netlist-sims NETLIST=$(ECO_RESULTS_DIR)/6_final.v \
 	  NETSIM_WORK=build/netsim-eco
+
+# The own layout checks on the ECO'd database. Its power runs are made in the patched copy, since
+# the copy's sign-off files name the ECO'd database: the drain and idle windows, and the peak
+# window from a power and IR run of firebug.toml (the ECO's own sign-off run cannot serve, since
+# it also reads the frozen database). The spares check leaves out the two spares that the ECO's
+# log names as used, and judges them as used.
+ECO_SOURCE_DIR = build/eco/source
+ECO_LOG = build/eco/reports/word_order.log
+ECO_LAYOUT_CHECKS = build/eco/layout-checks
+eco_spares_used = sed -n 's/^ECO PASS \([^ ]*\) on D, \([^ ]*\) on Q, written to .*/\1 \2/p' $(ECO_LOG)
+ECO_CHECK_VARS = LAYOUT_ODB=$(ECO_RESULTS_DIR)/6_final.odb LAYOUT_DEF=$(ECO_RESULTS_DIR)/6_final.def \
+  SIGNOFF_RUN=$(ECO_SOURCE_DIR)/build/signoff/firebug-peak DRAIN_RUN=$(ECO_SOURCE_DIR)/build/signoff/firebug-drain \
+  IDLE_RUN=$(ECO_SOURCE_DIR)/build/signoff/firebug-idle
+
+eco-layout-checks:
+	@used=$$($(eco_spares_used)); \
+	if [ -z "$$used" ]; then echo "CHECK FAIL spares no ECO PASS line in $(ECO_LOG) names the spares used"; exit 1; fi; \
+	status=0; \
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE_DIR) signoff-drain signoff-idle || status=1; \
+	(cd $(ECO_SOURCE_DIR) && signoff run signoff/firebug.toml --only power,ir --out build/signoff/firebug-peak) || status=1; \
+	$(MAKE) --no-print-directory own-layout-checks $(ECO_CHECK_VARS) SPARES_USED="$$used" || status=1; \
+	exit $$status
+
+# The spares check on the ECO'd database must fail when a used spare is not named, or when a
+# named one is no spare or drives nothing.
+eco-layout-checks-test:
+	@used=$$($(eco_spares_used)); set -- $$used; \
+	if [ $$# -ne 2 ]; then echo "no ECO PASS line in $(ECO_LOG) names two spares"; exit 1; fi; \
+	d=$$1; q=$$2; \
+	free=$$(sed -n "s/^ *- \(spare_x[0-9]*_y[0-9]*_inv[0-9]*\) .*/\1/p" $(ECO_RESULTS_DIR)/6_final.def | grep -v -x -e $$d -e $$q | head -1); \
+	if [ -z "$$free" ]; then echo "no spare inverter in $(ECO_RESULTS_DIR)/6_final.def"; exit 1; fi; \
+	mkdir -p $(ECO_LAYOUT_CHECKS); set -x; \
+	! $(OPENROAD_PYTHON) flow/check_spares.py $(ECO_RESULTS_DIR)/6_final.odb > $(ECO_LAYOUT_CHECKS)/spares_none.log 2>&1 || exit 1; \
+	grep "^CHECK FAIL spares" $(ECO_LAYOUT_CHECKS)/spares_none.log || exit 1; \
+	grep -q "$$d/Y drives" $(ECO_LAYOUT_CHECKS)/spares_none.log || exit 1; \
+	! $(OPENROAD_PYTHON) flow/check_spares.py $(ECO_RESULTS_DIR)/6_final.odb --used $$d > $(ECO_LAYOUT_CHECKS)/spares_one.log 2>&1 || exit 1; \
+	grep -q "$$q/Y drives" $(ECO_LAYOUT_CHECKS)/spares_one.log || exit 1; \
+	! grep -q "$$d/Y drives" $(ECO_LAYOUT_CHECKS)/spares_one.log || exit 1; \
+	! $(OPENROAD_PYTHON) flow/check_spares.py $(ECO_RESULTS_DIR)/6_final.odb --used $$d $$q spare_x99_y9_inv1 \
+	  > $(ECO_LAYOUT_CHECKS)/spares_unknown.log 2>&1 || exit 1; \
+	grep -q "spare_x99_y9_inv1 is named as used and is no spare cell of the design" $(ECO_LAYOUT_CHECKS)/spares_unknown.log || exit 1; \
+	! $(OPENROAD_PYTHON) flow/check_spares.py $(ECO_RESULTS_DIR)/6_final.odb --used $$d $$q $$free \
+	  > $(ECO_LAYOUT_CHECKS)/spares_free.log 2>&1 || exit 1; \
+	grep -q "$$free is named as used and drives no load" $(ECO_LAYOUT_CHECKS)/spares_free.log || exit 1
 
 include flow/flow.mk
 include flow/repair.mk

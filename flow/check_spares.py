@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-# Run as: openroad -no_splash -python -exit flow/check_spares.py DESIGN.odb
+# Run as: openroad -no_splash -python -exit flow/check_spares.py DESIGN.odb [--used NAME ...]
+# On an ECO'd database, --used names the spare cells that the ECO wired in. Each of them must be a
+# spare cell that drives a load; the rest of the spares are judged as on the frozen design, and the
+# share, the clusters and the flop distances count only the spares left.
 import math
 import os
 import re
@@ -37,9 +40,22 @@ def is_tie(inst):
     return inst.getMaster().getName() in ("sg13g2_tiehi", "sg13g2_tielo")
 
 
+def drives_load(inst):
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.isOutputSignal() and net is not None and any(
+                other.getInst() != inst for other in net.getITerms()):
+            return True
+    return False
+
+
 def main():
-    if len(sys.argv) != 2:
-        fail("usage: check_spares.py DESIGN.odb")
+    problems = []
+    if len(sys.argv) < 2 or len(sys.argv) > 2 and (sys.argv[2] != "--used" or len(sys.argv) == 3):
+        fail("usage: check_spares.py DESIGN.odb [--used NAME ...]")
+    used_names = sys.argv[3:]
+    if len(set(used_names)) != len(used_names):
+        fail("a used spare is named twice: %s" % " ".join(used_names))
     if not os.path.isfile(sys.argv[1]):
         fail("cannot read %s" % sys.argv[1])
     db = odb.dbDatabase.create()
@@ -49,7 +65,6 @@ def main():
     except Exception as error:
         fail("cannot read %s (%s)" % (sys.argv[1], error))
     units = block.getDbUnitsPerMicron()
-    problems = []
 
     # CELLS
     # Standard-cell area counts every cell of LEF class CORE, spares included. Fill, decap and
@@ -57,13 +72,16 @@ def main():
     cell_area = 0.0
     clusters = {}
     flops = []
+    used = []
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getType() != "CORE":
             continue
         cell_area += master.getWidth() * master.getHeight() / units / units
         match = SPARE.match(inst.getName())
-        if match:
+        if match and inst.getName() in used_names:
+            used.append(inst)
+        elif match:
             clusters.setdefault(match.group(1), []).append(inst)
         elif SEQUENTIAL.match(master.getName()):
             flops.append(inst)
@@ -71,6 +89,23 @@ def main():
         fail("no spare_ cells in %s" % sys.argv[1])
     if not flops:
         fail("no sequential cells in %s" % sys.argv[1])
+
+    # USED SPARES
+    # Each cell named as used must be a placed, supplied spare whose output reaches a load.
+    found = {inst.getName() for inst in used}
+    for name in used_names:
+        if name not in found:
+            problems.append("%s is named as used and is no spare cell of the design" % name)
+    for inst in used:
+        if not drives_load(inst):
+            problems.append("%s is named as used and drives no load" % inst.getName())
+        if not inst.getPlacementStatus() in ("PLACED", "FIXED", "LOCKED", "FIRM"):
+            problems.append("%s is not placed" % inst.getName())
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                net = iterm.getNet()
+                if net is None or net.getSigType() != iterm.getSigType():
+                    problems.append("%s/%s has no %s net" % (inst.getName(), iterm.getMTerm().getName(), iterm.getSigType().lower()))
 
     # SHARE
     spare_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for c in clusters.values() for i in c)
@@ -134,6 +169,8 @@ def main():
 
     figure = "share %.2f%% (%.0f of %.0f um2), %d clusters, farthest flop %.1f um (%s to %s)" % (
         100 * share, spare_area / units / units, cell_area, len(clusters), worst[0], worst[1], worst[2])
+    if used_names:
+        figure += ", %d used by the ECO and left out (%s)" % (len(used_names), ", ".join(used_names))
     for problem in problems[:20]:
         print("  " + problem)
     if problems:

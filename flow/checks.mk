@@ -5,6 +5,8 @@ LAYOUT_DEF ?= $(FLOW_RESULTS)/6_final.def
 SIGNOFF_RUN ?= build/signoff/firebug
 DRAIN_RUN ?= build/signoff/firebug-drain
 IDLE_RUN ?= build/signoff/firebug-idle
+# On an ECO'd database: the spare cells that the ECO wired in.
+SPARES_USED ?=
 TECH_LEF = $(PLATFORM_DIR_IHP)/lef/sg13g2_tech.lef
 OPENROAD_PYTHON = openroad -no_splash -python -exit
 
@@ -13,7 +15,7 @@ OPENROAD_PYTHON = openroad -no_splash -python -exit
 # Every check runs, and the target fails if any of them failed.
 own-layout-checks:
 	@status=0; \
-	$(OPENROAD_PYTHON) flow/check_spares.py $(LAYOUT_ODB) || status=1; \
+	$(OPENROAD_PYTHON) flow/check_spares.py $(LAYOUT_ODB) $(if $(strip $(SPARES_USED)),--used $(SPARES_USED)) || status=1; \
 	$(OPENROAD_PYTHON) flow/check_decap.py $(LAYOUT_ODB) || status=1; \
 	$(OPENROAD_PYTHON) flow/check_power.py $(LAYOUT_ODB) $(SIGNOFF_RUN) $(DRAIN_RUN) $(IDLE_RUN) $(TECH_LEF) || status=1; \
 	python3 flow/check_route_layers.py $(LAYOUT_DEF) || status=1; \

@@ -129,3 +129,58 @@ chip-drc-extra-test: flow/drc_markers.py tests/cases/drc_faults.py
 	grep -q 'part sg13g2_maximal stopped before the end' $(DRC_CASES)/stopped.txt
 	grep -q 'sg13g2_maximal.lyrdb was left out of the merged report' $(DRC_CASES)/stopped.txt
 	@echo "chip-drc-extra-test: every case gave its expected result"
+
+# LATCH-UP RULES
+# The kit's latch-up rules (LU.a to LU.d1) stand in its maximal deck under a switch, and that deck
+# with them on has not ended on this die within a session. drc_latchup.py writes a run-time deck
+# of the kit's own lines that holds only those rules and the derived layers that they read, and
+# judges KLayout's log and report: every rule counted, the deck ended, no marker. They read front-end
+# layers only, which the ECO leaves as they were (make eco-xor), so a run on either chip GDS
+# judges both. KLayout's exit status is ignored, since the judge reads what the run wrote.
+KIT_MAXIMAL = $(KIT_KLAYOUT)/tech/drc/rule_decks/sg13g2_maximal.drc
+DRC_LATCHUP_DIR = $(FLOW_WORK)/drc-latchup
+DRC_LATCHUP_THREADS ?= 8
+DRC_LATCHUP_GDS ?= $(CHIP_GDS)
+drc_latchup_run = klayout -b -r $(1)/latchup.drc -rd input=$(abspath $(2)) -rd topcell=$(3) \
+  -rd report=$(abspath $(1))/latchup.lyrdb -rd log=$(abspath $(1))/latchup.klog -rd threads=$(4) -rd run_mode=deep \
+  > $(1)/klayout.log 2>&1
+
+.PHONY: chip-drc-latchup chip-drc-latchup-test
+
+chip-drc-latchup: $(DRC_LATCHUP_GDS) flow/drc_latchup.py
+	rm -rf $(DRC_LATCHUP_DIR)
+	mkdir -p $(DRC_LATCHUP_DIR)
+	$(PYTHON_EXE) flow/drc_latchup.py deck $(KIT_MAXIMAL) $(DRC_LATCHUP_DIR)/latchup.drc
+	-$(call drc_latchup_run,$(DRC_LATCHUP_DIR),$<,firebug_chip,$(DRC_LATCHUP_THREADS))
+	$(PYTHON_EXE) flow/drc_latchup.py judge $(DRC_LATCHUP_DIR)/latchup.drc $(DRC_LATCHUP_DIR)/klayout.log \
+	  $(DRC_LATCHUP_DIR)/latchup.lyrdb > $(DRC_LATCHUP_DIR)/markers.txt || { cat $(DRC_LATCHUP_DIR)/markers.txt; exit 1; }
+	cat $(DRC_LATCHUP_DIR)/markers.txt
+
+# The judge must pass the clean case, fail the case with a P+ island 46 um from its tie, and fail a
+# log without the deck's closing count; the writer must fail on a deck without the latch-up block.
+DRC_LATCHUP_CASES = $(FLOW_WORK)/drc-latchup-cases
+
+chip-drc-latchup-test: flow/drc_latchup.py tests/cases/latchup_faults.py
+	rm -rf $(DRC_LATCHUP_CASES)
+	mkdir -p $(DRC_LATCHUP_CASES)/latchup_clean $(DRC_LATCHUP_CASES)/latchup_fault
+	$(PYTHON_EXE) tests/cases/latchup_faults.py $(DRC_LATCHUP_CASES)
+	for case in latchup_clean latchup_fault; do \
+	  $(PYTHON_EXE) flow/drc_latchup.py deck $(KIT_MAXIMAL) $(DRC_LATCHUP_CASES)/$$case/latchup.drc || exit 1; \
+	  $(call drc_latchup_run,$(DRC_LATCHUP_CASES)/$$case,$(DRC_LATCHUP_CASES)/$$case.gds,$$case,1); \
+	done
+	$(PYTHON_EXE) flow/drc_latchup.py judge $(DRC_LATCHUP_CASES)/latchup_clean/latchup.drc \
+	  $(DRC_LATCHUP_CASES)/latchup_clean/klayout.log $(DRC_LATCHUP_CASES)/latchup_clean/latchup.lyrdb
+	! $(PYTHON_EXE) flow/drc_latchup.py judge $(DRC_LATCHUP_CASES)/latchup_fault/latchup.drc \
+	  $(DRC_LATCHUP_CASES)/latchup_fault/klayout.log $(DRC_LATCHUP_CASES)/latchup_fault/latchup.lyrdb \
+	  > $(DRC_LATCHUP_CASES)/fault.txt
+	cat $(DRC_LATCHUP_CASES)/fault.txt
+	grep -q '^LU.a  *1  first at polygon: (49,4;49,6;50,6;50,4)' $(DRC_LATCHUP_CASES)/fault.txt
+	grep -q '^LATCHUP DECK FAIL 1 markers: LU.a 1$$' $(DRC_LATCHUP_CASES)/fault.txt
+	grep -v '^Number of DRC errors' $(DRC_LATCHUP_CASES)/latchup_clean/klayout.log > $(DRC_LATCHUP_CASES)/unended.log
+	! $(PYTHON_EXE) flow/drc_latchup.py judge $(DRC_LATCHUP_CASES)/latchup_clean/latchup.drc \
+	  $(DRC_LATCHUP_CASES)/unended.log $(DRC_LATCHUP_CASES)/latchup_clean/latchup.lyrdb > $(DRC_LATCHUP_CASES)/unended.txt
+	grep -q 'has no closing count, so the deck did not end' $(DRC_LATCHUP_CASES)/unended.txt
+	sed '/^if $$latchUpRules/,$$d' $(KIT_MAXIMAL) > $(DRC_LATCHUP_CASES)/no_latchup.drc
+	! $(PYTHON_EXE) flow/drc_latchup.py deck $(DRC_LATCHUP_CASES)/no_latchup.drc $(DRC_LATCHUP_CASES)/none.drc \
+	  > $(DRC_LATCHUP_CASES)/no_latchup.txt
+	grep -q 'no latch-up block' $(DRC_LATCHUP_CASES)/no_latchup.txt
