@@ -20,8 +20,9 @@ which make -f eco/eco.mk builds in build/eco/source/, and make signoff runs it
 last. HANDOFF_ODB selects another database, and the GDS is taken from the chip
 GDS step's output next to it. None of the views is committed. The sizes below
 are of the views of closure-2's ECO, built in 4 minutes. make handoff wrote
-and read back every view of release-10's ECO, the release, in about 3 minutes
-(the chip GDS 192,747,958 bytes, the netlist 60,959 instances). Figures that
+and read back every view of release-10's ECO in about 3 minutes (the chip GDS
+192,747,958 bytes, the netlist 60,959 instances), and those of release-11's ECO, the release, in
+about 3 minutes with the same sizes. Figures that
 name release-2 come from that earlier run.
 
 ======================== ================================= =================== ===============
@@ -339,20 +340,23 @@ took the same spares at the same distances, changed no cell of 163,048 and
 rerouted 6 nets, all of them rewired, with no violation; the XOR found no
 difference on the 14 front-end layers, and the ECO'd design's sign-off ended
 OPEN with only the routing check's top-layer row open (release-10 record).
+Release-11, the release, is release-10 built again from an empty build folder;
+its ECO took the same spares, changed no cell and rerouted the same 6 nets,
+and its sign-off ended OPEN in the same way (release-11 record).
 
 What was not checked
 --------------------
 
-* Neither the frozen design nor the ECO'd design has SIGNOFF PASS. Release-10
+* Neither the frozen design nor the ECO'd design has SIGNOFF PASS. Release-11
   ended SIGNOFF OPEN in both configurations, with every check passed except
   the routing check's top-layer row, which counts the ports' terminals on the
   bond pads' TopMetal2 as signal routing (a fault of the check; every routed
   wire lies on Metal1 to Metal5, by flow/check_route_layers.py). Setup is met
   by +0.086 ns and hold by +0.051 ns at sign-off, in both.
-* No clean build of the release commit has been run through sign-off:
-  release-10 restarted in release-9's build folder at the setup skew ECO. A
-  clean build of its commit gave the same routed and filled database as
-  release-10 at the end of make fill; its later steps were not run.
+* The kit's latch-up rules (LU.a to LU.d1) were not judged on the chip: the
+  kit's maximal deck with them on never ended within a session, and the
+  latch-up block alone (make chip-drc-latchup) had not ended after 1 h 47 min
+  on release-11's chip GDS (release-11 record).
 * The SPEF views scale one nominal extraction by 1.12 and 0.88. Sign-off
   extracts its own parasitics for each corner. On the release-2 views, which
   then carried the nominal extraction at both corners, the check read a worst func setup slack of -0.658 ns at the slow corner,
@@ -363,9 +367,10 @@ What was not checked
   The supply pins appear in them as inputs without timing. They also give
   link_d setup and hold arcs against clk, which come from the scan data pins of
   the chains' first flops and have no function in this mode.
-* The ECO'd design's own sign-off (signoff/firebug-eco.toml) and the kit's
-  extra DRC rules on the ECO'd chip GDS are reported in the release-10 run
-  record (runs/flow_release10.rst), not here.
+* The ECO'd design's own sign-off (signoff/firebug-eco.toml) and the own
+  layout checks on the ECO'd database are reported in the release-11 run record
+  (runs/flow_release11.rst), and the kit's extra DRC rules on the ECO'd chip
+  GDS in the release-10 and release-11 records, not here.
 * The LEF view has no obstruction on TopMetal2, which carries the core ring and
   the grid's horizontal straps.
 * The order of VDD and IOVDD at power-up, the pads' behaviour with one supply

@@ -27,3 +27,4 @@ release-6,flow_release6.rst,sign-off,0.165,,0.021,0,0,1113810,make signoff in a 
 release-7,flow_release7.rst,sign-off,0.098,,0.025,0,0,1115650,make signoff in a clean clone of 3727c15 (OVERFLOW fix) at 12 threads; fill round stopped on RSZ-3006 and went on at 5f38abc; signoff 27 passed; failed clocks (port_skew shift slow 1.689 ns at history_data[19] after 10 useful-skew stages); open routing (tool row)
 release-9,flow_release9.rst,sign-off,-0.021,,0.051,0,0,1115295,make signoff at 12 threads from release-8 placement (same stage inputs as release-7) with decap top-up at 434ac23 and repair/GRT changes at ba81c15; signoff 27 passed; failed slack (setup -0.021 ns at history_data[22] func and bist slow); open routing (tool row); port skew 1.107 ns
 release-10,flow_release10.rst,sign-off,0.086,,0.051,0,0,1115315,make signoff at 40f507e at 12 threads restarted in the release-9 build folder at the setup skew ECO (history_data[22] one clock stage); signoff OPEN 28 passed; open routing (tool row); port skew 1.136 ns; ECO sign-off OPEN 28 passed (setup +0.086 hold +0.051); ECO netlist sims and handoff pass
+release-11,flow_release11.rst,sign-off,0.086,,0.051,0,0,1115315,clean make signoff of 8cddac2 (flow inputs as at 40f507e) at 12 threads in 4 h 42 min; same 5_route.odb and 6_final.odb md5 as release-10 and same recorded figures; signoff OPEN 28 passed; open routing (tool row); ECO sign-off OPEN 28 passed; ECO netlist sims and handoff pass; own layout checks on the ECO database pass (25fe6d7)

@@ -8,7 +8,7 @@ mask), and streams the finished tile to the print engine at one pixel every four
 It is one flat core of about 32,000 cells and ten SRAMs in a 57-pad ring on IHP SG13G2, clocked
 at 133.3 MHz (7.5 ns).
 
-![Final layout, release-10 (the ECO moves no cell, so the picture of the ECO'd database is the same)](runs/flow_release10.png)
+![Final layout, release-10 and release-11 (the same database; the ECO moves no cell, so the picture of the ECO'd database is the same)](runs/flow_release10.png)
 
 The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets) and
 `doc/interface.rst` (pins, records, registers and arithmetic, enough to verify from); the review
@@ -16,62 +16,49 @@ findings and their tests are in `doc/design_review.rst`.
 
 ## Status
 
-The release run is release-10 (runs/flow_release10.rst): make signoff at 40f507e at 12
-threads, which built the frozen design, signed it off, applied the metal-only ECO, signed the
-ECO'd design off and wrote the hand-off views. It restarted in release-9's build folder at the
-stage whose inputs had changed, the setup skew ECO after the fill round. A clean build of
-40f507e, made after it, gave the same database at the end of make fill (below).
+The release run is release-11 (runs/flow_release11.rst): `make signoff NUM_CORES=12
+ECO_THREADS=4` in a clean clone of 8cddac2 with an empty build folder. It built the frozen
+design from the RTL to the chip GDS in 3 h 02 min, signed it off, applied the metal-only ECO,
+signed the ECO'd design off, ran the netlist simulations on both netlists and wrote the
+hand-off views. Every flow input of 8cddac2 is as at 40f507e (release-10), and release-11 gave
+the same database as release-10 (5_route.odb and 6_final.odb with the same md5 sum) and the same
+recorded sign-off figures (runs/signoff.csv unchanged). The own layout checks on the ECO'd
+database and the kit's latch-up rules ran on release-11's build from 25fe6d7, which adds them
+and changes no flow input.
 
 signoff 1.6d gave **SIGNOFF OPEN** for both configurations: firebug (28 checks passed, open:
-routing) and firebug-eco (28 passed, open: routing). The only item open in either is the
-routing check's top-layer row, which counts the ports' terminals on the bond pads' TopMetal2
-as signal routing above Metal5. It stays on the pending list with a 'tool:' reason, and
-`flow/check_route_layers.py` stands in for it (56,554 routed nets, every wire on Metal1 to
-Metal5). Since only SIGNOFF PASS counts as signed off, the design is **not signed off** while
-that row is open. Every other check of both configurations passes, and every target below is
-met in release-10 and in its ECO, where the own spares check cannot judge the ECO'd database
-(see below).
+routing) and firebug-eco (28 passed, open: routing). The only item open in either is the routing check's
+top-layer row, which counts the ports' terminals on the bond pads' TopMetal2 as signal routing
+above Metal5; tried again in release-11, it gives the same 39 nets. It stays on the pending
+list with a 'tool:' reason, and `flow/check_route_layers.py` stands in for it (56,554 routed
+nets, every wire on Metal1 to Metal5). Since only SIGNOFF PASS counts as signed off, the design
+is **not signed off** while that row is open. Every other check of both configurations
+passes, and every target below is met in release-11 and in its ECO.
 
 Release-9 (runs/flow_release9.rst) had missed setup by 0.021 ns at one endpoint
 (history_data[22] in the blender lane). flow/skew_eco.tcl, which make fill runs after the fill
 round, gave that register one more clock stage where hold, its outgoing paths and the port
-skew budget allowed, and release-10 met setup at +0.086 ns with port skew at 1.136 ns.
-Release-7 (runs/flow_release7.rst) met setup but failed port skew (1.689 ns); release-6
-(runs/flow_release6.rst) ended OPEN with only the routing row open, on the RTL before the
-OVERFLOW fix.
+skew budget allowed, and release-10 (runs/flow_release10.rst, restarted in release-9's build
+folder) met setup at +0.086 ns with port skew at 1.136 ns. Release-7 (runs/flow_release7.rst)
+met setup but failed port skew (1.689 ns).
 
 Open beside the routing row:
 
-* No clean build of the release commit has been run through sign-off. Release-10's build folder
-  descends from release-7's clean run of 3727c15 (synthesis to placement), release-9 (tree at
-  434ac23, routing and repair at ba81c15) and release-10 itself (the skew ECO and every
-  later step, at 40f507e).
-  A clean build of 40f507e at 12 threads, started after release-10, wrote databases
-  byte-identical to release-10's through synthesis, floorplan, placement, the tree and the
-  detailed route (5_2_route_unrepaired.odb); the global-route database differed in 68 bytes
-  of its file while its instances, places, nets, connections and route guides were the same.
-  The repair stage's output, the fill round's and the skew ECO's (5_route.odb, the input of
-  the final report) were the same too; its final report, chip GDS, sign-off and ECO were not
-  run.
-* The kit's extra DRC rules on the final (ECO'd) chip GDS: the kit's runner, as make
-  chip-drc-extra calls it, finished its 37 table parts with only the markers listed in
-  flow/drc_extra_open.txt (7,920 off-grid Metal1 pin boxes inside the kit's SRAM and I/O
-  clamp cells, and 801 Pad.fR markers of recommended rules at the kit's I/O cells). The
-  kit's maximal deck with the latch-up rules off (as release-5 ran it) ended in 151 minutes
-  with 694 markers, all listed there too: Pad.d1R 118 and Pad.kR 576, recommended rules
-  inside and beside the kit's bond pad cell. The runner's own extra-rules part, the same deck
-  with the latch-up rules on, had not ended after 5 h 15 min, so flow/drc_markers.py has not
-  judged the run; over the whole die the latch-up rule LU.a has never finished within a
-  session here (release-5 record). The runner's latch-up table (LU.b) gave no marker.
+* The kit's latch-up rules over the whole chip. The runner's extra-rules part (the maximal deck
+  with the latch-up rules on) has never ended within a session here (over 5 h 15 min on
+  release-10's ECO'd chip GDS). make chip-drc-latchup runs the kit's latch-up block alone; on
+  release-11's chip GDS it had not ended after 1 h 47 min when this was written
+  (release-11 record), so LU.a, LU.c, LU.c1, LU.d and LU.d1
+  are not judged on the chip. The kit's runner gives the rest of the extra rules: the 37 table
+  parts and the maximal deck with the latch-up rules off found only the markers listed in
+  flow/drc_extra_open.txt (release-10 record).
 * The bench leaves six mutants alive (26 of 30 caught, control 90%). Five are equivalent under
   the specification and one moves only unbounded timing (release-5 record). With the OVERFLOW
   fix, a record without credit ends a chunk only after a credited record in it, so the sort
   unit's orphan decode (a tile end with no slot in an empty chunk) is no longer reached, by
   reasoning from the RTL; no bench run reaches a non-zero orphan count.
-* The own spares check fails on the ECO'd database, on the two spare inverters that the ECO
-  uses: it requires every spare unused and cannot leave out an ECO's spares. The spares left
-  meet the target by working from its figures (release-10 record), not by a script.
-* The bench's runs take 41 s in all, which signoff notes as over 40 s.
+* The bench's runs took 31.4 s in release-11's sign-off and 41 s in release-10's, which signoff
+  noted as over 40 s; the time follows the machine's load, and the bench was not shortened.
 * flow/skew_eco.tcl repeats three small blocks of other scripts (the register mean of
   flow/useful_skew.tcl, the lifting of the clock tree's non-default rules of
   eco/word_order.tcl and the antenna loop of flow/repair_steps.tcl); they are not factored out.
@@ -89,50 +76,55 @@ setup -0.318 ns), closure-3 (no layout), closure-4 (stopped in its fill round, t
 found the rebuffer chains), release-3 (26), closure-5 (global route did not converge, the run
 that found the end columns filled by the sort unit), closure-6, release-4 (26, the SRAM
 input buffers' supplies on no net), release-5 (28, the layout that release-6 repeats),
-release-6 (27, open only on the routing row), release-7 (27, port skew) and release-9 (27,
-setup -0.021 ns), each with its record in runs/. Release-8 (85c0e23) did not finish its fill
+release-6 (27, open only on the routing row), release-7 (27, port skew), release-9 (27,
+setup -0.021 ns) and release-10 (28, open only on the routing row; the layout that release-11
+builds again from nothing), each with its record in runs/. Release-8 (85c0e23) did not finish its fill
 round within its session.
 
-In the table, release-10 is the frozen design's sign-off and release-10 ECO the ECO'd design's, both
-from the run above at 40f507e.
+In the table, release-11 is the frozen design's sign-off and release-11 ECO the ECO'd design's,
+both from the run above of 8cddac2 (flow inputs as at 40f507e); the own layout checks on the
+ECO'd database and the latch-up rules ran on its build from 25fe6d7.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Cells | about 31,000 | 31,972 at synthesis (LANES=1); the flow's synthesis gives 48,461 mapped cells (size check), 48,640 for the patched RTL | runs/cell_count.rst; release-10, release-10 ECO | 9126514; 40f507e |
-| Tile period | at most 4,096 core cycles | 4,096 | release-10 bench | 40f507e |
-| Core utilization | 53% | 53.5% at global placement (release-2); 1,115,315 um2 of cells on the 2,930,964 um2 core after repair | release-2; release-10 | 14e16bf; 40f507e |
-| Setup, slow corner | slack at least 0 | +0.086 ns in func and bist, shift +5.04 ns; ECO'd +0.086 ns | release-10, release-10 ECO | 40f507e |
-| Hold, slow and fast corners | slack at least 0 | +0.051 ns, every mode; ECO'd +0.051 ns | release-10, release-10 ECO | 40f507e |
-| Port skew and clock slew | within the limits | pass (clocks, 27 of 27): port skew 1.136 ns (at most 1.5), clock slew 98.8 ps; the same in the ECO | release-10, release-10 ECO | 40f507e |
-| Crossings | every crossing described | pass (21 of 21) | release-10, release-10 ECO | 40f507e |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (electrical, 28 of 28) | release-10, release-10 ECO | 40f507e |
-| Supply connections | every cell's supply pins on their nets | pass (grid, 11 of 11) | release-10, release-10 ECO | 40f507e |
-| Static IR drop in the peak window | at most 1.6% (2% at 1.25 x peak) | 1.15% (13.8 mV) at 103.1 mW; the same in the ECO | release-10, release-10 ECO | 40f507e |
-| Composed peak and current density | 2% at 1.25 x (peak + drain's own power); under 70% of LEF DC limits | VDD 1.33%, VSS 1.46% (scale 1.263, drain 82.1 mW); Metal1 at 72% and 82% of the 70% limit; the same on the ECO'd database | release-10, release-10 ECO | 40f507e |
-| Decap | at least 4% of row area, no 100 um square without | 5.13% (13,848 cells), every one of 19,816 squares with rows holds decap; the same on the ECO'd database | release-10, release-10 ECO | 40f507e |
-| Spares | at least 1.5% of cell area, every flop within 200 um | 1.75%, farthest flop 174.6 um. On the ECO'd database the own check fails on the two spare inverters that the ECO uses (it requires every spare unused); worked from its figures, the spares left are 1.75% and the farthest flop 174.6 um | release-10, release-10 ECO | 40f507e |
-| Mutants, coverage | signoff's bars | pass; 26 of 30 caught, 6 survivors, reasons in the release-5 record; lines 99.1%, branches 98.8% | release-10, release-10 ECO | 40f507e |
-| DRC (main rules with density) | clean | clean; ECO'd clean | release-10, release-10 ECO | 40f507e |
-| LVS | clean | clean (26 of 26); ECO'd clean | release-10, release-10 ECO | 40f507e |
-| Gate-level bench, equivalence | pass | pass (24 of 24, 6 of 6); ECO'd against the patched RTL synthesized again, pass | release-10, release-10 ECO | 40f507e |
-| Netlist against the RTL (rtl check) | pass | pass (6 of 6) | release-10, release-10 ECO | 40f507e |
-| Scan, BIST and X simulations on the final netlist | pass | pass on the ECO'd netlist: 7,910 flops on 8 chains (989 six times, 988, 987) with 260 lockups shifted in 2,224 cycles, BIST done at cycle 2,569 with no fail flag, no unknown sample until 15,260 ns; the same on the frozen netlist | release-10 ECO; release-10 | 40f507e |
-| Metal-only ECO, XOR below Metal1 | clean, ECO'd chip meets every target | spare_x06_y1_inv6 (D) and inv1 (Q) at 110.2 and 113.8 um, 0 of 163,048 cells changed, 6 nets rerouted, 0 router violations; XOR 0 differences on 14 front-end layers; ECO sign-off OPEN, 28 passed, open routing (tool row); frozen 6 of 6, goals 6 of 6 | release-10 ECO | 40f507e |
-| Hand-off views | every view built and read back | GDS, LEF, Liberty slow and fast, netlist, SPEF slow and fast, SDC for func, shift and bist, each read back | release-10 ECO | 40f507e |
-| Kit's extra DRC rules | run once on the final GDS | on the ECO'd chip GDS: the 37 table parts give only the listed markers (metal1_pin_Offgrid 7,920 in the kit's SRAM and clamp cells; Pad.fR 801, recommended, at the kit's I/O cells); the maximal deck with the latch-up rules off gives Pad.d1R 118 and Pad.kR 576 (recommended, inside and beside the kit's bond pad cell), listed too, and nothing else; with the latch-up rules on it had not ended after 5 h 15 min | release-10 ECO | 40f507e |
+| Cells | about 31,000 | 31,972 at synthesis (LANES=1); the flow's synthesis gives 48,461 mapped cells (size check), 48,640 for the patched RTL | runs/cell_count.rst; release-11, release-11 ECO | 9126514; 8cddac2 |
+| Tile period | at most 4,096 core cycles | 4,096 | release-11 bench | 8cddac2 |
+| Core utilization | 53% | 53.5% at global placement (release-2); 1,115,315 um2 of cells on the 2,930,964 um2 core after repair | release-2; release-11 | 14e16bf; 8cddac2 |
+| Setup, slow corner | slack at least 0 | +0.086 ns in func and bist, shift +5.04 ns; ECO'd +0.086 ns | release-11, release-11 ECO | 8cddac2 |
+| Hold, slow and fast corners | slack at least 0 | +0.051 ns, every mode; ECO'd +0.051 ns | release-11, release-11 ECO | 8cddac2 |
+| Port skew and clock slew | within the limits | pass (clocks, 27 of 27): port skew 1.136 ns (at most 1.5), clock slew 98.8 ps; the same in the ECO | release-11, release-11 ECO | 8cddac2 |
+| Crossings | every crossing described | pass (21 of 21) | release-11, release-11 ECO | 8cddac2 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (electrical, 28 of 28) | release-11, release-11 ECO | 8cddac2 |
+| Supply connections | every cell's supply pins on their nets | pass (grid, 11 of 11) | release-11, release-11 ECO | 8cddac2 |
+| Static IR drop in the peak window | at most 1.6% (2% at 1.25 x peak) | 1.15% (13.8 mV) at 103.1 mW; the same in the ECO | release-11, release-11 ECO | 8cddac2 |
+| Composed peak and current density | 2% at 1.25 x (peak + drain's own power); under 70% of LEF DC limits | VDD 1.33%, VSS 1.46% (scale 1.263, drain 82.1 mW); Metal1 at 72% and 82% of the 70% limit; the same on the ECO'd database | release-11; release-11 ECO (make eco-layout-checks) | 8cddac2; 25fe6d7 |
+| Decap | at least 4% of row area, no 100 um square without | 5.13% (13,848 cells), every one of 19,816 squares with rows holds decap; the same on the ECO'd database | release-11; release-11 ECO (make eco-layout-checks) | 8cddac2; 25fe6d7 |
+| Spares | at least 1.5% of cell area, every flop within 200 um | 1.75%, farthest flop 174.6 um; on the ECO'd database, without the two spares that the ECO uses, 1.75% (19,189 of 1,097,870 um2) and 174.6 um | release-11; release-11 ECO (make eco-layout-checks) | 8cddac2; 25fe6d7 |
+| Mutants, coverage | signoff's bars | pass; 26 of 30 caught, 6 survivors, reasons in the release-5 record; lines 99.1%, branches 98.8% | release-11, release-11 ECO | 8cddac2 |
+| DRC (main rules with density) | clean | clean; ECO'd clean | release-11, release-11 ECO | 8cddac2 |
+| LVS | clean | clean (26 of 26); ECO'd clean | release-11, release-11 ECO | 8cddac2 |
+| Gate-level bench, equivalence | pass | pass (24 of 24, 6 of 6); ECO'd against the patched RTL synthesized again, pass | release-11, release-11 ECO | 8cddac2 |
+| Netlist against the RTL (rtl check) | pass | pass (6 of 6) | release-11, release-11 ECO | 8cddac2 |
+| Scan, BIST and X simulations on the final netlist | pass | pass on the ECO'd netlist: 7,910 flops on 8 chains (989 six times, 988, 987) with 260 lockups shifted in 2,224 cycles, BIST done at cycle 2,569 with no fail flag, no unknown sample until 15,260 ns; the same on the frozen netlist | release-11 ECO; release-11 | 8cddac2 |
+| Metal-only ECO, XOR below Metal1 | clean, ECO'd chip meets every target | spare_x06_y1_inv6 (D) and inv1 (Q) at 110.2 and 113.8 um, 0 of 163,048 cells changed, 6 nets rerouted, 0 router violations; XOR 0 differences on 14 front-end layers; ECO sign-off OPEN, 28 passed, open routing (tool row); frozen 6 of 6, goals 6 of 6 | release-11 ECO | 8cddac2 |
+| Hand-off views | every view built and read back | GDS, LEF, Liberty slow and fast, netlist, SPEF slow and fast, SDC for func, shift and bist, each read back | release-11 ECO | 8cddac2 |
+| Kit's extra DRC rules | run once on the final GDS | on release-10's ECO'd chip GDS: the 37 table parts give only the listed markers (metal1_pin_Offgrid 7,920 in the kit's SRAM and clamp cells; Pad.fR 801, recommended, at the kit's I/O cells); the maximal deck with the latch-up rules off gives Pad.d1R 118 and Pad.kR 576 (recommended, inside and beside the kit's bond pad cell), listed too, and nothing else. The latch-up rules alone (make chip-drc-latchup) on release-11's chip GDS had not ended after 1 h 47 min, so LU.a to LU.d1 are not judged | release-10 ECO; release-11 | 40f507e; 25fe6d7 |
 
 Timing figures rest on the kit's SRAM Liberty views and on parasitics extracted from the routed
-layout. `runs/runs.csv` is the run table; `runs/signoff.csv` holds release-10's figures for
-firebug and firebug-eco, as its sign-off runs recorded them.
+layout. `runs/runs.csv` is the run table; `runs/signoff.csv` holds the figures for firebug and
+firebug-eco as release-10's sign-off runs recorded them, which release-11's runs wrote again
+unchanged.
 
 How to rebuild: run `make signoff NUM_CORES=12 ECO_THREADS=4` in a clean checkout of the
-release commit, with `build/` empty and the machine's `signoff` on PATH. Every flow input of
-the release commit is as at 40f507e (later commits change only README.md, runs/, doc/ and the
-reason text of signoff/pending).
-The flow repeats its results only at a fixed thread count, and the default is 8. `make
-chip-drc-extra` runs the kit's extra-rules deck on the frozen chip GDS; release-10's ran on the
-ECO'd chip GDS through the patched copy (`make -C build/eco/source chip-drc-extra
-FILL_FRONT=...`, see the record).
+release commit, with `build/` empty and the machine's `signoff` on PATH; release-11 took
+4 h 42 min at 8cddac2. Every flow input of the release commit is as at 40f507e. Commits after
+8cddac2 add the own layout checks on the ECO'd database (make eco-layout-checks and its test)
+to make signoff's ECO group, the latch-up deck's test to the own checks' tests, and otherwise
+change only README.md, runs/, doc/ and the reason text of signoff/pending. The flow repeats its
+results only at a fixed thread count, and the default is 8. `make chip-drc-extra` runs the
+kit's extra-rules deck on the frozen chip GDS (release-10's ran on the ECO'd chip GDS through
+the patched copy, `make -C build/eco/source chip-drc-extra FILL_FRONT=...`), and `make
+chip-drc-latchup` the kit's latch-up rules alone; both stay out of make signoff for their time.
 
 ## Tools
 
@@ -154,10 +146,11 @@ FILL_FRONT=...`, see the record).
 | `make coverage` | Line and branch coverage of the bench through `signoff` |
 | `make place`, `make cts`, `make route`, `make finish` | The flow by stage, each restarting when its own scripts change |
 | `make chip-gds` | Seal ring, front-end fill (made once and kept) and metal fill into `firebug_chip.gds` |
-| `make signoff` | The flow from a clean build to the chip GDS, then three groups side by side: `signoff run` in every mode and corner (recording its figures in `runs/signoff.csv`); the drain and idle windows' power, the netlist simulations and the own checks' planted-fault tests; the metal-only ECO with its own sign-off, the netlist simulations on the ECO'd netlist and the hand-off views. The own layout checks follow the first two groups. Each step's log is in `build/signoff-logs/`, and every failed step is named at the end |
+| `make signoff` | The flow from a clean build to the chip GDS, then three groups side by side: `signoff run` in every mode and corner (recording its figures in `runs/signoff.csv`); the drain and idle windows' power, the netlist simulations and the own checks' planted-fault tests; the metal-only ECO with its own sign-off, the own layout checks on the ECO'd database with their planted-fault test, the netlist simulations on the ECO'd netlist and the hand-off views. The own layout checks follow the first two groups. Each step's log is in `build/signoff-logs/`, and every failed step is named at the end |
 | `make route-repair`, `make fill` | Repair rounds on the detail-routed database (extracted parasitics, useful skew, hold in every mode, port clock leaves), each followed by a route of the changed nets: two in the repair stage and one before the filler, after which `make fill` runs the setup skew ECO (flow/skew_eco.tcl); `make finish` runs them all |
 | `make -f eco/eco.mk eco eco-signoff` | The metal-only ECO of RASTER_CTRL.word_order on the frozen database, in a patched copy, and its sign-off |
 | `make chip-drc-extra` | The kit's full deck with its extra rules on the chip GDS (well over an hour), judged by `flow/drc_markers.py` |
+| `make chip-drc-latchup` | The kit's latch-up rules (LU.a to LU.d1) alone on the chip GDS, as a run-time deck of the kit's own lines written and judged by `flow/drc_latchup.py` (hours) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode from the ECO'd database, each read back |
 | `make restore-dates` | Gives tracked files their last commit's date, so that a kept `build/` restarts only changed stages |
 | `make flow-timing flow-check flow-picture flow-congestion flow-detours` | Reports on a database |
