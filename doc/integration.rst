@@ -353,10 +353,6 @@ What was not checked
   bond pads' TopMetal2 as signal routing (a fault of the check; every routed
   wire lies on Metal1 to Metal5, by flow/check_route_layers.py). Setup is met
   by +0.086 ns and hold by +0.051 ns at sign-off, in both.
-* The kit's latch-up rules (LU.a to LU.d1) were not judged on the chip: the
-  kit's maximal deck with them on never ended within a session, and the
-  latch-up block alone (make chip-drc-latchup) had not ended after 1 h 47 min
-  on release-11's chip GDS (release-11 record).
 * The SPEF views scale one nominal extraction by 1.12 and 0.88. Sign-off
   extracts its own parasitics for each corner. On the release-2 views, which
   then carried the nominal extraction at both corners, the check read a worst func setup slack of -0.658 ns at the slow corner,

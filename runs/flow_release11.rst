@@ -195,8 +195,11 @@ make chip-drc-latchup ran from the clone of 25fe6d7 on release-11's frozen chip 
 threads beside the sign-off runs, from 18:56. flow/drc_latchup.py wrote the run-time deck: the
 kit's latch-up block (LU.a, LU.c, LU.c1, LU.d, LU.d1) with the 100 of the maximal deck's 573
 derived layers that it reads. The rules read front-end layers only, on which the XOR found the
-ECO'd chip GDS equal to the frozen one, so this run judges both. It had not ended at 20:43, 1 h 47 min in, when this was written (the deck prints nothing
-between its start and its first rule's count), so flow/drc_latchup.py has not judged it.
+ECO'd chip GDS equal to the frozen one, so this run judges both. It ended at 21:10, in 8,047 s (2 h 14 min; the deck prints nothing between its start and its
+first rule's count), and flow/drc_latchup.py judged it clean: LU.a 0, LU.c 0, LU.c1 0, LU.d 0
+and LU.d1 0 markers, every rule counted and the closing count read (make chip-drc-latchup
+passed). A second run at 11 threads, started at 20:44, was stopped once the first had ended;
+the deck ran on about one core either way.
 
 Two smaller runs of the same deck, to see its time and its reading of the kit's SRAM:
 
@@ -220,9 +223,6 @@ Open after release-11
 * Routing top_layer 'tool:' row: the same 39 nets in the frozen and the ECO'd design, tried
   again with signoff 1.6d. It is the only sign-off item open, and it keeps both verdicts at
   SIGNOFF OPEN.
-* The kit's latch-up rules over the whole chip: make chip-drc-latchup had not ended
-  after 1 h 47 min when this was written; the
-  kit's runner's extra-rules part with them has never ended in a session.
 * The same six mutant survivors (8, 12, 13, 21, and 99 and 102 in control logic), with the
   reasons in the release-5 record; the sort unit's orphan decode is unreachable by reasoning.
 * The bench's runs took 31.4 s in release-11's sign-off (rtl_simulation_s) with no note; in

@@ -44,14 +44,6 @@ met setup but failed port skew (1.689 ns).
 
 Open beside the routing row:
 
-* The kit's latch-up rules over the whole chip. The runner's extra-rules part (the maximal deck
-  with the latch-up rules on) has never ended within a session here (over 5 h 15 min on
-  release-10's ECO'd chip GDS). make chip-drc-latchup runs the kit's latch-up block alone; on
-  release-11's chip GDS it had not ended after 1 h 47 min when this was written
-  (release-11 record), so LU.a, LU.c, LU.c1, LU.d and LU.d1
-  are not judged on the chip. The kit's runner gives the rest of the extra rules: the 37 table
-  parts and the maximal deck with the latch-up rules off found only the markers listed in
-  flow/drc_extra_open.txt (release-10 record).
 * The bench leaves six mutants alive (26 of 30 caught, control 90%). Five are equivalent under
   the specification and one moves only unbounded timing (release-5 record). With the OVERFLOW
   fix, a record without credit ends a chunk only after a credited record in it, so the sort
@@ -108,7 +100,7 @@ ECO'd database and the latch-up rules ran on its build from 25fe6d7.
 | Scan, BIST and X simulations on the final netlist | pass | pass on the ECO'd netlist: 7,910 flops on 8 chains (989 six times, 988, 987) with 260 lockups shifted in 2,224 cycles, BIST done at cycle 2,569 with no fail flag, no unknown sample until 15,260 ns; the same on the frozen netlist | release-11 ECO; release-11 | 8cddac2 |
 | Metal-only ECO, XOR below Metal1 | clean, ECO'd chip meets every target | spare_x06_y1_inv6 (D) and inv1 (Q) at 110.2 and 113.8 um, 0 of 163,048 cells changed, 6 nets rerouted, 0 router violations; XOR 0 differences on 14 front-end layers; ECO sign-off OPEN, 28 passed, open routing (tool row); frozen 6 of 6, goals 6 of 6 | release-11 ECO | 8cddac2 |
 | Hand-off views | every view built and read back | GDS, LEF, Liberty slow and fast, netlist, SPEF slow and fast, SDC for func, shift and bist, each read back | release-11 ECO | 8cddac2 |
-| Kit's extra DRC rules | run once on the final GDS | on release-10's ECO'd chip GDS: the 37 table parts give only the listed markers (metal1_pin_Offgrid 7,920 in the kit's SRAM and clamp cells; Pad.fR 801, recommended, at the kit's I/O cells); the maximal deck with the latch-up rules off gives Pad.d1R 118 and Pad.kR 576 (recommended, inside and beside the kit's bond pad cell), listed too, and nothing else. The latch-up rules alone (make chip-drc-latchup) on release-11's chip GDS had not ended after 1 h 47 min, so LU.a to LU.d1 are not judged | release-10 ECO; release-11 | 40f507e; 25fe6d7 |
+| Kit's extra DRC rules | run once on the final GDS | on release-10's ECO'd chip GDS: the 37 table parts give only the listed markers (metal1_pin_Offgrid 7,920 in the kit's SRAM and clamp cells; Pad.fR 801, recommended, at the kit's I/O cells); the maximal deck with the latch-up rules off gives Pad.d1R 118 and Pad.kR 576 (recommended, inside and beside the kit's bond pad cell), listed too, and nothing else. The kit's latch-up rules alone (make chip-drc-latchup, the runner's extra-rules part with them never having ended in a session) on release-11's chip GDS, whose front-end layers the ECO'd GDS equals by XOR: LU.a, LU.c, LU.c1, LU.d and LU.d1 0 markers, in 2 h 14 min | release-10 ECO; release-11 | 40f507e; 25fe6d7 |
 
 Timing figures rest on the kit's SRAM Liberty views and on parasitics extracted from the routed
 layout. `runs/runs.csv` is the run table; `runs/signoff.csv` holds the figures for firebug and
