@@ -14,6 +14,19 @@ The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets)
 `doc/interface.rst` (pins, records, registers and arithmetic, enough to verify from); the review
 findings and their tests are in `doc/design_review.rst`.
 
+## Releases
+
+| Release | Commit | Flow inputs as at | Sign-off run | Verdict |
+|---|---|---|---|---|
+| 1.0 | e428652 | 40f507e | release-11 (runs/flow_release11.rst) | SIGNOFF OPEN for firebug and firebug-eco, open only on the routing check's top-layer 'tool:' row |
+
+Release 1.0 is rebuilt from its own commit: `git checkout e428652`, then, with `build/` empty
+and the machine's `signoff` on PATH, `make signoff NUM_CORES=12 ECO_THREADS=4` as that
+commit's README gives it. Release-11 ran exactly that on 8cddac2, whose flow inputs e428652
+keeps, and took 4 h 42 min. Release 1.1, the power recovery (a clock tree sized to its load and
+gated registers), is in work on main; until its own release run is recorded here, the figures
+below are release 1.0's.
+
 ## Status
 
 The release run is release-11 (runs/flow_release11.rst): `make signoff NUM_CORES=12
