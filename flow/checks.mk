@@ -10,7 +10,7 @@ SPARES_USED ?=
 TECH_LEF = $(PLATFORM_DIR_IHP)/lef/sg13g2_tech.lef
 OPENROAD_PYTHON = openroad -no_splash -python -exit
 
-.PHONY: own-layout-checks own-layout-checks-test
+.PHONY: own-layout-checks own-layout-checks-test power-tables power-tables-test
 
 # Every check runs, and the target fails if any of them failed.
 own-layout-checks:
@@ -93,3 +93,28 @@ own-layout-checks-test: $(LAYOUT_ODB)
 	sed 's/ROUTED Metal3/ROUTED TopMetal1/' $(LAYOUT_DEF) > $(LAYOUT_CHECKS)/route_layers_fault.def
 	! python3 flow/check_route_layers.py $(LAYOUT_CHECKS)/route_layers_fault.def > $(LAYOUT_CHECKS)/route_layers.log 2>&1
 	grep -q '^CHECK FAIL route_layers .* use layers above Metal5' $(LAYOUT_CHECKS)/route_layers.log
+
+# POWER BY UNIT AND KIND
+# Each instance goes to its unit by name, or else to the units of the registers that it drives.
+POWER_TABLES = build/power
+POWER_ODB ?= $(SIGNOFF_RUN)/layout/final.odb
+
+power-tables:
+	mkdir -p $(POWER_TABLES)
+	$(OPENROAD_PYTHON) flow/power_table.py units $(POWER_ODB) $(POWER_TABLES)/units.tsv
+	python3 flow/power_table.py table $(POWER_TABLES)/units.tsv "Peak window=$(SIGNOFF_RUN)" \
+	  "Drain window=$(DRAIN_RUN)" "Idle window=$(IDLE_RUN)" > $(POWER_TABLES)/tables.txt
+	cat $(POWER_TABLES)/tables.txt
+
+# The tables must stop on an instance table that has lost a line or does not add up.
+power-tables-test: power-tables
+	python3 tests/cases/power_table_faults.py $(IDLE_RUN) $(POWER_TABLES)/faults
+	! python3 flow/power_table.py table $(POWER_TABLES)/units.tsv "Short=$(POWER_TABLES)/faults/short" \
+	  > $(POWER_TABLES)/faults/short.log 2>&1
+	grep -q 'instances add up to' $(POWER_TABLES)/faults/short.log
+	! python3 flow/power_table.py table $(POWER_TABLES)/units.tsv "Cut=$(POWER_TABLES)/faults/cut" \
+	  > $(POWER_TABLES)/faults/cut.log 2>&1
+	grep -q 'line 3 unparsed' $(POWER_TABLES)/faults/cut.log
+	! python3 flow/power_table.py table $(POWER_TABLES)/faults/units.tsv "Stranger=$(IDLE_RUN)" \
+	  > $(POWER_TABLES)/faults/stranger.log 2>&1
+	grep -q 'is not in the unit table' $(POWER_TABLES)/faults/stranger.log
