@@ -208,7 +208,8 @@ module firebug_core #(
     .rec_data      (rec_data),
     .rec_ready     (rec_ready),
     .credit_return (credit_return),
-    .credit_enable (credit_allowed)
+    .credit_enable (credit_allowed),
+    .test_enable   (scan_en)
   );
 
   sort_unit u_sort_unit (
@@ -417,7 +418,8 @@ module firebug_core #(
     .raster_clk_out      (raster_clk),
     .raster_valid        (raster_valid),
     .raster_d            (raster_d),
-    .tile_done           (tile_done)
+    .tile_done           (tile_done),
+    .test_enable         (scan_en)
   );
 
   // REGISTERS AND BIST
@@ -435,7 +437,8 @@ module firebug_core #(
     .err_set          (err_set),
     .tile_done        (tile_done),
     .bist_result      ({bist_fail, bist_done}),
-    .word_order       (word_order)
+    .word_order       (word_order),
+    .test_enable      (scan_en)
   );
 
   mbist u_mbist (
@@ -452,7 +455,8 @@ module firebug_core #(
     .mask_rdata    (mask_rdata),
     .level_rdata   (level_rdata),
     .done          (bist_done),
-    .fail          (bist_fail)
+    .fail          (bist_fail),
+    .test_enable   (scan_en)
   );
 
   // SRAMS

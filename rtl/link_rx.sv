@@ -13,7 +13,8 @@ module link_rx (
   output logic [127:0] rec_data,
   input  logic         rec_ready,
   input  logic         credit_return,
-  input  logic         credit_enable
+  input  logic         credit_enable,
+  input  logic         test_enable
 );
 
   // LINK CAPTURE
@@ -51,7 +52,11 @@ module link_rx (
 
   // The rising-edge byte of cycle N is older than the falling-edge byte that
   // follows it, so the pair is written together at the next rising edge.
-  logic [17:0] fifo_entry [8];  // {valid_hi, byte_hi, valid_lo, byte_lo}
+  // Each entry is written on a gated clock of its own. The array is packed, so
+  // that synthesis keeps it as flops rather than a memory with eight write clocks.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [7:0][17:0] fifo_entry;  // {valid_hi, byte_hi, valid_lo, byte_lo} per entry
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]  write_pointer;
   logic [3:0]  write_pointer_next;
   logic [3:0]  write_gray;
@@ -96,9 +101,18 @@ module link_rx (
     end
   end
 
-  always_ff @(posedge link_clk) begin
-    if (fifo_write) begin
-      fifo_entry[write_pointer[2:0]] <= {fall_valid, fall_byte, rise_valid, rise_byte};
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (link_clk),
+      .enable      (fifo_write && (write_pointer[2:0] == 3'(i))),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_entry[i] <= {fall_valid, fall_byte, rise_valid, rise_byte};
     end
   end
 
@@ -199,13 +213,23 @@ module link_rx (
     end
   end
 
-  // Byte 0 enters at the top and reaches bits [7:0] after sixteen bytes. Hold is
-  // left out of this enable to keep it off 128 flops, since every record rewrites
-  // all of rec_data before rec_valid rises.
-  always_ff @(posedge clk) begin
-    if (data_step && take_both) begin
+  // Byte 0 enters at the top and reaches bits [7:0] after sixteen bytes. Every
+  // written entry holds a byte, so a data step always shifts one in, and the gate
+  // needs no FIFO word in its enable. Hold is left out as well, since every
+  // record rewrites all of rec_data before rec_valid rises.
+  logic record_clk;
+
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (data_step),
+    .test_enable (test_enable),
+    .gclk        (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    if (take_both) begin
       rec_data <= {head_entry[16:9], head_entry[7:0], rec_data[127:16]};
-    end else if (data_step && byte_present) begin
+    end else begin
       rec_data <= {next_byte, rec_data[127:8]};
     end
   end

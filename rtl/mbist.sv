@@ -13,7 +13,8 @@ module mbist (
   input  logic [31:0]     mask_rdata,
   input  logic [8*48-1:0] level_rdata,    // index level*4 + bank
   output logic            done,
-  output logic [9:0]      fail            // bin, mask, level 0 banks 0-3, level 1 banks 0-3
+  output logic [9:0]      fail,           // bin, mask, level 0 banks 0-3, level 1 banks 0-3
+  input  logic            test_enable
 );
 
   typedef enum logic [1:0] {
@@ -48,6 +49,20 @@ module mbist (
   // The select is left combinational so that the bist mode constant reaches the macros.
   assign bist_en = bist_mode;
 
+  // BIST CLOCK
+
+  // bist_mode changes only while rst_n is low, so every register out of reset
+  // already holds its rest value in func mode, and the whole controller is
+  // clocked only in bist mode.
+  logic bist_clk;
+
+  clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (bist_mode),
+    .test_enable (test_enable),
+    .gclk        (bist_clk)
+  );
+
   // MARCH ELEMENT DECODE
   // 0 any w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0, 5 any r0
   assign two_ops = (element != 3'd0) && (element != 3'd5);
@@ -65,7 +80,7 @@ module mbist (
   assign last_op = (element == 3'd5) && (step == 8'hff);
 
   // SEQUENCER
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       element <= 3'd0;
@@ -110,7 +125,7 @@ module mbist (
   assign done = (state == FINISHED);
 
   // REQUEST REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_mem_en <= 1'b0;
       request_write_en <= 1'b0;
@@ -127,7 +142,7 @@ module mbist (
   end
 
   // Follows a read from the request registers to the fail flags, for the flush
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_tail <= 4'd0;
     end else begin
@@ -141,7 +156,7 @@ module mbist (
   // The copies are kept because synthesis merges flops that share their inputs.
   for (genvar m = 0; m < 10; m++) begin : g_macro
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
       if (!rst_n) begin
         bist_mem_en[m] <= 1'b0;
         bist_write_en[m] <= 1'b0;
@@ -159,7 +174,7 @@ module mbist (
 
     // A read at the port registers is in the wrapper's rdata two edges later
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
       if (!rst_n) begin
         compare_stage1[m] <= 1'b0;
         compare_stage2[m] <= 1'b0;
@@ -181,7 +196,7 @@ module mbist (
       assign mismatch[m] = |(level_rdata[(m-2)*48 +: 48] ^ {48{expect_stage2[m]}});
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
       if (!rst_n) begin
         mismatch_seen[m] <= 1'b0;
         fail[m] <= 1'b0;

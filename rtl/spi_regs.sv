@@ -13,7 +13,8 @@ module spi_regs (
   input  logic [7:0]  err_set,
   input  logic        tile_done,
   input  logic [10:0] bist_result,
-  output logic        word_order
+  output logic        word_order,
+  input  logic        test_enable
 );
 
   localparam logic [6:0] ADDR_ID = 7'h00;
@@ -154,18 +155,13 @@ module spi_regs (
     if (!rst_n) begin
       request_seen <= 1'b0;
       ack_toggle <= 1'b0;
-      response_data <= 16'd0;
       link_reset_start <= 1'b0;
       pipe_reset_start <= 1'b0;
       err <= 8'd0;
-      tile_count <= 16'd0;
     end else begin
       request_seen <= request_synced;
       if (new_request) begin
         ack_toggle <= request_synced;
-      end
-      if (register_read) begin
-        response_data <= read_value;
       end
 
       link_reset_start <= register_write && (request_address == ADDR_CTRL) && request_data[0];
@@ -177,10 +173,43 @@ module spi_regs (
       end else begin
         err <= err | err_set;
       end
+    end
+  end
 
-      if (tile_done) begin
-        tile_count <= tile_count + 16'd1;
-      end
+  // RESPONSE AND TILE COUNT
+
+  // The response gate opens on any new request, so that its enable takes
+  // nothing from the SPI clock domain but the synchronized toggle.
+  logic response_clk;
+  logic count_clk;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (new_request),
+    .test_enable (test_enable),
+    .gclk        (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_data <= 16'd0;
+    end else if (register_read) begin
+      response_data <= read_value;
+    end
+  end
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (tile_done),
+    .test_enable (test_enable),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_count <= 16'd0;
+    end else begin
+      tile_count <= tile_count + 16'd1;
     end
   end
 

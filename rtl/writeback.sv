@@ -25,7 +25,8 @@ module writeback (
   output logic        raster_clk_out,
   output logic        raster_valid,
   output logic [15:0] raster_d,
-  output logic        tile_done
+  output logic        tile_done,
+  input  logic        test_enable
 );
 
   localparam int PIXEL_DEPTH = 3;
@@ -75,7 +76,10 @@ module writeback (
 
   // CONTROL SIGNALS
 
+  // Each entry is loaded on a gated clock of its own
+  /* verilator lint_off MULTIDRIVEN */
   pixel_t     held [PIXEL_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   pixel_t     head_pixel;
   logic [1:0] held_count;
   logic [1:0] head_index;
@@ -131,7 +135,18 @@ module writeback (
 
   // DRAIN READS
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Out of a drain these registers rest at idle values, so they are clocked
+  // only from the start of a drain to its last returned pixel.
+  logic drain_clk;
+
+  clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (drain_busy || start_drain),
+    .test_enable (test_enable),
+    .gclk        (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_busy <= 1'b0;
       reading <= 1'b0;
@@ -203,16 +218,21 @@ module writeback (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int entry = 0; entry < PIXEL_DEPTH; entry++) begin
+  for (genvar entry = 0; entry < PIXEL_DEPTH; entry++) begin : g_held
+    logic held_clk;
+
+    clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (take_data && (tail_index == 2'(entry))),
+      .test_enable (test_enable),
+      .gclk        (held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge rst_n) begin
+      if (!rst_n) begin
         held[entry] <= '0;
-      end
-    end else begin
-      for (int entry = 0; entry < PIXEL_DEPTH; entry++) begin
-        if (take_data && (tail_index == 2'(entry))) begin
-          held[entry] <= {return_index == 10'd1023, drain_rdata[31:0]};
-        end
+      end else begin
+        held[entry] <= {return_index == 10'd1023, drain_rdata[31:0]};
       end
     end
   end

@@ -38,8 +38,28 @@ module tb_link_rx;
     .rec_data      (rec_data),
     .rec_ready     (rec_ready),
     .credit_return (credit_return),
-    .credit_enable (credit_enable)
+    .credit_enable (credit_enable),
+    .test_enable   (1'b0)
   );
+
+  // GATE ENABLES
+  // A gate must be open on every edge at which a register behind it would take
+  // a new value on the free clock.
+
+  for (genvar i = 0; i < 8; i++) begin : g_entry_check
+    entry_gate_covers_write: assert property (@(posedge link_clk)
+      dut.g_entry[i].u_entry_gate.enable ||
+      !(dut.fifo_write && (dut.write_pointer[2:0] == 3'(i))) ||
+      (dut.fifo_entry[i] == {dut.fall_valid, dut.fall_byte, dut.rise_valid, dut.rise_byte}));
+  end
+
+  logic [127:0] record_next;
+
+  assign record_next = dut.take_both ? {dut.head_entry[16:9], dut.head_entry[7:0], dut.rec_data[127:16]}
+                                     : {dut.next_byte, dut.rec_data[127:8]};
+
+  record_gate_covers_load: assert property (@(posedge clk)
+    dut.u_record_gate.enable || !(dut.data_step && dut.byte_present) || (dut.rec_data == record_next));
 
   int errors = 0;
 
@@ -52,6 +72,7 @@ module tb_link_rx;
   int           credits = 0;
   int           credit_cycles = 0;
   int           gap_percent = 30;
+  bit           record_gap = 1'b1;
   logic         sending = 1'b0;
   logic         garbage = 1'b0;
 
@@ -84,7 +105,9 @@ module tb_link_rx;
         b++;
       end
     end
-    launch(1'b0, 8'($urandom));
+    if (record_gap) begin
+      launch(1'b0, 8'($urandom));
+    end
   endtask
 
   always @(posedge link_clk) begin
@@ -148,6 +171,7 @@ module tb_link_rx;
     for (int i = 0; i < records; i++) begin
       send_record({$urandom, $urandom, $urandom, $urandom});
     end
+    launch(1'b0, 8'($urandom));
   endtask
 
   task automatic settle_and_check(input string name, input int phase_start_errors);
@@ -247,7 +271,16 @@ module tb_link_rx;
     run_traffic(60);
     settle_and_check("link 23.3 ns, core 9.1 ns", start_errors);
 
+    // Records back to back, so that one ends on the low byte of an entry
+    start_errors = errors;
+    gap_percent = 10;
+    record_gap = 1'b0;
+    start_phase(7.5, 20.0);
+    run_traffic(60);
+    settle_and_check("link 20.0 ns, core 7.5 ns, records back to back", start_errors);
+
     gap_percent = 30;
+    record_gap = 1'b1;
     start_phase(7.5, 20.0);
     run_traffic(10);
     run_hold();

@@ -18,6 +18,7 @@ module tb_spi_regs;
   logic tile_done = 1'b0;
   logic [10:0] bist_result = 11'h000;
   logic word_order;
+  logic test_enable = 1'b0;
 
   real period_ns = 7.5;
   int errors = 0;
@@ -29,6 +30,16 @@ module tb_spi_regs;
   assign spi_rst_n = rst_n && !spi_cs_n;
 
   spi_regs u_dut (.*);
+
+  // GATE ENABLES
+  // A gate must be open on every edge at which a register behind it would take
+  // a new value on the free clock.
+
+  response_gate_covers_load: assert property (@(posedge clk) disable iff (!rst_n)
+    u_dut.u_response_gate.enable || !u_dut.register_read || (u_dut.response_data == u_dut.read_value));
+
+  count_gate_covers_load: assert property (@(posedge clk) disable iff (!rst_n)
+    u_dut.u_count_gate.enable || !tile_done);
 
   task automatic fail(string what);
     errors++;

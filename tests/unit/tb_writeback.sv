@@ -47,8 +47,31 @@ module tb_writeback;
     .raster_clk_out     (raster_clk_out),
     .raster_valid       (raster_valid),
     .raster_d           (raster_d),
-    .tile_done          (tile_done)
+    .tile_done          (tile_done),
+    .test_enable        (1'b0)
   );
+
+  // GATE ENABLES
+  // A gate must be open on every edge at which a register behind it would take
+  // a new value on the free clock. The drain registers change on a clear only
+  // if one of them is away from its idle value.
+
+  logic drain_change;
+
+  assign drain_change = u_dut.clear_now ? (u_dut.drain_busy || u_dut.reading || (u_dut.in_flight != 2'd0) ||
+                                           u_dut.drain_rd_valid)
+                                        : (u_dut.start_drain || u_dut.issue_read || u_dut.take_data ||
+                                           u_dut.drain_rd_valid);
+
+  drain_gate_covers_change: assert property (@(posedge clk) disable iff (!rst_n)
+    u_dut.u_drain_gate.enable || !drain_change);
+
+  for (genvar entry = 0; entry < 3; entry++) begin : g_held_check
+    held_gate_covers_load: assert property (@(posedge clk) disable iff (!rst_n)
+      u_dut.g_held[entry].u_held_gate.enable ||
+      !(u_dut.take_data && (u_dut.tail_index == 2'(entry))) ||
+      (u_dut.held[entry] == {u_dut.return_index == 10'd1023, u_dut.drain_rdata[31:0]}));
+  end
 
   task automatic fail(string what);
     errors++;
