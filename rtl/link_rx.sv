@@ -51,9 +51,9 @@ module link_rx (
   // FIFO WRITE SIDE
 
   // The rising-edge byte of cycle N is older than the falling-edge byte that
-  // follows it, so the pair is written together at the next rising edge.
-  // Each entry is written on a gated clock of its own. The array is packed, so
-  // that synthesis keeps it as flops rather than a memory with eight write clocks.
+  // follows it, so the pair is written together at the next rising edge. Each
+  // entry has a gated clock of its own, and the array is packed so that synthesis
+  // keeps it as flops rather than a memory with eight write clocks.
   /* verilator lint_off MULTIDRIVEN */
   logic [7:0][17:0] fifo_entry;  // {valid_hi, byte_hi, valid_lo, byte_lo} per entry
   /* verilator lint_on MULTIDRIVEN */
@@ -214,9 +214,9 @@ module link_rx (
   end
 
   // Byte 0 enters at the top and reaches bits [7:0] after sixteen bytes. Every
-  // written entry holds a byte, so a data step always shifts one in, and the gate
-  // needs no FIFO word in its enable. Hold is left out as well, since every
-  // record rewrites all of rec_data before rec_valid rises.
+  // written entry holds at least one byte, so each data step shifts one in and
+  // the gate needs no FIFO word in its enable. Hold is left out as well, since
+  // every record rewrites all of rec_data before rec_valid rises.
   logic record_clk;
 
   clock_gate u_record_gate (
