@@ -5,6 +5,7 @@ module bank_if #(
   input clk,
   input rst_n,
   input pipe_clear,
+  input test_enable,
 
   // BLENDER
   input [LANES-1:0] read_valid,
@@ -48,8 +49,18 @@ module bank_if #(
   // CLEAR PASS
   logic clearing;
   logic [7:0] clear_addr;
+  logic clear_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates of flops with a reset also open while rst_n is low. A simulation
+  // that starts with rst_n low sees no reset edge, and the flops would miss it.
+  clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (clearing || pipe_clear || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b1;
       clear_addr <= 8'd0;
@@ -71,6 +82,9 @@ module bank_if #(
   logic [7:0] zero_select;
   logic zero_pending;
   logic [7:0] zero_addr;
+  logic [2:0] drain_stage_valid;
+  logic [2:0][2:0] drain_stage_bank;
+  logic drain_clk;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -78,7 +92,15 @@ module bank_if #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Shared by the zero write and the read data stages below, which all follow drain_rd_valid.
+  clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (drain_rd_valid || |drain_stage_valid || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk or negedge rst_n) begin
     if (!rst_n) begin
       zero_pending <= 1'b0;
       zero_select <= 8'd0;
@@ -90,7 +112,7 @@ module bank_if #(
 
   assign drain_clearing = zero_pending;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge drain_clk) begin
     if (drain_rd_valid) begin
       zero_addr <= drain_addr;
     end
@@ -142,6 +164,12 @@ module bank_if #(
   end
 
   // PIN REGISTERS
+  logic [7:0] addr_load;
+  logic [7:0] wdata_load;
+
+  assign addr_load = clear_hit | drain_hit | zero_select | write_hit | read_column;
+  assign wdata_load = clear_hit | (~drain_hit & (zero_select | write_hit));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lvl_mem_en <= 8'd0;
@@ -149,13 +177,32 @@ module bank_if #(
       lvl_read_en <= 8'd0;
     end else begin
       lvl_mem_en <= clear_hit | drain_hit | zero_select | write_hit | read_hit;
-      lvl_write_en <= clear_hit | (~drain_hit & (zero_select | write_hit));
+      lvl_write_en <= wdata_load;
       lvl_read_en <= ~clear_hit & (drain_hit | (~zero_select & ~write_hit & read_hit));
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
+  // The address gate opens on the read column rather than on read_hit, to keep
+  // the late issue decision off the gate enables.
+  logic [7:0] addr_clk;
+  logic [7:0] wdata_clk;
+
+  for (genvar k = 0; k < 8; k++) begin : g_bank
+    clock_gate u_addr_gate (
+      .clk         (clk),
+      .enable      (addr_load[k]),
+      .test_enable (test_enable),
+      .gclk        (addr_clk[k])
+    );
+
+    clock_gate u_wdata_gate (
+      .clk         (clk),
+      .enable      (wdata_load[k]),
+      .test_enable (test_enable),
+      .gclk        (wdata_clk[k])
+    );
+
+    always_ff @(posedge addr_clk[k]) begin
       if (clear_hit[k]) begin
         lvl_addr[8*k +: 8] <= clear_addr;
       end else if (drain_hit[k]) begin
@@ -164,22 +211,20 @@ module bank_if #(
         lvl_addr[8*k +: 8] <= zero_addr;
       end else if (write_hit[k]) begin
         lvl_addr[8*k +: 8] <= write_word_addr[k];
-      end else if (read_column[k]) begin
+      end else begin
         lvl_addr[8*k +: 8] <= read_word_addr[k];
       end
-      if (clear_hit[k] || (!drain_hit[k] && (zero_select[k] || write_hit[k]))) begin
-        lvl_wdata[48*k +: 48] <= (clear_hit[k] || zero_select[k] || !write_keep[k]) ? 48'd0 : write_word[k];
-      end
+    end
+
+    always_ff @(posedge wdata_clk[k]) begin
+      lvl_wdata[48*k +: 48] <= (clear_hit[k] || zero_select[k] || !write_keep[k]) ? 48'd0 : write_word[k];
     end
   end
 
   // DRAIN READ DATA
   // The pin register, the macro access and the wrapper's read register put the
   // word on drain_rdata in the third cycle after the request.
-  logic [2:0] drain_stage_valid;
-  logic [2:0][2:0] drain_stage_bank;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge drain_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_stage_valid <= 3'd0;
     end else begin
@@ -187,7 +232,7 @@ module bank_if #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge drain_clk) begin
     drain_stage_bank <= {drain_stage_bank[1:0], {drain_level, drain_bank}};
   end
 

@@ -5,6 +5,7 @@ module blend_lane #(
   input clk,
   input rst_n,
   input pipe_clear,
+  input test_enable,
 
   // ISSUE (E0)
   input issue_valid,
@@ -52,6 +53,10 @@ module blend_lane #(
   logic [2:0][1:0] stage_mode;
   logic [2:0][10:0] stage_tag;
   logic [2:0][47:0] stage_source;
+  logic [2:0] stage_load;
+  logic [2:0] stage_clk;
+
+  assign stage_load = {stage_valid[1:0], issue_valid};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,15 +64,39 @@ module blend_lane #(
     end else if (pipe_clear) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[1:0], issue_valid};
+      stage_valid <= stage_load;
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage_resolve <= {stage_resolve[1:0], issue_resolve};
-    stage_mode <= {stage_mode[1:0], issue_mode};
-    stage_tag <= {stage_tag[1:0], {issue_level, issue_row, issue_x}};
-    stage_source <= {stage_source[1:0], issue_source};
+  // Each stage loads only behind a valid pixel, as its fields are read only then.
+  for (genvar k = 0; k < 3; k++) begin : g_stage
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_load[k]),
+      .test_enable (test_enable),
+      .gclk        (stage_clk[k])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
+    stage_resolve[0] <= issue_resolve;
+    stage_mode[0] <= issue_mode;
+    stage_tag[0] <= {issue_level, issue_row, issue_x};
+    stage_source[0] <= issue_source;
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    stage_resolve[1] <= stage_resolve[0];
+    stage_mode[1] <= stage_mode[0];
+    stage_tag[1] <= stage_tag[0];
+    stage_source[1] <= stage_source[0];
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    stage_resolve[2] <= stage_resolve[1];
+    stage_mode[2] <= stage_mode[1];
+    stage_tag[2] <= stage_tag[1];
+    stage_source[2] <= stage_source[1];
   end
 
   // RESULT HISTORY
@@ -119,7 +148,8 @@ module blend_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // These load with stage 2, from the pixel in stage 1.
+  always_ff @(posedge stage_clk[2]) begin
     forward_select <= forward_first;
     bank_select <= (|forward_match) ? 8'd0 : 8'd1 << {stage_tag[1][10], stage_tag[1][1:0]};
     group_select <= stage_resolve[1] ? 8'd1 << {!stage_tag[1][10], stage_tag[1][1:0]} : 8'd0;
@@ -163,6 +193,7 @@ module blend_lane #(
   logic [47:0] e3_destination;
   logic [3:0][7:0] e3_colour_u;
   logic [7:0] e3_colour_v;
+  logic operand_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -174,7 +205,14 @@ module blend_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (stage_valid[2]),
+    .test_enable (test_enable),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     e3_resolve <= stage_resolve[2];
     e3_tag <= stage_tag[2];
     for (int ch = 0; ch < 4; ch++) begin
@@ -193,6 +231,7 @@ module blend_lane #(
   logic [1:0][15:0] e4_union_source;        // alpha and shape
   logic [1:0][15:0] e4_union_backdrop;
   logic [1:0][7:0] union_u;
+  logic product_clk;
 
   always_comb begin
     union_u[0] = ~e3_destination[39:32];
@@ -209,7 +248,14 @@ module blend_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (e3_valid),
+    .test_enable (test_enable),
+    .gclk        (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     e4_resolve <= e3_resolve;
     e4_tag <= e3_tag;
     for (int ch = 0; ch < 4; ch++) begin
@@ -245,10 +291,38 @@ module blend_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    history_tag <= {history_tag[HISTORY-3:0], e4_tag};
-    history_data <= {history_data[HISTORY-2:0], result};
-    history_resolve <= {history_resolve[0], e4_resolve};
+  // Each entry loads only when a valid result moves into it, so a stale entry keeps
+  // its word. Forwarding already qualifies every entry with its valid bit.
+  logic [HISTORY-1:0] history_clk;
+  logic [HISTORY-1:0][47:0] upcoming_data;
+
+  assign upcoming_data = {history_data[HISTORY-2:0], result};
+
+  for (genvar k = 0; k < HISTORY; k++) begin : g_history
+    clock_gate u_history_gate (
+      .clk         (clk),
+      .enable      (upcoming_valid[k]),
+      .test_enable (test_enable),
+      .gclk        (history_clk[k])
+    );
+
+    always_ff @(posedge history_clk[k]) begin
+      history_data[k] <= upcoming_data[k];
+    end
+
+    if (k < HISTORY - 1) begin : g_tag
+      always_ff @(posedge history_clk[k]) begin
+        history_tag[k] <= upcoming_tag[k];
+      end
+    end
+  end
+
+  always_ff @(posedge history_clk[0]) begin
+    history_resolve[0] <= e4_resolve;
+  end
+
+  always_ff @(posedge history_clk[1]) begin
+    history_resolve[1] <= history_resolve[0];
   end
 
   // E6 TRANSPORT COPY
@@ -257,8 +331,17 @@ module blend_lane #(
   // long wire (release-2, 1.02 ns short at the slow corner). The copy's reset keeps synthesis
   // from merging it back into entry 1; the banks ignore it while transport_valid is low.
   logic [47:0] transport_word;
+  logic transport_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Its own gate, so that the gated clock stays near the bank pins with the copy.
+  clock_gate u_transport_gate (
+    .clk         (clk),
+    .enable      (history_valid[0]),
+    .test_enable (test_enable),
+    .gclk        (transport_clk)
+  );
+
+  always_ff @(posedge transport_clk or negedge rst_n) begin
     if (!rst_n) begin
       transport_word <= '0;
     end else begin

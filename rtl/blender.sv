@@ -5,6 +5,7 @@ module blender #(
   input clk,
   input rst_n,
   input pipe_clear,
+  input test_enable,
 
   // PIXEL STREAM
   input px_valid,
@@ -144,9 +145,19 @@ module blender #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      entry[write_pointer] <= incoming;
+  // One gate per entry, open only for the item written into it.
+  logic [1:0] entry_clk;
+
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (take && write_pointer == 1'(k)),
+      .test_enable (test_enable),
+      .gclk        (entry_clk[k])
+    );
+
+    always_ff @(posedge entry_clk[k]) begin
+      entry[k] <= incoming;
     end
   end
 
@@ -239,6 +250,7 @@ module blender #(
       .clk(clk),
       .rst_n(rst_n),
       .pipe_clear(pipe_clear),
+      .test_enable(test_enable),
       .issue_valid(issue_valid[i]),
       .issue_level(candidate_level),
       .issue_resolve(resolving),
@@ -345,7 +357,18 @@ module blender #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The enable leaves out the stall, which arrives late, so the scan still waits
+  // for pixel_go itself.
+  logic resolve_clk;
+
+  clock_gate u_resolve_gate (
+    .clk         (clk),
+    .enable      (resolve_go || resolving),
+    .test_enable (test_enable),
+    .gclk        (resolve_clk)
+  );
+
+  always_ff @(posedge resolve_clk) begin
     if (resolve_go) begin
       resolve_row <= head_clip_y0;
       resolve_xbase <= head_clip_x0 & ~LANE_MASK;

@@ -319,6 +319,7 @@ module firebug_core #(
     .clk               (clk),
     .rst_n             (core_rst_n),
     .pipe_clear        (pipe_clear_blend),
+    .test_enable       (scan_en),
     .px_valid          (px_valid),
     .px_ready          (px_ready),
     .px_kind           (px_kind),
@@ -366,6 +367,7 @@ module firebug_core #(
     .clk               (clk),
     .rst_n             (core_rst_n),
     .pipe_clear        (pipe_clear_bank),
+    .test_enable       (scan_en),
     .read_valid        (read_valid),
     .read_group        (read_group),
     .read_level        (read_level),
@@ -459,6 +461,7 @@ module firebug_core #(
   sram_256x64 u_bin (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mem_en        (bin_mem_en),
     .write_en      (bin_write_en),
     .read_en       (bin_read_en),
@@ -476,6 +479,7 @@ module firebug_core #(
   sram_256x32 u_mask (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mem_en        (mask_mem_en),
     .write_en      (mask_write_en),
     .read_en       (mask_read_en),
@@ -493,6 +497,7 @@ module firebug_core #(
   sram_256x48 u_lvl0_b0 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mem_en        (level_mem_en[0]),
     .write_en      (level_write_en[0]),
     .read_en       (level_read_en[0]),
@@ -510,6 +515,7 @@ module firebug_core #(
   sram_256x48 u_lvl0_b1 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mem_en        (level_mem_en[1]),
     .write_en      (level_write_en[1]),
     .read_en       (level_read_en[1]),
@@ -527,6 +533,7 @@ module firebug_core #(
   sram_256x48 u_lvl0_b2 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mem_en        (level_mem_en[2]),
     .write_en      (level_write_en[2]),
     .read_en       (level_read_en[2]),
@@ -544,6 +551,7 @@ module firebug_core #(
   sram_256x48 u_lvl0_b3 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mem_en        (level_mem_en[3]),
     .write_en      (level_write_en[3]),
     .read_en       (level_read_en[3]),
@@ -561,6 +569,7 @@ module firebug_core #(
   sram_256x48 u_lvl1_b0 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mem_en        (level_mem_en[4]),
     .write_en      (level_write_en[4]),
     .read_en       (level_read_en[4]),
@@ -578,6 +587,7 @@ module firebug_core #(
   sram_256x48 u_lvl1_b1 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mem_en        (level_mem_en[5]),
     .write_en      (level_write_en[5]),
     .read_en       (level_read_en[5]),
@@ -595,6 +605,7 @@ module firebug_core #(
   sram_256x48 u_lvl1_b2 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mem_en        (level_mem_en[6]),
     .write_en      (level_write_en[6]),
     .read_en       (level_read_en[6]),
@@ -612,6 +623,7 @@ module firebug_core #(
   sram_256x48 u_lvl1_b3 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mem_en        (level_mem_en[7]),
     .write_en      (level_write_en[7]),
     .read_en       (level_read_en[7]),

@@ -2,6 +2,7 @@
 module sram_256x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        mem_en,
   input  logic        write_en,
   input  logic        read_en,
@@ -19,6 +20,7 @@ module sram_256x32 (
   logic [31:0] macro_dout;
   logic        read_issued;
   logic        read_pending;
+  logic        read_clk;
 
   // MACRO
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
@@ -52,11 +54,20 @@ module sram_256x32 (
     end
   end
 
-  // Loaded only after a read, so a write leaves the last read word in place
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Loaded only after a read, so a write leaves the last read word in place. The
+  // gate also opens while rst_n is low, because a simulation that starts in reset
+  // has no reset edge to clear the register.
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;
-    end else if (read_pending) begin
+    end else begin
       rdata <= macro_dout;
     end
   end

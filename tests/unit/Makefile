@@ -5,10 +5,12 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODEL := $(KIT)/sg13g2_sram/verilog
 CELL_MODEL := $(KIT)/sg13g2_stdcell/verilog
 PAD_MODEL := $(KIT)/sg13g2_io/verilog
-VERILATOR := verilator --binary --timing -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 2 \
+# Elements of one array behind separate clock gates are written by one always_ff per gate.
+VERILATOR := verilator --binary --timing -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN -j 2 \
 	-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+GATE_SOURCES := $(ROOT)/rtl/clock_gate.sv -v $(CELL_MODEL)/sg13g2_stdcell.v -v $(CELL_MODEL)/sg13g2_udp.v
 BLENDER_SOURCES := $(ROOT)/tests/unit/tb_blender.sv $(ROOT)/rtl/blender.sv $(ROOT)/rtl/blend_lane.sv \
-	$(ROOT)/rtl/bank_if.sv $(ROOT)/rtl/sram_256x48.sv \
+	$(ROOT)/rtl/bank_if.sv $(ROOT)/rtl/sram_256x48.sv $(GATE_SOURCES) \
 	$(SRAM_MODEL)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODEL)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # RTL and kit models found by module name
@@ -20,15 +22,15 @@ VERILATOR_RTL := $(VERILATOR) --timescale 1ns/1ps +define+FUNCTIONAL -y $(ROOT)/
 # held in real variables. Verilator only warns on both, so the warnings are turned off.
 BENCH_WAIVERS := -Wno-INITIALDLY -Wno-ZERODLY
 
-.PHONY: all lint lane blender blender_one_lane mask_unit sort_unit link_rx writeback spi_regs chip_smoke
+.PHONY: all lint lane blender blender_one_lane sram mask_unit sort_unit link_rx writeback spi_regs chip_smoke
 
-all: lane blender blender_one_lane mask_unit sort_unit link_rx writeback spi_regs chip_smoke
+all: lane blender blender_one_lane sram mask_unit sort_unit link_rx writeback spi_regs chip_smoke
 
 # BLEND PIPELINE
 lane:
 	mkdir -p $(OUT)
 	$(VERILATOR) --top-module tb_blend_lane -Mdir $(OUT)/lane -o sim \
-		$(ROOT)/tests/unit/tb_blend_lane.sv $(ROOT)/rtl/blend_lane.sv
+		$(ROOT)/tests/unit/tb_blend_lane.sv $(ROOT)/rtl/blend_lane.sv $(GATE_SOURCES)
 	$(OUT)/lane/sim > $(OUT)/lane.log
 	grep '^PASS' $(OUT)/lane.log
 
@@ -43,6 +45,13 @@ blender_one_lane:
 	$(VERILATOR) +define+FUNCTIONAL -GLANES=1 --top-module tb_blender -Mdir $(OUT)/blender_one_lane -o sim $(BLENDER_SOURCES)
 	$(OUT)/blender_one_lane/sim +seed=1 > $(OUT)/blender_one_lane.log
 	grep '^PASS' $(OUT)/blender_one_lane.log
+
+sram:
+	mkdir -p $(OUT)
+	$(VERILATOR_RTL) $(BENCH_WAIVERS) --top-module tb_sram -Mdir $(OUT)/sram -o sim \
+		$(ROOT)/tests/unit/tb_sram.sv
+	$(OUT)/sram/sim > $(OUT)/sram.log
+	grep '^PASS' $(OUT)/sram.log
 
 # PIXEL PATH
 # tb_mask_unit fixes LANES as a localparam, so it runs at the mask unit default of 2 only.

@@ -7,6 +7,7 @@ module tb_blend_lane;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic pipe_clear = 1'b0;
+  logic test_enable = 1'b0;
   logic issue_valid = 1'b0;
   logic issue_level = 1'b0;
   logic issue_resolve = 1'b0;
@@ -84,6 +85,93 @@ module tb_blend_lane;
     end
     return w;
   endfunction
+
+  // GATE ENABLES
+  // At each edge where a gate is closed, every register behind it must already
+  // hold what its load would give. A stage, the operand and product registers and
+  // each history entry load behind a valid pixel; stale words are never read.
+  logic [61:0] stage_word [0:2];
+  logic [61:0] stage_next [0:2];
+  logic [21:0] select_next;
+  logic [31:0] operand_colour_w;
+  logic [179:0] operand_next;
+  logic [179:0] operand_now;
+  logic [267:0] product_next;
+  logic [267:0] product_now;
+  logic [59:0] history_next [0:4];
+  logic [59:0] history_now [0:4];
+  logic [4:0] history_load;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      stage_word[k] = {dut.stage_resolve[k], dut.stage_mode[k], dut.stage_tag[k], dut.stage_source[k]};
+    end
+    stage_next[0] = {issue_resolve, issue_mode, issue_level, issue_row, issue_x, issue_source};
+    stage_next[1] = stage_word[0];
+    stage_next[2] = stage_word[1];
+    select_next = {dut.forward_first,
+                   (|dut.forward_match) ? 8'd0 : 8'd1 << {dut.stage_tag[1][10], dut.stage_tag[1][1:0]},
+                   dut.stage_resolve[1] ? 8'd1 << {!dut.stage_tag[1][10], dut.stage_tag[1][1:0]} : 8'd0,
+                   dut.stage_resolve[1]};
+    for (int ch = 0; ch < 4; ch++) begin
+      operand_colour_w[8*ch +: 8] = (dut.stage_mode[2] == 2'd1) ? dut.destination[8*ch +: 8] : 8'd0;
+    end
+    operand_next = {dut.stage_resolve[2], dut.stage_tag[2], operand_colour_w, dut.source, dut.destination,
+                    dut.colour_u, dut.colour_v};
+    operand_now = {dut.e3_resolve, dut.e3_tag, dut.e3_colour_w, dut.e3_source, dut.e3_destination,
+                   dut.e3_colour_u, dut.e3_colour_v};
+    product_now = {dut.e4_resolve, dut.e4_tag, dut.e4_colour_source, dut.e4_colour_backdrop, dut.e4_colour_both,
+                   dut.e4_union_source, dut.e4_union_backdrop};
+    product_next[267:256] = {dut.e3_resolve, dut.e3_tag};
+    for (int ch = 0; ch < 4; ch++) begin
+      product_next[192 + 16*ch +: 16] = dut.e3_source[8*ch +: 8] * dut.e3_colour_u[ch];
+      product_next[128 + 16*ch +: 16] = dut.e3_destination[8*ch +: 8] * dut.e3_colour_v;
+      product_next[64 + 16*ch +: 16] = dut.e3_source[8*ch +: 8] * dut.e3_colour_w[ch];
+    end
+    for (int ch = 0; ch < 2; ch++) begin
+      product_next[32 + 16*ch +: 16] = dut.e3_source[32 + 8*ch +: 8] * 8'(~dut.e3_destination[32 + 8*ch +: 8]);
+      product_next[16*ch +: 16] = 16'(dut.e3_destination[32 + 8*ch +: 8]) * 16'd255;
+    end
+    history_load = {dut.history_valid, dut.e4_valid};
+    history_next[0] = {dut.e4_resolve, dut.e4_tag, dut.result};
+    history_now[0] = {dut.history_resolve[0], dut.history_tag[0], dut.history_data[0]};
+    history_next[1] = history_now[0];
+    history_now[1] = {dut.history_resolve[1], dut.history_tag[1], dut.history_data[1]};
+    history_next[2] = {1'b0, dut.history_tag[1], dut.history_data[1]};
+    history_now[2] = {1'b0, dut.history_tag[2], dut.history_data[2]};
+    history_next[3] = {1'b0, dut.history_tag[2], dut.history_data[2]};
+    history_now[3] = {1'b0, dut.history_tag[3], dut.history_data[3]};
+    history_next[4] = {12'd0, dut.history_data[3]};
+    history_now[4] = {12'd0, dut.history_data[4]};
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (dut.g_stage[0].u_stage_gate.enable || !issue_valid || stage_next[0] == stage_word[0])
+        else $error("stage 0 gate closed on a load");
+      assert (dut.g_stage[1].u_stage_gate.enable || !dut.stage_valid[0] || stage_next[1] == stage_word[1])
+        else $error("stage 1 gate closed on a load");
+      assert (dut.g_stage[2].u_stage_gate.enable || !dut.stage_valid[1] ||
+              {stage_next[2], select_next} == {stage_word[2], dut.forward_select, dut.bank_select, dut.group_select, dut.source_from_group})
+        else $error("stage 2 gate closed on a load");
+      assert (dut.u_operand_gate.enable || !dut.stage_valid[2] || operand_next == operand_now)
+        else $error("operand gate closed on a load");
+      assert (dut.u_product_gate.enable || !dut.e3_valid || product_next == product_now)
+        else $error("product gate closed on a load");
+      assert (dut.g_history[0].u_history_gate.enable || !history_load[0] || history_next[0] == history_now[0])
+        else $error("history entry 0 gate closed on a load");
+      assert (dut.g_history[1].u_history_gate.enable || !history_load[1] || history_next[1] == history_now[1])
+        else $error("history entry 1 gate closed on a load");
+      assert (dut.g_history[2].u_history_gate.enable || !history_load[2] || history_next[2] == history_now[2])
+        else $error("history entry 2 gate closed on a load");
+      assert (dut.g_history[3].u_history_gate.enable || !history_load[3] || history_next[3] == history_now[3])
+        else $error("history entry 3 gate closed on a load");
+      assert (dut.g_history[4].u_history_gate.enable || !history_load[4] || history_next[4] == history_now[4])
+        else $error("history entry 4 gate closed on a load");
+      assert (dut.u_transport_gate.enable || !dut.history_valid[0] || dut.history_data[0] == dut.transport_word)
+        else $error("transport gate closed on a load");
+    end
+  end
 
   // STIMULUS AND CHECK
   // Sixteen tags (level, row 0 or 1, x 0 to 3) make followers common. A pixel

@@ -76,7 +76,7 @@ module tb_blender;
   logic [8*48-1:0] lvl_rdata;
 
   blender #(.LANES(LANES)) u_blender (
-    .clk(clk), .rst_n(rst_n), .pipe_clear(pipe_clear),
+    .clk(clk), .rst_n(rst_n), .pipe_clear(pipe_clear), .test_enable(1'b0),
     .px_valid(px_valid), .px_ready(px_ready), .px_kind(px_kind), .px_open(px_open), .px_group(px_group),
     .px_mode(px_mode), .px_row(px_row), .px_xbase(px_xbase), .px_lane_valid(px_lane_valid),
     .px_c(px_c), .px_m(px_m), .px_y(px_y), .px_k(px_k), .px_a(px_a), .px_f(px_f),
@@ -90,7 +90,7 @@ module tb_blender;
   );
 
   bank_if #(.LANES(LANES)) u_bank_if (
-    .clk(clk), .rst_n(rst_n), .pipe_clear(pipe_clear),
+    .clk(clk), .rst_n(rst_n), .pipe_clear(pipe_clear), .test_enable(1'b0),
     .read_valid(read_valid), .read_group(read_group), .read_level(read_level), .read_bank(read_bank), .read_addr(read_addr),
     .write_valid(write_valid), .write_clear(write_clear), .write_level(write_level), .write_bank(write_bank),
     .write_addr(write_addr), .write_data(write_data), .bank_rdata(bank_rdata),
@@ -104,7 +104,7 @@ module tb_blender;
 
   for (genvar k = 0; k < 8; k++) begin : g_bank
     sram_256x48 u_sram (
-      .clk(clk), .rst_n(rst_n),
+      .clk(clk), .rst_n(rst_n), .test_enable(1'b0),
       .mem_en(lvl_mem_en[k]), .write_en(lvl_write_en[k]), .read_en(lvl_read_en[k]),
       .addr(lvl_addr[8*k +: 8]), .wdata(lvl_wdata[48*k +: 48]), .rdata(lvl_rdata[48*k +: 48]),
       .bist_en(1'b0), .bist_mem_en(1'b0), .bist_write_en(1'b0), .bist_read_en(1'b0),
@@ -469,6 +469,112 @@ module tb_blender;
     if (px_ready && !clear_done) begin
       $display("ERROR px_ready before the clear pass has finished");
       errors++;
+    end
+  end
+
+  // GATE ENABLES
+  // At each edge where a gate is closed, every register behind it must already
+  // hold what its load would give. Pin words matter only when their bank is
+  // enabled, and the drain's bank tags only behind a valid request. Registers
+  // with a reset must hold their reset value at every edge while rst_n is low.
+  localparam logic [4:0] LANE_MASK = 5'(LANES - 1);
+  logic [24:0] resolve_now;
+  logic [24:0] resolve_next;
+  logic [8:0] clear_now;
+  logic [8:0] clear_next;
+  logic [28:0] drain_now;
+  logic [28:0] drain_next;
+  logic [2:0][2:0] drain_bank_next;
+
+  always_comb begin
+    resolve_now = {u_blender.resolve_row, u_blender.resolve_xbase, u_blender.resolve_x0, u_blender.resolve_x1, u_blender.resolve_y1};
+    resolve_next = resolve_now;
+    if (u_blender.resolve_go) begin
+      resolve_next = {u_blender.head_clip_y0, u_blender.head_clip_x0 & ~LANE_MASK, u_blender.head_clip_x0,
+                      u_blender.head_clip_x1, u_blender.head_clip_y1};
+    end else if (u_blender.pixel_go && u_blender.resolving) begin
+      if (u_blender.resolve_row_end) begin
+        resolve_next[24:15] = {u_blender.resolve_row + 5'd1, u_blender.resolve_x0 & ~LANE_MASK};
+      end else begin
+        resolve_next[19:15] = u_blender.resolve_xbase + 5'(LANES);
+      end
+    end
+    clear_now = {u_bank_if.clearing, u_bank_if.clear_addr};
+    clear_next = clear_now;
+    if (!rst_n || pipe_clear) begin
+      clear_next = {1'b1, 8'd0};
+    end else if (u_bank_if.clearing) begin
+      clear_next = {u_bank_if.clear_addr != 8'd255, u_bank_if.clear_addr + 8'd1};
+    end
+    drain_bank_next = u_bank_if.drain_stage_bank;
+    if (drain_rd_valid) begin
+      drain_bank_next[0] = {drain_rd_level, drain_bank};
+    end
+    for (int k = 1; k < 3; k++) begin
+      if (u_bank_if.drain_stage_valid[k - 1]) begin
+        drain_bank_next[k] = u_bank_if.drain_stage_bank[k - 1];
+      end
+    end
+    drain_now = {u_bank_if.zero_pending, u_bank_if.zero_select, u_bank_if.drain_stage_valid, u_bank_if.zero_addr,
+                 u_bank_if.drain_stage_bank};
+    drain_next = {drain_rd_valid, u_bank_if.drain_hit, u_bank_if.drain_stage_valid[1:0], drain_rd_valid,
+                  drain_rd_valid ? drain_addr : u_bank_if.zero_addr, drain_bank_next};
+    if (!rst_n) begin
+      drain_next[28:17] = '0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (u_blender.g_entry[0].u_entry_gate.enable || !(px_valid && px_ready && !u_blender.write_pointer) ||
+              u_blender.incoming == u_blender.entry[0])
+        else $error("input entry 0 gate closed on a load");
+      assert (u_blender.g_entry[1].u_entry_gate.enable || !(px_valid && px_ready && u_blender.write_pointer) ||
+              u_blender.incoming == u_blender.entry[1])
+        else $error("input entry 1 gate closed on a load");
+      assert (u_blender.u_resolve_gate.enable || resolve_next == resolve_now)
+        else $error("resolve gate closed on a load");
+    end
+    assert (u_bank_if.u_clear_gate.enable || clear_next == clear_now)
+      else $error("clear pass gate closed on a load");
+    assert (u_bank_if.u_drain_gate.enable || drain_next == drain_now)
+      else $error("drain gate closed on a load");
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_pin_check
+    logic mem_next;
+    logic write_next;
+    logic [7:0] addr_next;
+    logic [47:0] wdata_next;
+
+    always_comb begin
+      mem_next = u_bank_if.clear_hit[k] || u_bank_if.drain_hit[k] || u_bank_if.zero_select[k] ||
+                 u_bank_if.write_hit[k] || u_bank_if.read_hit[k];
+      write_next = u_bank_if.clear_hit[k] || (!u_bank_if.drain_hit[k] && (u_bank_if.zero_select[k] || u_bank_if.write_hit[k]));
+      if (u_bank_if.clear_hit[k]) begin
+        addr_next = u_bank_if.clear_addr;
+      end else if (u_bank_if.drain_hit[k]) begin
+        addr_next = drain_addr;
+      end else if (u_bank_if.zero_select[k]) begin
+        addr_next = u_bank_if.zero_addr;
+      end else if (u_bank_if.write_hit[k]) begin
+        addr_next = u_bank_if.write_word_addr[k];
+      end else begin
+        addr_next = u_bank_if.read_word_addr[k];
+      end
+      wdata_next = (u_bank_if.clear_hit[k] || u_bank_if.zero_select[k] || !u_bank_if.write_keep[k]) ? 48'd0 : u_bank_if.write_word[k];
+    end
+
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert (u_bank_if.g_bank[k].u_addr_gate.enable || !mem_next || addr_next == lvl_addr[8*k +: 8])
+          else $error("bank %0d address gate closed on a load", k);
+        assert (u_bank_if.g_bank[k].u_wdata_gate.enable || !write_next || wdata_next == lvl_wdata[48*k +: 48])
+          else $error("bank %0d write data gate closed on a load", k);
+      end
+      assert (g_bank[k].u_sram.u_read_gate.enable ||
+              lvl_rdata[48*k +: 48] == (!rst_n ? 48'd0 : g_bank[k].u_sram.read_pending ? g_bank[k].u_sram.macro_dout : lvl_rdata[48*k +: 48]))
+        else $error("bank %0d read register gate closed on a load", k);
     end
   end
 
