@@ -320,6 +320,7 @@ module firebug_core #(
     .clk               (clk),
     .rst_n             (core_rst_n),
     .pipe_clear        (pipe_clear_blend),
+    .test_enable       (scan_en),
     .px_valid          (px_valid),
     .px_ready          (px_ready),
     .px_kind           (px_kind),
@@ -367,6 +368,7 @@ module firebug_core #(
     .clk               (clk),
     .rst_n             (core_rst_n),
     .pipe_clear        (pipe_clear_bank),
+    .test_enable       (scan_en),
     .read_valid        (read_valid),
     .read_group        (read_group),
     .read_level        (read_level),
@@ -463,6 +465,7 @@ module firebug_core #(
   sram_256x64 u_bin (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mem_en        (bin_mem_en),
     .write_en      (bin_write_en),
     .read_en       (bin_read_en),
@@ -480,6 +483,7 @@ module firebug_core #(
   sram_256x32 u_mask (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mem_en        (mask_mem_en),
     .write_en      (mask_write_en),
     .read_en       (mask_read_en),
@@ -497,6 +501,7 @@ module firebug_core #(
   sram_256x48 u_lvl0_b0 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mem_en        (level_mem_en[0]),
     .write_en      (level_write_en[0]),
     .read_en       (level_read_en[0]),
@@ -514,6 +519,7 @@ module firebug_core #(
   sram_256x48 u_lvl0_b1 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mem_en        (level_mem_en[1]),
     .write_en      (level_write_en[1]),
     .read_en       (level_read_en[1]),
@@ -531,6 +537,7 @@ module firebug_core #(
   sram_256x48 u_lvl0_b2 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mem_en        (level_mem_en[2]),
     .write_en      (level_write_en[2]),
     .read_en       (level_read_en[2]),
@@ -548,6 +555,7 @@ module firebug_core #(
   sram_256x48 u_lvl0_b3 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mem_en        (level_mem_en[3]),
     .write_en      (level_write_en[3]),
     .read_en       (level_read_en[3]),
@@ -565,6 +573,7 @@ module firebug_core #(
   sram_256x48 u_lvl1_b0 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mem_en        (level_mem_en[4]),
     .write_en      (level_write_en[4]),
     .read_en       (level_read_en[4]),
@@ -582,6 +591,7 @@ module firebug_core #(
   sram_256x48 u_lvl1_b1 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mem_en        (level_mem_en[5]),
     .write_en      (level_write_en[5]),
     .read_en       (level_read_en[5]),
@@ -599,6 +609,7 @@ module firebug_core #(
   sram_256x48 u_lvl1_b2 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mem_en        (level_mem_en[6]),
     .write_en      (level_write_en[6]),
     .read_en       (level_read_en[6]),
@@ -616,6 +627,7 @@ module firebug_core #(
   sram_256x48 u_lvl1_b3 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mem_en        (level_mem_en[7]),
     .write_en      (level_write_en[7]),
     .read_en       (level_read_en[7]),
