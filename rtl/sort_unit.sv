@@ -226,28 +226,34 @@ module sort_unit (
   logic [7:0]  decode_low;      // decode_slot[2:0], one-hot
   logic [15:0] arrive_key;
   logic [6:0]  arrive_errors;
+  logic        decode_clk;
 
-  always_ff @(posedge clk) begin
-    if (arrive_start) begin
-      decode_span <= record_span;
-      decode_mask <= record_mask;
-      decode_placeholder <= record_placeholder;
-      decode_chunk_end <= record_chunk_end && record_ends;
-      decode_tile_end <= record_tile_end && record_ends;
-      decode_mark_tile <= record_tile_end && (record_store || chunk_open);
-      decode_orphan <= record_tile_end && record_ends && !record_store && !chunk_open;
-      decode_slot <= alloc_slot;
-      arrive_key <= rec_data[39:24];
-      for (int k = 0; k < 8; k++) begin
-        decode_low[k] <= (alloc_slot[2:0] == 3'(k));
-      end
+  clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (arrive_start),
+    .test_enable (scan_en),
+    .gclk        (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    decode_span <= record_span;
+    decode_mask <= record_mask;
+    decode_placeholder <= record_placeholder;
+    decode_chunk_end <= record_chunk_end && record_ends;
+    decode_tile_end <= record_tile_end && record_ends;
+    decode_mark_tile <= record_tile_end && (record_store || chunk_open);
+    decode_orphan <= record_tile_end && record_ends && !record_store && !chunk_open;
+    decode_slot <= alloc_slot;
+    arrive_key <= rec_data[39:24];
+    for (int k = 0; k < 8; k++) begin
+      decode_low[k] <= (alloc_slot[2:0] == 3'(k));
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       decode_store <= 1'b0;
-    end else if (arrive_start) begin
+    end else begin
       decode_store <= record_store;
     end
   end
@@ -365,6 +371,7 @@ module sort_unit (
   logic [GROUPS-1:0] free_group;
   logic [7:0]        free_low;
   logic [6:0]        free_slot;
+  logic              select_clk;      // group, low and position selects
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -373,7 +380,7 @@ module sort_unit (
   end
 
   // Group selects
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_group <= '0;
       member_group <= '0;
@@ -390,7 +397,7 @@ module sort_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     for (int k = 0; k < 8; k++) begin
       free_low[k] <= (free_slot[2:0] == 3'(k));
     end
@@ -417,11 +424,13 @@ module sort_unit (
   // group of sixteen slots has registered copies of the nibble select and of
   // the arriving nibble, cleared when the group holds no member. The clear
   // keeps synthesis from merging the copies. A cleared select compares zero
-  // with zero, so key_above holds without an enable.
+  // with zero, so key_above holds while its group's select is zero, and the
+  // group's clock runs only for a compare and for the cycle that clears it.
 
   logic [3:0] select_next;
   logic [3:0] nibble_next;
   logic       first_next;
+  logic       compare_request;
   logic [3:0] compare_select [COMPARE_GROUPS];
   logic [3:0] compare_nibble [COMPARE_GROUPS];
   logic       compare_first [COMPARE_GROUPS];
@@ -441,22 +450,47 @@ module sort_unit (
     end
   end
 
+  assign compare_request = (select_next != 4'd0);
+
   for (genvar c = 0; c < COMPARE_GROUPS; c++) begin : g_compare
-    logic active;
+    logic        active;
+    logic        compare_enable;
+    logic        compare_clk;
+    logic [3:0]  select_copy;
+    logic [3:0]  nibble_copy;
+    logic        first_copy;
+    logic [15:0] above_part;
 
     assign active = member_any[2*c] || member_any[2*c+1];
+    assign compare_enable = (active && compare_request) || (select_copy != 4'd0);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_compare_gate (
+      .clk         (clk),
+      .enable      (compare_enable),
+      .test_enable (scan_en),
+      .gclk        (compare_clk)
+    );
+
+    always_ff @(posedge compare_clk or negedge rst_n) begin
       if (!rst_n) begin
-        compare_select[c] <= '0;
-        compare_nibble[c] <= '0;
-        compare_first[c] <= 1'b0;
+        select_copy <= '0;
+        nibble_copy <= '0;
+        first_copy <= 1'b0;
       end else begin
-        compare_select[c] <= active ? select_next : 4'd0;
-        compare_nibble[c] <= active ? nibble_next : 4'd0;
-        compare_first[c] <= active && first_next;
+        select_copy <= active ? select_next : 4'd0;
+        nibble_copy <= active ? nibble_next : 4'd0;
+        first_copy <= active && first_next;
       end
     end
+
+    always_ff @(posedge compare_clk) begin
+      above_part <= above_next[16*c +: 16];
+    end
+
+    assign compare_select[c] = select_copy;
+    assign compare_nibble[c] = nibble_copy;
+    assign compare_first[c] = first_copy;
+    assign key_above[16*c +: 16] = above_part;
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -484,10 +518,6 @@ module sort_unit (
 
     assign above_next[s] = (slot_nibble > compare_nibble[C]) ||
                            ((slot_nibble == compare_nibble[C]) && key_above[s] && !compare_first[C]);
-  end
-
-  always_ff @(posedge clk) begin
-    key_above <= above_next;
   end
 
   assign counted = member & ~key_above;
@@ -546,11 +576,20 @@ module sort_unit (
 
   // Count steps 0 to 3 take quarters 0 to 3 into rank_part, and steps 1 to 4
   // accumulate it.
-  always_ff @(posedge clk) begin
+  logic rank_clk;
+
+  clock_gate u_rank_gate (
+    .clk         (clk),
+    .enable      ((arrive_state == ARRIVE_COMPARE) || (arrive_state == ARRIVE_COUNT)),
+    .test_enable (scan_en),
+    .gclk        (rank_clk)
+  );
+
+  always_ff @(posedge rank_clk) begin
     if (arrive_state == ARRIVE_COMPARE) begin
       rank_count <= '0;
       rank_part <= '0;
-    end else if (arrive_state == ARRIVE_COUNT) begin
+    end else begin
       rank_part <= quarter_sum;
       rank_count <= rank_count + {2'd0, rank_part};
     end
@@ -596,7 +635,7 @@ module sort_unit (
                          ((arrive_state == ARRIVE_INSERT) ||
                           (arrive_state == ARRIVE_WORD0 && !decode_store));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       insert_above_reg <= '0;
       insert_at <= '0;
@@ -612,7 +651,7 @@ module sort_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     for (int k = 1; k < 8; k++) begin
       low_above_reg[k] <= (3'(k) >= position[2:0]);
     end
@@ -640,7 +679,7 @@ module sort_unit (
 
   assign order_slot[SLOTS] = '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_group <= '0;
     end else begin
@@ -694,8 +733,26 @@ module sort_unit (
     assign order_slot[i] = entry_slot;
   end
 
-  always_ff @(posedge clk) begin
-    order_tile <= tile_next;
+  // Tile-end bits
+  for (genvar g = 0; g < GROUPS; g++) begin : g_tile
+    logic       tile_enable;
+    logic       tile_clk;
+    logic [7:0] tile_part;
+
+    assign tile_enable = shift_group[g] || insert_above[g] || insert_at[g] || mark_at[g];
+
+    clock_gate u_tile_gate (
+      .clk         (clk),
+      .enable      (tile_enable),
+      .test_enable (scan_en),
+      .gclk        (tile_clk)
+    );
+
+    always_ff @(posedge tile_clk) begin
+      tile_part <= tile_next[8*g +: 8];
+    end
+
+    assign order_tile[8*g +: 8] = tile_part;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -775,19 +832,37 @@ module sort_unit (
   logic [SLOTS-1:0] member_keep;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_state
+    logic       slot_enable;
+    logic       slot_clk;
+    logic [7:0] resident_part;
+    logic [7:0] member_part;
+
     assign slot_freed[8*g +: 8] = {8{free_group[g]}} & free_low;
     assign member_set[8*g +: 8] = {8{member_group[g]}} & decode_low;
     assign member_keep[8*g +: 8] = {8{!member_clear[g]}};
-  end
+    assign slot_enable = load_group[g] || free_group[g] || member_group[g] || member_clear[g] ||
+                         pipe_clear;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      resident <= '0;
-      member <= '0;
-    end else begin
-      resident <= pipe_clear ? '0 : (resident | key_load) & ~slot_freed;
-      member <= (member | member_set) & member_keep;
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_enable),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        resident_part <= '0;
+        member_part <= '0;
+      end else begin
+        resident_part <= pipe_clear ? '0 :
+                         (resident_part | key_load[8*g +: 8]) & ~slot_freed[8*g +: 8];
+        member_part <= (member_part | member_set[8*g +: 8]) & member_keep[8*g +: 8];
+      end
     end
+
+    assign resident[8*g +: 8] = resident_part;
+    assign member[8*g +: 8] = member_part;
   end
 
   // READ PIPELINE
@@ -841,6 +916,31 @@ module sort_unit (
   assign slot_free = send_word1;
   assign free_slot = send_from_second ? fetch1_slot : fetch0_slot;
 
+  // Select clock
+  // The group selects are zero outside arrivals, pops, frees and clears, so
+  // their clock runs for those and one cycle more, which returns them to zero.
+  // The low selects are read only with a group select that loaded with them.
+  logic select_request;
+  logic select_live;
+
+  assign select_request = arrive_start || (arrive_state != ARRIVE_IDLE) || order_pop ||
+                          slot_free || pipe_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_live <= 1'b0;
+    end else begin
+      select_live <= select_request;
+    end
+  end
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_request || select_live),
+    .test_enable (scan_en),
+    .gclk        (select_clk)
+  );
+
   assign word0_arrives = read_stage2 && !read_stage2_word;
   assign word1_arrives = read_stage2 && read_stage2_word;
   assign word1_present = fetch0_word1_in || word1_arrives;
@@ -880,10 +980,19 @@ module sort_unit (
   end
 
   // Word 1 goes first, so word 0 can carry the marker type of a placeholder
-  always_ff @(posedge clk) begin
+  logic wdata_clk;
+
+  clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      ((arrive_state == ARRIVE_DECODE) || (arrive_state == ARRIVE_WORD0)),
+    .test_enable (scan_en),
+    .gclk        (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
     if (arrive_state == ARRIVE_DECODE) begin
       bin_wdata <= rec_data[127:64];
-    end else if (arrive_state == ARRIVE_WORD0) begin
+    end else begin
       bin_wdata <= {rec_data[63:2], decode_placeholder ? TYPE_MARKER : rec_data[1:0]};
     end
   end
@@ -952,29 +1061,41 @@ module sort_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic fetch_clk;
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (land || order_pop),
+    .test_enable (scan_en),
+    .gclk        (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
     if (land) begin
       fetch0_slot <= order_pop ? order_slot[0] : fetch1_slot;
       fetch0_tile <= order_pop ? order_tile[0] : fetch1_tile;
+    end else if (!fetch0_valid) begin
+      fetch0_slot <= order_slot[0];
+      fetch0_tile <= order_tile[0];
     end else begin
-      if (order_pop && !fetch0_valid) begin
-        fetch0_slot <= order_slot[0];
-        fetch0_tile <= order_tile[0];
-      end
-      if (order_pop && fetch0_valid) begin
-        fetch1_slot <= order_slot[0];
-        fetch1_tile <= order_tile[0];
-      end
+      fetch1_slot <= order_slot[0];
+      fetch1_tile <= order_tile[0];
     end
   end
 
   // Word 0 stage: record bits [63:32], [25:4] and [1:0]
   logic [55:0] stage_word0;
+  logic        word0_clk;
 
-  always_ff @(posedge clk) begin
-    if (word0_arrives) begin
-      stage_word0 <= {bin_rdata[63:32], bin_rdata[25:4], bin_rdata[1:0]};
-    end
+  clock_gate u_word0_gate (
+    .clk         (clk),
+    .enable      (word0_arrives),
+    .test_enable (scan_en),
+    .gclk        (word0_clk)
+  );
+
+  always_ff @(posedge word0_clk) begin
+    stage_word0 <= {bin_rdata[63:32], bin_rdata[25:4], bin_rdata[1:0]};
   end
 
   // LANDING AND GROUPS
@@ -1044,11 +1165,18 @@ module sort_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (land_span && opening) begin
-      group_soft <= stage_soft_flag;
-      group_clip <= stage_clip;
-    end
+  logic group_clk;
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (land_span && opening),
+    .test_enable (scan_en),
+    .gclk        (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    group_soft <= stage_soft_flag;
+    group_clip <= stage_clip;
   end
 
   // OUTPUT REGISTER
@@ -1107,20 +1235,28 @@ module sort_unit (
     end
   end
 
-  // The data fields load on every cycle the register is empty, so the land
-  // decision drives only the flags and the clip select.
-  always_ff @(posedge clk) begin
-    if (!out_valid) begin
-      out_word0 <= stage_word0[55:5];
-      out_word1[23:0] <= bin_rdata[23:0];
-      out_word1[63:44] <= bin_rdata[63:44];
-      if (post_resolve || (land_span && group_open && !opening)) begin
-        out_word1[43:24] <= group_clip;
-      end else if (land_mask || opening) begin
-        out_word1[43:24] <= bin_rdata[43:24];
-      end else begin
-        out_word1[43:24] <= FULL_TILE;
-      end
+  // The data fields load on every cycle the register is empty while a record
+  // or a post waits, so the land decision drives only the flags and the clip
+  // select. The fields are read only while out_valid is set.
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_free && (fetch0_valid || post_pending)),
+    .test_enable (scan_en),
+    .gclk        (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_word0 <= stage_word0[55:5];
+    out_word1[23:0] <= bin_rdata[23:0];
+    out_word1[63:44] <= bin_rdata[63:44];
+    if (post_resolve || (land_span && group_open && !opening)) begin
+      out_word1[43:24] <= group_clip;
+    end else if (land_mask || opening) begin
+      out_word1[43:24] <= bin_rdata[43:24];
+    end else begin
+      out_word1[43:24] <= FULL_TILE;
     end
   end
 
@@ -1179,15 +1315,22 @@ module sort_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (copy_step) begin
-      mask_waddr <= copy_address[7:0];
-      case (copy_index)
-        2'd0: mask_wdata <= out_word0[55:24];
-        2'd1: mask_wdata <= out_word1[31:0];
-        default: mask_wdata <= out_word1[63:32];
-      endcase
-    end
+  logic copy_clk;
+
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_step),
+    .test_enable (scan_en),
+    .gclk        (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    mask_waddr <= copy_address[7:0];
+    case (copy_index)
+      2'd0: mask_wdata <= out_word0[55:24];
+      2'd1: mask_wdata <= out_word1[31:0];
+      default: mask_wdata <= out_word1[63:32];
+    endcase
   end
 
   // ERRORS

@@ -336,6 +336,179 @@ module tb_sort_unit;
     end
   end
 
+  // GATE CHECKS
+  // At an edge where a clock gate is closed, every register behind it must
+  // already hold the value that its next-state logic gives. Registers whose
+  // value is read only after a select or a valid loads with them are checked
+  // at those loads.
+
+  int gate_misses = 0;
+
+  task automatic gate_miss(input string gate);
+    gate_misses++;
+    errors++;
+    if (gate_misses <= 20) begin
+      $display("ERROR %0d: %s closed on a load", cycle, gate);
+    end
+  endtask
+
+  logic [15:0] load_group_next;
+  logic [15:0] member_group_next;
+  logic [15:0] member_clear_next;
+  logic [15:0] free_group_next;
+  logic [15:0] insert_at_next;
+  logic [15:0] mark_at_next;
+  logic [15:0] shift_group_next;
+  logic [15:2] insert_above_next;
+  logic [7:0]  free_low_next;
+  logic [7:0]  low_at_next;
+  logic [7:1]  low_above_next;
+  logic        placing;
+
+  always_comb begin
+    placing = (dut.arrive_state == dut.ARRIVE_PLACE) && !dut.pipe_clear;
+    for (int g = 0; g < 16; g++) begin
+      load_group_next[g] = dut.arrive_start && dut.record_store && (dut.alloc_slot[6:3] == 4'(g));
+      member_group_next[g] = placing && dut.decode_span && !dut.decode_placeholder &&
+                             (dut.decode_slot[6:3] == 4'(g));
+      member_clear_next[g] = (dut.chunk_close || dut.pipe_clear) &&
+                             (dut.member_any[g] || dut.member_group[g]);
+      free_group_next[g] = dut.slot_free && !dut.pipe_clear && (dut.free_slot[6:3] == 4'(g));
+      insert_at_next[g] = placing && (dut.position[6:3] == 4'(g));
+      mark_at_next[g] = dut.position_mark && !dut.pipe_clear && (dut.position[6:3] == 4'(g));
+      shift_group_next[g] = dut.order_pop && (dut.entry_count > 8'(8 * g));
+    end
+    for (int g = 2; g < 16; g++) begin
+      insert_above_next[g] = placing && (4'(g) > dut.position[6:3]);
+    end
+    for (int k = 0; k < 8; k++) begin
+      free_low_next[k] = (dut.free_slot[2:0] == 3'(k));
+      low_at_next[k] = (dut.position[2:0] == 3'(k));
+    end
+    for (int k = 1; k < 8; k++) begin
+      low_above_next[k] = (3'(k) >= dut.position[2:0]);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (!dut.u_decode_gate.enable && dut.arrive_start &&
+          ({dut.decode_span, dut.decode_mask, dut.decode_placeholder, dut.decode_chunk_end,
+            dut.decode_tile_end, dut.decode_mark_tile, dut.decode_orphan, dut.decode_slot,
+            dut.arrive_key, dut.decode_low, dut.decode_store} !=
+           {dut.record_span, dut.record_mask, dut.record_placeholder,
+            dut.record_chunk_end && dut.record_ends, dut.record_tile_end && dut.record_ends,
+            dut.record_tile_end && (dut.record_store || dut.chunk_open),
+            dut.record_tile_end && dut.record_ends && !dut.record_store && !dut.chunk_open,
+            dut.alloc_slot, rec_data[39:24], 8'd1 << dut.alloc_slot[2:0], dut.record_store})) begin
+        gate_miss("u_decode_gate");
+      end
+
+      if (!dut.u_select_gate.enable &&
+          (({dut.load_group, dut.member_group, dut.member_clear, dut.free_group, dut.insert_at,
+             dut.mark_at, dut.shift_group, dut.insert_above_reg} !=
+            {load_group_next, member_group_next, member_clear_next, free_group_next,
+             insert_at_next, mark_at_next, shift_group_next, insert_above_next}) ||
+           (dut.slot_free && (dut.free_low != free_low_next)) ||
+           ((placing || dut.position_mark) &&
+            ({dut.low_at, dut.low_above_reg} != {low_at_next, low_above_next})))) begin
+        gate_miss("u_select_gate");
+      end
+
+      if (!dut.u_rank_gate.enable &&
+          (((dut.arrive_state == dut.ARRIVE_COMPARE) && ({dut.rank_count, dut.rank_part} != '0)) ||
+           ((dut.arrive_state == dut.ARRIVE_COUNT) &&
+            ({dut.rank_count, dut.rank_part} !=
+             {dut.rank_count + {2'd0, dut.rank_part}, dut.quarter_sum})))) begin
+        gate_miss("u_rank_gate");
+      end
+
+      if (!dut.u_wdata_gate.enable &&
+          (((dut.arrive_state == dut.ARRIVE_DECODE) && (bin_wdata != rec_data[127:64])) ||
+           ((dut.arrive_state == dut.ARRIVE_WORD0) &&
+            (bin_wdata != {rec_data[63:2], dut.decode_placeholder ? dut.TYPE_MARKER : rec_data[1:0]})))) begin
+        gate_miss("u_wdata_gate");
+      end
+
+      if (!dut.u_fetch_gate.enable &&
+          ((dut.land && ({dut.fetch0_slot, dut.fetch0_tile} !=
+                         (dut.order_pop ? {dut.order_slot[0], dut.order_tile[0]} :
+                                          {dut.fetch1_slot, dut.fetch1_tile}))) ||
+           (!dut.land && dut.order_pop && !dut.fetch0_valid &&
+            ({dut.fetch0_slot, dut.fetch0_tile} != {dut.order_slot[0], dut.order_tile[0]})) ||
+           (!dut.land && dut.order_pop && dut.fetch0_valid &&
+            ({dut.fetch1_slot, dut.fetch1_tile} != {dut.order_slot[0], dut.order_tile[0]})))) begin
+        gate_miss("u_fetch_gate");
+      end
+
+      if (!dut.u_word0_gate.enable && dut.word0_arrives &&
+          (dut.stage_word0 != {bin_rdata[63:32], bin_rdata[25:4], bin_rdata[1:0]})) begin
+        gate_miss("u_word0_gate");
+      end
+
+      if (!dut.u_group_gate.enable && dut.land_span && dut.opening &&
+          ({dut.group_soft, dut.group_clip} != {dut.stage_soft_flag, dut.stage_clip})) begin
+        gate_miss("u_group_gate");
+      end
+
+      // The output words are read only while out_valid is set, so the loads
+      // that count are those that set it.
+      if (!dut.u_out_gate.enable && (dut.land || dut.post_resolve || dut.post_tile_end) &&
+          ({dut.out_word0, dut.out_word1} !=
+           {dut.stage_word0[55:5], bin_rdata[63:44],
+            (dut.post_resolve || (dut.land_span && dut.group_open && !dut.opening)) ? dut.group_clip :
+            (dut.land_mask || dut.opening) ? bin_rdata[43:24] : dut.FULL_TILE,
+            bin_rdata[23:0]})) begin
+        gate_miss("u_out_gate");
+      end
+
+      if (!dut.u_copy_gate.enable && dut.copy_step &&
+          ({mask_waddr, mask_wdata} !=
+           {dut.copy_address[7:0], (dut.copy_index == 2'd0) ? dut.out_word0[55:24] :
+                                   (dut.copy_index == 2'd1) ? dut.out_word1[31:0] :
+                                                              dut.out_word1[63:32]})) begin
+        gate_miss("u_copy_gate");
+      end
+    end
+  end
+
+  logic [7:0]  compare_open;
+  logic [15:0] slot_open;
+  logic [15:0] tile_open;
+
+  for (genvar c = 0; c < 8; c++) begin : g_compare_check
+    assign compare_open[c] = dut.g_compare[c].compare_enable;
+
+    always @(posedge clk) begin
+      if (rst_n && !dut.g_compare[c].compare_enable &&
+          (({dut.compare_select[c], dut.compare_nibble[c], dut.compare_first[c]} !=
+            (dut.g_compare[c].active ? {dut.select_next, dut.nibble_next, dut.first_next} : 9'd0)) ||
+           (dut.key_above[16*c +: 16] != dut.above_next[16*c +: 16]))) begin
+        gate_miss($sformatf("g_compare[%0d].u_compare_gate", c));
+      end
+    end
+  end
+
+  for (genvar g = 0; g < 16; g++) begin : g_group_check
+    assign slot_open[g] = dut.g_state[g].slot_enable;
+    assign tile_open[g] = dut.g_tile[g].tile_enable;
+
+    always @(posedge clk) begin
+      if (rst_n && !dut.g_state[g].slot_enable &&
+          ((dut.resident[8*g +: 8] !=
+            (dut.pipe_clear ? 8'd0 : (dut.resident[8*g +: 8] | dut.key_load[8*g +: 8]) &
+                                     ~dut.slot_freed[8*g +: 8])) ||
+           (dut.member[8*g +: 8] !=
+            ((dut.member[8*g +: 8] | dut.member_set[8*g +: 8]) & dut.member_keep[8*g +: 8])))) begin
+        gate_miss($sformatf("g_state[%0d].u_slot_gate", g));
+      end
+      if (rst_n && !dut.g_tile[g].tile_enable &&
+          (dut.order_tile[8*g +: 8] != dut.tile_next[8*g +: 8])) begin
+        gate_miss($sformatf("g_tile[%0d].u_tile_gate", g));
+      end
+    end
+  end
+
   // CONTROLLER MODEL
 
   int credits = 0;
@@ -371,10 +544,14 @@ module tb_sort_unit;
       while (credits == 0) @(posedge clk);
       credits--;
     end
+    // Inputs change on the falling edge, because Verilator makes these
+    // assignments blocking and the clock gates latch their enables while the
+    // clock is low.
+    @(negedge clk);
     rec_data <= r;
     rec_valid <= 1'b1;
-    @(posedge clk);
-    while (!rec_ready) @(posedge clk);
+    @(negedge clk);
+    while (!rec_ready) @(negedge clk);
     rec_valid <= 1'b0;
     chunk_record[chunk_size] = r;
     chunk_bad[chunk_size] = bad;
@@ -465,6 +642,15 @@ module tb_sort_unit;
 
   int phase_errors = 0;
 
+  function automatic int gates_open();
+    int open_count;
+    open_count = dut.u_decode_gate.enable + dut.u_select_gate.enable + dut.u_rank_gate.enable +
+                 dut.u_wdata_gate.enable + dut.u_fetch_gate.enable + dut.u_word0_gate.enable +
+                 dut.u_group_gate.enable + dut.u_out_gate.enable + dut.u_copy_gate.enable;
+    open_count += $countones(compare_open) + $countones(slot_open) + $countones(tile_open);
+    return open_count;
+  endfunction
+
   task automatic check_phase(input string name);
     wait_idle();
     if (taken_count != expect_count) begin
@@ -484,6 +670,10 @@ module tb_sort_unit;
     end
     if (credits != 128) begin
       $display("ERROR: %s: controller holds %0d credits when idle, expected 128", name, credits);
+      errors++;
+    end
+    if (gates_open() != 0) begin
+      $display("ERROR: %s: %0d clock gates open when idle", name, gates_open());
       errors++;
     end
     $display("%s %s (items %0d, mask writes %0d, cycle %0d)", (errors == phase_errors) ? "PASS" : "FAIL",
@@ -668,8 +858,9 @@ module tb_sort_unit;
       send(random_span(16'd9, 1'b0, 1'b0), 1'b0, 1'b1);
     end
     repeat (10) @(posedge clk);
+    @(negedge clk);
     pipe_clear <= 1'b1;
-    repeat (12) @(posedge clk);
+    repeat (12) @(negedge clk);
     pipe_clear <= 1'b0;
     ready_percent = 100;
     reference_clear();
@@ -680,6 +871,32 @@ module tb_sort_unit;
     repeat (450) @(posedge clk);
     if (credit_pulses - pulses_before != 128) begin
       $display("ERROR: %0d credits after the soft_mask reset, expected 128", credit_pulses - pulses_before);
+      errors++;
+    end
+    for (int s = 0; s < 12; s++) begin
+      send(random_span(16'd9, s == 11, s == 11), 1'b0, 1'b1);
+    end
+  endtask
+
+  // A one-cycle soft reset while a chunk is still open
+  task automatic run_short_clear();
+    int pulses_before;
+    ready_percent = 0;
+    for (int s = 0; s < 10; s++) begin
+      send(random_span(16'd9, 1'b0, 1'b0), 1'b0, 1'b1);
+    end
+    repeat (10) @(posedge clk);
+    @(negedge clk);
+    pipe_clear <= 1'b1;
+    @(negedge clk);
+    pipe_clear <= 1'b0;
+    ready_percent = 100;
+    reference_clear();
+    credits = 0;
+    pulses_before = credit_pulses;
+    repeat (450) @(posedge clk);
+    if (credit_pulses - pulses_before != 128) begin
+      $display("ERROR: %0d credits after the one-cycle reset, expected 128", credit_pulses - pulses_before);
       errors++;
     end
     for (int s = 0; s < 12; s++) begin
@@ -723,6 +940,8 @@ module tb_sort_unit;
     check_phase("blank tile then soft-masked tile");
     run_soft_reset();
     check_phase("soft reset with 40 spans resident");
+    run_short_clear();
+    check_phase("one-cycle soft reset in an open chunk");
 
     $display("%s tb_sort_unit: %0d errors", (errors == 0) ? "PASS" : "FAIL", errors);
     $finish;
