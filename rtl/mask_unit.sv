@@ -95,17 +95,21 @@ module mask_unit #(
   endfunction
 
   logic advance;
+  logic stage_busy;
   logic stage_clk;
 
   // STAGE CLOCK
 
   // Every stage after the span register moves together, so one gate holds
   // them all while the blender stalls instead of a hold mux on each flop.
+  // The stages also hold while no beat is in the span register or in any
+  // stage, since only valid beats are read downstream. advance alone is high
+  // whenever the pipe is empty, so it cannot close the gate at idle.
   assign advance = !px_valid || px_ready;
 
   clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (advance || pipe_clear),
+    .enable      ((advance && stage_busy) || pipe_clear),
     .test_enable (test_enable),
     .gclk        (stage_clk)
   );
@@ -165,6 +169,7 @@ module mask_unit #(
   colour_t    issue_colour;
   logic       issue_last;
   logic       issue_step;
+  logic       span_clk;
 
   assign issue_last = !issue_valid || (issue_kind != KIND_PAINT) || issue_empty ||
                       (issue_xbase == (issue_last_x & ~LANE_MASK));
@@ -185,8 +190,17 @@ module mask_unit #(
   end
 
   // Resolve items carry their rectangle in the colour fields with a factor of
-  // 255, which the scaling passes through unchanged.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // 255, which the scaling passes through unchanged. Only the beat position
+  // moves while a span steps, so it stays on the free clock and the rest of
+  // the span register loads only with a new span.
+  clock_gate u_span_gate (
+    .clk         (clk),
+    .enable      (fill_span),
+    .test_enable (test_enable),
+    .gclk        (span_clk)
+  );
+
+  always_ff @(posedge span_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_soft <= 1'b0;
       issue_empty <= 1'b0;
@@ -198,9 +212,8 @@ module mask_unit #(
       issue_group <= 1'b0;
       issue_mode <= 2'd0;
       issue_row <= 5'd0;
-      issue_xbase <= 5'd0;
       issue_colour <= '0;
-    end else if (fill_span) begin
+    end else begin
       issue_soft <= span_masked;
       issue_empty <= !span_visible;
       issue_first_x <= first_x;
@@ -211,12 +224,19 @@ module mask_unit #(
       issue_group <= span_group;
       issue_mode <= span_mode;
       issue_row <= span_row;
-      issue_xbase <= first_x & ~LANE_MASK;
       issue_colour.c <= span_is_paint ? span_c : {3'd0, span_clip_x0};
       issue_colour.m <= span_is_paint ? span_m : {3'd0, span_clip_y0};
       issue_colour.y <= span_is_paint ? span_y : {3'd0, span_clip_x1};
       issue_colour.k <= span_is_paint ? span_k : {3'd0, span_clip_y1};
       issue_colour.a <= span_a;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_xbase <= 5'd0;
+    end else if (fill_span) begin
+      issue_xbase <= first_x & ~LANE_MASK;
     end else if (issue_step) begin
       issue_xbase <= issue_xbase + 5'(LANES);
     end
@@ -239,6 +259,8 @@ module mask_unit #(
   logic [4:0] beat_row;
   logic [4:0] beat_xbase;
   logic       copy_write;
+  logic       request_clk;
+  logic       write_clk;
 
   always_comb begin
     beat_row = fill_span ? span_row : issue_row;
@@ -252,18 +274,42 @@ module mask_unit #(
       mask_mem_en <= 1'b0;
       mask_write_en <= 1'b0;
       mask_read_en <= 1'b0;
-      mask_addr <= 8'd0;
-      mask_sram_wdata <= 32'd0;
     end else begin
       mask_mem_en <= copy_write || beat_read;
       mask_write_en <= copy_write;
       mask_read_en <= beat_read && !copy_write;
-      if (copy_write) begin
-        mask_addr <= mask_waddr;
-        mask_sram_wdata <= mask_wdata;
-      end else if (beat_read) begin
-        mask_addr <= {beat_row, beat_xbase[4:2]};
-      end
+    end
+  end
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (copy_write || beat_read),
+    .test_enable (test_enable),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_addr <= 8'd0;
+    end else if (copy_write) begin
+      mask_addr <= mask_waddr;
+    end else begin
+      mask_addr <= {beat_row, beat_xbase[4:2]};
+    end
+  end
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (copy_write),
+    .test_enable (test_enable),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_sram_wdata <= 32'd0;
+    end else begin
+      mask_sram_wdata <= mask_wdata;
     end
   end
 
@@ -312,6 +358,7 @@ module mask_unit #(
   logic [2:0]         held_count;
   logic [2:0]         held_write_index;
   logic               held_pop;
+  logic               held_clk;
 
   assign held_write_index = held_pop ? (held_count - 3'd1) : held_count;
 
@@ -325,7 +372,14 @@ module mask_unit #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (returned_fresh || held_pop),
+    .test_enable (test_enable),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int entry = 0; entry < HELD_DEPTH; entry++) begin
         held_bytes[entry] <= '0;
@@ -518,6 +572,11 @@ module mask_unit #(
   assign px_clip_y0 = px_m[4:0];
   assign px_clip_x1 = px_y[4:0];
   assign px_clip_y1 = px_k[4:0];
+
+  // STAGE ACTIVITY
+
+  assign stage_busy = issue_valid || wait_valid[0] || wait_valid[1] || wait_valid[2] ||
+                      cover_valid || factor_valid || scale_valid || px_valid;
 
   // CHECKS
 

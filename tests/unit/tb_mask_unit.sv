@@ -261,6 +261,109 @@ module tb_mask_unit;
     end
   end
 
+  // GATE CHECKS
+  // At an edge where a clock gate is closed, every register behind it must
+  // already hold the value that its next-state logic gives. The stages are
+  // checked on the edges where they moved before, that is with advance or a
+  // clear, and their data only where a valid beat moves in.
+
+  int gate_misses = 0;
+
+  task automatic gate_miss(input string gate);
+    gate_misses++;
+    errors++;
+    if (gate_misses <= 20) begin
+      $display("BENCH FAIL at %0t: %s closed on a load", $time, gate);
+    end
+  endtask
+
+  logic clear_now;
+  logic stage_moves;
+
+  always_comb begin
+    clear_now = u_dut.pipe_clear;
+    stage_moves = (u_dut.wait_valid[0] != (u_dut.issue_valid && !clear_now)) ||
+                  (u_dut.wait_valid[1] != (u_dut.wait_valid[0] && !clear_now)) ||
+                  (u_dut.wait_valid[2] != (u_dut.wait_valid[1] && !clear_now)) ||
+                  (u_dut.cover_valid != (u_dut.wait_valid[2] && !clear_now)) ||
+                  (u_dut.factor_valid != (u_dut.cover_valid && !clear_now)) ||
+                  (u_dut.scale_valid != (u_dut.factor_valid && !clear_now)) ||
+                  (px_valid != (u_dut.scale_valid && !clear_now));
+    if (u_dut.issue_valid && ({u_dut.wait_place[0], u_dut.wait_colour[0], u_dut.wait_cov[0]} !=
+                              {u_dut.issue_place, u_dut.issue_colour, u_dut.issue_cov})) begin
+      stage_moves = 1'b1;
+    end
+    for (int stage = 1; stage < 3; stage++) begin
+      if (u_dut.wait_valid[stage-1] &&
+          ({u_dut.wait_place[stage], u_dut.wait_colour[stage], u_dut.wait_cov[stage]} !=
+           {u_dut.wait_place[stage-1], u_dut.wait_colour[stage-1], u_dut.wait_cov[stage-1]})) begin
+        stage_moves = 1'b1;
+      end
+    end
+    if (u_dut.wait_valid[2] && ({u_dut.cover_place, u_dut.cover_colour} !=
+                                {u_dut.wait_place[2], u_dut.wait_colour[2]})) begin
+      stage_moves = 1'b1;
+    end
+    if (u_dut.cover_valid && ({u_dut.factor_place, u_dut.factor_colour} !=
+                              {u_dut.cover_place, u_dut.cover_colour})) begin
+      stage_moves = 1'b1;
+    end
+    if (u_dut.factor_valid && (u_dut.scale_place != u_dut.factor_place)) begin
+      stage_moves = 1'b1;
+    end
+    if (u_dut.scale_valid && ({px_kind, px_open, px_group, px_mode, px_row, px_xbase, px_lane_valid} !=
+                              u_dut.scale_place)) begin
+      stage_moves = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (!u_dut.u_stage_gate.enable && (u_dut.advance || clear_now) && stage_moves) begin
+        gate_miss("u_stage_gate");
+      end
+
+      if (!u_dut.u_span_gate.enable && u_dut.fill_span &&
+          ({u_dut.issue_soft, u_dut.issue_empty, u_dut.issue_first_x, u_dut.issue_last_x,
+            u_dut.issue_cov, u_dut.issue_kind, u_dut.issue_open, u_dut.issue_group,
+            u_dut.issue_mode, u_dut.issue_row, u_dut.issue_colour} !=
+           {u_dut.span_masked, !u_dut.span_visible, u_dut.first_x, u_dut.last_x,
+            u_dut.span_is_paint ? span_cov : 8'hff, span_kind, span_open, span_group,
+            span_mode, span_row,
+            u_dut.span_is_paint ? {span_c, span_m, span_y, span_k} :
+                                  {3'd0, span_clip_x0, 3'd0, span_clip_y0, 3'd0, span_clip_x1,
+                                   3'd0, span_clip_y1},
+            span_a})) begin
+        gate_miss("u_span_gate");
+      end
+
+      if (!u_dut.u_request_gate.enable &&
+          ((u_dut.copy_write && (mask_addr != mask_waddr)) ||
+           (!u_dut.copy_write && u_dut.beat_read &&
+            (mask_addr != {u_dut.beat_row, u_dut.beat_xbase[4:2]})))) begin
+        gate_miss("u_request_gate");
+      end
+
+      if (!u_dut.u_write_gate.enable && u_dut.copy_write && (mask_sram_wdata != mask_wdata)) begin
+        gate_miss("u_write_gate");
+      end
+
+      if (!u_dut.u_held_gate.enable) begin
+        for (int entry = 0; entry < 4; entry++) begin
+          if (u_dut.returned_fresh && (u_dut.held_write_index == 3'(entry))) begin
+            if (u_dut.held_bytes[entry] != u_dut.returned_bytes) begin
+              gate_miss("u_held_gate");
+            end
+          end else if (u_dut.held_pop && (entry < 3)) begin
+            if (u_dut.held_bytes[entry] != u_dut.held_bytes[entry + 1]) begin
+              gate_miss("u_held_gate");
+            end
+          end
+        end
+      end
+    end
+  end
+
   // READY STALLS
 
   always @(negedge clk) begin
@@ -377,6 +480,11 @@ module tb_mask_unit;
     if (expected.size() != 0) begin
       fail($sformatf("%0d beats never came out", expected.size()));
       expected.delete();
+    end
+    repeat (10) @(negedge clk);
+    if (u_dut.u_stage_gate.enable || u_dut.u_span_gate.enable || u_dut.u_request_gate.enable ||
+        u_dut.u_write_gate.enable || u_dut.u_held_gate.enable) begin
+      fail("clock gate open with the pipe empty");
     end
   endtask
 
