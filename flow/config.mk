@@ -54,8 +54,37 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/connect.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
+# Liberty's fanout limit of 8 binds clock nets too, so a leaf drives at most eight sinks.
 export CTS_CLUSTER_SIZE = 8
+# A trunk stage drives at most 100 um of clock wire (about 15 fF) besides its loads. The port
+# leaves of the route repair take the same span.
 export CTS_BUF_DISTANCE = 100
+# The cells whose loads occur in the tree, and sg13g2_buf_2 for the lightest nets (this tree used
+# none). sg13g2_buf_16, which no clock net here needs, is left out.
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+# A leaf drives eight clock pins of about 3 fF and its cluster's wire, about 40 fF in all, which
+# sg13g2_buf_4 switches in about 60 ps at the typical corner. sg13g2_buf_2 would take about 100 ps,
+# too close to sign-off's 150 ps clock slew limit once routing adds its detours.
+CTS_SINK_BUF = sg13g2_buf_4
+# The tree builder puts the root buffer at the root of every net it builds, so it also drives each
+# clock gate's small subtree (two to four buffers close by). The main root drives one trunk span.
+CTS_ROOT_BUF = sg13g2_buf_4
+# A trunk stage drives one span and two trunk buffers, or up to eight leaves (30 to 70 fF).
+# sg13g2_buf_8 keeps each of the register tree's 17 stages near its unloaded delay, so the
+# insertion delay, and the derated spread that grows with it, stays as in release 1.0.
+CTS_TREE_BUF = sg13g2_buf_8
+# No dummy loads. Behind an sg13g2_buf_4 leaf, a cluster of five sinks and one of eight differ by
+# about 10 ps at the slow corner (1.3 ps/fF), and the loads that would even them out cost about
+# 1 mW of clock power.
+CTS_DUMMY_LOAD = -dont_use_dummy_load
+# CTS_ARGS replaces every setting above in the flow's tree step, so each is repeated here.
+# Inverters are never tree stages, because flow/port_clocks.tcl, flow/useful_skew.tcl and
+# flow/skew_eco.tcl walk the tree through sg13g2_buf_* cells only. They remain only as the local
+# inverters of falling-edge registers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUF) -tree_buf $(CTS_TREE_BUF) \
+  -sink_clustering_buffer $(CTS_SINK_BUF) $(CTS_DUMMY_LOAD)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export FIREBUG_SDC = flow/firebug.sdc

@@ -18,6 +18,9 @@ FAST_LIBS = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PLATFORM_DIR_IHP)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(foreach size,256x64 256x32 256x48,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_fast_1p32V_m55C.lib)
 PLATFORM_DIR_IHP = $(FLOW_HOME)/platforms/ihp-sg13g2
+TYP_LIBS = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PLATFORM_DIR_IHP)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach size,256x64 256x32 256x48,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
 
 .PHONY: synth floorplan place flow-ci flow-early flow-check flow-check-test flow-picture flow-timing
 
@@ -117,6 +120,23 @@ $(FLOW_RESULTS)/4_cts_modes.stamp: $(FLOW_RESULTS)/4_cts.odb flow/mode_hold.tcl
 	  grep -E '^worst slack|RSZ-00(32|46|64)' $(FLOW_WORK)/mode-hold-$(FLOW_VARIANT)-$$mode.log; \
 	done
 	touch $@
+
+# CLOCK TREE REPORT
+# Levels, cells and insertion delay per clock at the slow and fast corners, one corner a session,
+# and the clock power at the typical corner with the data held still.
+TREE_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+TREE_SDC ?= constraints/func.sdc
+TREE_REPORT = $(FLOW_WORK)/clock-tree-$(FLOW_VARIANT)-$(basename $(notdir $(TREE_ODB)))
+TREE_RUN = TREE_ODB=$(TREE_ODB) TREE_SDC=$(TREE_SDC) openroad -no_splash -threads 1 -exit flow/clock_tree_report.tcl
+
+.PHONY: flow-clock-tree
+flow-clock-tree: $(TREE_ODB)
+	@set -e; \
+	TREE_CORNER=slow TREE_LIBS="$(SLOW_LIBS)" $(TREE_RUN) > $(TREE_REPORT)-slow.log 2>&1 || { grep -h 'TREE FAIL\|ERROR' $(TREE_REPORT)-slow.log; exit 1; }; \
+	TREE_CORNER=fast TREE_LIBS="$(FAST_LIBS)" $(TREE_RUN) > $(TREE_REPORT)-fast.log 2>&1 || { grep -h 'TREE FAIL\|ERROR' $(TREE_REPORT)-fast.log; exit 1; }; \
+	TREE_CORNER=typ TREE_LIBS="$(TYP_LIBS)" TREE_POWER=1 $(TREE_RUN) > $(TREE_REPORT)-typ.log 2>&1 || { grep -h 'TREE FAIL\|ERROR' $(TREE_REPORT)-typ.log; exit 1; }; \
+	grep -h -E '^TREE|^worst slack' $(TREE_REPORT)-slow.log $(TREE_REPORT)-fast.log; \
+	grep -h -E '^TREE .*(corner|slew)|^(Clock|Sequential|Macro|Total) ' $(TREE_REPORT)-typ.log
 
 # Routing stops at the detailed route. The fill step follows the repair.
 route: $(FLOW_WORK)/route-$(FLOW_VARIANT).stamp cts

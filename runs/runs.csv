@@ -28,3 +28,4 @@ release-7,flow_release7.rst,sign-off,0.098,,0.025,0,0,1115650,make signoff in a 
 release-9,flow_release9.rst,sign-off,-0.021,,0.051,0,0,1115295,make signoff at 12 threads from release-8 placement (same stage inputs as release-7) with decap top-up at 434ac23 and repair/GRT changes at ba81c15; signoff 27 passed; failed slack (setup -0.021 ns at history_data[22] func and bist slow); open routing (tool row); port skew 1.107 ns
 release-10,flow_release10.rst,sign-off,0.086,,0.051,0,0,1115315,make signoff at 40f507e at 12 threads restarted in the release-9 build folder at the setup skew ECO (history_data[22] one clock stage); signoff OPEN 28 passed; open routing (tool row); port skew 1.136 ns; ECO sign-off OPEN 28 passed (setup +0.086 hold +0.051); ECO netlist sims and handoff pass
 release-11,flow_release11.rst,sign-off,0.086,,0.051,0,0,1115315,clean make signoff of 8cddac2 (flow inputs as at 40f507e) at 12 threads in 4 h 42 min; same 5_route.odb and 6_final.odb md5 as release-10 and same recorded figures; signoff OPEN 28 passed; open routing (tool row); ECO sign-off OPEN 28 passed; ECO netlist sims and handoff pass; own layout checks on the ECO database pass (25fe6d7)
+cts-final,flow_cts_sizing.rst,clock tree,-0.309,,-0.036,,,,release-11 placement through the tree step with the load-sized tree (buf_4 root and leaves, buf_8 trunk, no dummy loads); clock power 13.6 mW against 35.0 mW (typical, data still, placement parasitics); 7 buf_16 in the trees against 2317; hold cells 1171 against 1002; slack from flow-clock-tree (setup slow, hold fast)
