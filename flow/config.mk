@@ -63,8 +63,8 @@ export CTS_BUF_DISTANCE = 100
 # none). sg13g2_buf_16, which no clock net here needs, is left out.
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 # A leaf drives eight clock pins of about 3 fF and its cluster's wire, about 40 fF in all, which
-# sg13g2_buf_4 switches in about 60 ps at the typical corner. sg13g2_buf_2 would take about 100 ps,
-# too close to sign-off's 150 ps clock slew limit once routing adds its detours.
+# sg13g2_buf_4 drives with an edge of about 60 ps at the typical corner. sg13g2_buf_2 would give
+# about 100 ps, too close to sign-off's 150 ps clock slew limit once routing adds its detours.
 CTS_SINK_BUF = sg13g2_buf_4
 # The tree builder puts the root buffer at the root of every net it builds, so it also drives each
 # clock gate's small subtree (two to four buffers close by). The main root drives one trunk span.

@@ -5,34 +5,34 @@ Release 1.0 builds its clock tree from sg13g2_buf_16 alone. flow/config.mk gave 
 no buffer list, so it inferred one and took the strongest cell for the root, the trunk and every
 leaf, although a leaf drives at most eight clock pins of about 3 fF. The release-11 database
 holds 2,257 sg13g2_buf_16 on core_clk, 40 on link_clk and 20 on spi_clk, and 736 dummy loads
-(clkload cells, 58 of them sg13g2_buf_16).
-We now give the tree builder a buffer list and a root, trunk and leaf cell chosen by the load
+(clkload cells, 58 of them sg13g2_buf_16). We now give the tree builder a buffer list and a root, trunk and leaf cell chosen by the load
 each drives, and no dummy loads (flow/config.mk, CLOCK TREE).
 
 Runs
 ----
 
 Every run starts from release-11's placed database (3_place.odb and 3_place.sdc, copied) and
-runs the project's tree stage (NUM_CORES 4 for cts-t0, 3 for the others): the ORFS step ``do-cts`` with ``DESIGN_CONFIG=flow/config.mk``
-(tree, flow/post_cts.tcl with its five offset buffers, repair, decap), then the rule
+runs the project's tree stage (NUM_CORES 4 for cts-t0, 3 for the others): the ORFS step
+``do-cts`` with ``DESIGN_CONFIG=flow/config.mk`` (tree, flow/post_cts.tcl with its five offset
+buffers, repair, decap), then the rule
 ``4_cts_modes.stamp`` of flow/flow.mk (hold repair for the shift and bist modes). The trials set
 ``CTS_ARGS`` on the make command line. Run cts-t0, with release 1.0's settings, gave a
 4_cts.odb with the md5 sum of release-11's (5014a4fd7919f58f1540fd10b8045f3d), so release-11's
 figures below are also those of this setup.
 
-======== ============================================================= ====================
-Run      Change and reason                                             Clock power (typ)
-======== ============================================================= ====================
-cts-t0   release 1.0 settings, to check the setup                      35.0 mW
-cts-t1   list buf_2 to buf_16, root buf_16, trunk buf_8, leaf buf_4    16.8 mW
-cts-t2   root buf_4, because t1 left 1,056 buf_16, nearly all in the   15.0 mW
-         subtrees of the 258 clock gates
-cts-t3   buf_16 out of the list, because t2's last 24 buf_16 were      14.6 mW
-         dummy loads
-cts-t4   no dummy loads, because leaves now sit far below their        13.6 mW
-         rating and the loads only even out about 10 ps
-cts-final flow/config.mk as committed, no command-line settings        13.6 mW
-======== ============================================================= ====================
+========= ============================================================= =================
+Run       Change and reason                                             Clock power (typ)
+========= ============================================================= =================
+cts-t0    release 1.0 settings, to check the setup                      35.0 mW
+cts-t1    list buf_2 to buf_16, root buf_16, trunk buf_8, leaf buf_4    16.8 mW
+cts-t2    root buf_4, because t1 left 1,056 buf_16, nearly all in the   15.0 mW
+          subtrees of the 258 clock gates
+cts-t3    buf_16 out of the list, because t2's last 24 buf_16 were      14.6 mW
+          dummy loads
+cts-t4    no dummy loads, because clusters behind a buf_4 leaf differ   13.6 mW
+          by only about 10 ps
+cts-final flow/config.mk as committed, no command-line settings         13.6 mW
+========= ============================================================= =================
 
 cts-final's 4_cts.odb has the md5 sum of cts-t4's (45086e5969b95b73aadcc99c453cbb70).
 
@@ -54,11 +54,11 @@ walk the tree through sg13g2_buf_* cells only.
 Figures
 -------
 
-The figures come from ``make -f flow/flow.mk flow-clock-tree FLOW_VARIANT=final`` (flow/clock_tree_report.tcl,
-one corner a session, constraints/func.sdc, placement parasitics, all clocks propagated) and
-from the same script on release-11's 4_cts.odb. Hold cell counts and the flow's own slack come
-from the runs' logs (cts-t0 for release 1.0) and a scratch count of the hold cells' loads. Clock power is OpenSTA's Clock group at the
-typical corner with the data held still, so it is an estimate before routing. Latency is the
+The figures come from ``make -f flow/flow.mk flow-clock-tree FLOW_VARIANT=final``
+(flow/clock_tree_report.tcl, one corner a session, constraints/func.sdc, placement parasitics,
+all clocks propagated) and from the same script on release-11's 4_cts.odb. Hold cell counts and
+the flow's own slack come from the runs' logs (cts-t0 for release 1.0) and a scratch count of
+the hold cells' loads. Clock power is OpenSTA's Clock group at the typical corner with the data held still, so it is an estimate before routing. Latency is the
 late arrival less the edge's time. Levels count every cell from the pad to the pin, clock
 gates included.
 
@@ -94,9 +94,15 @@ Lines from cts-final's report::
     Clock                  9.02e-03   4.62e-03   6.71e-06   1.36e-02  20.6%
 
 The tree's power falls by 21.4 mW at this stage, and insertion delay, skew and the macro lead
-change by at most 0.06 ns from release 1.0 at either corner. The skew figure is set by the gated
-branches, which hang on the macro tree (the key gates lead the register tree), and by the
-raster divider, not by the leaves.
+change by at most 0.06 ns from release 1.0 at either corner. The skew figure is set by its two
+extremes, a scan lockup latch and the raster divider, not by the leaves.
+
+The tree walk of flow/port_clocks.tcl (its procedures tree_sink, tree_root and leaves_below,
+sourced in a scratch session) gave the same leaf net, root net and number of leaf nets below the
+root on cts-final as on release-11 for 48 registers on core_clk, link_clk, spi_clk and the key
+gates, for example::
+
+    WALK u_core.u_writeback.raster_clk_out$_DFF_NN0_: leaf net clknet_leaf_436_core_clk_regs, root core_clk (driver u_pad_clk), 674 leaf nets below
 
 Offset buffers
 --------------
@@ -118,8 +124,9 @@ Risks
   raises their hold time by about 16 ps.
 * Hold at the fast corner, one corner alone. Paths from the key-gated slot registers to
   ``key_above`` miss by 0.036 ns (release 1.0: 0.003 ns). The gate now drives an sg13g2_buf_4
-  instead of a buf_16, so the data arrives 18 ps earlier, and the capturing leaf is 12 ps later. The flow's two-corner session sees
-  them met, as it did for release 1.0, and leaves them to the route stage's repair rounds.
+  instead of a buf_16, so the data arrives 18 ps earlier, and the capture clock 12 ps later.
+  The flow's two-corner session sees these paths met, as it did for release 1.0, and leaves
+  them to the route stage's repair rounds.
 * The bist mode hold step still ends at -3.62 ns on 11 endpoints (release 1.0: -3.52 ns), as
   before.
 * Clock slew is 47 ps at the typical corner against sign-off's 150 ps, before routing.
@@ -128,8 +135,8 @@ Not checked
 -----------
 
 Routing, the route stage's repair rounds (flow/port_clocks.tcl, whose own port leaves are still
-sg13g2_buf_16) and the setup skew ECO were not run, so sign-off's clock slew, port skew and
-slack on the routed database, and the idle and peak power with the workload's activity, are
+sg13g2_buf_16, and flow/useful_skew.tcl) and the setup skew ECO were not run, so sign-off's
+clock slew, port skew and slack on the routed database, and the idle and peak power with the workload's activity, are
 still to be measured in a release run. Port skew is judged here only by the spread of the port
 registers at the tree stage, which the route stage rebalances. The later RTL's added clock
 gates were not tried.
