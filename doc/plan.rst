@@ -207,22 +207,46 @@ is 0.29 to 0.50 ns at light loads and its setup time about 0.2 ns. The input pad
 Clock tree
 ~~~~~~~~~~
 
+Most registers sit behind a clock gate (rtl/clock_gate.sv on the kit's
+sg13g2_slgcp_1, with scan_en forcing it open) that opens only in the cycles in
+which its registers load: a pipeline stage on the valid bit of the stage before
+it, a data word on its load enable, a whole unit while a record or tile is in
+flight, and the BIST only in bist mode. The synthesized netlist holds 361 gates
+on core_clk and 8 on link_clk (the byte FIFO entries). What stays on the free
+clock is the state that must see the next request: valid bits, state machines,
+counters, synchronizers, the pin enables at the macros and the port registers,
+which the route repair clocks from leaves of their own.
+
 The tree builder (CTS_CLUSTER_SIZE 8 and CTS_BUF_DISTANCE 100, because the
 library's fanout limit of 8 binds clock nets too) hangs the ten SRAMs and the
-260 clock gates on one tree from the clk pad and the 4,100 registers on a
-second tree behind a root buffer (net core_clk_regs). On its own it reached the
-SRAMs only 0.2 to 0.5 ns before the registers. flow/post_cts.tcl therefore puts
-five sg13g2_buf_16 in front of the register tree, about 0.09 ns each at the slow
-corner, which brings the lead to the 0.8 ns that the hold budget at the macro
-inputs assumes. During placement repair, before the tree exists, the SRAM clock
-pins are given the same lead (flow/pre_place_repair.tcl). The constraints are
-read again once the tree is built, so the port budgets follow it.
+clock gates on one tree from the clk pad, and the free registers on a second
+tree behind a root buffer (net core_clk_regs). Each gate gets a subtree of its
+own. Every tree is sized to its load (flow/config.mk, CLOCK TREE): sg13g2_buf_4
+at the root of each net and at the leaves, which drive at most eight clock pins
+of about 3 fF, and sg13g2_buf_8 on the trunk. No dummy loads are added.
+Release 1.0's tree used sg13g2_buf_16 throughout, 2,317 of them, and the clock
+network drew 40.8 mW of the 93.2 mW of core power in the peak window
+(release-11).
+
+On its own the tree builder reached the SRAMs only 0.2 to 0.5 ns before the
+free registers. flow/post_cts.tcl therefore puts five sg13g2_buf_16 in front of
+the register tree, about 0.09 ns each at the slow corner, which brings the lead
+to the 0.8 ns that the hold budget at the macro inputs assumes. A gated register
+is clocked from the SRAM tree through its gate and subtree, only about 0.35 ns
+after the SRAMs, which is too early for the SRAMs' 1 ns hold time at the slow
+corner. The 20 gates whose registers drive an SRAM input within two cells
+(address and write data of the eight level banks, the mask SRAM's request and
+write data, the bin SRAM's write data and the BIST) therefore get five
+sg13g2_buf_2 of their own in front of the gate, found by query after the tree
+is built. During placement repair, before the tree exists, the SRAM clock pins
+are given the same lead (flow/pre_place_repair.tcl). The constraints are read
+again once the tree is built, so the port budgets follow it.
 
 The five buffers are faster at the fast corner, where hold is also checked, and
-release-1 still placed 351 delay cells on A_DIN and 73 on the other macro inputs,
-out of 1,311 hold cells in all. With the wider corridors of release-2 the tree
-stage placed 720 hold cells and the global-route stage 231 more. The plan's estimate without the lead was about
-1,100 at the macro inputs.
+release-1 still placed 351 delay cells on A_DIN and 73 on the other macro
+inputs, out of 1,311 hold cells in all. With the wider corridors of release-2
+the tree stage placed 720 hold cells and the global-route stage 231 more. The
+plan's estimate without the lead was about 1,100 at the macro inputs.
 
 Link capture
 ~~~~~~~~~~~~

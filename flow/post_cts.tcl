@@ -18,6 +18,77 @@ foreach index {0 1 2 3 4} {
     -buffer_name clkbuf_regs_offset_$index
 }
 
+# MACRO INPUT GATES
+# A clock gate is a sink of the SRAM tree, so the registers behind it are clocked only about
+# 0.35 ns after the SRAMs at the slow corner, and those that drive an SRAM input miss the SRAM's
+# 1 ns hold time. Each gate whose registers drive an SRAM input within two cells gets the same
+# five stages as the register tree, in sg13g2_buf_2 because each stage drives one pin.
+proc gate_of_register {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      return $cell
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return ""
+}
+
+proc registers_before {iterm depth} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    return {}
+  }
+  set cell [$driver getInst]
+  if {[$cell findITerm CLK] ne "NULL"} {
+    return [list $cell]
+  }
+  if {$depth == 0} {
+    return {}
+  }
+  set found {}
+  foreach input [$cell getITerms] {
+    if {[$input isInputSignal]} {
+      lappend found {*}[registers_before $input [expr {$depth - 1}]]
+    }
+  }
+  return $found
+}
+
+set macro_gates [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [string match *CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach register [registers_before $iterm 2] {
+      set gate [gate_of_register $register]
+      if {$gate ne ""} {
+        dict set macro_gates [$gate getName] $gate
+      }
+    }
+  }
+}
+puts "post_cts: [dict size $macro_gates] clock gates feed SRAM inputs"
+set gate_index 0
+dict for {name gate} $macro_gates {
+  set location [list [expr {[lindex [$gate getLocation] 0] / 1000.0}] [expr {[lindex [$gate getLocation] 1] / 1000.0}]]
+  foreach stage {0 1 2 3 4} {
+    insert_buffer -load_pins [sta::find_pin [string map {\\ {}} $name]/CLK] -buffer_cell sg13g2_buf_2 \
+      -location $location -buffer_name clkbuf_gate_offset_${gate_index}_$stage \
+      -net_name clknet_gate_offset_${gate_index}_$stage
+  }
+  incr gate_index
+}
+
 estimate_parasitics -placement
 
 # REPAIR
