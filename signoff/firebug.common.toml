@@ -56,6 +56,15 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name = ["u_pad_raster_d_*/pad", "u_pad_raster_valid/pad", "u_pad_raster_clk/pad", "u_pad_link_credit/pad", "u_pad_spi_miso/pad"]
 reason = "The board loads every output with 8 pF, above the 2.6 pF limit of the kit's strongest output pad (sg13g2_IOPadOut30mA) at the slow corner; its delay tables reach 30 pF."
 
+# EXTRA BENCH
+# SPI frames at both ends of the MOSI and spi_cs_n window, and a BIST run with a retention fault in u_bin.
+
+[[extra_bench]]
+top = "firebug_extra_tb"
+files = ["tests/firebug_extra_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=spi_edges", "+test=bist_fault"]
+
 # PORTS
 # Budgets that the specification leaves to the implementation.
 
