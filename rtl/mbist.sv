@@ -53,12 +53,24 @@ module mbist (
 
   // bist_mode changes only while rst_n is low, so every register out of reset
   // already holds its rest value in func mode, and the whole controller is
-  // clocked only in bist mode.
+  // clocked only in bist mode. The gate takes a registered copy of bist_mode,
+  // which leaves reset open, because a gate enable held constant by case
+  // analysis stops the clock in timing analysis even while scan_en opens it,
+  // and the controller's scan flops would go untimed in shift mode.
   logic bist_clk;
+  logic bist_run;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_run <= 1'b1;
+    end else begin
+      bist_run <= bist_mode;
+    end
+  end
 
   clock_gate u_bist_gate (
     .clk         (clk),
-    .enable      (bist_mode),
+    .enable      (bist_run),
     .test_enable (test_enable),
     .gclk        (bist_clk)
   );
