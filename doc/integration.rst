@@ -178,9 +178,14 @@ IOVSS  4     sg13g2_IOPadIOVss   0 V
 ====== ===== =================== ======== ==================================
 
 The core supply pairs sit two on the north edge and one each on the south,
-west and east edges, all joined by the core ring. In release-2 the workload's
-peak window drew 100.3 mW and dropped 0.997% statically, and the drain window
-drew 79.8 mW.
+west and east edges, all joined by the core ring. In release 1.0 (release-11)
+the workload's peak window drew 103.1 mW, 9.9 mW of it in the pads, and dropped
+1.15% statically, the drain window drew 82.1 mW and the idle window 78.8 mW.
+The gated RTL and sized clock tree on main (release 1.1, not yet signed off)
+drew 69.8, 25.6 and 21.3 mW in the same windows on a routed trial database
+before its repair rounds (runs record flow_power1), with the pads' share
+unchanged. The raster_clk output into the board's 8 pF draws most of the pads'
+9.3 mW at idle, and keeps running whether or not words are sent.
 
 rst_n asserts every flop asynchronously and needs no clock, so it must be held
 low while VDD and IOVDD ramp. The sequence after that is as follows.

@@ -514,6 +514,19 @@ records without credit, each alone in its chunk, to leave the tile and its group
 open. Both fail on the RTL before the change (the errors run with 1,315 errors,
 the unit bench by its time-out) and pass on the new one.
 
+A fourth change, for release 1.1, follows release 1.0's power figures
+(release-11: 103.1 mW in the peak window and 78.8 mW idle, of which 69.5 mW is
+core power spent with no tile in flight). It puts the registers behind clock
+gates (Clock tree) and changes no function: the bench, its expected outputs
+and the reference model are as in release 1.0. The mask unit's stage gate had
+opened whenever the pipe was empty, so its 708 flops ran at idle; it now opens
+only while a beat is in the pipe or a clear runs. Each unit bench checks at
+every clock edge that a closed gate holds registers that would not have
+changed, and each such check was seen to fail on a wrong enable. The extra
+bench (tests/firebug_extra_tb.sv) adds SPI frames at both ends of the MOSI
+window and a BIST run with a retention fault in the bin SRAM, for two mutants
+of the new draw that the bench does not reach.
+
 A smaller die (3.5 x 1.45 mm) fails the south row and leaves a core below the
 needed area (finding B1).
 
@@ -647,6 +660,28 @@ power and IR checks on the workload's peak window.
 * Peak: about 45 mW, 56 mW at 1.25 times, or 47 mA at 1.2 V. We size the grid for
   100 mA per rail, 2.1 times that. Two lanes would have given about 60 mW and
   63 mA.
+
+Release 1.0 measured 93.2 mW of core power in the peak window (release-11, pads
+left out). The estimate above had left out the clock tree, which the tree
+builder made of sg13g2_buf_16 throughout (40.8 mW), and had counted 4 fF of clock
+load for a flop that draws about 5.8 uW from its clock pin alone, on the free
+clock for about half of them (32.2 mW of flops). Release 1.1 gates the
+registers and sizes the tree. Its estimate, from the routed trial database
+before repair (runs record flow_power1), is:
+
+=================== ============ ============ ============
+Core power (mW)     Peak         Drain        Idle
+=================== ============ ============ ============
+Clock buffers       21.1         8.2          7.7
+Clock gates         0.9          0.8          0.7
+Flops               18.3         4.0          3.3
+Logic               10.5         0.6          0.2
+SRAMs               9.2          0.4          0.0
+Total               59.9         13.9         12.0
+=================== ============ ============ ============
+
+At 1.25 times the composed peak, (59.9 + 13.9 - 12.0) x 1.25 = 77 mW, or 64 mA,
+the 100 mA grid keeps a margin of 1.6 times.
 
 Current density
 ~~~~~~~~~~~~~~~

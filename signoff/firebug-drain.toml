@@ -9,3 +9,8 @@ cells = 62000
 [power]
 from_ns = "drain_start_ns"
 to_ns = "drain_end_ns"
+
+# POWER
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"

@@ -39,3 +39,10 @@ max = 0
 # non-default rule was lifted for the route, with the same shapes.
 [[goal]]
 figure = "nets_rerouted"
+
+# POWER
+# Core power is the run's power less the pads', in the peak window.
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 65.0

@@ -10,3 +10,9 @@ cells = 62000
 [power]
 from_ns = "idle_start_ns"
 to_ns = "idle_end_ns"
+
+# POWER
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 20.0

@@ -23,9 +23,25 @@ findings and their tests are in `doc/design_review.rst`.
 Release 1.0 is rebuilt from its own commit: `git checkout e428652`, then, with `build/` empty
 and the machine's `signoff` on PATH, `make signoff NUM_CORES=12 ECO_THREADS=4` as that
 commit's README gives it. Release-11 ran exactly that on 8cddac2, whose flow inputs e428652
-keeps, and took 4 h 42 min. Release 1.1, the power recovery (a clock tree sized to its load and
-gated registers), is in work on main; until its own release run is recorded here, the figures
-below are release 1.0's.
+keeps, and took 4 h 42 min.
+
+Release 1.1, the power recovery, is in work on main and has no release run yet, so the table
+below still gives release 1.0's figures. Its targets are core power (signoff's power_mw less
+pad_power_mw) of at most 65 mW in the peak window and 20 mW in the idle window, goals in
+signoff/firebug.toml, firebug-eco.toml and firebug-idle.toml, with every target of 1.0 kept.
+Main puts registers behind clock gates on the condition under which they hold, sizes the clock
+tree to its load (sg13g2_buf_4 root and leaves, sg13g2_buf_8 trunk, no sg13g2_buf_16 or dummy
+loads) and offsets the clock of the 20 gates whose registers drive SRAM inputs. A trial run of
+it (power-1, runs/flow_power1.rst) measured with signoff, on its routed database before the
+route repair, 59.9 mW of core power in the peak window (release 1.0: 93.2), 13.9 mW in the
+drain window (70.4) and 12.0 mW idle (69.5). That run was not signed off: its timing closure,
+the ECO and the hand-off views are still to be shown by a release run of 1.1.
+
+| Core power (mW) | Release 1.0 (release-11) | Trial power-1, routed, before repair | Target of 1.1 |
+|---|---|---|---|
+| Peak window | 93.20 | 59.94 | at most 65 |
+| Drain window | 70.41 | 13.87 | recorded |
+| Idle window | 69.47 | 11.95 | at most 20 |
 
 ## Status
 
@@ -63,7 +79,14 @@ Open beside the routing row:
   unit's orphan decode (a tile end with no slot in an empty chunk) is no longer reached, by
   reasoning from the RTL; no bench run reaches a non-zero orphan count.
 * The bench's runs took 31.4 s in release-11's sign-off and 41 s in release-10's, which signoff
-  noted as over 40 s; the time follows the machine's load, and the bench was not shortened.
+  noted as over 40 s; the time follows the machine's load, and the bench was not shortened. On
+  main's gated RTL they take about 54 s, since each clock gate is simulated through the kit's
+  cell model, and signoff notes it.
+* On main's gated RTL the mutant draw moved. The bench alone catches 24 of 30 of the new draw;
+  the extra bench (tests/firebug_extra_tb.sv: SPI frames at both ends of the MOSI window, BIST
+  with a retention fault forced into the bin SRAM's model) catches two more, so make mutants
+  passes at 26 of 30. An extra bench does not count at a release (signoff run --release), where
+  the bench alone would miss the bar. The four survivors are argued in runs/flow_power1.rst.
 * flow/skew_eco.tcl repeats three small blocks of other scripts (the register mean of
   flow/useful_skew.tcl, the lifting of the clock tree's non-default rules of
   eco/word_order.tcl and the antenna loop of flow/repair_steps.tcl); they are not factored out.
@@ -159,6 +182,8 @@ chip-drc-latchup` the kit's latch-up rules alone; both stay out of make signoff 
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode from the ECO'd database, each read back |
 | `make restore-dates` | Gives tracked files their last commit's date, so that a kept `build/` restarts only changed stages |
 | `make flow-timing flow-check flow-picture flow-congestion flow-detours` | Reports on a database |
+| `make -f flow/flow.mk flow-clock-tree` | Clock tree by clock: cells by type, levels, insertion delay, skew and SRAM lead at the slow and fast corners, and clock power at the typical corner |
+| `make power-tables` | Power by unit and by kind (clock buffers, gates, flops, logic, SRAMs, pads) in the peak, drain and idle windows, from signoff's instance tables |
 | `make cases` | Regenerates `tests/cases/` from `tests/gen_cases.py` |
 
 The test command is `make test`. Build output goes to `build/`, which is never committed.
