@@ -182,7 +182,7 @@ chip-drc-latchup` the kit's latch-up rules alone; both stay out of make signoff 
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode from the ECO'd database, each read back |
 | `make restore-dates` | Gives tracked files their last commit's date, so that a kept `build/` restarts only changed stages |
 | `make flow-timing flow-check flow-picture flow-congestion flow-detours` | Reports on a database |
-| `make -f flow/flow.mk flow-clock-tree` | Clock tree by clock: cells by type, levels, insertion delay, skew and SRAM lead at the slow and fast corners, and clock power at the typical corner |
+| `make flow-clock-tree` | Clock tree by clock: cells by type, levels, insertion delay, skew and SRAM lead at the slow and fast corners, and clock power at the typical corner |
 | `make power-tables` | Power by unit and by kind (clock buffers, gates, flops, logic, SRAMs, pads) in the peak, drain and idle windows, from signoff's instance tables |
 | `make cases` | Regenerates `tests/cases/` from `tests/gen_cases.py` |
 
