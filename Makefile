@@ -49,13 +49,14 @@ cases:
 # After the chip GDS, three groups run side by side, each step in turn within its group: the
 # sign-off run; the drain and idle power runs, the netlist simulations and the planted faults; and
 # the metal-only ECO with its netlist simulations and the hand-off views. The layout checks need the
-# three power runs, so they come after the first two groups. Each step logs to SIGNOFF_LOGS.
+# three power runs, so they come after the first two groups, as do the power tables by unit and
+# kind. Each step logs to SIGNOFF_LOGS.
 SIGNOFF_LOGS = build/signoff-logs
 SIGNOFF_FIRST = chip-gds
 SIGNOFF_RUNS = signoff-run
 SIGNOFF_CHECKS = signoff-drain signoff-idle netlist-sims own-checks-test
 SIGNOFF_ECO = eco-all eco-layout-checks eco-layout-checks-test eco-netlist-sims handoff
-SIGNOFF_LAST = own-layout-checks
+SIGNOFF_LAST = own-layout-checks power-tables-test
 
 # Each own check must fail on its planted fault; the density deck must fail on the unfilled chip.
 own-checks-test:

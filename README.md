@@ -174,7 +174,7 @@ chip-drc-latchup` the kit's latch-up rules alone; both stay out of make signoff 
 | `make coverage` | Line and branch coverage of the bench through `signoff` |
 | `make place`, `make cts`, `make route`, `make finish` | The flow by stage, each restarting when its own scripts change |
 | `make chip-gds` | Seal ring, front-end fill (made once and kept) and metal fill into `firebug_chip.gds` |
-| `make signoff` | The flow from a clean build to the chip GDS, then three groups side by side: `signoff run` in every mode and corner (recording its figures in `runs/signoff.csv`); the drain and idle windows' power, the netlist simulations and the own checks' planted-fault tests; the metal-only ECO with its own sign-off, the own layout checks on the ECO'd database with their planted-fault test, the netlist simulations on the ECO'd netlist and the hand-off views. The own layout checks follow the first two groups. Each step's log is in `build/signoff-logs/`, and every failed step is named at the end |
+| `make signoff` | The flow from a clean build to the chip GDS, then three groups side by side: `signoff run` in every mode and corner (recording its figures in `runs/signoff.csv`); the drain and idle windows' power, the netlist simulations and the own checks' planted-fault tests; the metal-only ECO with its own sign-off, the own layout checks on the ECO'd database with their planted-fault test, the netlist simulations on the ECO'd netlist and the hand-off views. The own layout checks and the power tables by unit and kind follow the first two groups. Each step's log is in `build/signoff-logs/`, and every failed step is named at the end |
 | `make route-repair`, `make fill` | Repair rounds on the detail-routed database (extracted parasitics, useful skew, hold in every mode, port clock leaves), each followed by a route of the changed nets: two in the repair stage and one before the filler, after which `make fill` runs the setup skew ECO (flow/skew_eco.tcl); `make finish` runs them all |
 | `make -f eco/eco.mk eco eco-signoff` | The metal-only ECO of RASTER_CTRL.word_order on the frozen database, in a patched copy, and its sign-off |
 | `make chip-drc-extra` | The kit's full deck with its extra rules on the chip GDS (well over an hour), judged by `flow/drc_markers.py` |
