@@ -2,14 +2,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 
-# SRAM INPUT BUFFERS IN REPAIR_DESIGN
+# SRAM INPUT BUFFERS IN REPAIR_DESIGN AND HOLD REPAIR
 # Each round leaves its SRAM input buffers dont_touch, so that timing repair cannot remove them,
 # and a later round's repair_design stops on a net that needs a buffer ahead of such a load
 # (release-7's fill round: RSZ-3006, load pin route_repair_macro_in_extracted_2/A is dont_touch).
-# The flag is lifted from those buffers for repair_design alone and set again after it, whatever
-# its result.
-rename repair_design ::repair_design_command
-proc repair_design {args} {
+# The hold repair stops the same way (power-1: RSZ-3009, insertBufferBeforeLoads: no loads
+# specified, on the write enable ahead of u_lvl0_b1's A_WEN buffer). The flag is lifted from
+# those buffers for repair_design and the hold repair alone, and set again after them, whatever
+# their result.
+proc without_macro_input_flags {command args} {
   set lifted {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isDoNotTouch] && [string match *_macro_in_* [$inst getName]]} {
@@ -17,13 +18,18 @@ proc repair_design {args} {
       lappend lifted $inst
     }
   }
-  puts "${::repair_stem}: dont_touch lifted from [llength $lifted] SRAM input buffers for repair_design"
-  set status [catch {uplevel 1 [list ::repair_design_command {*}$args]} result options]
+  puts "${::repair_stem}: dont_touch lifted from [llength $lifted] SRAM input buffers for $command"
+  set status [catch {uplevel 1 [list $command {*}$args]} result options]
   foreach inst $lifted {
     $inst setDoNotTouch 1
   }
   puts "${::repair_stem}: dont_touch set again on [llength $lifted] SRAM input buffers"
   return -options $options $result
+}
+
+rename repair_design ::repair_design_command
+proc repair_design {args} {
+  without_macro_input_flags ::repair_design_command {*}$args
 }
 
 # MODE CONSTRAINTS
@@ -382,7 +388,7 @@ proc hold_every_mode {mode_sdcs pass} {
   foreach sdc $mode_sdcs {
     read_mode $sdc
     puts "${::repair_stem}: hold in $sdc, $pass"
-    repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
+    without_macro_input_flags repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
     report_worst_slack -min
   }
 }

@@ -127,9 +127,20 @@ The global-route repair reads both corners in one session and read worse than in
 on the same blender endpoints (history_data, e4 colour registers) that bound release 1.0. The
 product gate's subtree is eleven levels deep and the history gates' seven, so the stage that
 launches into history_data is clocked later than the one that captures it. The route repair's
-first rounds, on extracted parasitics, followed release 1.0's course. The rest of the route
-repair, the fill round and the setup skew ECO had not ended when this record was written, and
-no sign-off, ECO or hand-off was run on this trial.
+first rounds, on extracted parasitics, followed release 1.0's course.
+
+The route repair then stopped in its first hold pass, with one endpoint at -0.026 ns and 41 more
+under the 0.05 ns margin::
+
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_core.u_bank_if.lvl_write_en\[1\]$_DFF_PN0_/Q'.
+
+That register drives u_lvl0_b1's A_WEN (slack +0.008 ns) through the SRAM input buffer that the
+round had just put beside the pin for its slew, and the round marks such buffers dont_touch, so
+the hold repair found no load that it could put a delay ahead of. The round already lifted the
+flag for repair_design, which stopped the same way in release-7 (RSZ-3006); the hold repair
+now gets the same treatment (flow/repair_steps.tcl). Delay cells ahead of the scan inputs that
+share a net with an SRAM pin, tried first, did not reach the cause and were dropped.
 
 Mutants
 -------
