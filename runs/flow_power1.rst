@@ -140,7 +140,30 @@ round had just put beside the pin for its slew, and the round marks such buffers
 the hold repair found no load that it could put a delay ahead of. The round already lifted the
 flag for repair_design, which stopped the same way in release-7 (RSZ-3006); the hold repair
 now gets the same treatment (flow/repair_steps.tcl). Delay cells ahead of the scan inputs that
-share a net with an SRAM pin, tried first, did not reach the cause and were dropped.
+share a net with an SRAM pin, tried first, did not reach the cause and were dropped. With the
+fix, the first round ended every mode's hold passes at +0.05 ns and setup at -0.79 ns on the
+flow's estimates, where release 1.0's first round had ended at +0.03 ns.
+
+Setup skew between gated groups
+-------------------------------
+
+The blender lane's worst paths run from the product stage (u_product_gate, 268 registers) into
+the history entries (u_history_gate, 48 to 60 registers each). In a tree-only session on the
+placed database (clock_tree_synthesis with the flow's settings, placement parasitics, slow
+corner), the product gate's subtree took 1.74 ns from the gate to e4_colour_backdrop[0] and the
+history gate's 0.92 ns to history_data[3]. The product registers are spread over a wide part of
+the lane, so the tree builder's H-tree below that gate has five buffers in series on its first
+branch, and the tree builder balanced no gate's subtree against another's::
+
+    [INFO CTS-0033] Balancing latency for clock core_clk
+    [INFO CTS-0036]  inserted 0 delay buffers
+
+Two changes were tried in that session and changed nothing: -balance_levels (the same tree, the
+same -0.99 ns on the path), and moving each gate to the centre of its registers before the tree
+(368 gates, 92 um on average). The next step is to balance the gates' latencies after the tree
+as flow/post_cts.tcl already does for the register tree and the SRAM-input gates: measure each
+gate's subtree and put stages in front of the shallow ones, so that every gated group meets the
+free registers' mean arrival.
 
 Mutants
 -------
