@@ -160,10 +160,27 @@ branch, and the tree builder balanced no gate's subtree against another's::
 
 Two changes were tried in that session and changed nothing: -balance_levels (the same tree, the
 same -0.99 ns on the path), and moving each gate to the centre of its registers before the tree
-(368 gates, 92 um on average). The next step is to balance the gates' latencies after the tree
-as flow/post_cts.tcl already does for the register tree and the SRAM-input gates: measure each
-gate's subtree and put stages in front of the shallow ones, so that every gated group meets the
-free registers' mean arrival.
+(368 gates, 92 um on average).
+
+On the flow's 4_cts.odb (slow corner, placement parasitics), every gate's clock pin sat at 1.84
+to 2.35 ns, and the mean arrival at its registers was 2.28 to 2.29 ns for half of the 361 core
+gates, against 2.56 ns for the free registers. The deep subtrees are those of the large groups:
+
+=================================== ========= ==================
+Gate                                Registers Mean arrival (ns)
+=================================== ========= ==================
+u_sort_unit.u_select_gate           149       3.278
+u_blender...u_lane.u_product_gate   269       3.217
+u_blender...u_lane.u_operand_gate   181       3.173
+u_mask_unit.u_stage_gate            546       3.070
+u_sort_unit.u_out_gate              116       2.613
+u_link_rx.u_record_gate             129       2.507
+=================================== ========= ==================
+
+The next step is to balance the gates' latencies after the tree, as flow/post_cts.tcl already
+does for the register tree and the SRAM-input gates: take the clock of each deep gate from an
+earlier net of its own branch, and put stages in front of the shallow ones, so that every gated
+group meets the free registers' mean arrival.
 
 Mutants
 -------
