@@ -89,6 +89,8 @@ dict for {name gate} $macro_gates {
   incr gate_index
 }
 
+source flow/gate_balance.tcl
+
 estimate_parasitics -placement
 
 # REPAIR
