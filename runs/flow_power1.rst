@@ -177,10 +177,35 @@ u_sort_unit.u_out_gate              116       2.613
 u_link_rx.u_record_gate             129       2.507
 =================================== ========= ==================
 
-The next step is to balance the gates' latencies after the tree, as flow/post_cts.tcl already
-does for the register tree and the SRAM-input gates: take the clock of each deep gate from an
-earlier net of its own branch, and put stages in front of the shallow ones, so that every gated
-group meets the free registers' mean arrival.
+Power-2: gated subtrees balanced
+--------------------------------
+
+flow/gate_balance.tcl (e71629a), sourced by flow/post_cts.tcl after the SRAM-input gates' offsets,
+measures each gate's registers' mean arrival against the free registers' and reconnects the clock
+pin of every gate over 0.2 ns late to the nearest earlier net of its own branch that makes up the
+difference under the fanout limit of 8. The gates ahead of SRAM inputs keep their offset. The
+tree stage and global route ran again on power-1's placement (12 threads). In the flow's session
+16 gates moved, among them::
+
+    gate_balance: u_core.u_blender.g_lane\[0\].u_lane.u_product_gate.u_gate 1.060 ns late, clocked from clknet_1_1_4_core_clk, 1.157 ns earlier
+    gate_balance: u_core.u_sort_unit.u_select_gate.u_gate 0.984 ns late, clocked from clknet_2_2_0_core_clk, 0.976 ns earlier
+
+=============================== ============ ============ ============
+Stage                           Release 1.0  Power-1      Power-2
+=============================== ============ ============ ============
+Tree, slow setup (flow-timing)  -0.35 ns     -0.20 ns     -0.15 ns
+Tree, slow TNS (flow-timing)    -2.34 ns     -2.49 ns     -1.48 ns
+Tree, slow hold (flow-timing)   +0.11 ns     +0.05 ns     +0.01 ns
+Tree, hold cells                1,002        633          379
+Global route, overflow          0            0            0
+Global-route repair, WNS        -0.509 ns    -0.997 ns    -0.161 ns
+Global-route repair, TNS        -11.1 ns     -60.5 ns     -0.4 ns
+=============================== ============ ============ ============
+
+Two of the moved gates clock SRAM read registers (u_lvl0_b0 and u_lvl1_b1), whose capture is
+now earlier on the SRAM read path; the tree stage shows no violation there. Power-2 stopped after
+global route for want of time; its detailed route, repair rounds, power and sign-off are for the
+release run of 1.1.
 
 Mutants
 -------

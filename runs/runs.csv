@@ -30,3 +30,4 @@ release-10,flow_release10.rst,sign-off,0.086,,0.051,0,0,1115315,make signoff at 
 release-11,flow_release11.rst,sign-off,0.086,,0.051,0,0,1115315,clean make signoff of 8cddac2 (flow inputs as at 40f507e) at 12 threads in 4 h 42 min; same 5_route.odb and 6_final.odb md5 as release-10 and same recorded figures; signoff OPEN 28 passed; open routing (tool row); ECO sign-off OPEN 28 passed; ECO netlist sims and handoff pass; own layout checks on the ECO database pass (25fe6d7)
 cts-final,flow_cts_sizing.rst,clock tree,-0.309,,-0.036,,,,release-11 placement through the tree step with the load-sized tree (buf_4 root and leaves, buf_8 trunk, no dummy loads); clock power 13.6 mW against 35.0 mW (typical, data still, placement parasitics); 7 buf_16 in the trees against 2317; hold cells 1171 against 1002; slack from flow-clock-tree (setup slow, hold fast)
 power-1,flow_power1.rst,detailed route,-0.81,,,0,0,,gated RTL and load-sized tree (7b4074c with post_cts.tcl of fc28cc2) to the first detailed route and the route repair's first rounds; signoff power on the routed database before repair: core 59.94 mW peak 13.87 drain 11.95 idle (1.0: 93.20 70.41 69.47); tree stage setup -0.20 hold +0.05 (slow); not signed off
+power-2,flow_power1.rst,global route,-0.161,-0.4,0.051,0,,,power-1 placement with the gated subtrees balanced after the tree (flow/gate_balance.tcl of e71629a: 16 gates clocked from earlier nets); tree stage setup -0.15 TNS -1.48 hold +0.01 (slow flow-timing) 379 hold cells; global-route repair WNS -0.161 TNS -0.4 (power-1 -0.997 -60.5; release 1.0 -0.509 -11.1); stopped after global route; not signed off

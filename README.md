@@ -34,12 +34,14 @@ tree to its load (sg13g2_buf_4 root and leaves, sg13g2_buf_8 trunk, no sg13g2_bu
 loads) and offsets the clock of the 20 gates whose registers drive SRAM inputs. A trial run of
 it (power-1, runs/flow_power1.rst) measured with signoff, on its routed database before the
 route repair, 59.9 mW of core power in the peak window (release 1.0: 93.2), 13.9 mW in the
-drain window (70.4) and 12.0 mW idle (69.5). That run was not signed off, and its timing is
-not closed: the first route repair round ended at -0.79 ns of setup on the flow's estimates
-(release 1.0: +0.03 ns), in the blender lane, whose product stage sits behind a gate whose
-subtree is 0.8 ns deeper than those of the history entries it feeds. Balancing the gated
-subtrees' latencies after the tree is the next change; the ECO, the hand-off views and the
-sign-off of 1.1 follow in its release run.
+drain window (70.4) and 12.0 mW idle (69.5). That run was not signed off, and its first route
+repair round ended at -0.79 ns of setup on the flow's estimates (release 1.0: +0.03 ns), in the
+blender lane, whose product stage sits behind a gate whose subtree is 0.8 ns deeper than those
+of the history entries it feeds. flow/gate_balance.tcl now clocks such deep gates from an
+earlier net of their branch: on the same placement (power-2) the global-route repair ended at
+-0.161 ns against power-1's -0.997 ns and release 1.0's -0.509 ns. Power-2 was not routed
+further; the detailed route, the ECO, the hand-off views and the sign-off of 1.1 follow in its
+release run.
 
 | Core power (mW) | Release 1.0 (release-11) | Trial power-1, routed, before repair | Target of 1.1 |
 |---|---|---|---|
