@@ -238,8 +238,14 @@ corner. The 20 gates whose registers drive an SRAM input within two cells
 (address and write data of the eight level banks, the mask SRAM's request and
 write data, the bin SRAM's write data and the BIST) therefore get five
 sg13g2_buf_2 of their own in front of the gate, found by query after the tree
-is built. During placement repair, before the tree exists, the SRAM clock pins
-are given the same lead (flow/pre_place_repair.tcl). The constraints are read
+is built. The tree builder balances no gate's subtree against another's, and the
+subtree under a large, spread group is deep: the blender lane's product stage
+was clocked about 0.65 ns after the free registers and the history entries it
+feeds about 0.25 ns before them. flow/gate_balance.tcl therefore clocks every
+gate whose registers lie over 0.2 ns after the free registers' mean from an
+earlier net of its own branch, the nearest that makes up the difference within
+the fanout limit. During placement repair, before the tree exists, the SRAM
+clock pins are given the same lead (flow/pre_place_repair.tcl). The constraints are read
 again once the tree is built, so the port budgets follow it.
 
 The five buffers are faster at the fast corner, where hold is also checked, and
