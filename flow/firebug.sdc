@@ -31,6 +31,17 @@ set_multicycle_path -hold 1 -from [get_ports scan_en]
 set_multicycle_path -setup 3 -to [get_pins -hierarchical */SCD]
 set_multicycle_path -hold 2 -to [get_pins -hierarchical */SCD]
 
+# LINK AND SPI CLOCKS
+# No functional path joins link_clk and spi_clk: the link receiver and the SPI registers meet only
+# through core_clk. With test_mode low and scan_en free, as here, the one path between them is a
+# scan input: a chain that enters on link_d and starts at an spi_clk register (spi_regs'
+# request_data[1] in the gated RTL's stitch, found by report_checks between the two clocks on
+# 4_cts.odb). The multicycle above then sets its hold edge 160 ns after launch, and the tree
+# stage strung about 140 hold buffers on it, which took shift-mode setup to -33 ns. In shift
+# mode both registers are on core_clk, where the shift-mode repair times them.
+set_false_path -from [get_clocks link_clk] -to [get_clocks spi_clk]
+set_false_path -from [get_clocks spi_clk] -to [get_clocks link_clk]
+
 # RASTER CLOCK BEFORE THE TREE
 # With ideal clocks the forwarded raster_clk has no latency, although the real one arrives
 # through the divider and its 30 mA pad (about 4.5 ns at the slow corner), so placement repair
