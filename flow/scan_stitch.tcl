@@ -76,11 +76,27 @@ foreach inst $flops {
   set key [clock_branch [[$inst findITerm CLK] getNet]]
   dict lappend branches $key [list [snake_key $x $y] $inst]
 }
+proc first_stage {inst} {
+  return [regexp {sync\w*\[0\]} [string map {\\ {}} [$inst getName]]]
+}
+
+# A synchronizer's first stage never ends its branch's run: a lockup latch to the next branch
+# would load it beside its second stage, which the crossing rules forbid. The last flop of the
+# run that is no first stage moves to its end.
 set ranked {}
 dict for {key members} $branches {
   set members [lsort -real -index 0 $members]
   set middle [lindex $members [expr {[llength $members] / 2}] 0]
-  lappend ranked [list [lindex $key 1] $middle $key [lmap member $members {lindex $member 1}]]
+  set insts [lmap member $members {lindex $member 1}]
+  set last [expr {[llength $insts] - 1}]
+  while {$last >= 0 && [first_stage [lindex $insts $last]]} {
+    incr last -1
+  }
+  if {$last < 0} {
+    error "scan: clock branch [lindex $key 0] holds only synchronizer first stages"
+  }
+  set insts [linsert [lreplace $insts $last $last] end [lindex $insts $last]]
+  lappend ranked [list [lindex $key 1] $middle $key $insts]
 }
 set order {}
 foreach branch [lsort -integer -index 0 [lsort -real -index 1 $ranked]] {
@@ -99,7 +115,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
 
   # A chain never ends on a synchronizer's first stage.
   set last [lindex $chain end]
-  if {[regexp {sync\w*\[0\]} [string map {\\ {}} [$last getName]]]} {
+  if {[first_stage $last]} {
     set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
   }
   lappend chains $chain
