@@ -457,8 +457,7 @@ module firebug_core #(
     .mask_rdata    (mask_rdata),
     .level_rdata   (level_rdata),
     .done          (bist_done),
-    .fail          (bist_fail),
-    .test_enable   (scan_en)
+    .fail          (bist_fail)
   );
 
   // SRAMS

@@ -13,8 +13,7 @@ module mbist (
   input  logic [31:0]     mask_rdata,
   input  logic [8*48-1:0] level_rdata,    // index level*4 + bank
   output logic            done,
-  output logic [9:0]      fail,           // bin, mask, level 0 banks 0-3, level 1 banks 0-3
-  input  logic            test_enable
+  output logic [9:0]      fail            // bin, mask, level 0 banks 0-3, level 1 banks 0-3
 );
 
   typedef enum logic [1:0] {
@@ -49,31 +48,10 @@ module mbist (
   // The select is left combinational so that the bist mode constant reaches the macros.
   assign bist_en = bist_mode;
 
-  // BIST CLOCK
-
-  // bist_mode changes only while rst_n is low, so every register out of reset
-  // already holds its rest value in func mode, and the whole controller is
-  // clocked only in bist mode. The gate takes a registered copy of bist_mode,
-  // which leaves reset open, because a gate enable held constant by case
-  // analysis stops the clock in timing analysis even while scan_en opens it,
-  // and the controller's scan flops would go untimed in shift mode.
-  logic bist_clk;
-  logic bist_run;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_run <= 1'b1;
-    end else begin
-      bist_run <= bist_mode;
-    end
-  end
-
-  clock_gate u_bist_gate (
-    .clk         (clk),
-    .enable      (bist_run),
-    .test_enable (test_enable),
-    .gclk        (bist_clk)
-  );
+  // The controller runs on the free clock. Its registers sit beside each of the ten SRAMs, and
+  // behind one clock gate their subtree spread over the die, reached them 1.6 to 1.9 ns after the
+  // mean clock arrival (the bist mode's ports allow 0.5 ns) and broke the 150 ps clock slew limit.
+  // Gated, it took 0.03 mW at idle; on the free clock of release 1.0's tree it took 1.44 mW.
 
   // MARCH ELEMENT DECODE
   // 0 any w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0, 5 any r0
@@ -92,7 +70,7 @@ module mbist (
   assign last_op = (element == 3'd5) && (step == 8'hff);
 
   // SEQUENCER
-  always_ff @(posedge bist_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       element <= 3'd0;
@@ -137,7 +115,7 @@ module mbist (
   assign done = (state == FINISHED);
 
   // REQUEST REGISTERS
-  always_ff @(posedge bist_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_mem_en <= 1'b0;
       request_write_en <= 1'b0;
@@ -154,7 +132,7 @@ module mbist (
   end
 
   // Follows a read from the request registers to the fail flags, for the flush
-  always_ff @(posedge bist_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_tail <= 4'd0;
     end else begin
@@ -168,7 +146,7 @@ module mbist (
   // The copies are kept because synthesis merges flops that share their inputs.
   for (genvar m = 0; m < 10; m++) begin : g_macro
     (* keep *)
-    always_ff @(posedge bist_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         bist_mem_en[m] <= 1'b0;
         bist_write_en[m] <= 1'b0;
@@ -186,7 +164,7 @@ module mbist (
 
     // A read at the port registers is in the wrapper's rdata two edges later
     (* keep *)
-    always_ff @(posedge bist_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         compare_stage1[m] <= 1'b0;
         compare_stage2[m] <= 1'b0;
@@ -208,7 +186,7 @@ module mbist (
       assign mismatch[m] = |(level_rdata[(m-2)*48 +: 48] ^ {48{expect_stage2[m]}});
     end
 
-    always_ff @(posedge bist_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         mismatch_seen[m] <= 1'b0;
         fail[m] <= 1'b0;

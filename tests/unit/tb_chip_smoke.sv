@@ -52,46 +52,6 @@ module tb_chip_smoke;
     .bist_mode    (bist_mode)
   );
 
-  // BIST GATE
-  // A copy of the BIST controller with its gate held open runs beside the one in
-  // the core, on the same inputs. Where the core's gate is closed, no register of
-  // the copy may change on that edge.
-  logic            bist_copy_en;
-  logic [9:0]      bist_copy_mem_en;
-  logic [9:0]      bist_copy_write_en;
-  logic [9:0]      bist_copy_read_en;
-  logic [10*8-1:0] bist_copy_addr;
-  logic [9:0]      bist_copy_data;
-  logic            bist_copy_done;
-  logic [9:0]      bist_copy_fail;
-
-  mbist u_bist_copy (
-    .clk           (u_chip.u_core.clk),
-    .rst_n         (u_chip.u_core.core_rst_n),
-    .bist_mode     (u_chip.u_core.bist_mode),
-    .bist_en       (bist_copy_en),
-    .bist_mem_en   (bist_copy_mem_en),
-    .bist_write_en (bist_copy_write_en),
-    .bist_read_en  (bist_copy_read_en),
-    .bist_addr     (bist_copy_addr),
-    .bist_data     (bist_copy_data),
-    .bin_rdata     (u_chip.u_core.bin_rdata),
-    .mask_rdata    (u_chip.u_core.mask_rdata),
-    .level_rdata   (u_chip.u_core.level_rdata),
-    .done          (bist_copy_done),
-    .fail          (bist_copy_fail),
-    .test_enable   (1'b1)
-  );
-
-  bist_gate_covers_change: assert property (@(posedge u_chip.u_core.clk) disable iff (!u_chip.u_core.core_rst_n)
-    !u_chip.u_core.u_mbist.u_bist_gate.enable |=> $stable({
-      u_bist_copy.state, u_bist_copy.element, u_bist_copy.second_op, u_bist_copy.step,
-      u_bist_copy.request_mem_en, u_bist_copy.request_write_en, u_bist_copy.request_read_en,
-      u_bist_copy.request_addr, u_bist_copy.request_data, u_bist_copy.read_tail,
-      bist_copy_mem_en, bist_copy_write_en, bist_copy_read_en, bist_copy_addr, bist_copy_data,
-      u_bist_copy.compare_stage1, u_bist_copy.compare_stage2, u_bist_copy.expect_stage1,
-      u_bist_copy.expect_stage2, u_bist_copy.mismatch_seen, bist_copy_fail}));
-
   // CLOCKS
   always #(CORE_HALF) clk = ~clk;
   always #(LINK_HALF) link_clk = ~link_clk;
