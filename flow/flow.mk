@@ -94,7 +94,7 @@ flow-timing: $(TIMING_ODB)
 	grep -E '^(tns|wns|worst slack|Design area)' $(TIMING_REPORT)
 
 # CLOCK TREE, ROUTING AND FINISH
-CTS_INPUTS = flow/post_cts.tcl flow/gate_balance.tcl flow/decap.tcl flow/decap_topup.tcl flow/mode_hold.tcl
+CTS_INPUTS = flow/post_cts.tcl flow/gate_balance.tcl flow/clock_wires.tcl flow/decap.tcl flow/decap_topup.tcl flow/mode_hold.tcl
 ROUTE_INPUTS = flow/macro_antenna.tcl flow/grt_capacity.tcl
 
 $(FLOW_WORK)/cts-$(FLOW_VARIANT).stamp: $(CTS_INPUTS) $(FLOW_WORK)/place-$(FLOW_VARIANT).stamp

@@ -1,10 +1,15 @@
-# DEEP GATE SUBTREES
+# GATED SUBTREES AGAINST THE FREE TREE
 # The tree builder balances no gate's subtree against another's (CTS-0036, 0 delay buffers), and
 # the subtree under a gate of a large, spread group is deep: the blender lane's product stage (269
 # registers) was clocked 0.65 ns after the free registers at the slow corner, and the history
 # entries that it feeds 0.25 ns before them. Each gate whose registers' mean arrival lies more than
-# 0.2 ns after the free registers' takes its clock from an earlier net of its own branch, the
-# nearest one that makes up the difference and stays under the fanout limit of 8.
+# 0.2 ns after the free registers' of its clock takes its clock from an earlier net of its own
+# branch, the nearest one that makes up the difference and stays under the fanout limit of 8.
+# The gates sit on the tree builder's macro tree, which has no lead buffers, so a gate with a small
+# group is early instead: the link receiver's FIFO entries were clocked 0.6 ns before the free
+# link_clk registers, which hold the link ports' registers, so those lay 0.96 ns after the clock's
+# mean arrival (power-1's sign-off allows 0.6). Each gate whose registers lie more than 0.2 ns
+# before the free registers gets sg13g2_buf_2 stages in front of it, one for each 0.1 ns.
 proc balance_pin {iterm} {
   sta::find_pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -38,62 +43,159 @@ proc mean_arrival {iterms} {
   expr {$sum / max(1, [llength $iterms])}
 }
 
+# The source of a clock branch: the first cell up the branch that is no buffer.
+proc branch_source {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set cell [$driver getInst]
+    if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+      return [$cell getName]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+# The free registers' mean arrival, by the source of their tree's branch.
+proc free_register_means {} {
+  set means [dict create]
+  foreach root [[ord::get_db_block] getInsts] {
+    if {![regexp {^clkbuf_regs_[0-9]+_} [$root getName]]} {
+      continue
+    }
+    set source [branch_source [[$root findITerm A] getNet]]
+    set sinks [tree_sinks [[$root findITerm X] getNet]]
+    dict set means $source [mean_arrival $sinks]
+    puts "gate_balance: free registers of $source ([llength $sinks]) mean arrival [format %.3f [dict get $means $source]] ns"
+  }
+  return $means
+}
+
 estimate_parasitics -placement
-set free_root [[ord::get_db_block] findInst clkbuf_regs_0_core_clk]
-set free_mean [mean_arrival [tree_sinks [[$free_root findITerm X] getNet]]]
-puts "gate_balance: free registers' mean arrival [format %.3f $free_mean] ns"
-set moved 0
-foreach gate [[ord::get_db_block] getInsts] {
-  if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
-    continue
-  }
-  # The gates ahead of SRAM inputs keep the offset that MACRO INPUT GATES gave them.
-  if {[string match clknet_gate_offset_* [[[$gate findITerm CLK] getNet] getName]]} {
-    continue
-  }
-  set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
-  if {[llength $sinks] == 0} {
-    continue
-  }
-  set excess [expr {[mean_arrival $sinks] - $free_mean}]
-  if {$excess <= 0.2} {
-    continue
-  }
-  set clock [$gate findITerm CLK]
-  set gate_arrival [get_property [balance_pin $clock] arrival_max_rise]
+set free_means [free_register_means]
+# TEST CLOCK MUX
+# In shift mode the link_clk registers take core_clk through the test clock mux, whose core_clk
+# input the tree builder feeds from a leaf of the macro tree (3.1 ns at the slow corner), and
+# behind it lie the mux and the link register tree. The link port registers then lay 1.7 ns after
+# the mean arrival in shift mode (power-1's sign-off allows 1.5). The mux takes its core_clk from
+# the earliest net of its branch that still puts the link registers at or after the free core_clk
+# registers' mean, within the fanout limit of 8.
+set link_mux [[ord::get_db_block] findInst u_core.u_clock_reset.u_link_clk_mux.u_mux]
+set mux_source [$link_mux getName]
+if {[dict exists $free_means $mux_source] && [dict exists $free_means u_pad_clk]} {
+  set test_input [$link_mux findITerm A1]
+  set link_input [get_property [balance_pin [$link_mux findITerm A0]] arrival_max_rise]
+  set depth [expr {[dict get $free_means $mux_source] - $link_input}]
+  set target [expr {[dict get $free_means u_pad_clk] - $depth}]
+  set before [get_property [balance_pin $test_input] arrival_max_rise]
   set choice NULL
-  set driver [[$clock getNet] getFirstOutput]
+  set driver [[$test_input getNet] getFirstOutput]
   while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
     set upstream [[[$driver getInst] findITerm A] getNet]
     set source [$upstream getFirstOutput]
-    if {$source eq "NULL"} {
+    if {$source eq "NULL" || [get_property [balance_pin $source] arrival_max_rise] < $target} {
       break
     }
     if {[$upstream getITermCount] <= 8} {
       set choice $source
-      if {$gate_arrival - [get_property [balance_pin $source] arrival_max_rise] >= $excess - 0.05} {
-        break
-      }
     }
     set driver $source
   }
-  if {$choice eq "NULL"} {
-    puts "gate_balance: [$gate getName] lies [format %.3f $excess] ns late, with no earlier net to take"
-    continue
+  if {$choice ne "NULL"} {
+    set saving [expr {$before - [get_property [balance_pin $choice] arrival_max_rise]}]
+    set old_net [$test_input getNet]
+    $test_input disconnect
+    $test_input connect [$choice getNet]
+    puts "gate_balance: link test clock mux from [[$choice getNet] getName], [format %.3f $saving] ns earlier"
+    while {[llength [lsearch -all -inline -not [lmap iterm [$old_net getITerms] {$iterm isInputSignal}] 0]] == 0} {
+      set buffer [[$old_net getFirstOutput] getInst]
+      set old_input [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $old_net
+      set old_net $old_input
+    }
+    estimate_parasitics -placement
+  } else {
+    puts "gate_balance: link test clock mux kept on [[$test_input getNet] getName]"
   }
-  set saving [expr {$gate_arrival - [get_property [balance_pin $choice] arrival_max_rise]}]
-  set old_net [$clock getNet]
-  $clock disconnect
-  $clock connect [$choice getNet]
-  # Buffers left with no load are removed, up the branch.
-  while {[llength [lsearch -all -inline -not [lmap iterm [$old_net getITerms] {$iterm isInputSignal}] 0]] == 0} {
-    set buffer [[$old_net getFirstOutput] getInst]
-    set old_input [[$buffer findITerm A] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $old_net
-    set old_net $old_input
-  }
-  puts "gate_balance: [$gate getName] [format %.3f $excess] ns late, clocked from [[$choice getNet] getName], [format %.3f $saving] ns earlier"
-  incr moved
 }
-puts "gate_balance: $moved gates clocked from earlier nets"
+
+set moved 0
+set delayed 0
+# Moving or delaying a gate changes the load on its old and new nets, and so the arrival of its
+# neighbours; a second pass measures again.
+foreach pass {1 2} {
+  if {$pass == 2} {
+    estimate_parasitics -placement
+    set free_means [free_register_means]
+  }
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
+      continue
+    }
+    # The gates ahead of SRAM inputs keep the offset that MACRO INPUT GATES gave them.
+    if {[string match clknet_gate_offset_* [[[$gate findITerm CLK] getNet] getName]]} {
+      continue
+    }
+    set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set clock [$gate findITerm CLK]
+    set source [branch_source [$clock getNet]]
+    if {![dict exists $free_means $source]} {
+      puts "gate_balance: [$gate getName] is on $source, which has no free register tree"
+      continue
+    }
+    set excess [expr {[mean_arrival $sinks] - [dict get $free_means $source]}]
+    if {$excess < -0.2} {
+      set stages [expr {min(10, int(round(-$excess / 0.1)))}]
+      set location [list [expr {[lindex [$gate getLocation] 0] / 1000.0}] [expr {[lindex [$gate getLocation] 1] / 1000.0}]]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_buffer -load_pins [balance_pin $clock] -buffer_cell sg13g2_buf_2 -location $location \
+          -buffer_name clkbuf_gate_delay_${delayed}_$stage -net_name clknet_gate_delay_${delayed}_$stage
+      }
+      puts "gate_balance: [$gate getName] [format %.3f [expr {-$excess}]] ns early, $stages stages in front"
+      incr delayed
+      continue
+    }
+    if {$excess <= 0.2} {
+      continue
+    }
+    set gate_arrival [get_property [balance_pin $clock] arrival_max_rise]
+    set choice NULL
+    set driver [[$clock getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set upstream [[[$driver getInst] findITerm A] getNet]
+      set source [$upstream getFirstOutput]
+      if {$source eq "NULL"} {
+        break
+      }
+      if {[$upstream getITermCount] <= 8} {
+        set choice $source
+        if {$gate_arrival - [get_property [balance_pin $source] arrival_max_rise] >= $excess - 0.05} {
+          break
+        }
+      }
+      set driver $source
+    }
+    if {$choice eq "NULL"} {
+      puts "gate_balance: [$gate getName] lies [format %.3f $excess] ns late, with no earlier net to take"
+      continue
+    }
+    set saving [expr {$gate_arrival - [get_property [balance_pin $choice] arrival_max_rise]}]
+    set old_net [$clock getNet]
+    $clock disconnect
+    $clock connect [$choice getNet]
+    # Buffers left with no load are removed, up the branch.
+    while {[llength [lsearch -all -inline -not [lmap iterm [$old_net getITerms] {$iterm isInputSignal}] 0]] == 0} {
+      set buffer [[$old_net getFirstOutput] getInst]
+      set old_input [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $old_net
+      set old_net $old_input
+    }
+    puts "gate_balance: [$gate getName] [format %.3f $excess] ns late, clocked from [[$choice getNet] getName], [format %.3f $saving] ns earlier"
+    incr moved
+  }
+}
+puts "gate_balance: $moved gates clocked from earlier nets, $delayed gates delayed, in two passes"

@@ -89,7 +89,9 @@ dict for {name gate} $macro_gates {
   incr gate_index
 }
 
+source flow/clock_wires.tcl
 source flow/gate_balance.tcl
+upsize_slow_clock_drivers
 
 estimate_parasitics -placement
 
