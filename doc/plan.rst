@@ -211,8 +211,9 @@ Most registers sit behind a clock gate (rtl/clock_gate.sv on the kit's
 sg13g2_slgcp_1, with scan_en forcing it open) that opens only in the cycles in
 which its registers load: a pipeline stage on the valid bit of the stage before
 it, a data word on its load enable, a whole unit while a record or tile is in
-flight, and the BIST only in bist mode. The synthesized netlist holds 361 gates
-on core_clk and 8 on link_clk (the byte FIFO entries). What stays on the free
+flight. The BIST controller stays on the free clock (RTL freeze, fifth change).
+The gated RTL of release 1.1's first trial held 361 gates on core_clk and 8 on
+link_clk (the byte FIFO entries). What stays on the free
 clock is the state that must see the next request: valid bits, state machines,
 counters, synchronizers, the pin enables at the macros and the port registers,
 which the route repair clocks from leaves of their own.
@@ -244,9 +245,29 @@ was clocked about 0.65 ns after the free registers and the history entries it
 feeds about 0.25 ns before them. flow/gate_balance.tcl therefore clocks every
 gate whose registers lie over 0.2 ns after the free registers' mean from an
 earlier net of its own branch, the nearest that makes up the difference within
-the fanout limit. During placement repair, before the tree exists, the SRAM
-clock pins are given the same lead (flow/pre_place_repair.tcl). The constraints are read
-again once the tree is built, so the port budgets follow it.
+the fanout limit. The gates themselves hang on the SRAM tree, which has no lead
+buffers, so the subtree of a small group is early instead: the link receiver's
+FIFO entries were clocked 0.6 ns before the free link_clk registers, which
+hold the link ports' registers. A gate whose registers lie over 0.2 ns before
+the free registers' mean gets one sg13g2_buf_2 in front of it for each 0.1 ns.
+Each move changes the load of the nets that it leaves and joins, so the balance
+runs twice. In shift mode the link_clk registers take core_clk through the test
+clock mux, which the tree builder fed from a leaf of the SRAM tree; the mux now
+takes it from the earliest trunk net that keeps them at or after the free
+core_clk registers (1.7 ns earlier in the tree trial on the placement of
+release-12's second start, runs record flow_release12).
+
+With most registers behind gates the free trees and the subtrees have few,
+scattered sinks, and the tree builder left single sinks up to 1.35 mm from
+their driver. power-1's sign-off found 152 register clock pins over the 150 ps
+slew limit at the typical corner. flow/clock_wires.tcl, before the balance,
+gives each group of end sinks over 300 um from its driver an sg13g2_buf_4 at
+its centre (two over 600 um), and after it swaps every clock buffer that reaches
+a sink slower than 0.18 ns at the slow corner for the next size. Neither touches
+the SRAM clock pins, whose lead the hold budget sets. During placement repair,
+before the tree exists, the SRAM clock pins are given the same lead
+(flow/pre_place_repair.tcl). The constraints are read again once the tree is
+built, so the port budgets follow it.
 
 The five buffers are faster at the fast corner, where hold is also checked, and
 release-1 still placed 351 delay cells on A_DIN and 73 on the other macro
@@ -532,6 +553,16 @@ changed, and each such check was seen to fail on a wrong enable. The extra
 bench (tests/firebug_extra_tb.sv) adds SPI frames at both ends of the MOSI
 window and a BIST run with a retention fault in the bin SRAM, for two mutants
 of the new draw that the bench does not reach.
+
+A fifth change, also for release 1.1, takes the BIST controller off its gate
+again (f7a7fe3). Its registers sit beside each of the ten SRAMs, so the gate's
+subtree spread over the die: on power-1's routed database sign-off found the
+bist mode's port registers (the fail flags and the sequencer state) 1.65 ns
+after the clock's mean arrival, where 0.5 ns is allowed, and its leaves among
+the clock pins over the slew limit. Gated, the controller drew 0.03 mW at idle
+(power-1); on the free clock of release 1.0's larger tree it drew 1.44 mW. The
+unit bench's check of that gate went with it; the bench, mutants and coverage
+pass on the change.
 
 A smaller die (3.5 x 1.45 mm) fails the south row and leaves a core below the
 needed area (finding B1).
@@ -918,7 +949,14 @@ the spi_cs_n reset is blocked, and scan_en enables every clock gate.
   missed hold by 1.2 ns in shift mode on such a latch before link_rx).
 * The raster divider, which runs on the falling edge, ends its chain, so only
   one half-cycle path (25 ns at 50 ns) is added. No chain ends on a
-  synchronizer's first stage.
+  synchronizer's first stage, and none ends a clock branch's run, since the
+  lockup latch after it would load it beside its second stage, which the
+  crossing rules forbid (the gated RTL's stitch put u_link_por_sync's first
+  stage there).
+* The flow's constraints hold test_mode low and leave scan_en free, so a chain
+  that enters on link_d and starts at an spi_clk register joins link_clk to
+  spi_clk, which no functional path does. The flow cuts the two clocks apart
+  (flow/firebug.sdc); in shift mode both registers are on core_clk.
 * Shift runs at 20 MHz with scan_en free, so capture is timed as well. The
   tester drives inputs 5 to 10 ns after its rising edge and strobes outputs
   10 ns before the next one. That leaves 15 ns for scan_en into a falling-edge
