@@ -55,6 +55,25 @@ proc branch_source {net} {
   return [$net getName]
 }
 
+# Buffers left with no load are removed, up the branch. A pin moved or a cell removed by odb
+# leaves the timer's placement parasitics inconsistent (EST-0104 on the next query, in
+# release-12's first tree step), so each move is followed by a new estimate, and a pass only lists
+# the nets that gates leave, which are cleared after it.
+proc remove_unloaded {name} {
+  set net [[ord::get_db_block] findNet $name]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"
+         && [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]] == 0} {
+    set buffer [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      break
+    }
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 # The free registers' mean arrival, by the source of their tree's branch.
 proc free_register_means {} {
   set means [dict create]
@@ -106,13 +125,7 @@ if {[dict exists $free_means $mux_source] && [dict exists $free_means u_pad_clk]
     $test_input disconnect
     $test_input connect [$choice getNet]
     puts "gate_balance: link test clock mux from [[$choice getNet] getName], [format %.3f $saving] ns earlier"
-    while {[llength [lsearch -all -inline -not [lmap iterm [$old_net getITerms] {$iterm isInputSignal}] 0]] == 0} {
-      set buffer [[$old_net getFirstOutput] getInst]
-      set old_input [[$buffer findITerm A] getNet]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $old_net
-      set old_net $old_input
-    }
+    remove_unloaded [$old_net getName]
     estimate_parasitics -placement
   } else {
     puts "gate_balance: link test clock mux kept on [[$test_input getNet] getName]"
@@ -128,6 +141,7 @@ foreach pass {1 2} {
     estimate_parasitics -placement
     set free_means [free_register_means]
   }
+  set left_nets {}
   foreach gate [[ord::get_db_block] getInsts] {
     if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
       continue
@@ -186,16 +200,14 @@ foreach pass {1 2} {
     set old_net [$clock getNet]
     $clock disconnect
     $clock connect [$choice getNet]
-    # Buffers left with no load are removed, up the branch.
-    while {[llength [lsearch -all -inline -not [lmap iterm [$old_net getITerms] {$iterm isInputSignal}] 0]] == 0} {
-      set buffer [[$old_net getFirstOutput] getInst]
-      set old_input [[$buffer findITerm A] getNet]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $old_net
-      set old_net $old_input
-    }
+    lappend left_nets [$old_net getName]
+    estimate_parasitics -placement
     puts "gate_balance: [$gate getName] [format %.3f $excess] ns late, clocked from [[$choice getNet] getName], [format %.3f $saving] ns earlier"
     incr moved
   }
+  foreach name $left_nets {
+    remove_unloaded $name
+  }
+  estimate_parasitics -placement
 }
 puts "gate_balance: $moved gates clocked from earlier nets, $delayed gates delayed, in two passes"
