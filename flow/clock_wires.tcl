@@ -10,9 +10,8 @@
 # to the driver where the group lies over 600 um away. End sinks are registers, latches, gates and
 # inverters: not the tree's own buffers, so that no subtree is delayed, nor the SRAMs, whose lead
 # the hold budget sets. It runs before the gates are balanced, which then see the buffered sinks.
-proc wire_pin {iterm} {
-  sta::find_pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
+source flow/clock_drivers.tcl
+
 
 proc centre_of {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -21,60 +20,6 @@ proc centre_of {iterm} {
 
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
-# Clock nets: those that reach a register's, lockup latch's, gate's or SRAM's clock pin, driven by
-# a clock buffer or a gate.
-proc clock_net_dict {} {
-  set nets [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach pin {CLK GATE_N A_CLK} {
-      set iterm [$inst findITerm $pin]
-      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set master [[[$driver getInst] getMaster] getName]
-      if {[string match sg13g2_buf_* $master] || [string match sg13g2_slgcp_* $master]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return $nets
-}
-
-# DRIVERS OF SLOW CLOCK PINS
-# A clock net whose driver is too small for its wire still reaches its sinks slowly. Each buffer
-# of a clock net that reaches any of its sinks (registers, latches, gates, SRAM clocks and the
-# tree's own buffers) slower than 0.18 ns at the slow corner is swapped for the next size up,
-# once. The limit is 0.15 ns at the typical corner, and the placement estimate read about half
-# the pins over it that sign-off found on power-1's routed database, so the bar has margin.
-# post_cts.tcl calls it after the gates are balanced, whose moves lengthen some clock wires.
-proc upsize_slow_clock_drivers {} {
-  estimate_parasitics -placement
-  set next_size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-  set slow_drivers [dict create]
-  dict for {name net} [clock_net_dict] {
-    set driver [[$net getFirstOutput] getInst]
-    if {![dict exists $next_size [[$driver getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [get_property [wire_pin $iterm] slew_max_rise] > 0.18} {
-        dict set slow_drivers [$driver getName] $driver
-        break
-      }
-    }
-  }
-  dict for {name driver} $slow_drivers {
-    set size [dict get $next_size [[$driver getMaster] getName]]
-    $driver swapMaster [[ord::get_db] findMaster $size]
-    puts "clock_wires: $name now $size"
-  }
-  puts "clock_wires: [dict size $slow_drivers] clock drivers upsized"
 }
 
 set clock_nets [clock_net_dict]

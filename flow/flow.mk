@@ -94,7 +94,7 @@ flow-timing: $(TIMING_ODB)
 	grep -E '^(tns|wns|worst slack|Design area)' $(TIMING_REPORT)
 
 # CLOCK TREE, ROUTING AND FINISH
-CTS_INPUTS = flow/post_cts.tcl flow/gate_balance.tcl flow/clock_wires.tcl flow/decap.tcl flow/decap_topup.tcl flow/mode_hold.tcl
+CTS_INPUTS = flow/post_cts.tcl flow/gate_balance.tcl flow/clock_wires.tcl flow/clock_drivers.tcl flow/decap.tcl flow/decap_topup.tcl flow/mode_hold.tcl
 ROUTE_INPUTS = flow/macro_antenna.tcl flow/grt_capacity.tcl
 
 $(FLOW_WORK)/cts-$(FLOW_VARIANT).stamp: $(CTS_INPUTS) $(FLOW_WORK)/place-$(FLOW_VARIANT).stamp
@@ -145,7 +145,7 @@ route: $(FLOW_WORK)/route-$(FLOW_VARIANT).stamp cts
 # FILL
 # The fill step first runs a second repair round (flow/fill_repair.tcl), so it runs again when the
 # repaired database or the repair scripts change. Checksums decide, as for the repair.
-FILL_INPUTS = flow/fill_repair.tcl flow/skew_eco.tcl flow/repair_steps.tcl flow/port_clocks.tcl flow/useful_skew.tcl flow/config.mk flow/firebug.sdc $(wildcard constraints/*.sdc)
+FILL_INPUTS = flow/fill_repair.tcl flow/skew_eco.tcl flow/repair_steps.tcl flow/clock_drivers.tcl flow/port_clocks.tcl flow/useful_skew.tcl flow/config.mk flow/firebug.sdc $(wildcard constraints/*.sdc)
 FILL_SUMS = $(FLOW_RESULTS)/5_route.md5
 
 .PHONY: fill

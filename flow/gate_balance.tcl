@@ -8,8 +8,15 @@
 # The gates sit on the tree builder's macro tree, which has no lead buffers, so a gate with a small
 # group is early instead: the link receiver's FIFO entries were clocked 0.6 ns before the free
 # link_clk registers, which hold the link ports' registers, so those lay 0.96 ns after the clock's
-# mean arrival (power-1's sign-off allows 0.6). Each gate whose registers lie more than 0.2 ns
-# before the free registers gets sg13g2_buf_2 stages in front of it, one for each 0.1 ns.
+# mean arrival (power-1's sign-off allows 0.6). Each link_clk gate whose registers lie more than
+# 0.2 ns before the free registers gets sg13g2_buf_2 stages in front of it, one for each 0.1 ns.
+# On core_clk the gated registers outnumber the free ones 16 to 1, so early gates move the mean
+# with them and leave the port registers within their budget; release-12 delayed 167 core_clk
+# gates this way, whose stages, on the clock before the gates, drew about 1 mW in every window.
+# The 20 gates ahead of SRAM inputs are balanced too: the free registers lie at the lead that the
+# hold budget at the macro inputs assumes, and with their five offset stages and deep subtrees
+# those gates' registers lay up to 1.71 ns after core_clk's mean in shift mode on release-12's
+# first detailed route (sign-off allows 1.5). A late gate among them drops offset stages first.
 proc balance_pin {iterm} {
   sta::find_pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -146,10 +153,6 @@ foreach pass {1 2} {
     if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
       continue
     }
-    # The gates ahead of SRAM inputs keep the offset that MACRO INPUT GATES gave them.
-    if {[string match clknet_gate_offset_* [[[$gate findITerm CLK] getNet] getName]]} {
-      continue
-    }
     set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
     if {[llength $sinks] == 0} {
       continue
@@ -161,7 +164,7 @@ foreach pass {1 2} {
       continue
     }
     set excess [expr {[mean_arrival $sinks] - [dict get $free_means $source]}]
-    if {$excess < -0.2} {
+    if {$excess < -0.2 && $source ne "u_pad_clk"} {
       set stages [expr {min(10, int(round(-$excess / 0.1)))}]
       set location [list [expr {[lindex [$gate getLocation] 0] / 1000.0}] [expr {[lindex [$gate getLocation] 1] / 1000.0}]]
       for {set stage 0} {$stage < $stages} {incr stage} {

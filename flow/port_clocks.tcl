@@ -404,7 +404,32 @@ dict for {name registers} $groups {
   set before [latency_range $register_pins]
   set target [dict get $means [dict get $group_clocks $name]]
 
+  # An edge's registers may hang on different trees: with the registers behind clock gates, a
+  # port group such as the link receiver's spans the free link_clk tree and the FIFO entries'
+  # gates (release-12's first route repair stopped here). Leaves are built within one tree, so
+  # that no register leaves its gate, and the edge's registers are split by the root of their
+  # tree; a register that hangs straight on a gate keeps its clock.
+  set split {}
   dict for {sense members} $edges {
+    set roots {}
+    foreach member $members {
+      set net [[lindex $member 0] getNet]
+      if {[parent_net $net] eq "NULL"} {
+        puts "port_clocks: $name $sense, [[[lindex $member 0] getInst] getName] hangs on\
+          [$net getName] with no buffer above it, left on its clock"
+        continue
+      }
+      dict lappend roots [[tree_root $net] getName] $member
+    }
+    set index 0
+    dict for {root part} $roots {
+      dict set split [list $sense [expr {$index == 0 ? "" : "_tree$index"}]] $part
+      incr index
+    }
+  }
+
+  dict for {key members} $split {
+    lassign $key sense suffix
     set sinks [lmap member $members {lindex $member 0}]
     set pins [lmap member $members {lindex $member 1}]
 
@@ -510,9 +535,9 @@ dict for {name registers} $groups {
       error "port_clocks: $name $sense needs $leaf_count leaves, more than one root can drive"
     }
 
-    set root_name clkbuf_port_${::repair_stem}_${name}_$sense
+    set root_name clkbuf_port_${::repair_stem}_${name}_$sense$suffix
     set root [new_buffer $buffer_master $root_name $centre]
-    set root_output [new_clock_net clknet_port_${::repair_stem}_${name}_$sense]
+    set root_output [new_clock_net clknet_port_${::repair_stem}_${name}_$sense$suffix]
     [$root findITerm X] connect $root_output
     set leaves {}
     set index 0
@@ -526,7 +551,7 @@ dict for {name registers} $groups {
       }
       set leaf [new_buffer $buffer_master ${root_name}_$index \
         [list [expr {$x_sum / [llength $cluster]}] [expr {$y_sum / [llength $cluster]}]]]
-      set leaf_net [new_clock_net clknet_port_${::repair_stem}_${name}_${sense}_$index]
+      set leaf_net [new_clock_net clknet_port_${::repair_stem}_${name}_${sense}${suffix}_$index]
       [$leaf findITerm A] connect $root_output
       [$leaf findITerm X] connect $leaf_net
       lappend leaves $leaf

@@ -91,7 +91,7 @@ dict for {name gate} $macro_gates {
 
 source flow/clock_wires.tcl
 source flow/gate_balance.tcl
-upsize_slow_clock_drivers
+upsize_slow_clock_drivers {estimate_parasitics -placement} tree
 
 estimate_parasitics -placement
 

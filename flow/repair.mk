@@ -8,7 +8,7 @@
 # the fill round has fewer paths left to mend.
 REPAIR_THREADS ?= $(NUM_CORES)
 REPAIR_MODE_SDCS = constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
-REPAIR_INPUTS = flow/route_repair.tcl flow/repair_steps.tcl flow/port_clocks.tcl flow/useful_skew.tcl flow/repair.mk flow/config.mk flow/firebug.sdc $(wildcard constraints/*.sdc)
+REPAIR_INPUTS = flow/route_repair.tcl flow/repair_steps.tcl flow/clock_drivers.tcl flow/port_clocks.tcl flow/useful_skew.tcl flow/repair.mk flow/config.mk flow/firebug.sdc $(wildcard constraints/*.sdc)
 REPAIR_ROUTED = $(FLOW_RESULTS)/5_2_route.odb
 REPAIR_SOURCE = $(FLOW_RESULTS)/5_2_route_unrepaired.odb
 REPAIR_OUTPUT = $(FLOW_RESULTS)/5_2_route_repaired.odb

@@ -220,6 +220,14 @@ read_spef -corner fast $fast_spef
 report_worst_slack -max
 report_worst_slack -min
 
+# CLOCK DRIVERS ON EXTRACTED WIRES
+# See flow/clock_drivers.tcl: clock buffers too small for their routed wires are swapped for the
+# next size, and the round legalizes and reroutes them with its other changes.
+source flow/clock_drivers.tcl
+upsize_slow_clock_drivers "estimate_parasitics -placement
+  read_spef -corner slow $slow_spef
+  read_spef -corner fast $fast_spef" ${::repair_stem}
+
 # SLEW, CAPACITANCE AND FANOUT
 # The flow constraints hold test_mode and bist_mode by case analysis, and repair skips constant
 # nets, so the pads' nets reached the macros' A_BIST_EN at 7 ns. The case analysis is lifted for
