@@ -25,29 +25,28 @@ and the machine's `signoff` on PATH, `make signoff NUM_CORES=12 ECO_THREADS=4` a
 commit's README gives it. Release-11 ran exactly that on 8cddac2, whose flow inputs e428652
 keeps, and took 4 h 42 min.
 
-Release 1.1, the power recovery, is in work on main and has no release run yet, so the table
-below still gives release 1.0's figures. Its targets are core power (signoff's power_mw less
-pad_power_mw) of at most 65 mW in the peak window and 20 mW in the idle window, goals in
-signoff/firebug.toml, firebug-eco.toml and firebug-idle.toml, with every target of 1.0 kept.
-Main puts registers behind clock gates on the condition under which they hold, sizes the clock
-tree to its load (sg13g2_buf_4 root and leaves, sg13g2_buf_8 trunk, no sg13g2_buf_16 or dummy
-loads) and offsets the clock of the 20 gates whose registers drive SRAM inputs. A trial run of
-it (power-1, runs/flow_power1.rst) measured with signoff, on its routed database before the
-route repair, 59.9 mW of core power in the peak window (release 1.0: 93.2), 13.9 mW in the
-drain window (70.4) and 12.0 mW idle (69.5). That run was not signed off, and its first route
-repair round ended at -0.79 ns of setup on the flow's estimates (release 1.0: +0.03 ns), in the
-blender lane, whose product stage sits behind a gate whose subtree is 0.8 ns deeper than those
-of the history entries it feeds. flow/gate_balance.tcl now clocks such deep gates from an
-earlier net of their branch: on the same placement (power-2) the global-route repair ended at
--0.161 ns against power-1's -0.997 ns and release 1.0's -0.509 ns. Power-2 was not routed
-further; the detailed route, the ECO, the hand-off views and the sign-off of 1.1 follow in its
-release run.
+Release 1.1, the power recovery, is in work on main and has no signed-off release run yet, so
+the table below still gives release 1.0's figures. Its targets are core power (signoff's
+power_mw less pad_power_mw) of at most 65 mW in the peak window and 20 mW in the idle window,
+goals in signoff/firebug.toml, firebug-eco.toml and firebug-idle.toml, with every target of 1.0
+kept. Main puts registers behind clock gates on the condition under which they hold, sizes the
+clock tree to its load (sg13g2_buf_4 root and leaves, sg13g2_buf_8 trunk, no dummy loads) and,
+after the tree is built, balances each gate's subtree against its clock's free registers,
+buffers far clock sinks and upsizes clock drivers that are slow for their wires
+(runs/flow_release12.rst).
 
-| Core power (mW) | Release 1.0 (release-11) | Trial power-1, routed, before repair | Target of 1.1 |
-|---|---|---|---|
-| Peak window | 93.20 | 59.94 | at most 65 |
-| Drain window | 70.41 | 13.87 | recorded |
-| Idle window | 69.47 | 11.95 | at most 20 |
+Release-12, the release run of 14eebd7, built the layout to its detailed route and stopped in
+the route repair's first round; sign-off's clock check on that detailed route failed on clock
+pin slew (30 pins over 150 ps at the typical corner) and on port skew in shift mode (1.71 ns, at
+most 1.5). 0f4c664 holds the fixes, each tried on release-12's databases but not yet in a
+complete run; release-13, its release run, was started and had not ended when this was written.
+Sign-off's power check on release-12's detailed route, before repair:
+
+| Core power (mW) | Release 1.0 (release-11) | Trial power-1, routed, before repair | Release-12, routed, before repair | Target of 1.1 |
+|---|---|---|---|---|
+| Peak window | 93.20 | 59.94 | 63.39 | at most 65 |
+| Drain window | 70.41 | 13.87 | 18.22 | recorded |
+| Idle window | 69.47 | 11.95 | 16.15 | at most 20 |
 
 ## Status
 
