@@ -32,6 +32,6 @@ cts-final,flow_cts_sizing.rst,clock tree,-0.309,,-0.036,,,,release-11 placement 
 power-1,flow_power1.rst,detailed route,-0.81,,,0,0,,gated RTL and load-sized tree (7b4074c with post_cts.tcl of fc28cc2) to the first detailed route and the route repair's first rounds; signoff power on the routed database before repair: core 59.94 mW peak 13.87 drain 11.95 idle (1.0: 93.20 70.41 69.47); tree stage setup -0.20 hold +0.05 (slow); not signed off
 power-2,flow_power1.rst,global route,-0.161,-0.4,0.051,0,,,power-1 placement with the gated subtrees balanced after the tree (flow/gate_balance.tcl of e71629a: 16 gates clocked from earlier nets); tree stage setup -0.15 TNS -1.48 hold +0.01 (slow flow-timing) 379 hold cells; global-route repair WNS -0.161 TNS -0.4 (power-1 -0.997 -60.5; release 1.0 -0.509 -11.1); stopped after global route; not signed off
 release-12 start 1,flow_release12.rst,clock tree,,,0.05,,,,clean make signoff of 95fc27b stopped by hand after the tree step: shift-mode setup -33.01 ns on the scan input link_d[4] to spi_regs request_data[1] (about 140 hold cells from the SCD multicycle's 160 ns hold edge between link_clk and spi_clk; fixed in d921334); signoff crossings failed on the same netlist (u_link_por_sync first stage before a lockup latch; fixed in d825c96); gatesim 24/24 and netlist simulations passed
-release-12 start 2,flow_release12.rst,global route,,,,,,,clean make signoff of d825c96 stopped by hand at global route after own timing sessions on its tree read BIST port registers 1.89 ns after the mean and 82 typical-corner clock pins over 150 ps (placement estimate); fixes f7a7fe3 (BIST on the free clock) and 63dd0b0 (far sinks, slow drivers, two-way gate balance, link test mux)
+release-12 start 2,flow_release12.rst,global route,,,,,,,clean make signoff of d825c96 stopped by hand at global route after own timing sessions on its tree read BIST port registers 1.89 ns after the mean and 82 typical-corner clock pins over 150 ps (placement estimate); fixes f7a7fe3 (BIST on the free clock) and 63dd0b0 (far sinks; slow drivers; two-way gate balance; link test mux)
 release-12 start 3,flow_release12.rst,clock tree,,,,,,,clean make signoff of 63dd0b0 stopped in its tree step on EST-0104 after gate_balance moved a pin by odb; fixed in 14eebd7
 release-12,flow_release12.rst,detailed route,-0.521,-12.9,0.050,0,,,clean make signoff of 14eebd7 at 12 threads; tree step as the tree trial (same 4_1_cts.odb sha1); global-route repair figures; stopped in the first route repair round (port_clocks: a port group on two trees; fixed in 0f4c664); signoff on its detailed route before repair: clocks fail (typical clock pin slew 237 ps with 30 pins over; shift port skew 1.712 ns) and core power 63.39 mW peak 18.22 drain 16.15 idle
