@@ -248,10 +248,17 @@ earlier net of its own branch, the nearest that makes up the difference within
 the fanout limit. The gates themselves hang on the SRAM tree, which has no lead
 buffers, so the subtree of a small group is early instead: the link receiver's
 FIFO entries were clocked 0.6 ns before the free link_clk registers, which
-hold the link ports' registers. A gate whose registers lie over 0.2 ns before
-the free registers' mean gets one sg13g2_buf_2 in front of it for each 0.1 ns.
-Each move changes the load of the nets that it leaves and joins, so the balance
-runs twice. In shift mode the link_clk registers take core_clk through the test
+hold the link ports' registers. A link_clk gate whose registers lie over 0.2 ns
+before the free registers' mean gets one sg13g2_buf_2 in front of it for each
+0.1 ns. On core_clk the gated registers outnumber the free ones 16 to 1 and
+carry the mean with them, and release-12's delay stages ahead of 154 early sort
+unit gates drew about 1 mW in every window, so early core_clk gates stay. The
+gates ahead of SRAM inputs are balanced like the others, dropping offset stages
+when late: with all five stages their registers lay 1.71 ns after the mean in
+shift mode on release-12's detailed route (1.5 allowed), and the free
+registers already lie at the lead that the hold budget assumes. Each move
+changes the load of the nets that it leaves and joins, so the balance runs
+twice. In shift mode the link_clk registers take core_clk through the test
 clock mux, which the tree builder fed from a leaf of the SRAM tree; the mux now
 takes it from the earliest trunk net that keeps them at or after the free
 core_clk registers (1.7 ns earlier in the tree trial on the placement of
@@ -262,9 +269,15 @@ scattered sinks, and the tree builder left single sinks up to 1.35 mm from
 their driver. power-1's sign-off found 152 register clock pins over the 150 ps
 slew limit at the typical corner. flow/clock_wires.tcl, before the balance,
 gives each group of end sinks over 300 um from its driver an sg13g2_buf_4 at
-its centre (two over 600 um), and after it swaps every clock buffer that reaches
-a sink slower than 0.18 ns at the slow corner for the next size. Neither touches
-the SRAM clock pins, whose lead the hold budget sets. During placement repair,
+its centre (two over 600 um), and after it flow/clock_drivers.tcl swaps every
+clock buffer that reaches a sink slower than 0.18 ns at the slow corner for the
+next size and gives end sinks still slower a repeater half way along their
+wire. Placement estimates read routed clock wires low (release-12's detailed
+route had 30 clock pins over 150 ps at the typical corner), so each route repair
+round does the same on its extracted parasitics. None of it touches the SRAM
+clock pins, whose lead the hold budget sets. The route repair's port leaves
+(flow/port_clocks.tcl) are built within one tree each, so that no register
+leaves its gate. During placement repair,
 before the tree exists, the SRAM clock pins are given the same lead
 (flow/pre_place_repair.tcl). The constraints are read again once the tree is
 built, so the port budgets follow it.
