@@ -42,8 +42,9 @@ proc clock_net_dict {} {
 # parasitics, and the round legalizes and reroutes the resized cells with its own.
 # refresh is the script that gives the timer its parasitics (placement estimates in the tree step,
 # the round's extraction in a repair round); it runs first and again after the swaps, which leave
-# the parasitics of the swapped cells' nets inconsistent (EST-0104) until then.
-proc upsize_slow_clock_drivers {refresh tag} {
+# the parasitics of the swapped cells' nets inconsistent (EST-0104) until then. With repeat 0 only
+# the drivers are swapped.
+proc upsize_slow_clock_drivers {refresh tag repeat} {
   uplevel #0 $refresh
   set next_size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   set slow_drivers [dict create]
@@ -72,6 +73,9 @@ proc upsize_slow_clock_drivers {refresh tag} {
   # typical corner, the worst behind an sg13g2_buf_16 with one register at the end of its wire.
   # The sinks of a net that are still slower than the bar get an sg13g2_buf_8 half way between
   # the driver and their centre.
+  if {!$repeat} {
+    return
+  }
   uplevel #0 $refresh
   set repeaters 0
   dict for {name net} [clock_net_dict] {

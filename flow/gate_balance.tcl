@@ -13,6 +13,8 @@
 # On core_clk the gated registers outnumber the free ones 16 to 1, so early gates move the mean
 # with them and leave the port registers within their budget; release-12 delayed 167 core_clk
 # gates this way, whose stages, on the clock before the gates, drew about 1 mW in every window.
+# A core_clk gate is delayed only when it lies over 0.6 ns early, as a first-pass move can leave
+# one (the sort unit's group gate, 1.4 ns early in a tree trial on release-12's placement).
 # The 20 gates ahead of SRAM inputs are balanced too: the free registers lie at the lead that the
 # hold budget at the macro inputs assumes, and with their five offset stages and deep subtrees
 # those gates' registers lay up to 1.71 ns after core_clk's mean in shift mode on release-12's
@@ -164,7 +166,7 @@ foreach pass {1 2} {
       continue
     }
     set excess [expr {[mean_arrival $sinks] - [dict get $free_means $source]}]
-    if {$excess < -0.2 && $source ne "u_pad_clk"} {
+    if {$excess < ($source eq "u_pad_clk" ? -0.6 : -0.2)} {
       set stages [expr {min(10, int(round(-$excess / 0.1)))}]
       set location [list [expr {[lindex [$gate getLocation] 0] / 1000.0}] [expr {[lindex [$gate getLocation] 1] / 1000.0}]]
       for {set stage 0} {$stage < $stages} {incr stage} {

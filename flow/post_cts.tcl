@@ -89,9 +89,14 @@ dict for {name gate} $macro_gates {
   incr gate_index
 }
 
+# The slow clock drivers and sinks are mended before the gates are balanced, so that the balance
+# sees the repeaters (placed after it, they undid it: release-13's tree stage read -0.87 ns of
+# setup, a repeater ahead of the blender's product gate among them), and the drivers whose wires
+# the balance lengthened are swapped again after it.
 source flow/clock_wires.tcl
+upsize_slow_clock_drivers {estimate_parasitics -placement} tree 1
 source flow/gate_balance.tcl
-upsize_slow_clock_drivers {estimate_parasitics -placement} tree
+upsize_slow_clock_drivers {estimate_parasitics -placement} balanced 0
 
 estimate_parasitics -placement
 

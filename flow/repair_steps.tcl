@@ -226,7 +226,7 @@ report_worst_slack -min
 source flow/clock_drivers.tcl
 upsize_slow_clock_drivers "estimate_parasitics -placement
   read_spef -corner slow $slow_spef
-  read_spef -corner fast $fast_spef" ${::repair_stem}
+  read_spef -corner fast $fast_spef" ${::repair_stem} 1
 
 # SLEW, CAPACITANCE AND FANOUT
 # The flow constraints hold test_mode and bist_mode by case analysis, and repair skips constant

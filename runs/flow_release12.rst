@@ -177,3 +177,25 @@ SPI registers        0.09       0.09       0.09
 Fill, taps, decap    0.01       0.01       0.01
 Pads                 9.88       11.70      9.30
 ==================== ========== ========== ==========
+
+Release-13 and the tree after it
+--------------------------------
+
+Release-13, the release run of 0f4c664 (``make signoff NUM_CORES=12 ECO_THREADS=4`` in a fresh
+clone, started at 11:32), built the same placement as release-12 and a tree step whose repair
+ended at -0.867 ns of setup (TNS -18.1) and +0.051 ns of hold with 991 hold cells, against
+release-12's -0.418 ns. The worst path, e4_colour_source to history_data[11] in the blender
+lane, launched from the product stage's gate, which the gate balance had moved up to a trunk net
+and the tree step's repeaters had then put behind an sg13g2_buf_8, 0.62 ns in all ahead of the
+gate's subtree. It was stopped by hand after the tree step, at 12:32.
+
+The tree step now mends slow clock drivers and sinks before the gates are balanced, and swaps
+the drivers whose wires the balance lengthened once more after it, with no repeaters then. A tree
+step with that order on release-12's placement (tree trial 8, 12 threads) ended at -0.529 ns of
+setup (TNS -6.0) and +0.050 ns of hold with 1,110 hold cells; 16 drivers were swapped and 5
+repeaters placed before the balance, 14 drivers swapped after it. Own timing sessions on its
+database (placement parasitics) read 0 clock pins over 150 ps at the typical corner, and the
+gates ahead of SRAM inputs at 3.8 to 3.9 ns of mean arrival at the slow corner (4.3 ns at most),
+against 4.35 to 4.54 (5.0 at most) in release-12's tree. The sort unit's group gate lay at
+2.06 ns, 1.4 ns before the free registers' mean of 3.5 ns: a first-pass move had overshot, and
+pass 2 delays no core_clk gate. Core_clk gates over 0.6 ns early are now delayed as well.
