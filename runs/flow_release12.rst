@@ -198,4 +198,7 @@ database (placement parasitics) read 0 clock pins over 150 ps at the typical cor
 gates ahead of SRAM inputs at 3.8 to 3.9 ns of mean arrival at the slow corner (4.3 ns at most),
 against 4.35 to 4.54 (5.0 at most) in release-12's tree. The sort unit's group gate lay at
 2.06 ns, 1.4 ns before the free registers' mean of 3.5 ns: a first-pass move had overshot, and
-pass 2 delays no core_clk gate. Core_clk gates over 0.6 ns early are now delayed as well.
+pass 2 delays no core_clk gate. Core_clk gates over 0.6 ns early are now delayed as well (20ac579):
+a tree step with that rule on the same placement (tree trial 9) delayed one sort unit gate
+(0.628 ns early) beside the eight link_clk gates, and ended at -0.529 ns of setup (TNS -6.0)
+and +0.050 ns of hold with 1,110 hold cells, as trial 8 did. 20ac579 has had no release run.

@@ -38,9 +38,11 @@ buffers far clock sinks and upsizes clock drivers that are slow for their wires
 Release-12, the release run of 14eebd7, built the layout to its detailed route and stopped in
 the route repair's first round; sign-off's clock check on that detailed route failed on clock
 pin slew (30 pins over 150 ps at the typical corner) and on port skew in shift mode (1.71 ns, at
-most 1.5). 0f4c664 holds the fixes, each tried on release-12's databases but not yet in a
-complete run; release-13, its release run, was started and had not ended when this was written.
-Sign-off's power check on release-12's detailed route, before repair:
+most 1.5). Release-13, the release run of 0f4c664, which holds fixes for both, stopped by hand
+after its tree step (-0.87 ns of setup there, against release-12's -0.42 ns): its tree step put
+clock repeaters behind the gate balance and undid it. Main mends the clock drivers before the
+balance (a tree step on release-12's placement read -0.53 ns); the release run of main has not
+been made. Sign-off's power check on release-12's detailed route, before repair:
 
 | Core power (mW) | Release 1.0 (release-11) | Trial power-1, routed, before repair | Release-12, routed, before repair | Target of 1.1 |
 |---|---|---|---|---|
