@@ -202,3 +202,15 @@ pass 2 delays no core_clk gate. Core_clk gates over 0.6 ns early are now delayed
 a tree step with that rule on the same placement (tree trial 9) delayed one sort unit gate
 (0.628 ns early) beside the eight link_clk gates, and ended at -0.529 ns of setup (TNS -6.0)
 and +0.050 ns of hold with 1,110 hold cells, as trial 8 did. 20ac579 has had no release run.
+
+Route repair trial on release-12's detailed route
+-------------------------------------------------
+
+The first route repair round with 0f4c664's repair scripts (flow/route_repair.tcl through the
+flow's run target, 3 threads) ran on a copy of release-12's 5_2_route_unrepaired.odb. The port
+leaves were built within one tree each: the link group's registers on the free link_clk tree
+took 3.046 to 3.128 ns against a clock mean of 3.096 ns (3.038 to 3.752 before). On the round's
+extraction 21 clock drivers were swapped and 20 repeaters placed; after the setup and hold
+repairs the flow's estimate read +0.152 ns of setup and +0.050 ns of hold. The reroute of the
+1,807 changed nets ended with 0 violations, and the round was in its antenna loop (one antenna
+violation left) when this record was written; its database was not signed off.
