@@ -755,6 +755,11 @@ module firebug_tb;
     #(RESET_MIN_NS / 2.0);
     bist_mode = 1'b0;
     #(RESET_MIN_NS / 2.0);
+    release_to_func();
+  endtask
+
+  // rst_n rises again in func mode, and the output checks and the credit count restart.
+  task automatic release_to_func();
     rst_n = 1'b1;
     open_credit_epoch(EPOCH_RST_N, $realtime);
     @(posedge clk);
@@ -1069,13 +1074,7 @@ module firebug_tb;
       scan_en = 1'b0;
       period_ns = func_period;
       #(RESET_MIN_NS / 2.0 + SHIFT_PERIOD_NS);
-      rst_n = 1'b1;
-      open_credit_epoch(EPOCH_RST_N, $realtime);
-      @(posedge clk);
-      #(0.5);
-      checking = 1'b1;
-      phase_checking = 1'b1;
-      after_rst_n(1'b1, 1'b1);
+      release_to_func();
     end
   endtask
 
