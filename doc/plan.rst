@@ -587,8 +587,10 @@ that level dirty under the next tile. A link reset cleared link_credit from a
 core_clk register, cutting a credit pulse. The checks in the mask unit and the
 link receiver fired in shift mode. The writeback's clear now waits for every
 started tile, the credit signalling takes the link domain's reset from rst_n
-alone, and the checks are off while test_mode is high. The bench cases
-reset_ready, credit_reset and shift each fail on the RTL before the change.
+alone, and the checks are off while test_mode is high. The bench's drain_reset
+case (soft resets with raster_ready held near a tile's end, and link resets in
+a run of credits) and bist case (entries into shift mode with traffic) fail on
+the RTL before the change and pass on the new one.
 
 A smaller die (3.5 x 1.45 mm) fails the south row and leaves a core below the
 needed area (finding B1).
