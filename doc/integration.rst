@@ -192,10 +192,10 @@ low while VDD and IOVDD ramp. The sequence after that is as follows.
 3. Release rst_n. The core and link domains leave reset on their second rising
    clock edge after it. A link domain whose clock starts late stays in reset
    until it has made those edges.
-4. raster_clk starts from the first core_clk edges after the release. The core
-   runs its clear pass over both levels (256 core cycles) and then grants 128
-   credits. With link_clk running, the first credit appears on link_credit
-   within 2.5 us after rst_n rises.
+4. raster_clk starts once the core domain has left reset. The core runs its
+   clear pass over both levels (256 core cycles) and then grants 128 credits.
+   With link_clk running, the first credit appears on link_credit within
+   2.5 us after rst_n rises.
 
 Until its domain leaves reset, link_credit, raster_clk, raster_valid and
 spi_miso are 0 and link_valid is ignored. The soft resets (CTRL.link_reset and
@@ -212,8 +212,8 @@ core_clk     clk        7.5 ns (func, bist), High and low each 45 to 55% of the 
                         50 ns (shift)
 link_clk     link_clk   20 ns                Asynchronous to clk, data on both edges, high and
                                              low 10 ns each
-spi_clk      spi_sclk   100 ns or longer     Asynchronous to clk, low when idle, high and low
-                                             45 ns or longer
+spi_clk      spi_sclk   100 ns or longer     Asynchronous to clk, low when idle, high 45 ns or
+                                             longer, low 50 ns or longer
 raster_clk   raster_clk 15 ns (output)       clk divided by two, rising on every second falling
                                              clk edge, 11.25 ns after the raster data changes
 ============ ========== ==================== ================================================
@@ -282,8 +282,7 @@ during shift and capture.
   same clock.
 * The shift constraints time tester inputs (scan_en and the chain inputs) that
   change 5 to 10 ns after a rising clk edge, and outputs sampled 10 ns before
-  the next rising edge. The firebug-tbc interface, section Scan test, still
-  gives 20 ns and 5 ns, which are not timed.
+  the next rising edge, as the interface specification gives under Scan test.
 * Release-2 has 7,861 flops in chains of 982 and 983 flops with 259 lockup
   latches. In its netlist simulation five chains shifted in 983 cycles, two in
   982, and chain 7 in 981 cycles for its 982 flops, because its last flops take
@@ -351,7 +350,7 @@ What was not checked
   ended SIGNOFF OPEN in both configurations, with every check passed except
   the routing check's top-layer row, which counts the ports' terminals on the
   bond pads' TopMetal2 as signal routing (a fault of the check; every routed
-  wire lies on Metal1 to Metal5, by flow/check_route_layers.py). Setup is met
+  wire lies on Metal1 to Metal5, by the flow's own route layer check). Setup is met
   by +0.086 ns and hold by +0.051 ns at sign-off, in both.
 * The SPEF views scale one nominal extraction by 1.12 and 0.88. Sign-off
   extracts its own parasitics for each corner. On the release-2 views, which
@@ -363,9 +362,9 @@ What was not checked
   The supply pins appear in them as inputs without timing. They also give
   link_d setup and hold arcs against clk, which come from the scan data pins of
   the chains' first flops and have no function in this mode.
-* The ECO'd design's own sign-off (signoff/firebug-eco.toml) and the own
-  layout checks on the ECO'd database are reported in the release-11 run record
-  (runs/flow_release11.rst), and the kit's extra DRC rules on the ECO'd chip
+* The ECO'd design's own sign-off and the own layout checks on the ECO'd
+  database are reported in the release-11 run record, and the kit's extra DRC
+  rules on the ECO'd chip
   GDS in the release-10 and release-11 records, not here.
 * The LEF view has no obstruction on TopMetal2, which carries the core ring and
   the grid's horizontal straps.

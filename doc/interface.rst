@@ -23,7 +23,9 @@ Pin              Dir   Pad cell              Clock        Budget at the pins
 ================ ===== ===================== ============ ==================================================
 clk              in    sg13g2_IOPadIn        core_clk     7.5 ns period (func, bist), 50 ns (shift),
                                                           high and low each 45 to 55% of the period
-rst_n            in    sg13g2_IOPadIn        none         Asynchronous, low active, see Resets
+rst_n            in    sg13g2_IOPadIn        none         Asynchronous, low active, see Resets. If clk
+                                                          starts after rst_n rises, spi_cs_n stays high
+                                                          until the core domain has left reset
 link_clk         in    sg13g2_IOPadIn        link_clk     20 ns period, high and low 10 ns each
 link_valid       in    sg13g2_IOPadIn        link_clk     Valid 4.5 ns after each edge until 0.5 ns after
                                                           the next edge (both edges)
@@ -34,8 +36,8 @@ raster_valid     out   sg13g2_IOPadOut30mA   raster_clk   Valid 6.75 ns before a
                                                           raster_clk edge
 raster_d[15:0]   out   sg13g2_IOPadOut30mA   raster_clk   As raster_valid
 raster_ready     in    sg13g2_IOPadIn        none         Asynchronous, synchronized in the core
-spi_sclk         in    sg13g2_IOPadIn        spi_clk      100 ns period or longer, high and low 45 ns or
-                                                          longer, low when idle
+spi_sclk         in    sg13g2_IOPadIn        spi_clk      100 ns period or longer, high 45 ns or longer,
+                                                          low 50 ns or longer, low when idle
 spi_cs_n         in    sg13g2_IOPadIn        spi_clk      Changes 0 to 45 ns after a falling spi_sclk edge
 spi_mosi         in    sg13g2_IOPadIn        spi_clk      Changes 0 to 45 ns after a falling spi_sclk edge
 spi_miso         out   sg13g2_IOPadOut30mA   spi_clk      Valid 45 ns before the rising edge after its launch
@@ -103,7 +105,9 @@ the next rising edge. Several credits are granted in consecutive periods.
   credit is lost or granted twice, however the frees fall in time.
 * The controller must not send a record without a credit. The chip detects such
   a record only when it arrives while no granted credit is outstanding, and then
-  treats it as error OVERFLOW.
+  treats it as error OVERFLOW. For this rule a record arrives when its last byte
+  reaches the core, and a credit is outstanding from when the core issues it, up
+  to three link_clk periods before link_credit shows it.
 
 link_clk must run whenever records or credits are in flight. While link_clk is
 stopped the link domain keeps its state and grants nothing.
@@ -193,11 +197,11 @@ The chip dispatches spans as follows.
 * Tiles are blended and drained in arrival order.
 
 All mask records of a tile come before its first span. A mask record that
-arrives after a span of its own tile is error MASK_LATE. Mask records are copied
-into the soft mask in arrival order, but only once the previous tile has no
-undispatched span and no span in the mask unit. Until then they wait in their
-bin slots. A tile's first span dispatches only after all of its mask records
-have been copied.
+arrives after a span of its own tile is error MASK_LATE. A discarded record
+does not count as a span for this rule. Mask records are copied into the soft
+mask in arrival order, but only once the previous tile has no undispatched span
+and no span in the mask unit. Until then they wait in their bin slots. A tile's
+first span dispatches only after all of its mask records have been copied.
 
 Groups
 ~~~~~~
@@ -216,17 +220,21 @@ dispatch order, not arrival order.
 * Outside a group the clip rectangle is the whole tile and no soft mask applies.
 
 The group level must be free of the previous tile's drain, so a group-opening
-span waits until that drain has finished. The level roles are described under
-Raster output.
+span waits until that drain has finished. Spans behind it may leave the bin
+meanwhile, and they paint in dispatch order. The level roles are described
+under Raster output.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
 
 Each error sets its sticky bit in ERR, and a record with several errors sets
-all of their bits at once. A discarded record has its slot freed and its credit
-granted again, and its chunk_end and tile_end flags still take effect. An
-OVERFLOW record sets only OVERFLOW and gets no credit back. Its flags take
-effect only if its chunk holds another record, because no slot can keep them.
+all of their bits at once. TYPE to OVERFLOW are set within 100 ns after the
+record's last byte is transferred, and GROUP when its span dispatches. A
+discarded record has its slot freed and its credit granted again, and its
+chunk_end and tile_end flags still take effect. An OVERFLOW record sets only
+OVERFLOW and gets no credit back. Its flags take effect only if a credited
+record, kept or discarded, came earlier in its chunk, because no slot can keep
+them.
 
 =========== ========= ============================================================
 Error       ERR bit   Case and action
@@ -242,8 +250,9 @@ OVERFLOW    6         Record arriving while no granted credit is outstanding.
                       Record discarded.
 GROUP       7         At dispatch, group_open while a group is open, or
                       group_close while none is open. The flag is ignored and
-                      the span is painted. At tile_end with a group open, the
-                      group is closed and resolved before the tile ends.
+                      the span is painted. At tile_end with a group open, GROUP
+                      is set and the group is closed and resolved before the
+                      tile ends.
 =========== ========= ============================================================
 
 A clip rectangle with clip_x1 < clip_x0 or clip_y1 < clip_y0 is empty and is not
@@ -321,7 +330,8 @@ word_order  Word A (raster_d[15:0])      Word B
 =========== ============================ ============================
 
 raster_clk is core_clk divided by two. It runs from the first core_clk edges
-after rst_n rises, whether or not words are sent, and is low while rst_n is low.
+after rst_n rises, whether or not words are sent. It is low until the core
+domain leaves reset and first rises on the next falling clk edge.
 raster_d and raster_valid change on a rising core_clk edge, and raster_clk rises
 11.25 ns (one and a half core periods) later. The engine takes a word at each
 rising raster_clk edge at which raster_valid is high. While words stream, one
@@ -332,7 +342,8 @@ raster_ready is asynchronous to every chip clock. The chip starts no word while
 its synchronized copy of raster_ready is low. After raster_ready falls the
 engine must accept up to four more words, and the chip sends no more than four.
 Words resume in order after raster_ready rises, so no word is lost or repeated
-whatever the timing of raster_ready.
+whatever the timing of raster_ready. The first word after raster_ready rises
+is launched within five core cycles.
 
 The two levels take three roles, as the backdrop of the tile being blended, as
 the group level and as the drain. When a tile's last chunk has been blended and any open group
@@ -340,8 +351,11 @@ resolved, its level passes to the drain, and the other level, cleared by its
 own drain, becomes the next tile's backdrop. The drain reads each word and
 writes it to zero, so a drained level is clear. With raster_ready held high and
 no groups, consecutive tiles leave back to back, at most 4,096 core cycles
-apart on average. A tile that opens a group waits for the previous drain, which
-leaves a gap in the raster stream.
+apart on average. This holds only while each tile's blending fits in 4,096
+cycles. Full-row spans blend at one pixel a cycle (LANES=1) with no gap between
+them, and each tile change costs 8 cycles, so four full layers take 4,104
+cycles a tile and five take 5,128. A tile that opens a group waits for the
+previous drain, which leaves a gap in the raster stream.
 
 SPI port
 --------
@@ -366,8 +380,9 @@ Rising edges   MOSI                 MISO
   next rising edge. It is 0 outside the data phase of a read and while spi_cs_n
   is high.
 * A write takes effect in the core within 6 core cycles after the 32nd rising
-  edge, also when spi_cs_n rises right after that edge. A frame cut short by
-  spi_cs_n writes nothing. Clocks after the 32nd are ignored.
+  edge, also when spi_cs_n rises right after the falling edge that follows it.
+  A frame cut short by spi_cs_n writes nothing. Clocks after the 32nd are
+  ignored.
 * A read takes its value from the register in one core cycle within 6 core
   cycles after the 8th rising edge. All 16 bits come from that one cycle.
 * Writes to read-only or unused addresses are ignored, and unused addresses read
@@ -399,7 +414,9 @@ STATUS.link_busy        [0]    0       Link reset sequence running
 STATUS.pipe_busy        [1]    0       Pipeline or link reset sequence running
 STATUS.clear_done       [2]    0       Level clear pass ended, credits may be granted
 STATUS.group_open       [3]    0       A group is open at dispatch
-STATUS.drain_active     [4]    0       A tile is draining
+STATUS.drain_active     [4]    0       The drain is reading a level. Falls up to six words
+                                       before the tile's last word leaves, so before
+                                       TILE_COUNT counts the tile
 STATUS.bist_done        [5]    0       BIST has finished
 ERR.TYPE to ERR.GROUP   [7:0]  0       One bit per error, in the order of the error table
 RASTER_CTRL.word_order  [0]    0       Raster word order (the metal ECO makes the reset value 1)
@@ -426,9 +443,9 @@ rst_n               Everything, including the core, the link    Nothing. Bin and
                     domain, the SPI shifter, the raster         are undefined afterwards
                     divider, registers and the BIST result
 CTRL.link_reset     Link capture stage, byte FIFO and credit    Registers, raster divider, SPI port,
-                    counts at both ends, bin, sort, mask unit,  soft mask contents, the tile that is
-                    blender, levels by the clear pass,          draining
-                    writeback after the draining tile
+                    counts at both ends, bin, sort, mask unit,  soft mask contents, the tiles whose
+                    blender, levels by the clear pass,          drain has started
+                    writeback after the kept tiles
 CTRL.pipe_reset     As link_reset, except the link capture      As link_reset
                     stage
 spi_cs_n high       SPI shifter (bit count, shift register,     Register file and the core side of
@@ -454,31 +471,38 @@ Soft resets
 ~~~~~~~~~~~
 
 CTRL.link_reset and CTRL.pipe_reset start the same self-timed sequence. It
-discards every tile whose drain has not started, frees every bin slot, and
-resets both ends of the byte FIFO and of the credit count together. The steps
-are these.
+keeps every tile whose drain has started, discards every other tile, frees
+every bin slot, and resets both ends of the byte FIFO and of the credit count
+together. The steps are these.
 
 1. The write takes effect in the core within 6 core cycles after the 32nd
    rising spi_sclk edge. STATUS.pipe_busy rises, with STATUS.link_busy for a
    link reset, and the core stops taking bytes from the link.
 2. The hold reaches the link domain within three link_clk periods. From then on
-   link_valid is ignored and link_credit stays low. A link reset also puts the
-   capture stage in reset until step 3.
+   link_valid is ignored, and link_credit stays low once a credit already
+   launched has lasted its link_clk period. A link reset also puts the capture
+   stage in reset until step 3.
 3. Once the link domain has acknowledged the hold, the pipeline is cleared.
 4. The hold is released by a handshake in both domains, and the clear pass runs
-   over the levels (256 cycles). It skips a level that is draining.
+   over the levels (256 cycles). It skips a level that is being drained.
 5. The chip grants 128 fresh credits.
 
-A tile that was draining at the write keeps draining to its last word while
-these steps run, at the pace that raster_ready allows. The drain leaves its
-level clear as it reads it, and the writeback is reset only after the last
-word. The word strobe follows the raster divider, which only rst_n resets, so
-the word cadence keeps its phase.
+The drain reads a level up to three pixels ahead of the raster port. When the
+tile on the wire has been read to its end, the drain of the next finished tile
+may already have started although none of its words has left. The sequence
+keeps these two tiles at most, and sends each of them whole at the pace that
+raster_ready allows, while the steps run and after them. The drain empties its
+level as it reads it, and the writeback is reset only after the last word of
+the last kept tile. No word of a discarded tile leaves. The word strobe follows
+the raster divider, which only rst_n resets, so the word cadence keeps its
+phase.
 
 The first fresh credit appears on link_credit between 1.92 us and 2.5 us after
 the 32nd rising spi_sclk edge of the write, whether or not a tile is draining.
-The busy bits fall once the first fresh credit has been granted and the
-draining tile, if any, has sent its last word.
+The busy bits fall within two core cycles after the later of the core's first
+fresh credit, which reaches link_credit up to three link_clk periods later, and
+the last word of the last tile that the reset keeps. Once both busy bits are
+low, the last tile that TILE_COUNT counts is the last tile that the reset kept.
 
 The controller takes its part as follows.
 
@@ -487,7 +511,9 @@ The controller takes its part as follows.
   write, then sets its credit count to zero and counts the fresh credits. The
   chip grants no credit from that point until the fresh credits.
 * It reads TILE_COUNT once STATUS shows both busy bits low and resends every tile
-  after the last one drained.
+  after the last one that TILE_COUNT counts. A resent tile that uses the soft
+  mask carries the mask records it relies on, because those of discarded tiles
+  may already have been copied.
 
 A write to CTRL while either busy bit is high is ignored. rst_n overrides a
 running sequence. The SPI port keeps working during a soft reset, so STATUS can

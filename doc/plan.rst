@@ -64,8 +64,8 @@ cut to reach the count.
 The link delivers a record every 160 ns (16 bytes at 100 MB/s), which is 21.3
 core cycles, so up to 192 records arrive in the 4,096 cycles that a tile takes
 to drain. One lane blends a pixel a cycle, four times the drain's rate, so a
-fully covered layer of 1,024 pixels takes 1,024 cycles, and a tile can hold four
-such layers before blending, not the drain, sets the pace.
+fully covered layer of 1,024 pixels takes 1,024 cycles, and a tile can hold just
+under four such layers before blending, not the drain, sets the pace.
 
 Memories
 --------
@@ -349,11 +349,13 @@ clear pass and grants the credits. Each unit takes pipe_clear from a flop of
 its own (sort_unit, mask_unit, blender and bank_if), all loaded from the same
 step of the sequence, so that no single net fans out across the core. The
 flops carry a keep attribute, and the flow must not merge them. The writeback
-clear waits for the draining tile's last word, and the busy bits fall once that
-word and the first fresh credit have both gone. The 16 cycles (120 ns) cover the link domain's release
-from a link reset, at most three link_clk periods (60 ns), so the capture stage
-runs again before the hold falls. The timing counted from the 32nd rising
-spi_sclk edge of the CTRL write is as follows.
+clear waits for the last word of every tile whose drain has started (at most
+two, the tile on the wire and the one read ahead), and the busy bits fall once
+the last of those words and the first fresh credit have both gone. The 16
+cycles (120 ns) cover the link domain's release from a link reset, at most
+three link_clk periods (60 ns), so the capture stage runs again before the hold
+falls. The timing counted from the 32nd rising spi_sclk edge of the CTRL write
+is as follows.
 
 =================================== ========================================= ============
 Step                                Arithmetic                                Worst case
@@ -372,8 +374,8 @@ First fresh credit at the pin       Count update, 3 link periods, 1 period    2,
 
 The controller's guard of 200 ns covers the 120 ns. The first fresh credit comes
 no earlier than the 1,920 ns of the clear pass and no later than 2.5 us, with
-140 ns to spare. A draining tile does not delay the sequence, because the clear
-pass skips its level and the drain zeroes every word it reads. Credits
+140 ns to spare. A kept tile does not delay the credits, because the clear pass
+skips the level being drained and the drain zeroes every word it reads. Credits
 therefore return after the clear pass without waiting for the drain, in the
 window that the interface gives under Soft resets. The bench's resets run
 measured 2,220 to 2,270 ns over 35 soft resets, 14 of them with a tile
@@ -383,7 +385,7 @@ are reset together (finding L2). The raster divider is reset only by rst_n,
 and the word strobe follows the divider, so the word cadence never loses its
 phase (finding L3).
 
-Fresh credits can bring a whole tile before the draining tile has sent its last
+Fresh credits can bring a whole tile before the last kept tile has sent its last
 word. If that tile finishes blending while the writeback clear still waits, the
 writeback keeps its drain start and drains it once the clear has acted
 (writeback, deferred start). The blender holds its level as draining from the
@@ -394,8 +396,9 @@ The SPI shifter is reset while rst_n is low or spi_cs_n is high, and released
 asynchronously when spi_cs_n falls with spi_sclk low. A synchronized release
 would need two spi_sclk edges that a stopped clock never gives, and would lose
 the first two bits of a frame (finding L4). The write holding register and its
-request toggle are reset only by rst_n, so a frame's write still reaches the
-core when spi_cs_n rises right after its 32nd edge.
+request toggle take the core reset, which leaves reset on a core clk edge, and
+not the shifter's. A frame's write therefore still reaches the core when
+spi_cs_n rises right after the falling edge that follows its 32nd rising edge.
 
 Pad ring and die
 ----------------
@@ -489,6 +492,18 @@ joins the errors run of the bench, and the sort unit's bench now expects two
 records without credit, each alone in its chunk, to leave the tile and its group
 open. Both fail on the RTL before the change (the errors run with 1,315 errors,
 the unit bench by its time-out) and pass on the new one.
+
+A fourth change repairs three faults found at the pins with legal input. A
+soft reset while raster_ready held back a tile's last words dropped the next
+tile's started drain after the clear pass had skipped its level, which left
+that level dirty under the next tile. A link reset cleared link_credit from a
+core_clk register, cutting a credit pulse. The checks in the mask unit and the
+link receiver fired in shift mode. The writeback's clear now waits for every
+started tile, the credit signalling takes the link domain's reset from rst_n
+alone, and the checks are off while test_mode is high. The bench's drain_reset
+case (soft resets with raster_ready held near a tile's end, and link resets in
+a run of credits) and bist case (entries into shift mode with traffic) fail on
+the RTL before the change and pass on the new one.
 
 A smaller die (3.5 x 1.45 mm) fails the south row and leaves a core below the
 needed area (finding B1).

@@ -10,6 +10,7 @@ module clock_reset (
   output logic spi_clk,
   output logic core_rst_n,
   output logic link_rst_n,
+  output logic link_por_rst_n,
   output logic spi_rst_n,
   input  logic link_reset_start,
   input  logic pipe_reset_start,
@@ -45,7 +46,6 @@ module clock_reset (
   logic        capture_reset;
   logic        hold_ack;
   logic        link_reset_in_n;
-  logic        link_por_rst_n;
   logic        credits_started;
   logic        writeback_cleared;
   logic        clearing;
@@ -85,7 +85,8 @@ module clock_reset (
     .rst_n_out (link_rst_n)
   );
 
-  // The handshake flops see rst_n only, so a link_reset cannot hold back its own acknowledge.
+  // The handshake flops and the credit signalling see rst_n only, so a link_reset cannot
+  // hold back its own acknowledge nor cut a link_credit pulse.
   sync_reset u_link_por_sync (
     .clk       (link_clk),
     .rst_n_in  (rst_n),

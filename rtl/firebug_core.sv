@@ -32,6 +32,7 @@ module firebug_core #(
   logic        spi_clk;
   logic        core_rst_n;
   logic        link_rst_n;
+  logic        link_por_rst_n;
   logic        spi_rst_n;
   logic        hold;
   logic        link_hold;
@@ -177,6 +178,7 @@ module firebug_core #(
     .spi_clk             (spi_clk),
     .core_rst_n          (core_rst_n),
     .link_rst_n          (link_rst_n),
+    .link_por_rst_n      (link_por_rst_n),
     .spi_rst_n           (spi_rst_n),
     .link_reset_start    (link_reset_start),
     .pipe_reset_start    (pipe_reset_start),
@@ -199,6 +201,7 @@ module firebug_core #(
     .rst_n         (core_rst_n),
     .link_clk      (link_clk_muxed),
     .link_rst_n    (link_rst_n),
+    .link_por_rst_n(link_por_rst_n),
     .link_valid    (link_valid),
     .link_d        (link_d),
     .link_credit   (link_credit),
@@ -208,7 +211,8 @@ module firebug_core #(
     .rec_data      (rec_data),
     .rec_ready     (rec_ready),
     .credit_return (credit_return),
-    .credit_enable (credit_allowed)
+    .credit_enable (credit_allowed),
+    .test_mode     (test_mode)
   );
 
   sort_unit u_sort_unit (
@@ -262,6 +266,7 @@ module firebug_core #(
     .rst_n           (core_rst_n),
     .pipe_clear      (pipe_clear_mask),
     .test_enable     (scan_en),
+    .test_mode       (test_mode),
     .span_valid      (span_valid),
     .span_ready      (span_ready),
     .span_kind       (span_kind),

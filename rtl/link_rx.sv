@@ -4,6 +4,7 @@ module link_rx (
   input  logic         rst_n,
   input  logic         link_clk,
   input  logic         link_rst_n,
+  input  logic         link_por_rst_n,
   input  logic         link_valid,
   input  logic [7:0]   link_d,
   output logic         link_credit,
@@ -13,7 +14,8 @@ module link_rx (
   output logic [127:0] rec_data,
   input  logic         rec_ready,
   input  logic         credit_return,
-  input  logic         credit_enable
+  input  logic         credit_enable,
+  input  logic         test_mode             // read by the check only
 );
 
   // LINK CAPTURE
@@ -179,7 +181,6 @@ module link_rx (
       byte_count <= '0;
       rec_valid <= 1'b0;
     end else begin
-      read_select_matches: assert (read_select == (8'd1 << read_pointer[2:0]));
       if (entry_done) begin
         read_pointer <= read_pointer_next;
         read_select <= {read_select[6:0], read_select[7]};
@@ -198,6 +199,10 @@ module link_rx (
       end
     end
   end
+
+  // Off in test mode, where the pointers hold scan data.
+  read_select_matches: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    hold || (read_select == (8'd1 << read_pointer[2:0])));
 
   // Byte 0 enters at the top and reaches bits [7:0] after sixteen bytes. Hold is
   // left out of this enable to keep it off 128 flops, since every record rewrites
@@ -232,6 +237,8 @@ module link_rx (
   end
 
   // CREDIT SIGNALLING, LINK SIDE
+  // On the link domain's reset from rst_n alone: a link_reset clears these through
+  // link_hold on a link_clk edge, so link_credit never falls at a core clock edge.
 
   logic [7:0] credit_gray_seen;
   logic [7:0] credit_granted;
@@ -241,7 +248,7 @@ module link_rx (
   for (genvar i = 0; i < 8; i++) begin : g_credit_sync
     sync_bit u_sync (
       .clk   (link_clk),
-      .rst_n (link_rst_n),
+      .rst_n (link_por_rst_n),
       .d     (credit_gray[i]),
       .q     (credit_gray_seen[i])
     );
@@ -255,8 +262,8 @@ module link_rx (
 
   assign credit_give = (credit_granted != credit_sent) && !link_hold;
 
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge link_clk or negedge link_por_rst_n) begin
+    if (!link_por_rst_n) begin
       credit_sent <= '0;
       link_credit <= 1'b0;
     end else if (link_hold) begin

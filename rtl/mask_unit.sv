@@ -6,6 +6,7 @@ module mask_unit #(
   input  logic               rst_n,
   input  logic               pipe_clear,
   input  logic               test_enable,
+  input  logic               test_mode,            // read by the checks only
 
   input  logic               span_valid,
   output logic               span_ready,
@@ -520,14 +521,15 @@ module mask_unit #(
   assign px_clip_y1 = px_k[4:0];
 
   // CHECKS
+  // Off in test mode, where the registers hold scan data and these stages have no function.
 
-  copy_apart_from_reads: assert property (@(posedge clk) disable iff (pipe_clear || !rst_n)
+  copy_apart_from_reads: assert property (@(posedge clk) disable iff (pipe_clear || !rst_n || test_mode)
     !(mask_we && beat_read));
 
-  mask_byte_ready: assert property (@(posedge clk) disable iff (pipe_clear || !rst_n)
+  mask_byte_ready: assert property (@(posedge clk) disable iff (pipe_clear || !rst_n || test_mode)
     !(held_pop && (held_count == 3'd0)));
 
-  held_bytes_fit: assert property (@(posedge clk) disable iff (pipe_clear || !rst_n)
+  held_bytes_fit: assert property (@(posedge clk) disable iff (pipe_clear || !rst_n || test_mode)
     !(returned_fresh && !held_pop && (held_count == 3'(HELD_DEPTH))));
 
 endmodule

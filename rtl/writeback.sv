@@ -101,12 +101,14 @@ module writeback (
 
   assign clear_request = pipe_clear || clear_pending;
 
-  // A clear waits while a tile is partly on the wire and takes effect on the
-  // edge that sends its last word, so the engine only ever sees whole tiles.
-  assign send_word = word_strobe && ready_synced && (held_count != 2'd0) &&
-                     !(clear_request && !partial);
+  // A drain that has started runs to its tile's last word through a soft reset,
+  // since the clear pass skips the level that it reads. A clear waits for the
+  // last started tile and takes effect on the edge that sends its last word, so
+  // the engine only ever sees whole tiles.
+  assign send_word = word_strobe && ready_synced && (held_count != 2'd0);
   assign last_word = send_word && second_word && head_pixel.last;
-  assign clear_now = clear_request && (!partial || last_word);
+  assign clear_now = clear_request && !drain_busy &&
+                     ((!partial && (held_count == 2'd0)) || (last_word && (held_count == 2'd1)));
   assign pop_pixel = send_word && second_word;
   assign take_data = drain_rdata_valid && (in_flight != 2'd0);
   assign start_drain = (drain_start || start_waiting) && !drain_busy && !clear_request;

@@ -188,7 +188,7 @@ reason = "The core reset also clears the acknowledge synchronizer on spi_clk and
 scheme = "other"
 from = ["u_core.u_clock_reset.u_core_reset_sync.sync_release[1]"]
 to = ["u_core.u_spi_regs.request_toggle", "u_core.u_spi_regs.request_write", "u_core.u_spi_regs.request_address", "u_core.u_spi_regs.request_data"]
-reason = "The SPI request registers take the core reset, not the shifter reset, so that a write still reaches the core when spi_cs_n rises right after its 32nd edge. The release is not synchronized to spi_clk. These registers load only on the 8th and 32nd rising spi_sclk edges of a frame and keep their value on every other edge. With clk running, the core leaves reset within about 20 ns of rst_n rising (its second clk edge and the reset tree), while the shifter leaves reset no earlier than rst_n and reaches its 8th edge at least 700 ns later, so the release never meets an edge at which they load. A clk that starts after rst_n is not covered by this argument. Frames sent while the core waits for it are not taken (bench case spi_reset), but the release could then meet the 8th or 32nd edge of a frame. The path is bounded by the 100 ns maximum delay from core_clk to spi_clk."
+reason = "The SPI request registers take the core reset, not the shifter reset, so that a write still reaches the core when spi_cs_n rises right after the falling edge that follows its 32nd rising edge. The release is not synchronized to spi_clk. These registers load only on the 8th and 32nd rising spi_sclk edges of a frame and keep their value on every other edge. With clk running, the core leaves reset within about 20 ns of rst_n rising (its second clk edge and the reset tree), while the shifter leaves reset no earlier than rst_n and reaches its 8th edge at least 700 ns later, so the release never meets an edge at which they load. If clk starts after rst_n rises, the interface specification (Pins, rst_n) keeps spi_cs_n high until the core domain has left reset, so no frame is running at the release. The path is bounded by the 100 ns maximum delay from core_clk to spi_clk."
 
 [[crossing]]
 scheme = "synchroniser"

@@ -40,6 +40,8 @@ module firebug_tb;
   localparam int SCENARIO_CORE_CLOCK_LATE = 11;
   localparam int SCENARIO_RST_FRAME_HELD = 12;
   localparam int SCENARIO_RST_UNCREDITED = 13;
+  localparam int SCENARIO_RESET_READY_HELD = 14;
+  localparam int SCENARIO_SHIFT_ENTRY = 15;
 
   // REGISTERS
   localparam logic [6:0] REG_ID = 7'h00;
@@ -66,6 +68,9 @@ module firebug_tb;
   localparam real LINK_HALF_NS = 10.0;
   localparam real SPI_HALF_NS = 50.0;
   localparam real RESET_MIN_NS = 60.0;
+  localparam real LINK_CREDIT_DELAY_NS = 10.0;
+  localparam real SHIFT_PERIOD_NS = 50.0;
+  localparam int SHIFT_CYCLES = 8000;
   localparam real STALL_LIMIT_NS = 400000.0;
   localparam real RUN_LIMIT_NS = 20000000.0;
 
@@ -119,6 +124,7 @@ module firebug_tb;
   realtime last_progress = 0.0;
   bit clk_running = 1'b1;
   bit link_clk_running = 1'b1;
+  bit link_follows_clk = 1'b0;            // shift mode, where the chip captures link_d on clk
   real link_stretch_ns = 0.0;
   bit reset_checks = 1'b0;
   longint unsigned cycle = 0;
@@ -194,10 +200,14 @@ module firebug_tb;
     forever begin
       #(LINK_HALF_NS + link_stretch_ns);
       link_stretch_ns = 0.0;
-      if (link_clk_running || link_clk)
+      if ((link_clk_running || link_clk) && !link_follows_clk)
         link_clk = ~link_clk;
     end
   end
+
+  always @(clk)
+    if (link_follows_clk)
+      link_clk = clk;
 
   // LINK DRIVER
   // Each entry is one link edge: {valid, byte}.
@@ -250,6 +260,41 @@ module firebug_tb;
           fail($sformatf("credit %0d granted with only %0d records sent", credits_received, records_credited));
       end else if (link_credit !== 1'b0) begin
         fail("link_credit unknown");
+      end
+    end
+  end
+
+  // CREDIT EDGES
+  // link_credit changes only 0 to 10 ns after a rising link_clk edge, and a credit lasts its
+  // link_clk period: each fall follows a later rising edge than the rise it ends. A change is
+  // judged 10 ps after it, once the edge that launched it has been counted. rst_n and test mode
+  // leave the pin to the reset and the scan chains.
+  realtime last_link_rise = -1000.0;
+  realtime last_credit_rise = 0.0;
+  bit credit_edges_armed = 1'b0;           // from the first release of rst_n
+
+  always @(posedge rst_n)
+    credit_edges_armed = 1'b1;
+
+  always @(posedge link_clk)
+    last_link_rise = $realtime;
+
+  always @(link_credit) begin : credit_edge
+    realtime change;
+    bit rising;
+    change = $realtime;
+    rising = link_credit === 1'b1;
+    if (credit_edges_armed && rst_n === 1'b1 && test_mode === 1'b0) begin
+      #(0.01);
+      if (rst_n === 1'b1 && test_mode === 1'b0) begin
+        if (change - last_link_rise > LINK_CREDIT_DELAY_NS + 0.001) begin
+          fail($sformatf("link_credit changed %0.3f ns after the last rising link_clk edge", change - last_link_rise));
+        end
+        if (rising) begin
+          last_credit_rise = last_link_rise;
+        end else if (last_link_rise <= last_credit_rise) begin
+          fail($sformatf("link_credit fell %0.3f ns after the link_clk edge that launched it", change - last_link_rise));
+        end
       end
     end
   end
@@ -710,6 +755,11 @@ module firebug_tb;
     #(RESET_MIN_NS / 2.0);
     bist_mode = 1'b0;
     #(RESET_MIN_NS / 2.0);
+    release_to_func();
+  endtask
+
+  // rst_n rises again in func mode, and the output checks and the credit count restart.
+  task automatic release_to_func();
     rst_n = 1'b1;
     open_credit_epoch(EPOCH_RST_N, $realtime);
     @(posedge clk);
@@ -938,6 +988,96 @@ module firebug_tb;
     probe_record();
   endtask
 
+  // raster_ready falls with the given number of words of the tile left, while the next tile
+  // waits blended, and a soft reset of the given kind is written 500 ns later. raster_ready rises
+  // again 2.5 us after that write's last clock, once the clear pass has run. The drain of the next
+  // tile has started, so it leaves whole before the busy bits fall.
+  task automatic scenario_reset_ready_held(input int tile, input int words_left, input int kind);
+    int tile_end = (tile + 1) * WORDS_PER_TILE;
+    wait_position(tile_end - words_left);
+    ready_mode = READY_LOW;
+    raster_ready = 1'b0;
+    #(500.0);
+    fork
+      begin
+        #(SPI_HALF_NS * 64.0 + 2500.0);
+        ready_mode = READY_HIGH;
+        raster_ready = 1'b1;
+      end
+    join_none
+    soft_reset(kind, 1'b0, 1'b0);
+    check(position == tile_end + WORDS_PER_TILE,
+          $sformatf("busy bits low at word %0d after a soft reset with %0d words of tile %0d held: tile %0d did not leave whole",
+                    position, words_left, tile, tile + 1));
+  endtask
+
+  // Eight chunks of full-row spans in one soft group over the whole tile, pushed onto the link
+  // without waiting for credits. The chip takes what its fresh credits cover.
+  task automatic shift_traffic();
+    for (int layer = 0; layer < 8; layer++) begin
+      for (int row = 0; row < 32; row++) begin
+        logic [127:0] record;
+        record = 128'h0;
+        record[2] = row == 31;
+        record[3] = layer == 7 && row == 31;
+        record[4] = layer == 0 && row == 0;
+        record[5] = layer == 7 && row == 31;
+        record[6] = 1'b1;
+        record[13:9] = 5'(row);
+        record[23:19] = 5'd31;
+        record[39:24] = 16'(layer * 32 + row);
+        record[87:40] = {8'hFF, 8'(random_next()), 8'(random_next()), 8'(random_next()), 8'(random_next()), 8'hFF};
+        record[102:98] = 5'd31;
+        record[107:103] = 5'd31;
+        for (int i = 0; i < 16; i++)
+          link_queue.push_back({1'b1, record[8*i +: 8]});
+      end
+    end
+  endtask
+
+  // Shift mode entered from func mode: rst_n low, test_mode high, clk at 50 ns and rst_n high.
+  // Once the clear pass is over, soft group traffic runs through the link (clocked by clk in test
+  // mode) with scan_en high and a capture (scan_en low for one cycle) every 100 to 300 cycles. A
+  // full rst_n pulse returns the chip to func mode at 7.5 ns.
+  task automatic scenario_shift_entry(input int count);
+    real func_period = period_ns;
+    for (int entry = 0; entry < count; entry++) begin
+      int next_capture;
+      checking = 1'b0;
+      phase_checking = 1'b0;
+      credit_epoch_open = 1'b0;
+      rst_n = 1'b0;
+      last_raster_rise = 0.0;
+      #(RESET_MIN_NS / 2.0);
+      test_mode = 1'b1;
+      period_ns = SHIFT_PERIOD_NS;
+      #(RESET_MIN_NS / 2.0 + SHIFT_PERIOD_NS);
+      rst_n = 1'b1;
+      scan_en = 1'b1;
+      link_follows_clk = 1'b1;
+      next_capture = 100 + random_below(201);
+      for (int c = 0; c < SHIFT_CYCLES; c++) begin
+        @(negedge clk);
+        if (c == CLEAR_CYCLES + 40)
+          shift_traffic();
+        scan_en = c != next_capture;
+        if (c == next_capture)
+          next_capture = c + 100 + random_below(201);
+      end
+      last_progress = $realtime;
+      rst_n = 1'b0;
+      link_queue.delete();
+      link_follows_clk = 1'b0;
+      last_raster_rise = 0.0;
+      #(RESET_MIN_NS / 2.0);
+      test_mode = 1'b0;
+      scan_en = 1'b0;
+      period_ns = func_period;
+      #(RESET_MIN_NS / 2.0 + SHIFT_PERIOD_NS);
+      release_to_func();
+    end
+  endtask
+
   // SEQUENCER
 
   task automatic load_case();
@@ -1091,6 +1231,9 @@ module firebug_tb;
           SCENARIO_CORE_CLOCK_LATE: scenario_core_clock_late();
           SCENARIO_RST_FRAME_HELD: scenario_rst_frame_held();
           SCENARIO_RST_UNCREDITED: scenario_rst_uncredited();
+          SCENARIO_RESET_READY_HELD:
+            scenario_reset_ready_held(int'(op[27:16]), int'(op[13:8]), int'(op[15:14]) + RESET_LINK);
+          SCENARIO_SHIFT_ENTRY: scenario_shift_entry(int'(op[15:8]));
           SCENARIO_RANDOM_DELAY:
             repeat (random_below(int'(op[15:8]) * 256 + 1))
               @(posedge clk);

@@ -55,6 +55,8 @@ SCENARIO_PIPE_RESET_AT_BOUNDARY = 10
 SCENARIO_CORE_CLOCK_LATE = 11
 SCENARIO_RST_FRAME_HELD = 12
 SCENARIO_RST_UNCREDITED = 13
+SCENARIO_RESET_READY_HELD = 14
+SCENARIO_SHIFT_ENTRY = 15
 
 STATUS_CLEAR_DONE = 1 << 2
 STATUS_GROUP_OPEN = 1 << 3
@@ -901,7 +903,73 @@ def build_drain_reset():
         case.wait_words()
         case.spi_read(REG_STATUS, STATUS_CLEAR_DONE, 0x0017, "sequence and drain over")
         case.check_err(0)
+    reset_ready_held(case)
+    link_reset_credits(case)
     case.write()
+
+
+# SOFT RESET WITH THE LAST WORDS OF A TILE HELD
+
+def full_tile(rng, fields, mode=NORMAL):
+    """32 full-row spans of one colour in one chunk, in random arrival order."""
+    spans = [(row, span_record(row, 0, 31, key=row, mode=mode, **fields)) for row in range(TILE)]
+    return chunked(arrival_order(rng, spans), [TILE])
+
+
+def reset_ready_held(case):
+    rng = random.Random(1111)
+    kinds = {RESET_LINK: "link_reset", RESET_PIPE: "pipe_reset", RESET_BOTH: "both"}
+    for kind, words_left in ((RESET_PIPE, 4), (RESET_LINK, 1), (RESET_BOTH, 6), (RESET_PIPE, 2)):
+        tile = len(case.model.tiles)
+        case.records(full_tile(rng, dict(c=0x10, m=0x20, y=0x30, k=0x40, alpha=0xFF)), "drains when the reset lands")
+        case.records(full_tile(rng, dict(c=0xA0, m=0xB0, y=0xC0, k=0xD0, alpha=0xFF)), "blended and waiting")
+        case.scenario(SCENARIO_RESET_READY_HELD, (tile << 8) | ((kind - RESET_LINK) << 6) | words_left,
+                      comment="raster_ready low with %d words of tile %d left, then %s" %
+                      (words_left, tile, kinds[kind]))
+        case.model.reset(kinds[kind])
+        case.spi_read(REG_TILE_COUNT, comment="both tiles counted")
+        for _ in range(2):
+            case.records(full_tile(rng, dict(c=0x01, m=0x02, y=0x03, k=0x04, alpha=0x80)),
+                         "blended on a level that the clear left or the drain emptied")
+        case.wait_words()
+        case.check_err(0)
+
+
+# LINK RESET WHILE CREDITS STREAM
+# The one-pixel spans of the second chunk free their slots faster than link_credit returns them,
+# so credits leave back to back once the full-row spans of the first chunk have gone. The CTRL
+# write lands in that run, one step later in each round.
+
+def link_reset_credits(case):
+    rng = random.Random(1212)
+    for step in range(8):
+        rows = [span_record(rng.randrange(TILE), 0, 31, key=key, **colour(rng)) for key in range(55)]
+        pixels = []
+        for key in range(65):
+            x = rng.randrange(TILE)
+            pixels.append(span_record(rng.randrange(TILE), x, x, key=key, **colour(rng)))
+        rows[-1] = with_flags(rows[-1], chunk_end=True)
+        pixels[-1] = with_flags(pixels[-1], chunk_end=True)
+        case.records(rows + pixels, "full-row spans, then one-pixel spans, tile left open")
+        case.link_idle(10 * step)
+        case.reset(RESET_LINK, "link reset while credits leave back to back")
+    case.records(random_tile(rng, case.model, allow_soft=False, span_range=(20, 40)),
+                 "traffic after the resets")
+    case.wait_words()
+    case.check_err()
+
+
+# SHIFT MODE ENTERED FROM FUNC MODE
+
+def shift_entries(case):
+    rng = random.Random(1313)
+    case.scenario(SCENARIO_SHIFT_ENTRY, 12, hard_reset=True,
+                  comment="12 entries into shift mode with soft group traffic and captures, rst_n back to func mode")
+    case.credits(128)
+    case.records(random_tile(rng, case.model, allow_soft=False, span_range=(20, 40)),
+                 "func traffic after shift mode")
+    case.wait_words()
+    case.check_err()
 
 
 # BIST
@@ -916,6 +984,7 @@ def build_bist():
                  "func traffic after BIST")
     case.wait_words()
     case.check_err()
+    shift_entries(case)
     case.write()
 
 

@@ -29,6 +29,7 @@ module tb_link_rx;
     .rst_n         (rst_n),
     .link_clk      (link_clk),
     .link_rst_n    (link_rst_n),
+    .link_por_rst_n(link_rst_n),
     .link_valid    (link_valid),
     .link_d        (link_d),
     .link_credit   (link_credit),
@@ -38,7 +39,8 @@ module tb_link_rx;
     .rec_data      (rec_data),
     .rec_ready     (rec_ready),
     .credit_return (credit_return),
-    .credit_enable (credit_enable)
+    .credit_enable (credit_enable),
+    .test_mode     (1'b0)
   );
 
   int errors = 0;

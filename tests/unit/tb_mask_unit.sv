@@ -104,7 +104,7 @@ module tb_mask_unit;
   beat_t expected [$];
   byte unsigned mask_shadow [1024];
 
-  mask_unit u_dut (.*, .test_enable(1'b0));
+  mask_unit u_dut (.*, .test_enable(1'b0), .test_mode(1'b0));
 
   // CLOCK
 

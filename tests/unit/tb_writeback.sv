@@ -251,14 +251,18 @@ module tb_writeback;
     end
   endtask
 
-  // After a clear the engine holds whole tiles only, and tiles that sent no
-  // word are dropped from the expected list.
+  // A clear keeps every tile whose drain has started, whole: the clear pass of
+  // the level banks skips a draining level, so a dropped drain would leave its
+  // unread pixels behind.
   task automatic settle_clear();
     wait_idle();
     if (word_in_tile != 0) begin
       fail($sformatf("soft clear left a tile with %0d words", word_in_tile));
       word_in_tile = 0;
       void'(sent_tiles.pop_front());
+    end
+    if (sent_tiles.size() != 0) begin
+      fail($sformatf("soft clear dropped %0d started tiles", sent_tiles.size()));
     end
     sent_tiles.delete();
     expected_read = 0;
@@ -323,7 +327,7 @@ module tb_writeback;
       source_enable = 1'b0;
       clear_pulse();
       settle_clear();
-      if (tiles_received != tiles_before + 1) begin
+      if (tiles_received < tiles_before + 1) begin
         fail($sformatf("tile on the wire at the clear did not complete (%0d tiles)",
                        tiles_received - tiles_before));
       end
@@ -333,7 +337,7 @@ module tb_writeback;
     end
 
     // Soft clear on the edges just after a tile's last word, with the next
-    // tile read ahead; that tile has sent nothing, so it is dropped whole
+    // tile read ahead; that tile has sent nothing, and it leaves whole
     ready_enable = 1'b0;
     for (int delay = 0; delay < 4; delay++) begin
       tiles_before = tiles_received;

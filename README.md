@@ -14,6 +14,14 @@ The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets)
 `doc/interface.rst` (pins, records, registers and arithmetic, enough to verify from); the review
 findings and their tests are in `doc/design_review.rst`.
 
+## Release 1.0.1
+
+This commit is release 1.0.1: release 1.0's design with three RTL repairs (RTL freeze in
+`doc/plan.rst`, fourth change), the bench cases that show them, and the specification made true
+at the pins. It is built with release 1.0's flow by `make signoff NUM_CORES=12 ECO_THREADS=4`;
+its layout and sign-off figures are recorded on main (release-14). The status below is release
+1.0's.
+
 ## Status
 
 The release run is release-11 (runs/flow_release11.rst): `make signoff NUM_CORES=12
