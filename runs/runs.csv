@@ -35,3 +35,5 @@ release-12 start 1,flow_release12.rst,clock tree,,,0.05,,,,clean make signoff of
 release-12 start 2,flow_release12.rst,global route,,,,,,,clean make signoff of d825c96 stopped by hand at global route after own timing sessions on its tree read BIST port registers 1.89 ns after the mean and 82 typical-corner clock pins over 150 ps (placement estimate); fixes f7a7fe3 (BIST on the free clock) and 63dd0b0 (far sinks; slow drivers; two-way gate balance; link test mux)
 release-12 start 3,flow_release12.rst,clock tree,,,,,,,clean make signoff of 63dd0b0 stopped in its tree step on EST-0104 after gate_balance moved a pin by odb; fixed in 14eebd7
 release-12,flow_release12.rst,detailed route,-0.521,-12.9,0.050,0,,,clean make signoff of 14eebd7 at 12 threads; tree step as the tree trial (same 4_1_cts.odb sha1); global-route repair figures; stopped in the first route repair round (port_clocks: a port group on two trees; fixed in 0f4c664); signoff on its detailed route before repair: clocks fail (typical clock pin slew 237 ps with 30 pins over; shift port skew 1.712 ns) and core power 63.39 mW peak 18.22 drain 16.15 idle
+gated-1,flow_release14.rst,clock tree,-1.109,-35.4,0.050,,,,clean make signoff of 1291532 (release 1.1 line with the three repairs) at 12 threads; tree step setup -1.109 TNS -35.4 with 2625 + 236 hold cells; stopped there on check_placement (decap_topup_0 between row segments; fixed in 7b8087d) with 13 squares of 100 um without decap and no free gap
+release-14,flow_release14.rst,sign-off,0.248,0,0.051,0,0,1105479,clean make signoff of ef64172 (release 1.0.1) at 12 threads; tree -0.088 and 807 hold cells; global-route repair -0.197 TNS -2.4; route repair rounds on extraction -0.60 then +0.20; no skew ECO stage; firebug SIGNOFF OPEN 28 passed open routing (tool row); 101.65 mW; IR 1.14%; port skew 1.011 ns

@@ -8,7 +8,7 @@ mask), and streams the finished tile to the print engine at one pixel every four
 It is one flat core of about 32,000 cells and ten SRAMs in a 57-pad ring on IHP SG13G2, clocked
 at 133.3 MHz (7.5 ns).
 
-![Final layout, release-10 and release-11 (the same database; the ECO moves no cell, so the picture of the ECO'd database is the same)](runs/flow_release10.png)
+![Final layout, release-14 (release 1.0.1)](runs/flow_release14.png)
 
 The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets) and
 `doc/interface.rst` (pins, records, registers and arithmetic, enough to verify from); the review
@@ -16,33 +16,34 @@ findings and their tests are in `doc/design_review.rst`.
 
 ## Releases
 
-| Release | Commit | Flow inputs as at | Sign-off run | Verdict |
-|---|---|---|---|---|
-| 1.0 | e428652 | 40f507e | release-11 (runs/flow_release11.rst) | SIGNOFF OPEN for firebug and firebug-eco, open only on the routing check's top-layer 'tool:' row |
+| Release | Commit | Sign-off run | Verdict |
+|---|---|---|---|
+| 1.0 | e428652 (flow inputs as at 40f507e) | release-11 (runs/flow_release11.rst) | SIGNOFF OPEN for firebug and firebug-eco, open only on the routing check's top-layer 'tool:' row |
+| 1.0.1 | ef64172 | release-14 (runs/flow_release14.rst) | SIGNOFF OPEN for firebug and firebug-eco, open only on the routing check's top-layer 'tool:' row |
 
-Release 1.0 is rebuilt from its own commit: `git checkout e428652`, then, with `build/` empty
-and the machine's `signoff` on PATH, `make signoff NUM_CORES=12 ECO_THREADS=4` as that
-commit's README gives it. Release-11 ran exactly that on 8cddac2, whose flow inputs e428652
-keeps, and took 4 h 42 min.
+Release 1.0.1 is release 1.0's design with three RTL repairs and the bench cases that show them
+(RTL freeze in `doc/plan.rst`, fourth change): a soft reset no longer drops a drain that the
+clear pass skipped, a link reset no longer cuts a link_credit pulse, and the design's checks
+are off in test mode. Its other flow inputs are release 1.0's. It lies on the branch
+release-1.0.1, which is merged into main's history at b9b1a59 with main's own tree kept.
 
-Release 1.1, the power recovery, is in work on main and has no signed-off release run yet, so
-the table below still gives release 1.0's figures. Its targets are core power (signoff's
-power_mw less pad_power_mw) of at most 65 mW in the peak window and 20 mW in the idle window,
-goals in signoff/firebug.toml, firebug-eco.toml and firebug-idle.toml, with every target of 1.0
-kept. Main puts registers behind clock gates on the condition under which they hold, sizes the
-clock tree to its load (sg13g2_buf_4 root and leaves, sg13g2_buf_8 trunk, no dummy loads) and,
-after the tree is built, balances each gate's subtree against its clock's free registers,
-buffers far clock sinks and upsizes clock drivers that are slow for their wires
-(runs/flow_release12.rst).
+Each release is rebuilt from its own commit: `git checkout e428652` or `git checkout ef64172`,
+then, with `build/` empty and the machine's `signoff` on PATH, `make signoff NUM_CORES=12
+ECO_THREADS=4`. Release-14 ran exactly that for ef64172 in a fresh clone and took 2 h 08 min to the chip GDS and 3 h 58 min to the ECO'd design's sign-off;
+release-11 did so for 1.0 on 8cddac2, whose flow inputs e428652 keeps, in 4 h 42 min. The flow
+repeats its results only at a fixed thread count.
 
-Release-12, the release run of 14eebd7, built the layout to its detailed route and stopped in
-the route repair's first round; sign-off's clock check on that detailed route failed on clock
-pin slew (30 pins over 150 ps at the typical corner) and on port skew in shift mode (1.71 ns, at
-most 1.5). Release-13, the release run of 0f4c664, which holds fixes for both, stopped by hand
-after its tree step (-0.87 ns of setup there, against release-12's -0.42 ns): its tree step put
-clock repeaters behind the gate balance and undid it. Main mends the clock drivers before the
-balance (a tree step on release-12's placement read -0.53 ns); the release run of main has not
-been made. Sign-off's power check on release-12's detailed route, before repair:
+Release 1.1, the power recovery, is in work on main and has no signed-off run. Its targets are
+core power (signoff's power_mw less pad_power_mw) of at most 65 mW in the peak window and 20 mW
+in the idle window, goals in signoff/firebug.toml, firebug-eco.toml and firebug-idle.toml, with
+every target of 1.0 kept. Main puts registers behind clock gates, sizes the clock tree to its
+load and balances the gates after the tree is built (runs/flow_release12.rst), and holds the
+same three repairs on that RTL (1291532). Gated-1, the release run of 1291532, stopped in its
+tree step (runs/flow_release14.rst): setup -1.11 ns and 2,861 hold cells there, against -0.53 ns
+and 1,110 cells for the same scripts on release-12's placement, and decap_topup placed a cell
+between row segments, which failed the placement check (fixed in 7b8087d; 16 squares of 100 um
+still hold rows and no decap). Release-12 (14eebd7) reached its detailed route, where
+sign-off's power check measured the core power within both targets:
 
 | Core power (mW) | Release 1.0 (release-11) | Trial power-1, routed, before repair | Release-12, routed, before repair | Target of 1.1 |
 |---|---|---|---|---|
@@ -52,114 +53,89 @@ been made. Sign-off's power check on release-12's detailed route, before repair:
 
 ## Status
 
-The release run is release-11 (runs/flow_release11.rst): `make signoff NUM_CORES=12
-ECO_THREADS=4` in a clean clone of 8cddac2 with an empty build folder. It built the frozen
-design from the RTL to the chip GDS in 3 h 02 min, signed it off, applied the metal-only ECO,
-signed the ECO'd design off, ran the netlist simulations on both netlists and wrote the
-hand-off views. Every flow input of 8cddac2 is as at 40f507e (release-10), and release-11 gave
-the same database as release-10 (5_route.odb and 6_final.odb with the same md5 sum) and the same
-recorded sign-off figures (runs/signoff.csv unchanged). The own layout checks on the ECO'd
-database and the kit's latch-up rules ran on release-11's build from 25fe6d7, which adds them
-and changes no flow input.
+The release run is release-14 (runs/flow_release14.rst): `make signoff NUM_CORES=12
+ECO_THREADS=4` in a clean clone of ef64172 with an empty build folder. It built release 1.0.1
+from the RTL to the chip GDS in 2 h 08 min, signed it off, applied the metal-only ECO of
+RASTER_CTRL.word_order and signed the ECO'd design off, ran the netlist simulations and the
+own layout checks on the frozen design, and went on to the own layout checks on the ECO'd
+database, which had not ended when this was written. The netlist simulations on the ECO'd
+netlist and the hand-off views, which make signoff runs after those checks, were run by hand in
+the run's clone on the same ECO'd database (make eco-netlist-sims, make handoff) and passed.
 
 signoff 1.6d gave **SIGNOFF OPEN** for both configurations: firebug (28 checks passed, open:
 routing) and firebug-eco (28 passed, open: routing). The only item open in either is the routing check's
 top-layer row, which counts the ports' terminals on the bond pads' TopMetal2 as signal routing
-above Metal5; tried again in release-11, it gives the same 39 nets. It stays on the pending
-list with a 'tool:' reason, and `flow/check_route_layers.py` stands in for it (56,554 routed
+above Metal5; tried again in release-14, it gives the same 39 nets. It stays on the pending
+list with a 'tool:' reason, and `flow/check_route_layers.py` stands in for it (56,024 routed
 nets, every wire on Metal1 to Metal5). Since only SIGNOFF PASS counts as signed off, the design
 is **not signed off** while that row is open. Every other check of both configurations
-passes, and every target below is met in release-11 and in its ECO.
-
-Release-9 (runs/flow_release9.rst) had missed setup by 0.021 ns at one endpoint
-(history_data[22] in the blender lane). flow/skew_eco.tcl, which make fill runs after the fill
-round, gave that register one more clock stage where hold, its outgoing paths and the port
-skew budget allowed, and release-10 (runs/flow_release10.rst, restarted in release-9's build
-folder) met setup at +0.086 ns with port skew at 1.136 ns. Release-7 (runs/flow_release7.rst)
-met setup but failed port skew (1.689 ns).
+passes, and every target below that was measured is met in release-14 and in its ECO.
 
 Open beside the routing row:
 
-* The bench leaves six mutants alive (26 of 30 caught, control 90%). Five are equivalent under
-  the specification and one moves only unbounded timing (release-5 record). With the OVERFLOW
-  fix, a record without credit ends a chunk only after a credited record in it, so the sort
-  unit's orphan decode (a tile end with no slot in an empty chunk) is no longer reached, by
-  reasoning from the RTL; no bench run reaches a non-zero orphan count.
-* The bench's runs took 31.4 s in release-11's sign-off and 41 s in release-10's, which signoff
-  noted as over 40 s; the time follows the machine's load, and the bench was not shortened. On
-  main's gated RTL they take about 54 s, since each clock gate is simulated through the kit's
-  cell model, and signoff notes it.
-* On main's gated RTL the mutant draw moved. The bench alone catches 24 of 30 of the new draw;
-  the extra bench (tests/firebug_extra_tb.sv: SPI frames at both ends of the MOSI window, BIST
-  with a retention fault forced into the bin SRAM's model) catches two more, so make mutants
-  passes at 26 of 30. An extra bench does not count at a release (signoff run --release), where
-  the bench alone would miss the bar. The four survivors are argued in runs/flow_power1.rst.
+* The bench leaves four mutants alive in the whole draw and one in control logic (26 of 30 and
+  18 of 20 caught, release-14): scan_en stuck at 0 at its pad, the link hold synchronizer's
+  stage never reset, a level SRAM's read_pending stuck at 1, a constant bit in the sort unit's
+  orphan count and px_valid stuck at 1 in the mask unit's advance. Release 1.0's six survivors
+  are argued in the release-5 record; these have no argument written yet.
+* The bench's runs took 49 s in release-14's sign-off, which signoff notes as over 40 s; the
+  shift mode entries of the bist case add about 15 s.
+* The kit's extra DRC rules and latch-up rules (`make chip-drc-extra`, `make
+  chip-drc-latchup`, hours each) ran on release 1.0's chip GDS only, not on release-14's.
 * flow/skew_eco.tcl repeats three small blocks of other scripts (the register mean of
   flow/useful_skew.tcl, the lifting of the clock tree's non-default rules of
   eco/word_order.tcl and the antenna loop of flow/repair_steps.tcl); they are not factored out.
 * The board-level items listed in `doc/integration.rst` (What was not checked).
 
-The RTL was frozen at a60a5c0 and changed three times after, each for a report or a failing
-test (see RTL freeze in `doc/plan.rst`): the sort unit counts each quarter in a tree of its own
-(82b0ef6, closure-2's setup miss), drives two selects from the registers that equal them
-(d58d286, release-3's rtl miss), and keeps an OVERFLOW record's chunk and tile ends only after a
-credited record in its chunk (3727c15, the bench case of an OVERFLOW record alone in its chunk,
-which failed with 614 errors).
+The RTL was frozen at a60a5c0 and changed three times before release 1.0, each for a report or
+a failing test (see RTL freeze in `doc/plan.rst`): the sort unit counts each quarter in a tree
+of its own (82b0ef6, closure-2's setup miss), drives two selects from the registers that equal
+them (d58d286, release-3's rtl miss), and keeps an OVERFLOW record's chunk and tile ends only
+after a credited record in its chunk (3727c15). Release 1.0.1 adds the three repairs (ef64172),
+each shown by a bench case that fails on release 1.0's RTL.
 
 Earlier runs: release-1 (16 checks passed), release-2 (23), closure-1 (24), closure-2 (25,
-setup -0.318 ns), closure-3 (no layout), closure-4 (stopped in its fill round, the run that
-found the rebuffer chains), release-3 (26), closure-5 (global route did not converge, the run
-that found the end columns filled by the sort unit), closure-6, release-4 (26, the SRAM
-input buffers' supplies on no net), release-5 (28, the layout that release-6 repeats),
-release-6 (27, open only on the routing row), release-7 (27, port skew), release-9 (27,
-setup -0.021 ns) and release-10 (28, open only on the routing row; the layout that release-11
-builds again from nothing), each with its record in runs/. Release-8 (85c0e23) did not finish its fill
-round within its session.
+setup -0.318 ns), closure-3 (no layout), closure-4 (stopped in its fill round), release-3 (26),
+closure-5 (global route did not converge), closure-6, release-4 (26), release-5 (28), release-6
+(27, open only on the routing row), release-7 (27, port skew), release-9 (27, setup -0.021 ns),
+release-10 and release-11 (28, open only on the routing row; release 1.0), release-12 and
+release-13 (release 1.1, stopped before sign-off) and gated-1 (release 1.1 with the repairs,
+stopped in its tree step), each with its record in runs/. Release-8 (85c0e23) did not finish
+its fill round within its session.
 
-In the table, release-11 is the frozen design's sign-off and release-11 ECO the ECO'd design's,
-both from the run above of 8cddac2 (flow inputs as at 40f507e); the own layout checks on the
-ECO'd database and the latch-up rules ran on its build from 25fe6d7.
+In the table, release-14 is release 1.0.1's sign-off and release-14 ECO the ECO'd design's,
+both from the run above of ef64172; release 1.0's figures (release-11, 8cddac2, and its ECO)
+are beside them.
 
-| Target | Required | Measured | Run | Commit |
-|---|---|---|---|---|
-| Cells | about 31,000 | 31,972 at synthesis (LANES=1); the flow's synthesis gives 48,461 mapped cells (size check), 48,640 for the patched RTL | runs/cell_count.rst; release-11, release-11 ECO | 9126514; 8cddac2 |
-| Tile period | at most 4,096 core cycles | 4,096 | release-11 bench | 8cddac2 |
-| Core utilization | 53% | 53.5% at global placement (release-2); 1,115,315 um2 of cells on the 2,930,964 um2 core after repair | release-2; release-11 | 14e16bf; 8cddac2 |
-| Setup, slow corner | slack at least 0 | +0.086 ns in func and bist, shift +5.04 ns; ECO'd +0.086 ns | release-11, release-11 ECO | 8cddac2 |
-| Hold, slow and fast corners | slack at least 0 | +0.051 ns, every mode; ECO'd +0.051 ns | release-11, release-11 ECO | 8cddac2 |
-| Port skew and clock slew | within the limits | pass (clocks, 27 of 27): port skew 1.136 ns (at most 1.5), clock slew 98.8 ps; the same in the ECO | release-11, release-11 ECO | 8cddac2 |
-| Crossings | every crossing described | pass (21 of 21) | release-11, release-11 ECO | 8cddac2 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (electrical, 28 of 28) | release-11, release-11 ECO | 8cddac2 |
-| Supply connections | every cell's supply pins on their nets | pass (grid, 11 of 11) | release-11, release-11 ECO | 8cddac2 |
-| Static IR drop in the peak window | at most 1.6% (2% at 1.25 x peak) | 1.15% (13.8 mV) at 103.1 mW; the same in the ECO | release-11, release-11 ECO | 8cddac2 |
-| Composed peak and current density | 2% at 1.25 x (peak + drain's own power); under 70% of LEF DC limits | VDD 1.33%, VSS 1.46% (scale 1.263, drain 82.1 mW); Metal1 at 72% and 82% of the 70% limit; the same on the ECO'd database | release-11; release-11 ECO (make eco-layout-checks) | 8cddac2; 25fe6d7 |
-| Decap | at least 4% of row area, no 100 um square without | 5.13% (13,848 cells), every one of 19,816 squares with rows holds decap; the same on the ECO'd database | release-11; release-11 ECO (make eco-layout-checks) | 8cddac2; 25fe6d7 |
-| Spares | at least 1.5% of cell area, every flop within 200 um | 1.75%, farthest flop 174.6 um; on the ECO'd database, without the two spares that the ECO uses, 1.75% (19,189 of 1,097,870 um2) and 174.6 um | release-11; release-11 ECO (make eco-layout-checks) | 8cddac2; 25fe6d7 |
-| Mutants, coverage | signoff's bars | pass; 26 of 30 caught, 6 survivors, reasons in the release-5 record; lines 99.1%, branches 98.8% | release-11, release-11 ECO | 8cddac2 |
-| DRC (main rules with density) | clean | clean; ECO'd clean | release-11, release-11 ECO | 8cddac2 |
-| LVS | clean | clean (26 of 26); ECO'd clean | release-11, release-11 ECO | 8cddac2 |
-| Gate-level bench, equivalence | pass | pass (24 of 24, 6 of 6); ECO'd against the patched RTL synthesized again, pass | release-11, release-11 ECO | 8cddac2 |
-| Netlist against the RTL (rtl check) | pass | pass (6 of 6) | release-11, release-11 ECO | 8cddac2 |
-| Scan, BIST and X simulations on the final netlist | pass | pass on the ECO'd netlist: 7,910 flops on 8 chains (989 six times, 988, 987) with 260 lockups shifted in 2,224 cycles, BIST done at cycle 2,569 with no fail flag, no unknown sample until 15,260 ns; the same on the frozen netlist | release-11 ECO; release-11 | 8cddac2 |
-| Metal-only ECO, XOR below Metal1 | clean, ECO'd chip meets every target | spare_x06_y1_inv6 (D) and inv1 (Q) at 110.2 and 113.8 um, 0 of 163,048 cells changed, 6 nets rerouted, 0 router violations; XOR 0 differences on 14 front-end layers; ECO sign-off OPEN, 28 passed, open routing (tool row); frozen 6 of 6, goals 6 of 6 | release-11 ECO | 8cddac2 |
-| Hand-off views | every view built and read back | GDS, LEF, Liberty slow and fast, netlist, SPEF slow and fast, SDC for func, shift and bist, each read back | release-11 ECO | 8cddac2 |
-| Kit's extra DRC rules | run once on the final GDS | on release-10's ECO'd chip GDS: the 37 table parts give only the listed markers (metal1_pin_Offgrid 7,920 in the kit's SRAM and clamp cells; Pad.fR 801, recommended, at the kit's I/O cells); the maximal deck with the latch-up rules off gives Pad.d1R 118 and Pad.kR 576 (recommended, inside and beside the kit's bond pad cell), listed too, and nothing else. The kit's latch-up rules alone (make chip-drc-latchup, the runner's extra-rules part with them never having ended in a session) on release-11's chip GDS, whose front-end layers the ECO'd GDS equals by XOR: LU.a, LU.c, LU.c1, LU.d and LU.d1 0 markers, in 2 h 14 min | release-10 ECO; release-11 | 40f507e; 25fe6d7 |
+| Target | Required | Release 1.0.1 (release-14, ef64172) | Release 1.0 (release-11) |
+|---|---|---|---|
+| Cells | about 31,000 | 48,598 mapped cells at the flow's synthesis (size check), 48,733 for the patched RTL | 31,972 at synthesis (LANES=1, runs/cell_count.rst); 48,461 mapped cells, 48,640 for the patched RTL |
+| Tile period | at most 4,096 core cycles | 4,096 (bench) | 4,096 |
+| Core utilization | 53% | 1,105,479 um2 of cells on the 2,930,964 um2 core after repair | 53.5% at global placement (release-2); 1,115,315 um2 after repair |
+| Setup, slow corner | slack at least 0 | +0.248 ns in func and bist, shift +5.05 ns; ECO'd +0.248 ns | +0.086 ns, shift +5.04 ns; ECO'd +0.086 ns |
+| Hold, slow and fast corners | slack at least 0 | +0.051 ns, every mode; ECO'd +0.051 ns | +0.051 ns; ECO'd +0.051 ns |
+| Port skew and clock slew | within the limits | pass (clocks, 27 of 27): port skew 1.011 ns (at most 1.5), clock slew 93.7 ps; ECO'd 1.011 ns and 93.7 ps | 1.136 ns, 98.8 ps |
+| Crossings | every crossing described | pass (21 of 21); ECO'd pass (21 of 21) | pass (21 of 21) |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (electrical, 28 of 28); ECO'd pass | pass (28 of 28) |
+| Supply connections | every cell's supply pins on their nets | pass (grid, 11 of 11); ECO'd pass | pass (11 of 11) |
+| Static IR drop in the peak window | at most 1.6% (2% at 1.25 x peak) | 1.14% (13.7 mV) at 101.65 mW; the same in the ECO | 1.15% (13.8 mV) at 103.1 mW |
+| Composed peak and current density | 2% at 1.25 x (peak + drain's own power); under 70% of LEF DC limits | scale 1.263: VDD 1.34%, VSS 1.44%; Metal1 at 71% (VDD) and 68% (VSS) of the 70% limit; on the ECO'd database, not ended at this writing | VDD 1.33%, VSS 1.46%; Metal1 at 72% and 82% of the limit |
+| Decap | at least 4% of row area, no 100 um square without | 5.13% (13,865 cells), every one of 19,816 squares with rows holds decap; on the ECO'd database, not ended at this writing | 5.13%, every square |
+| Spares | at least 1.5% of cell area, every flop within 200 um | 1.76% (19,204 of 1,088,105 um2), farthest flop 170.9 um; on the ECO'd database, not ended at this writing | 1.75%, 174.6 um |
+| Mutants, coverage | signoff's bars | pass: 26 of 30 (86.7%), control 18 of 20 (90%); lines 99.3%, branches 99.1% | 26 of 30, control 90%; 99.1%, 98.8% |
+| DRC (main rules with density) | clean | clean (3 of 3); ECO'd clean | clean; ECO'd clean |
+| LVS | clean | clean (26 of 26); ECO'd clean | clean; ECO'd clean |
+| Gate-level bench, equivalence, netlist against the RTL | pass | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6; ECO'd pass (equiv 6 of 6, gatesim 24 of 24, rtl 6 of 6, frozen 6 of 6) | pass; ECO'd pass |
+| Scan, BIST and X simulations | pass | 7,910 flops on 8 chains (989 six times, 988, 987) with 260 lockups shifted in 2,224 cycles, BIST done at cycle 2,569 with no fail flag, no unknown sample until 15,260 ns; the same figures on the ECO'd netlist | the same figures on both netlists |
+| Metal-only ECO, XOR below Metal1 | clean, ECO'd chip meets every target | spare_x06_y1_inv5 (D) and spare_x06_y1_inv3 (Q) at 98.9 and 107.5 um, 0 of 163,580 cells changed, 553 nets rerouted (547 of them not rewired) with 0 router violations; XOR 0 differences on 14 front-end layers; ECO sign-off OPEN, 28 passed, open routing (tool row) | spare_x06_y1_inv6 and inv1 at 110.2 and 113.8 um, 6 nets rerouted, XOR 0 differences on 14 front-end layers |
+| Hand-off views | every view built and read back | GDS, LEF, Liberty slow and fast, netlist (60,399 instances), SPEF slow and fast, SDC for func, shift and bist, each read back | every view, from the ECO'd database |
+| Kit's extra DRC and latch-up rules | run once on the final GDS | not run on release-14's GDS | listed markers only (release-10 ECO); LU rules 0 markers (release-11) |
 
 Timing figures rest on the kit's SRAM Liberty views and on parasitics extracted from the routed
 layout. `runs/runs.csv` is the run table; `runs/signoff.csv` holds the figures for firebug and
-firebug-eco as release-10's sign-off runs recorded them, which release-11's runs wrote again
-unchanged.
-
-How to rebuild: run `make signoff NUM_CORES=12 ECO_THREADS=4` in a clean checkout of the
-release commit, with `build/` empty and the machine's `signoff` on PATH; release-11 took
-4 h 42 min at 8cddac2. Every flow input of the release commit is as at 40f507e. Commits after
-8cddac2 add the own layout checks on the ECO'd database (make eco-layout-checks and its test)
-to make signoff's ECO group, the latch-up deck's test to the own checks' tests, and otherwise
-change only README.md, runs/, doc/ and the reason text of signoff/pending. The flow repeats its
-results only at a fixed thread count, and the default is 8. `make chip-drc-extra` runs the
-kit's extra-rules deck on the frozen chip GDS (release-10's ran on the ECO'd chip GDS through
-the patched copy, `make -C build/eco/source chip-drc-extra FILL_FRONT=...`), and `make
-chip-drc-latchup` the kit's latch-up rules alone; both stay out of make signoff for their time.
+firebug-eco as release-14's sign-off runs recorded them. `make chip-drc-extra` runs the kit's
+extra-rules deck on the frozen chip GDS and `make chip-drc-latchup` the kit's latch-up rules
+alone; both stay out of make signoff for their time.
 
 ## Tools
 
