@@ -502,8 +502,11 @@ link receiver fired in shift mode. The writeback's clear now waits for every
 started tile, the credit signalling takes the link domain's reset from rst_n
 alone, and the checks are off while test_mode is high. The bench's drain_reset
 case (soft resets with raster_ready held near a tile's end, and link resets in
-a run of credits) and bist case (entries into shift mode with traffic) fail on
-the RTL before the change and pass on the new one.
+a run of credits) fails on the RTL before the change and passes on the new one.
+Its bist case (entries into shift mode with traffic) passes on both: with no
+clock gate forced open by scan_en, no register of this RTL takes stray data in
+an RTL simulation of shift mode, and the checks' test_mode term only matters on
+the gated RTL of release 1.1, where that case fails without it.
 
 A smaller die (3.5 x 1.45 mm) fails the south row and leaves a core below the
 needed area (finding B1).
