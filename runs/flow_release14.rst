@@ -21,11 +21,13 @@ The repairs, in short:
 
 The bench's drain_reset case (four soft resets with raster_ready held 1 to 6 words before a
 tile's end, and eight link resets in a run of back-to-back credits) and bist case (twelve
-entries into shift mode with soft group traffic and captures) hold them. On release 1.0's RTL
-(and main's RTL before 1291532) the soft resets fail with the busy bits low at word 2,048 and
+entries into shift mode with soft group traffic and captures) hold them. On main's RTL before
+1291532 (144021e) the soft resets fail with the busy bits low at word 2,048 and
 TILE_COUNT at 1 for 2, the link resets with link_credit changing 14.36 and 19.36 ns after the
 link_clk edge (5 of 8 resets), and the shift entries stop on mask_unit's mask_byte_ready in the
-first entry. On ef64172 all pass.
+first entry. On release 1.0's RTL (e428652) the soft resets and the link resets fail the same
+way, and the shift entries pass: with no clock gate forced open by scan_en, no register of that
+RTL takes stray data in an RTL simulation of shift mode. On ef64172 all pass.
 
 The flow
 --------

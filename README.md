@@ -91,8 +91,9 @@ The RTL was frozen at a60a5c0 and changed three times before release 1.0, each f
 a failing test (see RTL freeze in `doc/plan.rst`): the sort unit counts each quarter in a tree
 of its own (82b0ef6, closure-2's setup miss), drives two selects from the registers that equal
 them (d58d286, release-3's rtl miss), and keeps an OVERFLOW record's chunk and tile ends only
-after a credited record in its chunk (3727c15). Release 1.0.1 adds the three repairs (ef64172),
-each shown by a bench case that fails on release 1.0's RTL.
+after a credited record in its chunk (3727c15). Release 1.0.1 adds the three repairs (ef64172).
+The bench's drain_reset case fails on release 1.0's RTL (soft resets and link resets); its
+bist case's shift mode entries fail only on main's gated RTL before the repairs (144021e).
 
 Earlier runs: release-1 (16 checks passed), release-2 (23), closure-1 (24), closure-2 (25,
 setup -0.318 ns), closure-3 (no layout), closure-4 (stopped in its fill round), release-3 (26),
