@@ -5,8 +5,8 @@ Release 1.0.1 is release 1.0's design with three RTL repairs (RTL freeze in the 
 change), built with release 1.0's flow. Release-14 was its release run: ``make signoff
 NUM_CORES=12 ECO_THREADS=4`` in a fresh clone of ef64172 (branch release-1.0.1, whose merge is
 in main's history) with an empty build folder, started at 01:24. It reached the chip GDS at 03:32 and the ECO'd design's sign-off at 05:22,
-both SIGNOFF OPEN with only the routing check's top-layer 'tool:' row open; the own layout checks
-on the ECO'd database had not ended when this record was written.
+both SIGNOFF OPEN with only the routing check's top-layer 'tool:' row open, and every step of
+make signoff passed by 05:47.
 
 The repairs, in short:
 
@@ -113,15 +113,12 @@ must. signoff 1.6d on the ECO'd database
 +0.248 ns, hold +0.051 ns, port skew 1.011 ns, clock slew 93.7 ps, 101.65 mW and IR 1.14%, the
 frozen check 6 of 6 and the goals 6 of 6, and the patched RTL synthesized to 48,733 cells.
 
-make eco-netlist-sims and make handoff were run by hand in the run's clone on the ECO'd
-database while make signoff's ECO sign-off was still running; both passed: the ECO'd netlist
-gave the frozen netlist's scan, BIST and X figures, and every hand-off view (GDS, LEF, Liberty
-slow and fast, netlist of 60,399 instances, SPEF slow and fast, SDC for func, shift and bist)
-was written and read back.
-
-make signoff then ran the own layout checks on the ECO'd database (its drain, idle and peak
-power runs in the patched copy first); they, their planted-fault test and make's own runs of
-the netlist simulations and hand-off views had not ended when this record was written.
+make signoff's own layout checks on the ECO'd database passed with the frozen database's
+figures (spares 1.76% without the two that the ECO uses, 19,189 um2, farthest flop 170.9 um),
+as did their planted-fault test, the netlist simulations on the ECO'd netlist and make handoff
+(GDS, LEF, Liberty slow and fast, netlist of 60,399 instances, SPEF slow and fast, SDC for func,
+shift and bist, each read back). The same two steps had also been run by hand in the run's clone
+on the ECO'd database while the ECO's sign-off ran, with the same results.
 
 Gated-1: main's release 1.1 line with the repairs
 -------------------------------------------------

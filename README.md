@@ -29,7 +29,7 @@ release-1.0.1, which is merged into main's history at b9b1a59 with main's own tr
 
 Each release is rebuilt from its own commit: `git checkout e428652` or `git checkout ef64172`,
 then, with `build/` empty and the machine's `signoff` on PATH, `make signoff NUM_CORES=12
-ECO_THREADS=4`. Release-14 ran exactly that for ef64172 in a fresh clone and took 2 h 08 min to the chip GDS and 3 h 58 min to the ECO'd design's sign-off;
+ECO_THREADS=4`. Release-14 ran exactly that for ef64172 in a fresh clone and took 2 h 08 min to the chip GDS and 4 h 22 min in all;
 release-11 did so for 1.0 on 8cddac2, whose flow inputs e428652 keeps, in 4 h 42 min. The flow
 repeats its results only at a fixed thread count.
 
@@ -56,11 +56,9 @@ sign-off's power check measured the core power within both targets:
 The release run is release-14 (runs/flow_release14.rst): `make signoff NUM_CORES=12
 ECO_THREADS=4` in a clean clone of ef64172 with an empty build folder. It built release 1.0.1
 from the RTL to the chip GDS in 2 h 08 min, signed it off, applied the metal-only ECO of
-RASTER_CTRL.word_order and signed the ECO'd design off, ran the netlist simulations and the
-own layout checks on the frozen design, and went on to the own layout checks on the ECO'd
-database, which had not ended when this was written. The netlist simulations on the ECO'd
-netlist and the hand-off views, which make signoff runs after those checks, were run by hand in
-the run's clone on the same ECO'd database (make eco-netlist-sims, make handoff) and passed.
+RASTER_CTRL.word_order, signed the ECO'd design off, ran the netlist simulations on both
+netlists and the own layout checks on both databases, and wrote the hand-off views; every step
+passed, in 4 h 22 min.
 
 signoff 1.6d gave **SIGNOFF OPEN** for both configurations: firebug (28 checks passed, open:
 routing) and firebug-eco (28 passed, open: routing). The only item open in either is the routing check's
@@ -120,9 +118,9 @@ are beside them.
 | Slew, capacitance, fanout | Liberty and SDC limits | pass (electrical, 28 of 28); ECO'd pass | pass (28 of 28) |
 | Supply connections | every cell's supply pins on their nets | pass (grid, 11 of 11); ECO'd pass | pass (11 of 11) |
 | Static IR drop in the peak window | at most 1.6% (2% at 1.25 x peak) | 1.14% (13.7 mV) at 101.65 mW; the same in the ECO | 1.15% (13.8 mV) at 103.1 mW |
-| Composed peak and current density | 2% at 1.25 x (peak + drain's own power); under 70% of LEF DC limits | scale 1.263: VDD 1.34%, VSS 1.44%; Metal1 at 71% (VDD) and 68% (VSS) of the 70% limit; on the ECO'd database, not ended at this writing | VDD 1.33%, VSS 1.46%; Metal1 at 72% and 82% of the limit |
-| Decap | at least 4% of row area, no 100 um square without | 5.13% (13,865 cells), every one of 19,816 squares with rows holds decap; on the ECO'd database, not ended at this writing | 5.13%, every square |
-| Spares | at least 1.5% of cell area, every flop within 200 um | 1.76% (19,204 of 1,088,105 um2), farthest flop 170.9 um; on the ECO'd database, not ended at this writing | 1.75%, 174.6 um |
+| Composed peak and current density | 2% at 1.25 x (peak + drain's own power); under 70% of LEF DC limits | scale 1.263: VDD 1.34%, VSS 1.44%; Metal1 at 71% (VDD) and 68% (VSS) of the 70% limit; the same on the ECO'd database | VDD 1.33%, VSS 1.46%; Metal1 at 72% and 82% of the limit |
+| Decap | at least 4% of row area, no 100 um square without | 5.13% (13,865 cells), every one of 19,816 squares with rows holds decap; the same on the ECO'd database | 5.13%, every square |
+| Spares | at least 1.5% of cell area, every flop within 200 um | 1.76% (19,204 of 1,088,105 um2), farthest flop 170.9 um; on the ECO'd database, without the two spares that the ECO uses, 1.76% (19,189 um2) and 170.9 um | 1.75%, 174.6 um |
 | Mutants, coverage | signoff's bars | pass: 26 of 30 (86.7%), control 18 of 20 (90%); lines 99.3%, branches 99.1% | 26 of 30, control 90%; 99.1%, 98.8% |
 | DRC (main rules with density) | clean | clean (3 of 3); ECO'd clean | clean; ECO'd clean |
 | LVS | clean | clean (26 of 26); ECO'd clean | clean; ECO'd clean |
