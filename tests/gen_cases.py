@@ -895,7 +895,8 @@ def build_drain_reset():
         case.records(chunked(spans, [15, 15]), "drained across the reset")
         case.wait_tile_start(tile)
         partial = [random_span(rng, key) for key in range(20)]
-        case.records(partial, "unfinished tile")
+        partial[7] = with_flags(partial[7], chunk_end=True)
+        case.records(partial, "unfinished tile, its first chunk blended before the reset")
         case.link_idle(10)
         case.wait_words(tile * WORDS_PER_TILE + 901)
         case.reset(kind, "reset in mid-drain, fresh credits taken at once", early=True)
