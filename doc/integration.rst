@@ -23,7 +23,8 @@ are of the views of closure-2's ECO, built in 4 minutes. make handoff wrote
 and read back every view of release-10's ECO in about 3 minutes (the chip GDS
 192,747,958 bytes, the netlist 60,959 instances), and those of release-11's ECO (release 1.0)
 in about 3 minutes with the same sizes. Those of release-14's ECO (release 1.0.1) were
-written and read back with a netlist of 60,399 instances. Figures that
+written and read back with a netlist of 60,399 instances, and those of release-15's ECO
+(release 1.0.2) with a netlist of 60,367 instances. Figures that
 name release-2 come from that earlier run.
 
 ======================== ================================= =================== ===============
@@ -179,10 +180,11 @@ IOVSS  4     sg13g2_IOPadIOVss   0 V
 ====== ===== =================== ======== ==================================
 
 The core supply pairs sit two on the north edge and one each on the south,
-west and east edges, all joined by the core ring. In release 1.0.1 (release-14)
-the workload's peak window drew 101.65 mW, 9.9 mW of it in the pads, and dropped
-1.14% statically, the drain window drew 81.09 mW and the idle window 77.74 mW
-(release 1.0: 103.1, 82.1 and 78.8 mW, 1.15%). The gated RTL and sized clock tree on main (release 1.1, not yet signed off)
+west and east edges, all joined by the core ring. In release 1.0.2 (release-15)
+the workload's peak window drew 102.23 mW, 9.9 mW of it in the pads, and dropped
+1.16% statically, the drain window drew 81.74 mW and the idle window 78.45 mW
+(release 1.0.1: 101.65, 81.09 and 77.74 mW, 1.14%; release 1.0: 103.1, 82.1 and
+78.8 mW, 1.15%). The gated RTL and sized clock tree on main (release 1.1, not yet signed off)
 drew 69.8, 25.6 and 21.3 mW in the same windows on a routed trial database
 before its repair rounds (runs record flow_power1), with the pads' share
 unchanged. The raster_clk output into the board's 8 pF draws most of the pads'
@@ -351,19 +353,23 @@ and its sign-off ended OPEN in the same way (release-11 record). On release-14,
 release 1.0.1, it took spare_x06_y1_inv5 (D side, 98.9 um) and
 spare_x06_y1_inv3 (Q side, 107.5 um), changed no cell of 163,580 and rerouted
 553 nets (547 of them not rewired) with no violation, and the XOR found no
-difference on the 14 front-end layers (release-14 record).
+difference on the 14 front-end layers (release-14 record). On release-15,
+release 1.0.2, it took spare_x05_y1_inv5 (D side, 109.8 um) and
+spare_x05_y1_inv6 (Q side, 115.0 um), changed no cell of 163,329 and rerouted
+550 nets (544 of them not rewired) with no violation, and the XOR found no
+difference on the 14 front-end layers (release-15 record).
 
 What was not checked
 --------------------
 
-* Neither the frozen design nor the ECO'd design has SIGNOFF PASS. Release-14
-  (release 1.0.1) ended SIGNOFF OPEN for the frozen design, with every check
+* Neither the frozen design nor the ECO'd design has SIGNOFF PASS. Release-15
+  (release 1.0.2) ended SIGNOFF OPEN for the frozen design, with every check
   passed except the routing check's top-layer row, which counts the ports'
   terminals on the bond pads' TopMetal2 as signal routing (a fault of the
   check; every routed wire lies on Metal1 to Metal5, by the flow's own route
-  layer check). Setup is met by +0.248 ns and hold by +0.051 ns at sign-off
-  (release 1.0: +0.086 and +0.051 ns). The ECO'd design's sign-off is in the
-  release-14 record.
+  layer check). Setup is met by +0.197 ns and hold by +0.051 ns at sign-off
+  (release 1.0.1: +0.248 and +0.051 ns). The ECO'd design's sign-off is in the
+  release-15 record.
 * The SPEF views scale one nominal extraction by 1.12 and 0.88. Sign-off
   extracts its own parasitics for each corner. On the release-2 views, which
   then carried the nominal extraction at both corners, the check read a worst func setup slack of -0.658 ns at the slow corner,
@@ -375,9 +381,10 @@ What was not checked
   link_d setup and hold arcs against clk, which come from the scan data pins of
   the chains' first flops and have no function in this mode.
 * The ECO'd design's own sign-off and the own layout checks on the ECO'd
-  database are reported in the release-14 run record. The kit's extra DRC
-  rules and latch-up rules ran on release 1.0's chip GDS (release-10 and
-  release-11 records) and not on release 1.0.1's.
+  database are reported in the release-15 run record. The kit's extra DRC
+  rules ran on release 1.0's chip GDS (release-10 record) and not on a later
+  one. The kit's latch-up rules
+  ran on release 1.0.2's chip GDS and found no marker (release-15 record).
 * The LEF view has no obstruction on TopMetal2, which carries the core ring and
   the grid's horizontal straps.
 * The order of VDD and IOVDD at power-up, the pads' behaviour with one supply

@@ -37,3 +37,4 @@ release-12 start 3,flow_release12.rst,clock tree,,,,,,,clean make signoff of 63d
 release-12,flow_release12.rst,detailed route,-0.521,-12.9,0.050,0,,,clean make signoff of 14eebd7 at 12 threads; tree step as the tree trial (same 4_1_cts.odb sha1); global-route repair figures; stopped in the first route repair round (port_clocks: a port group on two trees; fixed in 0f4c664); signoff on its detailed route before repair: clocks fail (typical clock pin slew 237 ps with 30 pins over; shift port skew 1.712 ns) and core power 63.39 mW peak 18.22 drain 16.15 idle
 gated-1,flow_release14.rst,clock tree,-1.109,-35.4,0.050,,,,clean make signoff of 1291532 (release 1.1 line with the three repairs) at 12 threads; tree step setup -1.109 TNS -35.4 with 2625 + 236 hold cells; stopped there on check_placement (decap_topup_0 between row segments; fixed in 7b8087d) with 13 squares of 100 um without decap and no free gap
 release-14,flow_release14.rst,sign-off,0.248,0,0.051,0,0,1105479,clean make signoff of ef64172 (release 1.0.1) at 12 threads; tree -0.088 and 807 hold cells; global-route repair -0.197 TNS -2.4; route repair rounds on extraction -0.60 then +0.20; no skew ECO stage; firebug SIGNOFF OPEN 28 passed open routing (tool row); 101.65 mW; IR 1.14%; port skew 1.011 ns
+release-15,flow_release15.rst,sign-off,0.197,0,0.051,0,0,1102845,make signoff of branch release-1.0.2 (release 1.0.2) at 12 threads; resumed from the tree step after 8cd35db and f259ed1 (decap top-up) and from the chip GDS after fb070ce (ECO patch); tree -0.111 and 654 hold cells; global-route repair -0.494 TNS -5.4; route repair rounds on extraction -1.07 then +0.06; no skew ECO stage; firebug SIGNOFF OPEN 28 passed open routing (tool row); 102.23 mW; IR 1.16%; port skew 1.084 ns
