@@ -24,3 +24,10 @@ set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]
 set_max_delay 100.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_clk]
 # Read data is held through the turnaround, so hold is not checked across the crossing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]
+
+# spi_cs_n also reaches clk: a two-flop synchronizer samples it, and with rst_n low it clears that
+# synchronizer and spi_cs_n_seen in the clock and reset unit, so that the shifter leaves reset after
+# rst_n only once spi_cs_n has been high. The synchronizer takes any arrival time and each release
+# finds its flops about to load 0. The arrival counts from the master's falling edge, so the bound is
+# the 45 ns input window plus one core period for the wires.
+set_max_delay [expr {45.0 + $core_period}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]

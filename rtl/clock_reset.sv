@@ -94,8 +94,35 @@ module clock_reset (
     .rst_n_out (link_por_rst_n)
   );
 
-  // The shifter leaves reset as spi_cs_n falls, while spi_sclk is still low.
-  assign spi_rst_n = rst_n & (test_mode | ~spi_cs_n);
+  // SPI SHIFTER RESET
+  // The shifter leaves reset as spi_cs_n falls, while spi_sclk is still low, but after rst_n only
+  // once spi_cs_n has been high, so the clocks after a frame that rst_n cuts never count as a frame
+  // of their own. spi_cs_n_seen is cleared while rst_n and spi_cs_n are both low and is set once
+  // clk has sampled spi_cs_n high through the synchronizer. Each release of spi_cut_rst_n finds
+  // spi_cs_n_seen and both synchronizer stages about to load 0, so it cannot upset them. In test
+  // mode these flops take rst_n alone, like every other flop.
+  logic spi_cut_rst_n;
+  logic spi_cs_n_synced;
+  logic spi_cs_n_seen;
+
+  assign spi_cut_rst_n = rst_n | (spi_cs_n & ~test_mode);
+
+  sync_bit u_spi_cs_sync (
+    .clk   (clk),
+    .rst_n (spi_cut_rst_n),
+    .d     (spi_cs_n),
+    .q     (spi_cs_n_synced)
+  );
+
+  always_ff @(posedge clk or negedge spi_cut_rst_n) begin
+    if (!spi_cut_rst_n) begin
+      spi_cs_n_seen <= 1'b0;
+    end else if (spi_cs_n_synced) begin
+      spi_cs_n_seen <= 1'b1;
+    end
+  end
+
+  assign spi_rst_n = rst_n & (test_mode | (~spi_cs_n & spi_cs_n_seen));
 
   // HOLD HANDSHAKE
   sync_bit u_link_hold_sync (

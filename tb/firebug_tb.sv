@@ -42,6 +42,7 @@ module firebug_tb;
   localparam int SCENARIO_RST_UNCREDITED = 13;
   localparam int SCENARIO_RESET_READY_HELD = 14;
   localparam int SCENARIO_SHIFT_ENTRY = 15;
+  localparam int SCENARIO_RST_FRAME_REST = 16;
 
   // REGISTERS
   localparam logic [6:0] REG_ID = 7'h00;
@@ -67,6 +68,7 @@ module firebug_tb;
   localparam real SOFT_FIRST_CREDIT_NS = 1920.0;
   localparam real LINK_HALF_NS = 10.0;
   localparam real SPI_HALF_NS = 50.0;
+  localparam real SPI_SLOW_HALF_NS = 100.0;   // frames cut by rst_n, so a 70 ns pulse fits a low phase
   localparam real RESET_MIN_NS = 60.0;
   localparam real LINK_CREDIT_DELAY_NS = 10.0;
   localparam real SHIFT_PERIOD_NS = 50.0;
@@ -988,6 +990,81 @@ module firebug_tb;
     probe_record();
   endtask
 
+  // One frame on spi_sclk, 100 ns high and 100 ns low, with spi_cs_n falling 100 ns before the first
+  // rising edge and rising 10 ns after the last falling edge. spi_mosi takes bits[clocks - 1] first
+  // and changes 5 ns after each falling edge. rst_n falls reset_at ns after rising edge cut_edge and
+  // stays low for low_ns, while spi_cs_n stays low. spi_miso must be 0 at every spi_sclk edge and
+  // after the frame, since a frame that rst_n cuts has no effect.
+  task automatic spi_cut_frame(input logic [39:0] bits, input int clocks, input int cut_edge,
+                               input real reset_at, input real low_ns);
+    credit_epoch_open = 1'b0;
+    spi_active = 1'b1;
+    spi_rises = 0;
+    spi_cs_n = 1'b0;
+    spi_mosi = bits[clocks - 1];
+    fork
+      begin
+        wait (spi_rises == cut_edge);
+        #(reset_at);
+        rst_n = 1'b0;
+        last_raster_rise = 0.0;
+        #(low_ns);
+        rst_n = 1'b1;
+        open_credit_epoch(EPOCH_RST_N, $realtime);
+      end
+      begin
+        #(SPI_SLOW_HALF_NS);
+        for (int i = 0; i < clocks; i++) begin
+          check(spi_miso === 1'b0, $sformatf("MISO %b before rising edge %0d of a frame cut by rst_n after edge %0d",
+                                             spi_miso, i + 1, cut_edge));
+          spi_sclk = 1'b1;
+          spi_rises++;
+          #(SPI_SLOW_HALF_NS);
+          check(spi_miso === 1'b0, $sformatf("MISO %b after rising edge %0d of a frame cut by rst_n after edge %0d",
+                                             spi_miso, i + 1, cut_edge));
+          spi_sclk = 1'b0;
+          #(5.0);
+          if (i < clocks - 1) begin
+            spi_mosi = bits[clocks - 2 - i];
+            #(SPI_SLOW_HALF_NS - 5.0);
+          end else begin
+            #(5.0);
+          end
+        end
+      end
+    join
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(2.0 * SPI_HALF_NS);
+    check(spi_miso === 1'b0, "MISO not low with spi_cs_n high after a frame cut by rst_n");
+    spi_active = 1'b0;
+    last_progress = $realtime;
+  endtask
+
+  // rst_n cuts a frame with spi_cs_n held low, and the clocks after its release form a whole frame.
+  // First eight frames of 40 clocks: k zeros (k = 1 to 8), a RASTER_CTRL write of 1 (its value
+  // after rst_n is 0) and zeros to the 40th clock, with rst_n low for 70 ns from 10 ns after the
+  // falling edge that follows rising edge k. Each time the 128 fresh credits come, and RASTER_CTRL
+  // must still read 0. Then a 32-clock write of 1 to RASTER_CTRL with 8'hC3 in bits 23 to 16, with
+  // rst_n low for 60 ns across its 15th rising edge: the bits from the 16th rising edge read as a
+  // read of ID, whose bit 15 is 1, so spi_miso must stay 0 through the 32nd rising edge.
+  task automatic scenario_rst_frame_rest();
+    logic [31:0] write_frame = {1'b0, REG_RASTER_CTRL, 8'h00, 16'h0001};
+    logic [39:0] bits;
+    for (int k = 1; k <= 8; k++) begin
+      bits = 40'({write_frame, 8'h00} >> k);
+      spi_cut_frame(bits, 40, k, SPI_SLOW_HALF_NS + 10.0, 70.0);
+      expect_fresh_credits();
+      spi_expect(REG_RASTER_CTRL, 16'h0000, 16'hFFFF);
+    end
+    bits = {8'h00, 1'b0, REG_RASTER_CTRL, 8'hC3, 16'h0001};
+    spi_cut_frame(bits, 32, 14, 2.0 * SPI_SLOW_HALF_NS - 30.0, 60.0);
+    expect_fresh_credits();
+    spi_expect(REG_RASTER_CTRL, 16'h0000, 16'hFFFF);
+    spi_expect(REG_ID, 16'hFB01, 16'hFFFF);
+    probe_record();
+  endtask
+
   // raster_ready falls with the given number of words of the tile left, while the next tile
   // waits blended, and a soft reset of the given kind is written 500 ns later. raster_ready rises
   // again 2.5 us after that write's last clock, once the clear pass has run. The drain of the next
@@ -1230,6 +1307,7 @@ module firebug_tb;
           SCENARIO_SPI_ABORT: scenario_spi_abort();
           SCENARIO_CORE_CLOCK_LATE: scenario_core_clock_late();
           SCENARIO_RST_FRAME_HELD: scenario_rst_frame_held();
+          SCENARIO_RST_FRAME_REST: scenario_rst_frame_rest();
           SCENARIO_RST_UNCREDITED: scenario_rst_uncredited();
           SCENARIO_RESET_READY_HELD:
             scenario_reset_ready_held(int'(op[27:16]), int'(op[13:8]), int'(op[15:14]) + RESET_LINK);

@@ -57,6 +57,7 @@ SCENARIO_RST_FRAME_HELD = 12
 SCENARIO_RST_UNCREDITED = 13
 SCENARIO_RESET_READY_HELD = 14
 SCENARIO_SHIFT_ENTRY = 15
+SCENARIO_RST_FRAME_REST = 16
 
 STATUS_CLEAR_DONE = 1 << 2
 STATUS_GROUP_OPEN = 1 << 3
@@ -1019,6 +1020,8 @@ def build_spi_reset():
                   comment="clk starts late after rst_n, SPI frames while the core waits")
     case.scenario(SCENARIO_RST_FRAME_HELD, hard_reset=True,
                   comment="rst_n in mid-frame with spi_cs_n held low")
+    case.scenario(SCENARIO_RST_FRAME_REST, hard_reset=True,
+                  comment="rst_n in mid-frame, and the clocks after it form a frame")
     case.write()
 
 
