@@ -522,9 +522,12 @@ be polled.
 SPI shifter
 ~~~~~~~~~~~
 
-The shifter is held in reset while rst_n is low or spi_cs_n is high. The reset
-is released asynchronously when spi_cs_n falls, so the first frame after any
-reset keeps all its bits. A frame cut short by spi_cs_n has no effect.
+The shifter is held in reset while rst_n is low or spi_cs_n is high. After
+rst_n it stays in reset until spi_cs_n has been high (sampled on two rising clk
+edges), so a frame that rst_n cuts has no effect and spi_miso stays 0 to its
+end. The reset is released asynchronously when spi_cs_n falls, so the first
+frame after any reset keeps all its bits. A frame cut short by spi_cs_n has no
+effect.
 
 Requests that meet
 ------------------
@@ -573,6 +576,8 @@ TILE_COUNT incremented during a read     The read returns the value of one core 
 CTRL written during a sequence           Ignored.
 rst_n during a soft reset                rst_n wins.
 spi_cs_n rising mid-frame                The frame is dropped and nothing is written.
+rst_n mid-frame                          The rest of the frame is ignored, also when it would form a
+                                         frame of its own. spi_miso stays 0 until spi_cs_n rises.
 ======================================== =================================================================
 
 Memory BIST

@@ -119,7 +119,28 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_regs.bit_count", "u_core.u_spi_regs.shift_in", "u_core.u_spi_regs.command", "u_core.u_spi_regs.shift_out", "u_core.u_spi_regs.spi_miso"]
 modes = ["func", "bist"]
-reason = "The SPI shifter is reset while rst_n is low or spi_cs_n is high, with no synchronizer, because spi_sclk runs only during a frame and a synchronized release would lose the first bits of the first frame after reset. A frame releases it by spi_cs_n falling while spi_sclk is low, at least 50 ns before the first rising edge, and that path is timed as recovery against spi_clk. Out of reset the bit count is 0, so the next rising edge can change only bit_count[0] and shift_in[0]. A release by rst_n close to an edge therefore either counts that edge or not, and leaves no partial count. A frame of 32 clocks that rst_n cuts writes nothing (bench case spi_reset), and spi_cs_n high after it clears the shifter again."
+reason = "The SPI shifter is reset while rst_n is low or spi_cs_n is high, and after rst_n until spi_cs_n has been high, with no synchronizer on spi_clk, because spi_sclk runs only during a frame and a synchronized release would lose the first bits of a frame. A frame releases it by spi_cs_n falling while spi_sclk is low, at least 50 ns before the first rising edge, and that path is timed as recovery against spi_clk. rst_n low with spi_cs_n low clears spi_cs_n_seen, so the release of rst_n leaves the shifter in reset for the rest of a frame that it cuts, which writes nothing and keeps spi_miso at 0 (bench case spi_reset). Out of reset the bit count is 0, so the next rising edge can change only bit_count[0] and shift_in[0], and a release close to an edge either counts that edge or not."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clock_reset.spi_cs_n_seen"]
+to = ["u_core.u_spi_regs.bit_count", "u_core.u_spi_regs.shift_in", "u_core.u_spi_regs.command", "u_core.u_spi_regs.shift_out", "u_core.u_spi_regs.spi_miso"]
+modes = ["func", "bist"]
+reason = "spi_cs_n_seen, on clk, takes part in the SPI shifter's reset: after rst_n the shifter leaves reset only once it is set. It rises once after each rst_n, a few clk edges after spi_cs_n has gone high. Frames are at least 100 ns apart, so the shifter is then still held by spi_cs_n. If clk starts after rst_n rises, spi_cs_n may fall as the core domain leaves reset (interface specification, Pins, rst_n) while spi_cs_n_seen rises one clk edge later, which releases the shifter more than 40 ns before the first rising spi_sclk edge. The path is bounded by the 100 ns maximum delay from core_clk to spi_clk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_clock_reset.u_spi_cs_sync.sync_stage"]
+modes = ["func", "bist"]
+reason = "spi_cs_n is sampled on clk by a two-flop synchronizer, which sets spi_cs_n_seen once spi_cs_n has been high after rst_n."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "spi_cs_n"]
+to = ["u_core.u_clock_reset.u_spi_cs_sync.sync_stage", "u_core.u_clock_reset.spi_cs_n_seen"]
+modes = ["func", "bist"]
+reason = "spi_cut_rst_n (rst_n or spi_cs_n) clears the spi_cs_n synchronizer and spi_cs_n_seen asynchronously while rst_n and spi_cs_n are both low, and is released by either rising. Released by rst_n, spi_cs_n is low: the first stage samples 0 and the second stage and spi_cs_n_seen load the 0 of the stage before. Released by spi_cs_n rising, the first stage may take the new 1 late, as a synchronizer's first stage may, while the second stage and spi_cs_n_seen load 0. Neither release can upset a flop that passes its value on. The paths are bounded by one core period from rst_n and by the 45 ns input window plus one core period from spi_cs_n."
 
 [[crossing]]
 scheme = "reset"
