@@ -393,7 +393,11 @@ start until the writeback is busy (drain_pending). A later soft reset discards
 such a tile, like every tile whose drain has not started.
 
 The SPI shifter is reset while rst_n is low or spi_cs_n is high, and released
-asynchronously when spi_cs_n falls with spi_sclk low. A synchronized release
+asynchronously when spi_cs_n falls with spi_sclk low. After rst_n it also waits
+for spi_cs_n_seen, a core_clk flop set once a two-flop synchronizer has sampled
+spi_cs_n high and cleared while rst_n and spi_cs_n are both low, so the clocks
+left of a frame that rst_n cuts never count as a frame. Frames are at least
+100 ns apart, so the flop is set long before the next frame starts. A synchronized release
 would need two spi_sclk edges that a stopped clock never gives, and would lose
 the first two bits of a frame (finding L4). The write holding register and its
 request toggle take the core reset, which leaves reset on a core clk edge, and
@@ -507,6 +511,10 @@ Its bist case (entries into shift mode with traffic) passes on both: with no
 clock gate forced open by scan_en, no register of this RTL takes stray data in
 an RTL simulation of shift mode, and the checks' test_mode term only matters on
 the gated RTL of release 1.1, where that case fails without it.
+
+A fifth change keeps the SPI shifter in reset after rst_n until spi_cs_n has
+been high (Crossings). The spi_reset case cuts frames with rst_n at rising edges
+1 to 8 and 15; it fails on the RTL before the change and passes on the new one.
 
 A smaller die (3.5 x 1.45 mm) fails the south row and leaves a core below the
 needed area (finding B1).
