@@ -1362,7 +1362,12 @@ module firebug_tb;
     // Power-up reset is applied twice, the first time with spi_cs_n low. Simulation applies an
     // asynchronous reset only on its edge, while silicon resets on the level: a reset synchronizer
     // that starts at 0 gives no edge until it has been released once, and the shifter reset
-    // (rst_n and spi_cs_n low) gives none while spi_cs_n stays high.
+    // gives none while spi_cs_n stays high. The shifter's reset also falls only from a state where
+    // clk has seen spi_cs_n high, so clk first samples spi_cs_n high on four edges.
+    spi_cs_n = 1'b1;
+    repeat (4)
+      @(posedge clk);
+    #(1.0);
     spi_cs_n = 1'b0;
     #(1.0);
     rst_n = 1'b0;
