@@ -129,6 +129,7 @@ proc decap_topup::run {} {
             lappend stretches [list $o_low_x $o_high_x]
           }
         }
+        # Cells of other rows at this height lie beyond the row's end, and the gap ends there.
         lappend stretches [list [$box xMax] [$box xMax]]
         set position [$box xMin]
         foreach stretch [lsort -integer -index 0 $stretches] {
@@ -136,7 +137,7 @@ proc decap_topup::run {} {
           # Free from position to s_low: sites whose decap centre lies in the square.
           set first [expr {max($position, $low_x - $width / 2)}]
           set first [expr {$origin + (($first - $origin + $site - 1) / $site) * $site}]
-          set last [expr {min($s_low, $high_x + $width / 2) - $width}]
+          set last [expr {min($s_low, [$box xMax], $high_x + $width / 2) - $width}]
           if {$last >= $first} {
             set want [expr {$centre_x - $width / 2}]
             set x [expr {max($first, min($last, $want))}]
