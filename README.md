@@ -14,13 +14,15 @@ The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets)
 `doc/interface.rst` (pins, records, registers and arithmetic, enough to verify from); the review
 findings and their tests are in `doc/design_review.rst`.
 
-## Release 1.0.1
+## Release 1.0.2
 
-This commit is release 1.0.1: release 1.0's design with three RTL repairs (RTL freeze in
-`doc/plan.rst`, fourth change), the bench cases that show them, and the specification made true
-at the pins. It is built with release 1.0's flow by `make signoff NUM_CORES=12 ECO_THREADS=4`;
-its layout and sign-off figures are recorded on main (release-14). The status below is release
-1.0's.
+This commit is release 1.0.2: release 1.0's design with four RTL repairs (RTL freeze in
+`doc/plan.rst`, fourth and fifth changes), the bench cases that show them, and the specification
+made true at the pins. The fifth change keeps the SPI shifter in reset after rst_n until spi_cs_n
+has been high. It is built by `make signoff NUM_CORES=12 ECO_THREADS=4`, with the decap top-up
+of main's flow (a gap ends at its row's end, and a square with full rows gets its decap over
+movable cells) and the word_order ECO patch brought up to the new bench case; its layout and
+sign-off figures are recorded on main (release-15). The status below is release 1.0's.
 
 ## Status
 
