@@ -72,9 +72,8 @@ Skew ECO                                 no stage inserted    no stage inserted
 
 On its own estimates the first repair round ended at +0.30 ns of setup and +0.05 ns of hold, and
 the second round and the fill round at +0.30 and +0.02 ns. Each detailed route of the changed
-nets ended with 0 violations. The skew ECO found no setup
-endpoint below its 0.05 ns threshold at the slow corner in any mode (func and bist +0.20 ns,
-shift +5.10 ns) and left the database as it was.
+nets ended with 0 violations. The skew ECO read +0.20 ns of setup at the slow corner in func and
+bist and +5.10 ns in shift, inserted no clock stage and left the database as it was.
 
 Sign-off
 --------

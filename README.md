@@ -53,11 +53,11 @@ core power (signoff's power_mw less pad_power_mw) of at most 65 mW in the peak w
 in the idle window, goals in signoff/firebug.toml, firebug-eco.toml and firebug-idle.toml, with
 every target of 1.0 kept. Main puts registers behind clock gates, sizes the clock tree to its
 load and balances the gates after the tree is built (runs/flow_release12.rst), and holds the
-same three repairs on that RTL (1291532). Gated-1, the release run of 1291532, stopped in its
+same three repairs on that RTL (1291532) and the SPI shifter repair (fd70deb). Gated-1, the release run of 1291532, stopped in its
 tree step (runs/flow_release14.rst): setup -1.11 ns and 2,861 hold cells there, against -0.53 ns
 and 1,110 cells for the same scripts on release-12's placement, and decap_topup placed a cell
-between row segments, which failed the placement check (fixed in 7b8087d; 16 squares of 100 um
-still hold rows and no decap). Release-12 (14eebd7) reached its detailed route, where
+between row segments, which failed the placement check (fixed in 7b8087d; since 46cdd5e a
+square whose rows are full gets its decap over movable cells, which release-15 needed once). Release-12 (14eebd7) reached its detailed route, where
 sign-off's power check measured the core power within both targets:
 
 | Core power (mW) | Release 1.0 (release-11) | Trial power-1, routed, before repair | Release-12, routed, before repair | Target of 1.1 |
